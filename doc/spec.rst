@@ -1,0 +1,843 @@
+=====================
+ide_rx specification
+=====================
+
+ide_rx is the receive side of the integrity and replay-window check for four
+x4 ports of a chiplet switch bridge. Each port takes one 64-bit beat per cycle
+at 1.0 GHz from the die-to-die link layer. The block checks the counter of
+each TLP against its sub-stream's replay window and folds the protected bytes
+of each MAC group into a GHASH. Once the crypto cluster has returned the
+group's mask, it compares the tag with the group's 96-bit MAC. A group that
+passes is released to the switch core, and anything else is dropped and logged.
+
+The block is built in ASAP7 as four identical hardened port partitions and a
+top level that holds the shared logic and all test access. Ports, register
+fields and TAP registers are listed in *ide_rx interface*, and the findings of
+the design review in *ide_rx design review*.
+
+
+Levels and data flow
+====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - Macros
+   * - partition
+     - ``ide_rx_port``
+     - ``u_port0`` to ``u_port3``, west to east
+     - 26,000 each
+     - ``fakeram_256x128`` (replay state), two ``fakeram_256x64`` (release
+       buffer), ``fakeram7_64x21`` (stream configuration)
+   * - top
+     - ``ide_rx``
+     - 1
+     - 12,000 of its own
+     - four ``fakeregfile_128x64`` (key table), one ``fakeram_256x64``
+       (event log)
+
+That makes about 116,000 cells and 21 macros. Each macro is reached only
+through a wrapper, which also holds its BIST collar. Simulation uses the
+project's own model of each macro type, with the pins of its LEF and plain
+overwrite on write, because the installed models OR each write into the old
+word (finding R3 of *ide_rx design review*).
+
+A partition handles one port. Its units, in data-flow order, are:
+
+#. ``rx_ingress`` registers the beat and returns credits.
+#. ``parser`` marks each beat as header, counter, stored or MAC, and checks
+   the framing and the group rules.
+#. ``stream_cfg`` reads the stream's configuration at beat 0 and keeps the 64
+   insecure flags.
+#. ``replay_check`` reads and updates the sub-stream's replay state at beat 1.
+#. ``key_fetch`` gets the hash subkey H of the group's key slot from the top
+   and sends the group's mask request.
+#. ``ghash`` folds the stored beats of the group, one 16-byte block every two
+   cycles.
+#. ``tag_check`` holds the returned masks and compares each finished tag with
+   its MAC.
+#. ``release_buf`` stores the released beats and TLP descriptors in arrival
+   order and decides each group at the head.
+#. ``sw_egress`` drives the switch-core port.
+#. ``port_link`` registers the key, mask, event, configuration and BIST links
+   at the partition pins.
+#. ``port_bist`` runs March C- on the partition's four macros.
+
+The top holds the key table, the mask arbiter toward the crypto cluster, the
+event log, the register port, the BIST controller, the TAP, the reset
+synchronizers and its own scan segments.
+
+
+Clocks and modes
+================
+
+========  ====================================  =======================  ==================================================
+Clock     Port                                  Period                   Domain
+========  ====================================  =======================  ==================================================
+core      ``clk_core`` (partition pin ``clk``)  1.0 ns, 5.0 ns in shift  four partitions, key table, event log, mask
+                                                                         arbiter, BIST controller
+register  ``clk_reg``                           5.0 ns                   register port and its side of the register
+                                                                         crossing
+test      ``tck``                               20.0 ns                  TAP controller and its data registers
+========  ====================================  =======================  ==================================================
+
+The three clocks are asynchronous to each other in every mode but shift. In
+shift the tester drives ``clk_core`` and ``clk_reg`` from one 200 MHz source,
+so the constraints time them together, and lockup latches make the chain
+crossings between them safe. Timing must close at SS, 0.63 V and 100 C with 5%
+OCV, and hold also at FF, with 30 ps of setup and 10 ps of hold uncertainty.
+Skew across the hierarchy is at most 100 ps.
+
+=======  =============  ===========  =============  =============================================
+Mode     ``test_mode``  ``scan_en``  ``bist_mode``  Clocks (ns)
+=======  =============  ===========  =============  =============================================
+func     0              0            0              core 1.0, register 5.0, tck 20
+shift    1              1            0              core and register 5.0 from one source, tck 20
+capture  1              0            0              core 1.0, register 5.0, tck 20
+bist     0              0            1              core 1.0, register 5.0, tck 20
+tap      free           0            free           core 1.0, register 5.0, tck 20
+=======  =============  ===========  =============  =============================================
+
+``test_mode`` comes from the TAP's TEST_MODE register and ``bist_mode`` from a
+core-domain register in the BIST controller. Each reaches the logic through a
+named buffer, ``u_test_mode_buf`` and ``u_bist_mode_buf``, in the top and in
+each partition, and the constraints of a mode hold the output pin of that
+buffer by case analysis. ``scan_en`` is a top port and is held the same way.
+In tap mode ``test_mode`` and ``bist_mode`` are left free, because the TAP is
+changing them. The partitions have the first four modes.
+
+Signals cross between the domains only at these places:
+
+======================================  ================  ==================================================
+Crossing                                From, to          How
+======================================  ================  ==================================================
+register access                         register to core  request and acknowledge levels, each through two
+                                                          flops, with address and data held stable
+core reset seen by the register domain  core to register  a flag cleared asynchronously by ``rst_core_n``
+                                                          and released through two flops
+``bist_mode`` in STATUS                 core to register  two flops
+BIST request                            test to core      two flops
+BIST all done                           core to test      two flops, and the result fields are static once
+                                                          done is set
+======================================  ================  ==================================================
+
+
+Resets
+======
+
+There is one reset for each clock: ``rst_core_n``, ``rst_reg_n`` and
+``trst_n``, all active low. The first two are asserted asynchronously and
+released through a two-flop synchronizer in their own domain. Everything past
+the synchronizer uses a synchronous reset, because ASAP7 has no scan flop with
+an asynchronous reset. Each partition's ``rst_n`` pin is driven by a top flop
+that holds a registered copy of the synchronized core reset. In test mode the
+synchronizers pass the reset input straight through, so the tester controls
+it directly.
+
+The TAP is the exception. IEEE 1149.1 requires ``trst_n`` to force
+Test-Logic-Reset without TCK, so the TAP controller, its instruction register,
+the test-mode register and the BIST request bit use flops with an asynchronous
+clear on ``trst_n``. They are on no scan chain.
+
+Memories are never reset. The replay state, stream configuration and key table
+keep their contents through a core reset, and are undefined after power-up and
+after BIST.
+
+Minimum lengths
+---------------
+
+==============  =========================================
+Reset           Minimum length
+==============  =========================================
+``rst_core_n``  8 ``clk_core`` cycles, on a running clock
+``rst_reg_n``   4 ``clk_reg`` cycles, on a running clock
+``trst_n``      10 ns, with or without TCK
+==============  =========================================
+
+A core reset reaches all core-domain flops within three ``clk_core`` edges of
+``rst_core_n`` falling. The synchronizer's output falls at once, the top's
+flops and the partition's registered reset take it at the first edge, and the
+partition's flops at the second. The third edge is margin for an input that
+falls close to an edge. Eight cycles hold the reset for more than twice that,
+and together with the two-edge release each flop sees at least eight edges in
+reset. The crossings out of the core domain need no more, because the register
+domain's view of the core reset is set asynchronously and the TCK domain only
+reads results that the reset clears.
+
+The register domain must leave its reset with the register crossing idle. When
+``rst_reg_n`` falls, the request toward the core domain falls at the first
+``clk_reg`` edge (5 ns). The core domain sees that after its two synchronizer
+stages and drops its acknowledge one edge later (3 ns at most), and the
+register domain's two stages see the acknowledge fall within two more
+``clk_reg`` edges (10 ns). That is 18 ns, inside four ``clk_reg`` cycles
+(20 ns), and the two-edge release of the register reset adds 10 ns of margin.
+
+``trst_n`` clears its flops asynchronously, so it needs no TCK edge. 10 ns is
+many times the clear pulse of these flops and leaves room for a slow edge from
+the board.
+
+A reset of one domain alone
+---------------------------
+
+A reset of one domain leaves the other domains running. No port accepts a
+transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Seen at
+     - ``rst_core_n`` alone
+     - ``rst_reg_n`` alone
+     - ``trst_n`` alone
+   * - receive ports
+     - ``rxP_active`` and ``rxP_credit`` are low by the third ``clk_core``
+       edge. Beats that arrive are discarded. ``rxP_active`` rises 160 to 170
+       cycles after ``rst_core_n`` rises, and 32 credits follow.
+     - No effect.
+     - No effect.
+   * - switch-core ports
+     - ``swP_valid`` is low by the third edge. A TLP in delivery is cut off
+       without ``swP_eop``, and all stored data is lost.
+     - No effect.
+     - No effect.
+   * - crypto cluster
+     - ``cx_req_valid`` is low from the first edge. A request withdrawn that
+       way was not accepted. A mask that returns afterwards for a request
+       from before the reset is discarded.
+     - No effect.
+     - No effect.
+   * - register port
+     - STATUS[0] reads 0. A core-domain access that is pending when
+       ``rst_core_n`` falls, or that starts while STATUS[0] is 0, completes
+       with ``reg_err``. Register-domain registers are served as usual.
+     - ``reg_ack`` and ``reg_err`` are low from the first ``clk_reg`` edge.
+       An access in progress is abandoned without an acknowledge. KEY_DATA0
+       to KEY_DATA3 clear to 0.
+     - No effect.
+   * - register crossing, core side
+     - It returns to idle, and never carries out after the reset an access
+       that was requested before it.
+     - It sees the request fall, finishes any access it had started and
+       drops its acknowledge.
+     - No effect.
+   * - TAP
+     - TAP state is kept. BIST results, the all-done bit and ``bist_mode``
+       clear.
+     - No effect.
+     - Test-Logic-Reset at once. IR holds IDCODE, ``test_mode`` and the BIST
+       request are 0, ``tdo`` is low.
+   * - core logic
+     - All state clears. Insecure flags are set, the event log is empty,
+       and mask sequence numbers restart at 0.
+     - Traffic goes on.
+     - Traffic goes on. A BIST run in progress finishes, and its results
+       can be read once ``trst_n`` is high again.
+
+A core-domain write that reached its target before a core reset may have taken
+effect even though it completes with ``reg_err``. The same holds for an access
+abandoned by a register reset, where a pop of the event log then loses its
+entry. Software repeats such an access.
+
+STATUS[0] falls as soon as ``rst_core_n`` falls and rises within four
+``clk_reg`` cycles after the core domain's synchronized reset is released.
+
+The three resets may be asserted and released in any order. Together, as at
+power-up, each domain behaves as if reset alone and each crossing starts idle.
+
+The first cycle after a reset
+-----------------------------
+
+* After ``rst_core_n`` rises, a beat on a receive port is discarded until
+  ``rxP_active`` is high, and a returned mask finds nothing outstanding and is
+  discarded. A core-domain register access completes with ``reg_err`` until
+  STATUS[0] reads 1, and is served normally from then on.
+* After ``rst_reg_n`` rises, a request that the host raises in the first
+  ``clk_reg`` cycle is held by the four-phase handshake and answered normally
+  once the register domain's reset is released.
+* After ``trst_n`` rises, IDCODE can be read at once, because the instruction
+  register already holds it.
+
+
+Packet framing
+==============
+
+Each TLP is a run of beats with ``rx_sop`` on the first and ``rx_eop`` on the
+last. ``rx_valid`` qualifies a beat, and the link layer sends a beat only when
+it holds a credit.
+
+============  ======  ======  =========================================================
+Beat          Stored  Hashed  Content
+============  ======  ======  =========================================================
+0 (sop)       no      no      IDE header: [5:0] stream, [7:6] sub-stream (0 to 2),
+                              [8] last in group, [63:9] reserved and ignored
+1             no      no      counter[63:0]
+2 to n-1      yes     yes     TLP header and payload, at least 2 beats
+MAC beat A    no      no      MAC[63:0], only in the last TLP of a group
+MAC beat B    no      no      {32'h0, MAC[95:64]}, with eop, only in the last TLP of a
+                              group
+============  ======  ======  =========================================================
+
+The upper 32 bits of MAC beat B are ignored. A minimum TLP is four beats, or
+six when it ends a group.
+
+A MAC group is the run of consecutive TLPs of one port up to and including the
+TLP with last-in-group set. A group holds at most 8 TLPs and at most 256
+stored beats (2 KB). Each TLP of a group must carry the first TLP's stream and
+sub-stream, and the counter of its j-th TLP (j from 0) must equal the first
+counter plus j, modulo 2^64.
+
+The following make a group fail as a whole, with the event given:
+
+=========================================================================  ==================
+Case                                                                       Event
+=========================================================================  ==================
+a TLP with fewer than 2 stored beats, a sop inside a TLP, or sub-stream 3  MALFORMED
+a ninth TLP, or a 257th stored beat                                        GROUP_BOUND
+a TLP with another stream or sub-stream, or a counter out of sequence      GROUP_INCONSISTENT
+=========================================================================  ==================
+
+A sop always starts a new TLP. A TLP cut short by a sop ends there, and its
+group ends with it when its header had last-in-group set. A beat outside any
+TLP is discarded, and it fails the group that is open, if there is one, as
+MALFORMED. Beats past a group bound are not stored and their credits return at
+once. The group still ends at its last-in-group TLP, so the port never waits
+for storage that a legal group could not free (finding R8).
+
+The consistency rule closes a hole in the authentication. Only the first TLP's
+counter goes to the crypto cluster, and counters are not hashed, so without
+the rule a replayed group whose second counter was changed to a fresh value
+would match its tag and pass the replay check (case C1). With it, all
+counters of a group are bound to the first one, which the mask covers.
+
+
+Authentication
+==============
+
+GHASH and the length block
+--------------------------
+
+Multiplication in GF(2^128) follows NIST SP 800-38D, section 6.3. Bit 127 of a
+block is its leftmost bit and the coefficient of x^0, and R is 0xE1 followed by
+120 zero bits. With Y0 = 0, each block Xi gives Yi = (Y(i-1) xor Xi) * H, where
+H is the key-table entry of the group's key slot.
+
+There is no AAD. The data of a group is the stored beats of its TLPs in order.
+Each TLP's stored beats are padded with one zero beat when their count is odd,
+and consecutive pairs form the blocks, the earlier beat in bits 127:64. A
+length block {64'd0, 64 times the group's stored beats} ends the group. The
+pad beats are not counted.
+
+For example, a group of two TLPs, the first with stored beats b0, b1 and b2 and
+the second with c0 and c1, is hashed as four blocks:
+
+=====  ===========  ==================================
+Block  Bits 127:64  Bits 63:0
+=====  ===========  ==================================
+X1     b0           b1
+X2     b2           0 (pad)
+X3     c0           c1
+X4     0            320 (five stored beats of 64 bits)
+=====  ===========  ==================================
+
+The tag is T = GHASH xor mask, where the mask is the 128-bit value that the
+crypto cluster returned for the group. The group's MAC matches when T[127:32]
+equals MAC[95:0]. The low 32 mask bits are unused.
+
+Key slot and mask
+-----------------
+
+The key slot is read from the configuration of the group's first TLP. The
+partition looks H up in the top's key table as soon as that read is done, and
+sends the same slot with the group's mask request at beat 1 of the first TLP,
+together with the stream, sub-stream and first counter. H and the mask
+therefore always come from one key, even across a re-key (finding R4).
+
+The GHASH multiplier is digit-serial, 128 by DIGIT_WIDTH bits. DIGIT_WIDTH is
+64, so a block takes two cycles. The digit step with its accumulate and
+reduction cannot be pipelined, because each digit depends on the accumulator,
+and at about 0.8 ns at the slow corner in low-threshold cells (estimate) it is
+the partition's critical loop. DIGIT_WIDTH may be set from 32 to 64, and at 32
+the line rate halves. A queue of stored beats ahead of the multiplier absorbs
+the key lookup, and two H registers let the next group's lookup overlap the
+current group's hashing.
+
+
+Replay window
+=============
+
+Each index {stream[5:0], sub-stream[1:0]} has a 128-bit state in the
+256x128 macro, the high-water counter hw in bits 127:64 and a 64-entry bitmap
+in bits 63:0. Bitmap bit i set means that counter hw - i was accepted.
+Software initializes the entries after power-up and after BIST, and all zeros
+is the normal initial state.
+
+A TLP with counter c is checked at beat 1:
+
+* c > hw is accepted. The bitmap becomes 1 when c - hw is 64 or more, and
+  (bitmap << (c - hw)) | 1 otherwise, and hw becomes c.
+* c <= hw with d = hw - c is TOO_OLD when d is 64 or more, and DUPLICATE when
+  bitmap bit d is set. Otherwise it is accepted and bit d is set.
+
+A TLP that reaches beat 1 with a valid sub-stream is always checked and updates
+its window, including a TLP past a group bound. A rejected TLP is removed from
+its group at release with its own event, and the rest of the group is still
+judged by its tag. The window is updated when the TLP is checked and is not
+rolled back when its group fails. The failed group makes its stream insecure
+instead.
+
+Starting from all zeros, the counters 5, 6 and 7 run as follows:
+
+=======  =================  ========  =====================
+Counter  Verdict            hw after  Bitmap after
+=======  =================  ========  =====================
+5        accepted           5         0x1
+6        accepted           6         0x3
+7        accepted           7         0x7
+7        DUPLICATE          7         0x7
+3        accepted (d = 4)   7         0x17
+100      accepted           100       0x1
+36       TOO_OLD (d = 64)   100       0x1
+37       accepted (d = 63)  100       0x8000_0000_0000_0001
+=======  =================  ========  =====================
+
+The replay macro has a single port. The pipeline reads the state in the cycle
+after beat 1 and writes it back a fixed number of cycles later. The next TLP
+of the same sub-stream can be checked four cycles after the previous one,
+before that write-back has reached the macro. The read index is therefore
+compared with the indices of the updates still in flight, and the newest
+in-flight state replaces the macro's read data. This is the address comparison
+that the RC4 unit of *Embedded Implementation of IEEE802.11i Cipher
+Algorithms* (section 3.2) uses on its single-port state memory. Each TLP is thus
+checked against a state that includes the updates of all TLPs before it on the
+port.
+
+A TLP uses at most one read and one write of the macro, and a TLP is at least
+four beats long, so at least half of the macro's cycles are free. Register
+accesses use those free cycles, and the pipeline has priority.
+
+
+Stream configuration and re-keying
+==================================
+
+Each partition has one 21-bit configuration word for each of its 64 streams,
+in the 64x21 macro. Bit 0 enables the stream, bits 8:1 hold its key slot and
+bits 20:9 are stored and read back without effect. The pipeline reads the word
+at beat 0 of each TLP, and only the register port writes it. A group whose
+first TLP's stream is not enabled fails with STREAM_DISABLED.
+
+Beside the macro each partition keeps 64 insecure flags, one for each stream.
+They are all set by a core reset, so all streams are insecure until their
+configuration is written. A group failure sets its stream's flag.
+
+A register write of a stream's configuration is a re-key. It clears the
+stream's flag, but only once every group that had begun arriving before the
+write has left the release buffer. A group has begun arriving when its first
+TLP's configuration was read in or before the cycle of the write. Without the
+deferral, groups of the old key queued behind a failed one would be released
+as soon as software re-keyed the stream (case C4). A re-key with no such group
+in the buffer clears the flag at once. Each port takes one re-key at a time,
+and a second configuration write while one is pending completes with
+``reg_err`` and changes nothing. Software retries it.
+
+
+Release and events
+==================
+
+Release is in arrival order. A group at the head of the release buffer is
+released when its tag matched, it has no group error and its stream's insecure
+flag is clear at that moment. Its TLPs that failed the replay check are
+removed, each with its own DUPLICATE or TOO_OLD event in TLP order. Any other
+group is skipped as a whole with one event, and its stream's flag is set.
+Because the decision is taken at the head, all groups behind a failed one on
+the same stream are caught (finding R2).
+
+When a skipped group has several faults, its event is the first of MALFORMED,
+GROUP_BOUND, GROUP_INCONSISTENT, STREAM_DISABLED, TAG_MISMATCH and INSECURE.
+INSECURE is used when only the flag was set. A group event carries the first
+TLP's stream, sub-stream and counter. Fields that never arrived read as zero.
+
+Released TLPs leave on the switch-core port as their stored beats only, with
+``sw_sop`` on the first and ``sw_eop`` on the last, one beat per cycle while
+``sw_ready`` is high. The IDE header, counter and MAC beats are not passed on.
+
+Events are produced at the head, in order, at most one per cycle per port. The
+top gives each port a 4-entry queue and writes the events into the 256-entry
+event log, one a cycle, taking the ports in turn. When the log holds 256
+unread entries, or a port's queue is full, the new event is lost and the
+16-bit overflow count goes up by one, saturating. Entries are never
+overwritten before they are read, so a read is never torn. A register pop has
+priority over a log write for the cycle it needs, and the event waits in its
+queue.
+
+
+Credits and line rate
+=====================
+
+Credits and rx_active
+---------------------
+
+``rxP_active`` is low while the partition is in reset, in BIST, and for 160
+cycles after the partition's reset ends. While it is low no credit is
+returned, arriving beats are discarded, and the link layer clears its own
+credit count. When it rises, the port returns its 32 initial credits one a
+cycle, each a one-cycle pulse on ``rxP_credit``. After that it returns one
+credit for each beat it has taken in, at most one a cycle, while its stores
+can hold everything that the credits then held by the link layer could bring:
+buffer beats, TLP descriptors, groups and mask requests. The link layer never
+holds more than 32 credits. A reset of the core domain alone therefore neither
+strands nor doubles credits (finding R5).
+
+When the switch core stalls, the port withholds credits as its stores fill,
+and nothing is lost (case C2). Malformed traffic can open more TLPs and groups
+per beat than legal traffic, and the port then withholds credits sooner.
+
+Crypto quiet period
+-------------------
+
+Mask requests carry a 6-bit sequence number that restarts at 0 after a core
+reset. Without a pause, a mask requested before a reset could return after it
+and be taken for a new group with the same number (case C3). The crypto
+cluster returns each mask within 128 cycles of accepting its request, and a
+request is accepted at the latest at the first core edge of the reset. The
+partition's reset then lasts at least 10 more edges, and ``rxP_active`` stays
+low for 160 cycles after it, so the first new request leaves at least 170
+cycles after the last old acceptance. All old masks have returned by then, and
+the partition, with nothing outstanding, discards it. The 32 cycles over 128
+cover the top's mask pipelines with margin.
+
+Line-rate argument
+------------------
+
+Each port must take one beat per cycle (8 bytes per cycle) without
+withholding a credit, for any legal traffic mix, while ``sw_ready`` is high
+and masks return within 64 cycles of acceptance.
+
+The hashing keeps pace by construction. A TLP with k stored beats spends k + 2
+cycles on the link and at most k + 1 in the multiplier, because its header and
+counter beats are not hashed and pay for its pad. A group's length block takes
+two cycles, paid for by its two MAC beats.
+
+The stores are sized from two worst legal mixes:
+
+* Mix A is back-to-back one-TLP groups of minimum size, six beats each. Each
+  group waits for its mask, which arrives at most 96 cycles after its first
+  beat. That is beat 1, about 3 cycles out through the top (estimate), 8 to
+  be accepted, 64 to return and about 3 back, with the compare and margin on
+  top. About 16 groups are waiting at any time.
+* Mix B is a group of 256 stored beats followed by minimum TLPs at line rate.
+  Its tag must be known within 16 cycles of its last beat, and it drains in
+  256 cycles. Meanwhile, 272 cycles of minimum TLPs arrive behind it, at most 64
+  TLPs in 8-TLP groups (4.25 beats each) or 46 groups of one TLP (6 beats
+  each). This is the case of finding R1.
+
+On top of what is waiting, each store keeps room for what the link layer's
+credits, at most 32, could still bring. That is 32 stored beats, 8 TLPs, 6
+groups and 6 mask requests.
+
+=========================  =====  ========  ===================  =========  ===========
+Store                      Mix A  Mix B     Room for 32 credits  Needed     Provided
+=========================  =====  ========  ===================  =========  ===========
+buffer beats               32     256 + 16  32                   about 304  512
+TLP descriptors            16     64 + 1    8                    73         at least 73
+groups                     16     46 + 1    6                    53         at least 53
+mask requests outstanding  14     14        6                    20         32
+=========================  =====  ========  ===================  =========  ===========
+
+The buffer's 512 beats come from the two 256x64 macros, interleaved by beat
+address so that a write and a read can proceed in the same cycle, and the 208
+beats over the need are margin. The 32 mask entries still cover mix A when
+masks take the full 128 cycles (about 24 outstanding plus 6). Only stored
+beats use the buffer, so a 2 KB group of header-only TLPs counts as its stored
+beats, not its bytes (finding R12).
+
+The credit loop, from a beat at ``rxP_data`` back to the link layer and its
+next beat, must be shorter than 32 cycles. The block's part is at most 4
+cycles while its stores have room.
+
+The workload run offers back-to-back minimum one-TLP groups on all four ports
+and prints ``FIGURE port_bytes_per_cycle X``, the lowest port's accepted link
+bytes per cycle over the measurement window after warm-up. The goal is at
+least 8.0. The mixed run checks the same rate for mix B by assertion, and the
+workload run also gives the activity for power.
+
+
+Crypto cluster
+==============
+
+The partition sends one mask request for each group. The top's mask arbiter
+queues up to 32 requests for each port, serves the ports in turn and presents
+each request on ``cx_req_*`` with the tag {port[1:0], seq[5:0]}. Returns carry
+the tag back, and the top routes mask bits 127:32 to the port that
+``cx_rsp_tag[7:6]`` names. A return whose tag is not outstanding is
+discarded. A partition holds at most 32 outstanding requests, so its queue in
+the top never overflows, and a 6-bit sequence number is never reused while
+outstanding.
+
+The cluster must keep to this contract:
+
+======================================  ==================================================================
+Rule                                    Bound
+======================================  ==================================================================
+accepting a request (``cx_req_ready``)  within 8 cycles of its presentation
+returning its mask                      within 128 cycles of acceptance, in any order, at most one a cycle
+back-pressure on returns                none, the block takes every return
+line rate                               needs returns within 64 cycles of acceptance
+======================================  ==================================================================
+
+Between 64 and 128 cycles the block stays correct but may withhold credits.
+A late return beyond 128 cycles after a core reset can be taken for a new
+group, so the 128-cycle bound is a correctness rule, not a performance goal.
+
+
+Key table
+=========
+
+The key table holds 256 hash subkeys of 128 bits in four two-clock 128x64
+register files. Slot bit 7 selects the bank, each bank is two macros holding
+the low and high 64 bits, and slot bits 6:0 address them. Both clocks of each
+register file come from the core clock tree, because register writes are
+crossed into the core domain anyway and BIST must run both ports at 1.0 GHz.
+
+Software stages a subkey in KEY_DATA0 to KEY_DATA3 and commits it with the
+slot number, which writes both halves in one cycle. A lookup of the slot being
+written in that cycle waits one cycle, so it returns the new key, and no
+lookup ever sees half a key (finding R9). Each bank serves the four partitions
+round robin. An uncontended lookup returns H within 6 cycles, counted from the
+request leaving the partition's boundary register to the key arriving in it.
+
+
+Register port
+=============
+
+The register port is a 32-bit request and acknowledge interface on
+``clk_reg`` with a four-phase handshake. Registers of the register domain are
+answered there. A core-domain access crosses through a request and acknowledge
+pair of synchronizers with its address and data held stable, and the four
+phases ensure that only one access is in flight. An access completes with
+``reg_err`` and no effect when its address is undefined, when it reads a
+write-only or writes a read-only register, when its target's domain is in
+reset, or when it reaches a partition, the key table or the event log during
+BIST. An access completes within 32 ``clk_reg`` cycles. The register map
+and the outcome wherever requests meet are given in *ide_rx interface*.
+
+
+BIST
+====
+
+The BIST controller takes the request bit from the TAP's BIST register through
+a synchronizer. While the request is 1 and the core domain is out of reset, it
+sets ``bist_mode``. Each partition then drops ``rx_active``, discards its
+incomplete last group without an event, and lets its complete groups leave,
+released or dropped. It raises ``bist_idle`` when its buffer is empty and it
+has no key lookup or mask request outstanding. Discarding the incomplete group
+matters, because with ``rx_active`` low its last beats never come, and BIST
+would never start (case C5). The drain needs the switch core to accept data.
+
+When all four partitions are idle, the controller pulses ``bist_start`` to the
+partitions and starts its own five macros, so all 21 macros run together. Each
+macro, with both ports of each register file, gets March C- with a solid
+background:
+
+    up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+That is 10 operations for each address, 2,560 cycles for the 256-deep macros,
+1,280 for the register files and 640 for the 64x21. Each macro reports done,
+fail and the address of its first failing read (8 bits, zero-extended for
+shallower macros), and the TAP's BIST register shows them all.
+
+The run length is well inside the 50,000 cycles of the requirement. With TCK at
+50 MHz a TCK cycle is 20 core cycles, so loading the instruction takes about
+300 core cycles and each pass through the 212-bit BIST register about 4,400.
+The drain takes at most about 1,000 cycles with the switch core ready
+(estimate) and the March run 2,560. Request, run and read-back together come
+to about 12,700 core cycles.
+
+BIST leaves the memories' contents undefined and is left only through a core
+reset. The request bit must be 0 before that reset ends, or BIST starts again.
+Software then reloads keys, configuration and replay state.
+
+
+TAP
+===
+
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register and the
+instructions BYPASS, IDCODE, TEST_MODE and BIST. The instruction register
+resets to IDCODE and captures 0001. TDI and TMS are sampled on the rising edge
+of TCK, and ``tdo`` changes on the falling edge. Outside Shift-IR and Shift-DR
+``tdo`` is low. The TAP is on no scan chain, so it holds ``test_mode`` through
+shift. There is no boundary-scan register. The data registers, IDCODE fields
+and the BIST register's layout are in *ide_rx interface*.
+
+
+Scan
+====
+
+There are 32 scan chains, each from a ``scan_in`` port to the ``scan_out``
+port of the same number. A chain starts with a segment of top flops, passes a
+lockup latch in the top, runs through one of the 32 partition segments (8 in
+each partition, all of equal length), and ends at a second lockup latch in the
+top's east column beside its ``scan_out`` port. The exit latch stands there,
+and not inside the partition, so that the 520 um leg back from ``u_port0`` gets
+a full shift cycle instead of half a cycle (finding R14). A change from
+register-clock to core-clock flops inside a top segment gets another lockup
+latch. The top segments have equal lengths, so the chains are within 2% of one
+length, and they are ordered from placement.
+
+No TCK-domain flop and no reset-synchronizer flop is on a chain. The macros
+are not scanned, and BIST covers them. Clock gates pass the clock while
+``scan_en`` is high.
+
+Scan wire is counted as the stitching nets, the lockup-latch nets and the legs
+between the east edge and the partitions, with the ``scan_en`` tree reported
+beside them. The legs alone come to about 20 mm and the stitching to 13 to
+26 mm, against roughly 600 to 800 mm of routed signal wire (estimates), which
+puts the 4% target at risk (finding R11). The ratio is therefore measured from
+the first global route.
+
+
+Floorplan
+=========
+
+The die is a 6:1 strip with its long side east-west, between the die-to-die
+adapters on the south and the switch core on the north. From west to east it
+holds a west column of top cells (the crypto-cluster interface registers),
+``u_port0``, ``u_port1``, the mid-strip top region, ``u_port2``, ``u_port3``,
+and an east column (register port, TAP and scan pins with their first
+registers). ``u_port0`` and ``u_port1`` are placed R0 and ``u_port2`` and
+``u_port3`` MY, so each partition's inner edge faces the mid-strip.
+
+Macro sizes come from their LEF:
+
+======================  ============  ==========  =====
+Macro                   Size (um)     Area (um2)  Count
+======================  ============  ==========  =====
+``fakeram_256x128``     16.72 x 84.0  1,404.5     4
+``fakeram_256x64``      16.72 x 42.0  702.2       9
+``fakeram7_64x21``      5.51 x 11.2   61.7        4
+``fakeregfile_128x64``  8.36 x 33.6   280.9       4
+======================  ============  ==========  =====
+
+A partition holds 2,871 um2 of macros. At about 0.155 um2 a cell (estimate),
+its 26,000 cells take about 4,030 um2, so 54% utilization, counted as cells,
+taps and macros over the core area, needs about 12,780 um2. The upright 84 um
+macros with 7 um above and below set the height at 98 um, which gives a
+partition of about 130 um by 98 um.
+
+The strip is a partition's height plus a corridor of about 2 um along the
+north and south edges, 102 um, and six times that long, about 610 um. The four
+partitions take 520 um of the length, and the rest is shared as follows
+(estimates, to be corrected by the first synthesis):
+
+===========  ==================  =======================================================
+Region       Width (um)          Holds
+===========  ==================  =======================================================
+west column  8                   crypto-cluster interface registers, 227 pins
+mid-strip    64                  key table, event log, mask arbiter, BIST controller,
+                                 clock entry
+east column  8                   register port, TAP, scan exit latches, 156 pins
+channels     6 x 2               between neighbours, at most 10 um each
+corridors    2, north and south  repeaters and pipeline flops for top nets, at most 10
+                                 um each
+===========  ==================  =======================================================
+
+The top's own cells and macros come to about 3,690 um2 (estimate), which the
+mid-strip holds at about 55% once the columns take their share. The strip's
+area is about 0.062 mm2.
+
+Inside a partition, the release-buffer pair stands at the outer edge and the
+replay-state macro in a column beside the parser, with the GHASH and link
+logic between it and the inner edge. The macros' pins are all on one long edge
+in M4, and each macro is oriented so that its pins face the logic it serves.
+The ``rx_`` pins are on the partition's south edge below it, the ``sw_`` pins
+on its north edge, and all link, test and clock pins on its inner edge. The
+inner edge holds about 530 pins over 98 um, about one pin every four M4
+tracks. Top nets cross the partitions on M6 and M7. Macro placement, pin order
+and this arrangement are confirmed at the first placement from the congestion
+map.
+
+The partitions route M1 to M5 and keep their supply straps to M5. The top
+routes M1 to M7 and carries supply on M6 to M9. SLVT cells are at most 35% of
+the cells, and hold buffers under 10% of the cell area.
+
+
+Clock tree
+==========
+
+The core clock enters mid-strip on the south edge. Its tree reaches the four
+partition clock pins and the top's sinks with a flat skew of at most 100 ps.
+The register clock and TCK enter on the east edge and serve only the east
+column and the register crossing.
+
+Macro clock pins are balanced to within about 20 ps of the flops that launch
+into them, and those flops stand beside the macro pins. At the top about 650
+macro inputs each need two hold buffers at zero skew, and one more for every
+17 ps that a macro's clock lags its launching flops, so at 35 ps the top would
+pass 10% of its cell area in hold buffers (finding R13).
+
+
+Power and supply
+================
+
+Macro power at full load, as the requirements count it:
+
+=======  =======  =====  ==
+Macro    mW each  Count  mW
+=======  =======  =====  ==
+256x128  6        4      24
+256x64   4        9      36
+128x64   2        4      8
+64x21    1        4      4
+total             21     72
+=======  =======  =====  ==
+
+Each partition has 15 mW of macros and the top 12 mW. At 1.25 times full load
+the macros alone draw 90 mW, about 1.45 W/mm2 over the strip. Logic power
+comes from the workload run's activity on the routed design.
+
+Supply comes from bumps on a 50 um grid, VDD and VSS in a checkerboard, so the
+strip has about 24 bump sites, 12 for each rail, one per 5,000 um2 of each
+rail. The macros alone put about 11 mA on each VDD bump at 1.25 times full load
+and 0.7 V (estimate). M8 and M9 carry supply only.
+
+The static drop limit is 3% of each rail at 1.25 times full-load power, which
+is 2.4% at the workload's power. The drops of the two levels add, so the limit
+is shared:
+
+=======================================  =====  ========
+Level                                    Share  At 0.7 V
+=======================================  =====  ========
+top, bumps to partition supply pins      2.1%   14.7 mV
+partition, its supply pins to its cells  0.3%   2.1 mV
+=======================================  =====  ========
+
+Scaled from the platform's measurements, the macros alone would take about
+2.4% at 1.25 times load at the top with one feed point for each bump. The top
+therefore gets most of the budget, and each bump feeds the straps over its
+whole pad (finding R10). The grid is sized from a drop analysis on the first
+floorplan with these powers.
+
+
+Targets measured by the project
+===============================
+
+The sign-off command does not measure these across the levels, so the
+project's own scripts do: utilization, SLVT share (at most 35%), flat skew
+across the hierarchy (at most 100 ps), hold-buffer area (under 10%), scan
+balance (within 2%), scan wire (under 4% of routed signal wire), pin sides,
+macro orientation and routing layers.
+
+
+Protocol models
+===============
+
+The replay and release rules are checked with two small Murphi models before
+the RTL is written. One models the messages between link layer, partition, top
+and crypto cluster at the smallest size at which requests collide. The other
+models the replay pipeline cycle by cycle with its macro, its in-flight updates
+and the forwarding stated above. ``make model`` runs them. Neither model has
+run at this revision.
