@@ -1,0 +1,23 @@
+// Simulation model of the 64x21 single-port SRAM macro
+module fakeram7_64x21 (
+  input  wire        clk,
+  input  wire        ce_in,
+  input  wire        we_in,
+  input  wire [5:0]  addr_in,
+  input  wire [20:0] wd_in,
+  output reg  [20:0] rd_out
+);
+
+  reg [20:0] memory [0:63];
+
+  // write overwrites the word, read data is registered
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      else
+        rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
