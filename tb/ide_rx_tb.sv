@@ -1,0 +1,2106 @@
+// Self-checking top-level testbench of ide_rx
+`timescale 1ns/1ps
+
+module ide_rx_tb;
+  import ide_rx_ref_pkg::*;
+
+  // clocks and resets
+  logic clk_core = 1'b0;
+  logic clk_reg = 1'b0;
+  logic tck = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+  logic trst_n = 1'b0;
+
+  // receive links
+  logic rx_valid [4];
+  logic rx_sop [4];
+  logic rx_eop [4];
+  logic [63:0] rx_data [4];
+  wire rx_credit [4];
+  wire rx_active [4];
+
+  // switch core
+  wire sw_valid [4];
+  wire sw_sop [4];
+  wire sw_eop [4];
+  wire [63:0] sw_data [4];
+  logic sw_ready [4];
+
+  // crypto cluster
+  wire cx_req_valid;
+  wire [7:0] cx_req_tag;
+  wire [7:0] cx_req_slot;
+  wire [5:0] cx_req_stream;
+  wire [1:0] cx_req_substream;
+  wire [63:0] cx_req_counter;
+  logic cx_req_ready = 1'b0;
+  logic cx_rsp_valid = 1'b0;
+  logic [7:0] cx_rsp_tag = '0;
+  logic [127:0] cx_rsp_mask = '0;
+
+  // register port
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire reg_ack;
+  wire reg_err;
+  wire [31:0] reg_rdata;
+
+  // scan and TAP
+  logic scan_en = 1'b0;
+  logic [31:0] scan_in = '0;
+  wire [31:0] scan_out;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  wire tdo;
+
+  ide_rx dut (
+    .clk_core(clk_core), .rst_core_n(rst_core_n), .clk_reg(clk_reg), .rst_reg_n(rst_reg_n),
+    .tck(tck), .tms(tms), .tdi(tdi), .trst_n(trst_n), .tdo(tdo),
+    .rx0_valid(rx_valid[0]), .rx0_sop(rx_sop[0]), .rx0_eop(rx_eop[0]), .rx0_data(rx_data[0]),
+    .rx0_credit(rx_credit[0]), .rx0_active(rx_active[0]),
+    .rx1_valid(rx_valid[1]), .rx1_sop(rx_sop[1]), .rx1_eop(rx_eop[1]), .rx1_data(rx_data[1]),
+    .rx1_credit(rx_credit[1]), .rx1_active(rx_active[1]),
+    .rx2_valid(rx_valid[2]), .rx2_sop(rx_sop[2]), .rx2_eop(rx_eop[2]), .rx2_data(rx_data[2]),
+    .rx2_credit(rx_credit[2]), .rx2_active(rx_active[2]),
+    .rx3_valid(rx_valid[3]), .rx3_sop(rx_sop[3]), .rx3_eop(rx_eop[3]), .rx3_data(rx_data[3]),
+    .rx3_credit(rx_credit[3]), .rx3_active(rx_active[3]),
+    .sw0_valid(sw_valid[0]), .sw0_sop(sw_sop[0]), .sw0_eop(sw_eop[0]), .sw0_data(sw_data[0]),
+    .sw0_ready(sw_ready[0]),
+    .sw1_valid(sw_valid[1]), .sw1_sop(sw_sop[1]), .sw1_eop(sw_eop[1]), .sw1_data(sw_data[1]),
+    .sw1_ready(sw_ready[1]),
+    .sw2_valid(sw_valid[2]), .sw2_sop(sw_sop[2]), .sw2_eop(sw_eop[2]), .sw2_data(sw_data[2]),
+    .sw2_ready(sw_ready[2]),
+    .sw3_valid(sw_valid[3]), .sw3_sop(sw_sop[3]), .sw3_eop(sw_eop[3]), .sw3_data(sw_data[3]),
+    .sw3_ready(sw_ready[3]),
+    .cx_req_valid(cx_req_valid), .cx_req_tag(cx_req_tag), .cx_req_slot(cx_req_slot),
+    .cx_req_stream(cx_req_stream), .cx_req_substream(cx_req_substream), .cx_req_counter(cx_req_counter),
+    .cx_req_ready(cx_req_ready),
+    .cx_rsp_valid(cx_rsp_valid), .cx_rsp_tag(cx_rsp_tag), .cx_rsp_mask(cx_rsp_mask),
+    .reg_req(reg_req), .reg_we(reg_we), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack), .reg_err(reg_err), .reg_rdata(reg_rdata),
+    .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out)
+  );
+
+  // register map
+  localparam bit [15:0] ADDR_ID = 16'h0000;
+  localparam bit [15:0] ADDR_STATUS = 16'h0004;
+  localparam bit [15:0] ADDR_KEY_DATA0 = 16'h0010;
+  localparam bit [15:0] ADDR_KEY_COMMIT = 16'h0020;
+  localparam bit [15:0] ADDR_EVT_STATUS = 16'h0030;
+  localparam bit [15:0] ADDR_EVT_LO = 16'h0034;
+  localparam bit [15:0] ADDR_EVT_HI = 16'h0038;
+
+  // TAP instructions
+  localparam bit [3:0] IR_IDCODE = 4'b0001;
+  localparam bit [3:0] IR_TEST_MODE = 4'b0010;
+  localparam bit [3:0] IR_BIST = 4'b0011;
+  localparam bit [3:0] IR_BYPASS = 4'b1111;
+  localparam int BIST_DR_LENGTH = 212;
+
+  // run control
+  string test_name;
+  int seed;
+  real core_period_ns;
+  longint watchdog_cycles;
+  ref_model model;
+  ref_random bench_rng;
+  int error_count = 0;
+  longint cycle = 0;
+  bit trace_crypto = 1'b0;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 40) begin
+      $display("BENCH FAIL %s (test %s, time %0t, core cycle %0d)", message, test_name, $realtime, cycle);
+    end
+  endfunction
+
+  function automatic string hex64(bit [63:0] value);
+    return $sformatf("%016h", value);
+  endfunction
+
+  // plusargs and clocks
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 1.0;
+    end
+    trace_crypto = $test$plusargs("trace_crypto");
+  end
+
+  // Phases differ per seed, because the three clocks are asynchronous
+  initial begin
+    real phase;
+    #0.001;
+    phase = 0.05 + 0.013 * (seed % 29);
+    #(phase);
+    forever begin
+      #(core_period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    real phase;
+    #0.001;
+    phase = 0.37 + 0.171 * (seed % 23);
+    #(phase);
+    forever begin
+      #2.5;
+      clk_reg = ~clk_reg;
+    end
+  end
+
+  initial begin
+    real phase;
+    #0.001;
+    phase = 1.3 + 0.77 * (seed % 17);
+    #(phase);
+    forever begin
+      #10.0;
+      tck = ~tck;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Link layer: one credit counter per port, cleared while rx_active is low
+
+  int credits [4];
+  bit link_enable [4];
+  int link_gap_percent [4];
+  bit link_was_active [4];
+  bit link_in_group [4];
+  int link_group [4];
+  longint link_beats [4];
+  longint link_stall_cycles [4];
+  longint link_max_stall [4];
+  longint link_stall_run [4];
+  bit stall_check [4];
+  longint checked_stalls [4];
+  longint first_checked_stall [4];
+  longint window_start_cycle;
+  longint window_end_cycle;
+  longint window_beats [4];
+  int abandoned_groups [4][$];
+  bit partial_group_dropped [4];
+  longint group_end_cycle [int];
+  longint active_fall_cycle [4];
+  longint active_rise_cycle [4];
+  longint reset_rise_cycle;
+  int initial_credit_count [4];
+
+  initial begin
+    for (int p = 0; p < 4; p++) begin
+      rx_valid[p] = 1'b0;
+      rx_sop[p] = 1'b0;
+      rx_eop[p] = 1'b0;
+      rx_data[p] = '0;
+      sw_ready[p] = 1'b1;
+      credits[p] = 0;
+      link_enable[p] = 1'b1;
+      link_gap_percent[p] = 0;
+      link_was_active[p] = 1'b0;
+      link_in_group[p] = 1'b0;
+      link_beats[p] = 0;
+      link_stall_cycles[p] = 0;
+      link_max_stall[p] = 0;
+      link_stall_run[p] = 0;
+      stall_check[p] = 1'b0;
+      checked_stalls[p] = 0;
+      window_beats[p] = 0;
+    end
+    window_start_cycle = -1;
+    window_end_cycle = -1;
+  end
+
+  always @(posedge clk_core) begin
+    for (int p = 0; p < 4; p++) begin
+      link_beat_t beat;
+      ref_group group;
+      bit ready;
+      if (model == null) begin
+        rx_valid[p] <= 1'b0;
+      end else if (rx_active[p] !== 1'b1) begin
+        if (link_was_active[p]) begin
+          // abandon the group in progress and everything queued behind it
+          active_fall_cycle[p] = cycle;
+          partial_group_dropped[p] = link_in_group[p];
+          if (link_in_group[p]) begin
+            abandoned_groups[p].push_back(link_group[p]);
+          end
+          while (model.ports[p].link_queue.size() > 0) begin
+            beat = model.ports[p].link_queue.pop_front();
+            if (beat.group_start && !(link_in_group[p] && beat.group_id == link_group[p])) begin
+              abandoned_groups[p].push_back(beat.group_id);
+            end
+          end
+          link_in_group[p] = 1'b0;
+        end
+        link_was_active[p] = 1'b0;
+        if (rx_credit[p] === 1'b1) begin
+          fail($sformatf("port %0d returned a credit while rx_active is low", p));
+        end
+        credits[p] = 0;
+        rx_valid[p] <= 1'b0;
+        link_stall_run[p] = 0;
+      end else begin
+        if (!link_was_active[p]) begin
+          active_rise_cycle[p] = cycle;
+          initial_credit_count[p] = 0;
+          if (rst_core_n && cycle - reset_rise_cycle < 160) begin
+            fail($sformatf("port %0d rx_active rose %0d cycles after the core reset, within the quiet period",
+                           p, cycle - reset_rise_cycle));
+          end
+        end
+        link_was_active[p] = 1'b1;
+        if (rx_credit[p] === 1'b1) begin
+          credits[p]++;
+          initial_credit_count[p]++;
+        end
+        if (credits[p] > 32) begin
+          fail($sformatf("port %0d link holds %0d credits, more than 32", p, credits[p]));
+          credits[p] = 32;
+        end
+        ready = 1'b0;
+        if (link_enable[p] && model.ports[p].link_queue.size() > 0) begin
+          beat = model.ports[p].link_queue[0];
+          ready = 1'b1;
+          if (beat.mac_beat) begin
+            group = model.find_group(beat.group_id);
+            if (group.lazy && !group.lazy_resolved) begin
+              ready = 1'b0;
+            end
+          end
+          if (link_gap_percent[p] > 0 && bench_rng.chance(link_gap_percent[p])) begin
+            ready = 1'b0;
+          end
+        end
+        if (ready && credits[p] > 0) begin
+          beat = model.ports[p].link_queue.pop_front();
+          if (beat.mac_beat) begin
+            group = model.find_group(beat.group_id);
+            beat.data = beat.mac_high ? {32'd0, group.mac[95:64]} : group.mac[63:0];
+          end
+          if (trace_crypto && (beat.group_start || beat.group_end || beat.mac_beat)) begin
+            $display("port %0d group %0d %s at cycle %0d", p, beat.group_id,
+                     beat.group_start ? "first beat" : (beat.mac_beat ? "MAC beat" : "last stored beat"), cycle);
+          end
+          if (beat.group_start) begin
+            group = model.find_group(beat.group_id);
+            group.first_beat_time = $realtime;
+            link_in_group[p] = 1'b1;
+            link_group[p] = beat.group_id;
+          end
+          if (beat.group_end) begin
+            group_end_cycle[beat.group_id] = cycle;
+            link_in_group[p] = 1'b0;
+          end
+          credits[p]--;
+          rx_valid[p] <= 1'b1;
+          rx_sop[p] <= beat.sop;
+          rx_eop[p] <= beat.eop;
+          rx_data[p] <= beat.data;
+          link_beats[p]++;
+          if (cycle >= window_start_cycle && cycle < window_end_cycle) begin
+            window_beats[p]++;
+          end
+          link_stall_run[p] = 0;
+        end else begin
+          rx_valid[p] <= 1'b0;
+          rx_sop[p] <= 1'b0;
+          rx_eop[p] <= 1'b0;
+          rx_data[p] <= bench_rng.next64();
+          if (ready) begin
+            link_stall_cycles[p]++;
+            link_stall_run[p]++;
+            if (link_stall_run[p] > link_max_stall[p]) begin
+              link_max_stall[p] = link_stall_run[p];
+            end
+            if (stall_check[p]) begin
+              if (checked_stalls[p] == 0) begin
+                first_checked_stall[p] = cycle;
+              end
+              checked_stalls[p]++;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Switch core: ready patterns and the output check
+
+  int sw_ready_percent [4];
+  bit sw_hold_low [4];
+  bit prev_stalled [4];
+  bit [65:0] prev_beat [4];
+  longint out_beats [4];
+  bit optional_group [int];
+
+  initial begin
+    for (int p = 0; p < 4; p++) begin
+      sw_ready_percent[p] = 100;
+      sw_hold_low[p] = 1'b0;
+      prev_stalled[p] = 1'b0;
+      out_beats[p] = 0;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    for (int p = 0; p < 4; p++) begin
+      bit done;
+      out_beat_t expected;
+      int drop_id;
+
+      // data held while stalled
+      if (prev_stalled[p] && rst_core_n) begin
+        if (sw_valid[p] !== 1'b1 || {sw_sop[p], sw_eop[p], sw_data[p]} !== prev_beat[p]) begin
+          fail($sformatf("port %0d switch output changed while stalled", p));
+        end
+      end
+      prev_stalled[p] = (sw_valid[p] === 1'b1) && !sw_ready[p];
+      prev_beat[p] = {sw_sop[p], sw_eop[p], sw_data[p]};
+
+      if (model != null && sw_valid[p] === 1'b1 && sw_ready[p]) begin
+        out_beats[p]++;
+        done = 1'b0;
+        while (!done) begin
+          if (model.ports[p].out_queue.size() == 0) begin
+            fail($sformatf("port %0d unexpected output beat sop %0b eop %0b data %s", p, sw_sop[p],
+                           sw_eop[p], hex64(sw_data[p])));
+            done = 1'b1;
+          end else begin
+            expected = model.ports[p].out_queue[0];
+            if (expected.data === sw_data[p] && expected.sop === sw_sop[p] && expected.eop === sw_eop[p]) begin
+              void'(model.ports[p].out_queue.pop_front());
+              done = 1'b1;
+            end else if (optional_group.exists(expected.group_id)) begin
+              drop_id = expected.group_id;
+              while (model.ports[p].out_queue.size() > 0 && model.ports[p].out_queue[0].group_id == drop_id) begin
+                void'(model.ports[p].out_queue.pop_front());
+              end
+            end else begin
+              fail($sformatf("port %0d output beat: expected sop %0b eop %0b data %s (group %0d), got sop %0b eop %0b data %s",
+                             p, expected.sop, expected.eop, hex64(expected.data), expected.group_id,
+                             sw_sop[p], sw_eop[p], hex64(sw_data[p])));
+              void'(model.ports[p].out_queue.pop_front());
+              done = 1'b1;
+            end
+          end
+        end
+      end
+
+      // ready for the next cycle
+      if (sw_hold_low[p]) begin
+        sw_ready[p] <= 1'b0;
+      end else if (sw_ready_percent[p] >= 100) begin
+        sw_ready[p] <= 1'b1;
+      end else begin
+        sw_ready[p] <= bench_rng.chance(sw_ready_percent[p]);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Crypto cluster: accepts within 8 cycles, returns each mask within 128 cycles, out of order
+
+  typedef struct {
+    longint due;
+    longint accepted;
+    bit [7:0] tag;
+    bit [127:0] mask;
+  } pending_mask_t;
+
+  pending_mask_t pending_masks [$];
+  int cx_latency_min = 6;
+  int cx_latency_max = 60;
+  int cx_ready_percent = 80;
+  bit cx_hold_in_reset = 1'b0;
+  int cx_low_run = 0;
+  longint cx_requests = 0;
+  longint cx_late_returns = 0;
+  bit cx_prev_waiting = 1'b0;
+  bit [87:0] cx_prev_request;
+  ref_group lazy_groups [4][$];
+  realtime rekey_start_time [4];
+  realtime rekey_end_time [4];
+  bit [7:0] rekey_old_slot [4];
+  bit [7:0] rekey_new_slot [4];
+  int rekey_stream [4];
+
+  initial begin
+    for (int p = 0; p < 4; p++) begin
+      rekey_start_time[p] = 0;
+      rekey_end_time[p] = 0;
+      rekey_stream[p] = -1;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    pending_mask_t entry;
+    int pick;
+    bit [87:0] request;
+    request = {cx_req_tag, cx_req_slot, cx_req_stream, cx_req_substream, cx_req_counter};
+
+    // request held until accepted
+    if (cx_prev_waiting && rst_core_n) begin
+      if (cx_req_valid !== 1'b1 || request !== cx_prev_request) begin
+        fail("crypto request changed before it was accepted");
+      end
+    end
+    cx_prev_waiting = (cx_req_valid === 1'b1) && !cx_req_ready;
+    cx_prev_request = request;
+
+    if (model != null && cx_req_valid === 1'b1 && cx_req_ready) begin
+      int port;
+      cx_requests++;
+      if (trace_crypto) begin
+        $display("crypto request tag %02h slot %02h stream %0d sub-stream %0d counter %0d at cycle %0d", cx_req_tag,
+                 cx_req_slot, cx_req_stream, cx_req_substream, cx_req_counter, cycle);
+      end
+      port = int'(cx_req_tag[7:6]);
+      entry.accepted = cycle;
+      entry.due = cycle + bench_rng.range(cx_latency_min, cx_latency_max);
+      entry.tag = cx_req_tag;
+      entry.mask = crypto_mask(cx_req_slot, cx_req_stream, cx_req_substream, cx_req_counter);
+      pending_masks.push_back(entry);
+
+      // lazy groups take their MAC from the slot that the request carries
+      for (int i = 0; i < lazy_groups[port].size(); i++) begin
+        ref_group group;
+        group = lazy_groups[port][i];
+        if (group.tlps[0].stream == cx_req_stream && group.tlps[0].sub_stream == cx_req_substream &&
+            group.tlps[0].counter == cx_req_counter) begin
+          check_lazy_slot(port, group, cx_req_slot);
+          model.resolve_lazy(group, cx_req_slot);
+          lazy_groups[port].delete(i);
+          break;
+        end
+      end
+    end
+
+    // ready, never low for more than seven cycles
+    if (cx_low_run >= 7 || bench_rng.chance(cx_ready_percent)) begin
+      cx_req_ready <= 1'b1;
+      cx_low_run = 0;
+    end else begin
+      cx_req_ready <= 1'b0;
+      cx_low_run++;
+    end
+
+    // one return per cycle, the earliest due first
+    pick = -1;
+    if (!(cx_hold_in_reset && !rst_core_n)) begin
+      for (int i = 0; i < pending_masks.size(); i++) begin
+        if (pending_masks[i].due <= cycle && (pick < 0 || pending_masks[i].due < pending_masks[pick].due)) begin
+          pick = i;
+        end
+      end
+    end
+    if (pick >= 0) begin
+      entry = pending_masks[pick];
+      pending_masks.delete(pick);
+      if (cycle - entry.accepted > 127) begin
+        cx_late_returns++;
+      end
+      cx_rsp_valid <= 1'b1;
+      cx_rsp_tag <= entry.tag;
+      cx_rsp_mask <= entry.mask;
+    end else begin
+      cx_rsp_valid <= 1'b0;
+      cx_rsp_tag <= bench_rng.next64();
+      cx_rsp_mask <= {bench_rng.next64(), bench_rng.next64()};
+    end
+  end
+
+  // The slot of a group must be the one configured when its first beat arrived
+  function automatic void check_lazy_slot(int port, ref_group group, bit [7:0] slot);
+    bit [7:0] slot_old;
+    bit [7:0] slot_new;
+    if (rekey_stream[port] != int'(group.tlps[0].stream)) begin
+      if (slot != group.slot) begin
+        fail($sformatf("port %0d group %0d mask request slot %02h, configured slot %02h", port, group.id,
+                       slot, group.slot));
+      end
+      return;
+    end
+    slot_old = rekey_old_slot[port];
+    slot_new = rekey_new_slot[port];
+    if (rekey_start_time[port] == 0 || group.first_beat_time < rekey_start_time[port]) begin
+      if (slot != slot_old) begin
+        fail($sformatf("port %0d group %0d began before the re-key and used slot %02h, not %02h", port,
+                       group.id, slot, slot_old));
+      end
+    end else if (rekey_end_time[port] != 0 && group.first_beat_time > rekey_end_time[port]) begin
+      if (slot != slot_new) begin
+        fail($sformatf("port %0d group %0d began after the re-key and used slot %02h, not %02h", port,
+                       group.id, slot, slot_new));
+      end
+    end else if (slot != slot_old && slot != slot_new) begin
+      fail($sformatf("port %0d group %0d used slot %02h during its re-key", port, group.id, slot));
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Quiet checks while the core domain is in reset
+
+  int core_reset_cycles = 0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_reset_cycles++;
+      if (core_reset_cycles > 4) begin
+        for (int p = 0; p < 4; p++) begin
+          if (rx_active[p] !== 1'b0 || rx_credit[p] !== 1'b0 || sw_valid[p] !== 1'b0) begin
+            fail($sformatf("port %0d active, credit or output valid during core reset", p));
+          end
+        end
+        if (cx_req_valid !== 1'b0) begin
+          fail("crypto request valid during core reset");
+        end
+      end
+    end else begin
+      core_reset_cycles = 0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Register port host, four-phase handshake on clk_reg
+
+  // Only this process drives the handshake, so the callers stay small
+  typedef struct packed {
+    bit write;
+    bit [15:0] address;
+    bit [31:0] data;
+  } reg_request_t;
+
+  reg_request_t reg_requests [$];
+  int reg_issued = 0;
+  int reg_completed = 0;
+  bit [31:0] reg_result_data;
+  bit reg_result_error;
+  bit reg_aborted;
+
+  initial begin : register_host
+    reg_request_t request;
+    int waited;
+    bit finished;
+    forever begin
+      @(posedge clk_reg);
+      if (reg_requests.size() > 0 && rst_reg_n) begin
+        request = reg_requests.pop_front();
+        reg_aborted = 1'b0;
+        reg_result_data = '0;
+        reg_result_error = 1'b1;
+        #0.1;
+        reg_we = request.write;
+        reg_addr = request.address;
+        reg_wdata = request.data;
+        reg_req = 1'b1;
+
+        // acknowledge
+        waited = 0;
+        finished = 1'b0;
+        while (!finished) begin
+          @(posedge clk_reg);
+          waited++;
+          if (!rst_reg_n) begin
+            reg_aborted = 1'b1;
+            finished = 1'b1;
+          end else if (reg_ack === 1'b1) begin
+            reg_result_data = reg_rdata;
+            reg_result_error = reg_err;
+            finished = 1'b1;
+          end else if (waited > 2000) begin
+            fail($sformatf("register access to %04h not acknowledged", request.address));
+            finished = 1'b1;
+          end
+        end
+        #0.1;
+        reg_req = 1'b0;
+
+        // acknowledge released
+        waited = 0;
+        while (!reg_aborted && reg_ack !== 1'b0 && waited <= 2000) begin
+          @(posedge clk_reg);
+          waited++;
+          if (!rst_reg_n) begin
+            reg_aborted = 1'b1;
+          end
+        end
+        if (waited > 2000) begin
+          fail($sformatf("register acknowledge of %04h never fell", request.address));
+        end
+        reg_completed++;
+      end
+    end
+  end
+
+  task automatic reg_access(input bit write, input bit [15:0] address, input bit [31:0] data,
+                            output bit [31:0] read_data, output bit error);
+    int ticket;
+    reg_requests.push_back({write, address, data});
+    reg_issued++;
+    ticket = reg_issued;
+    while (reg_completed < ticket) begin
+      @(reg_completed);
+    end
+    read_data = reg_result_data;
+    error = reg_result_error;
+  endtask
+
+  task automatic reg_write(input bit [15:0] address, input bit [31:0] data);
+    bit [31:0] unused;
+    bit error;
+    reg_access(1'b1, address, data, unused, error);
+    if (error) begin
+      fail($sformatf("register write %04h = %08h completed with reg_err", address, data));
+    end
+  endtask
+
+  task automatic reg_read(input bit [15:0] address, output bit [31:0] data);
+    bit error;
+    reg_access(1'b0, address, 32'd0, data, error);
+    if (error) begin
+      fail($sformatf("register read %04h completed with reg_err", address));
+    end
+  endtask
+
+  task automatic reg_expect(input bit [15:0] address, input bit [31:0] expected, input bit [31:0] mask,
+                            input string what);
+    bit [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: register %04h read %08h, expected %08h", what, address, data & mask,
+                     expected & mask));
+    end
+  endtask
+
+  task automatic reg_expect_error(input bit write, input bit [15:0] address, input bit [31:0] data,
+                                  input string what);
+    bit [31:0] unused;
+    bit error;
+    reg_access(write, address, data, unused, error);
+    if (!error) begin
+      fail($sformatf("%s: %s of %04h completed without reg_err", what, write ? "write" : "read", address));
+    end
+  endtask
+
+  function automatic bit [15:0] port_base(int port);
+    return 16'(16'h2000 * (port + 1));
+  endfunction
+
+  function automatic bit [15:0] config_address(int port, int stream);
+    return port_base(port) + 16'(4 * stream);
+  endfunction
+
+  function automatic bit [15:0] replay_address(int port, int index, int word);
+    return port_base(port) + 16'h1000 + 16'(16 * index) + 16'(4 * word);
+  endfunction
+
+  task automatic wait_core_ready();
+    bit [31:0] status;
+    int tries;
+    tries = 0;
+    status = '0;
+    while (!status[0]) begin
+      reg_read(ADDR_STATUS, status);
+      tries++;
+      if (tries > 200) begin
+        fail("STATUS never showed the core domain out of reset");
+        return;
+      end
+    end
+  endtask
+
+  task automatic commit_key(input int slot, input bit [127:0] key);
+    for (int w = 0; w < 4; w++) begin
+      reg_write(ADDR_KEY_DATA0 + 16'(4 * w), key[32 * w +: 32]);
+    end
+    reg_write(ADDR_KEY_COMMIT, 32'(slot));
+    model.key[slot] = key;
+  endtask
+
+  // A configuration write is a re-key; the model places it between the groups sent before and after
+  task automatic write_config(input int port, input int stream, input bit [20:0] value);
+    reg_write(config_address(port, stream), 32'(value));
+    model.write_config(port, stream, value);
+  endtask
+
+  task automatic write_replay(input int port, input int index, input bit [63:0] hw, input bit [63:0] map);
+    reg_write(replay_address(port, index, 0), map[31:0]);
+    reg_write(replay_address(port, index, 1), map[63:32]);
+    reg_write(replay_address(port, index, 2), hw[31:0]);
+    reg_write(replay_address(port, index, 3), hw[63:32]);
+    model.ports[port].write_replay(index, hw, map);
+  endtask
+
+  // Zero state: after one full write the staged words are zero, so w3 alone commits zeros
+  task automatic clear_replay(input int port, input int index, input bit first);
+    if (first) begin
+      write_replay(port, index, 64'd0, 64'd0);
+    end else begin
+      reg_write(replay_address(port, index, 3), 32'd0);
+      model.ports[port].write_replay(index, 64'd0, 64'd0);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // TAP driver: TMS and TDI change on the falling edge, TDO is sampled on the rising edge
+
+  typedef struct packed {
+    bit [1:0] kind;
+    bit [8:0] length;
+    bit [255:0] data;
+  } tap_request_t;
+
+  localparam bit [1:0] TAP_RESET = 2'd0;
+  localparam bit [1:0] TAP_IR = 2'd1;
+  localparam bit [1:0] TAP_DR = 2'd2;
+  localparam bit [1:0] TAP_IDLE = 2'd3;
+
+  tap_request_t tap_requests [$];
+  int tap_issued = 0;
+  int tap_completed = 0;
+  bit [255:0] tap_result;
+
+  task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  // Shifts from Run-Test/Idle back to Run-Test/Idle
+  initial begin : tap_host
+    tap_request_t request;
+    bit value;
+    int length;
+    forever begin
+      if (tap_requests.size() == 0) begin
+        @(negedge tck);
+      end else begin
+        request = tap_requests.pop_front();
+        tap_result = '0;
+        if (request.kind == TAP_RESET) begin
+          for (int i = 0; i < 6; i++) begin
+            tap_step(1'b1, 1'b0, value);
+          end
+          tap_step(1'b0, 1'b0, value);
+        end else if (request.kind == TAP_IDLE) begin
+          tap_step(1'b0, 1'b0, value);
+        end else begin
+          length = int'(request.length);
+          tap_step(1'b1, 1'b0, value);
+          if (request.kind == TAP_IR) begin
+            tap_step(1'b1, 1'b0, value);
+          end
+          tap_step(1'b0, 1'b0, value);
+          tap_step(1'b0, 1'b0, value);
+          for (int i = 0; i < length; i++) begin
+            tap_step(i == length - 1, request.data[i], value);
+            tap_result[i] = value;
+          end
+          tap_step(1'b1, 1'b0, value);
+          tap_step(1'b0, 1'b0, value);
+        end
+        tap_completed++;
+      end
+    end
+  end
+
+  task automatic tap_command(input bit [1:0] kind, input int length, input bit [255:0] data_in,
+                             output bit [255:0] data_out);
+    int ticket;
+    tap_requests.push_back({kind, 9'(length), data_in});
+    tap_issued++;
+    ticket = tap_issued;
+    while (tap_completed < ticket) begin
+      @(tap_completed);
+    end
+    data_out = tap_result;
+  endtask
+
+  task automatic tap_reset_by_tms();
+    bit [255:0] unused;
+    tap_command(TAP_RESET, 0, '0, unused);
+  endtask
+
+  task automatic tap_idle();
+    bit [255:0] unused;
+    tap_command(TAP_IDLE, 0, '0, unused);
+  endtask
+
+  task automatic tap_ir(input bit [3:0] code, output bit [3:0] captured);
+    bit [255:0] result;
+    tap_command(TAP_IR, 4, 256'(code), result);
+    captured = result[3:0];
+  endtask
+
+  task automatic tap_dr(input int length, input bit [255:0] data_in, output bit [255:0] data_out);
+    tap_command(TAP_DR, length, data_in, data_out);
+  endtask
+
+  task automatic tap_pulse_reset();
+    #1.0;
+    trst_n = 1'b0;
+    #10.5;
+    trst_n = 1'b1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+
+  task automatic core_reset(input int length_cycles);
+    @(posedge clk_core);
+    #0.1;
+    rst_core_n = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      lazy_groups[p].delete();
+    end
+    repeat (length_cycles) @(posedge clk_core);
+    #0.1;
+    rst_core_n = 1'b1;
+    reset_rise_cycle = cycle;
+    for (int p = 0; p < 4; p++) begin
+      model.ports[p].core_reset();
+      abandoned_groups[p].delete();
+    end
+    optional_group.delete();
+  endtask
+
+  task automatic reg_reset(input int length_cycles);
+    @(posedge clk_reg);
+    #0.2;
+    rst_reg_n = 1'b0;
+    repeat (length_cycles) @(posedge clk_reg);
+    #0.2;
+    rst_reg_n = 1'b1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Traffic generation
+
+  int stream_count = 2;
+  int sub_stream_count = 2;
+
+  function automatic int stream_of(int port, int k);
+    return 16 * port + 4 * k + 1;
+  endfunction
+
+  function automatic bit [7:0] slot_for(int port, int k);
+    return {k[0], 7'(port * 8 + k)};
+  endfunction
+
+  function automatic bit [20:0] config_value(bit enable, bit [7:0] slot, bit [11:0] reserved);
+    return {reserved, slot, enable};
+  endfunction
+
+  // Keys, stream configurations and replay state for the streams a test uses
+  task automatic setup_ports(input int streams, input int sub_streams);
+    longint start;
+    int accesses;
+    start = cycle;
+    accesses = reg_issued;
+    stream_count = streams;
+    sub_stream_count = sub_streams;
+    wait_core_ready();
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < streams; k++) begin
+        if (k == 0) begin
+          commit_key(slot_for(p, k), {bench_rng.next64(), bench_rng.next64()});
+        end else begin
+          // the staged key stays, so a second slot needs only its commit
+          reg_write(ADDR_KEY_COMMIT, 32'(slot_for(p, k)));
+          model.key[slot_for(p, k)] = model.key[slot_for(p, 0)];
+        end
+        write_config(p, stream_of(p, k), config_value(1'b1, slot_for(p, k), 12'(bench_rng.next64())));
+        for (int s = 0; s < sub_streams; s++) begin
+          clear_replay(p, stream_of(p, k) * 4 + s, k == 0 && s == 0);
+        end
+      end
+    end
+    $display("setup: %0d register accesses in %0d core cycles", reg_issued - accesses, cycle - start);
+  endtask
+
+  // Reload what BIST or a fresh start leaves undefined, keys kept in the model
+  task automatic reload_ports();
+    wait_core_ready();
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < stream_count; k++) begin
+        if (k == 0) begin
+          commit_key(slot_for(p, k), model.key[slot_for(p, k)]);
+        end else begin
+          reg_write(ADDR_KEY_COMMIT, 32'(slot_for(p, k)));
+        end
+        write_config(p, stream_of(p, k), model.ports[p].config_word[stream_of(p, k)]);
+        for (int s = 0; s < sub_stream_count; s++) begin
+          clear_replay(p, stream_of(p, k) * 4 + s, k == 0 && s == 0);
+        end
+      end
+    end
+  endtask
+
+  // Re-key the streams after a core reset, which sets every insecure flag
+  task automatic rekey_all();
+    wait_core_ready();
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < stream_count; k++) begin
+        write_config(p, stream_of(p, k), model.ports[p].config_word[stream_of(p, k)]);
+      end
+    end
+  endtask
+
+  function automatic ref_group send_group(int port, int stream, int sub_stream, int tlps, int stored,
+                                          bit bad_mac = 1'b0, bit lazy = 1'b0);
+    ref_group group;
+    group = model.make_group(port, stream, sub_stream, tlps, stored);
+    group.bad_mac = bad_mac;
+    group.lazy = lazy;
+    model.add_group(group);
+    if (lazy) begin
+      lazy_groups[port].push_back(group);
+    end
+    return group;
+  endfunction
+
+  function automatic ref_group send_counter_group(int port, int stream, int sub_stream, int tlps, int stored,
+                                                  bit [63:0] counter);
+    ref_group group;
+    group = model.make_group(port, stream, sub_stream, tlps, stored, counter, 1'b1);
+    model.add_group(group);
+    return group;
+  endfunction
+
+  function automatic void send_minimum_groups(int port, int count);
+    for (int i = 0; i < count; i++) begin
+      void'(send_group(port, stream_of(port, i % stream_count), (i / stream_count) % sub_stream_count, 1, 2));
+    end
+  endfunction
+
+  function automatic void send_random_groups(int port, int count, int max_tlps, int max_stored);
+    int k;
+    int s;
+    for (int i = 0; i < count; i++) begin
+      k = bench_rng.range(0, stream_count - 1);
+      s = bench_rng.range(0, sub_stream_count - 1);
+      void'(send_group(port, stream_of(port, k), s, bench_rng.range(1, max_tlps), bench_rng.range(2, max_stored)));
+    end
+  endfunction
+
+  task automatic wait_links_empty(input int port_mask);
+    longint start;
+    start = cycle;
+    for (int p = 0; p < 4; p++) begin
+      if (port_mask[p]) begin
+        while (model.ports[p].link_queue.size() > 0) begin
+          @(posedge clk_core);
+          if (cycle - start > 30000) begin
+            fail($sformatf("port %0d link queue never drained", p));
+            return;
+          end
+        end
+      end
+    end
+  endtask
+
+  // All sent, then every expected output seen and the events settled
+  task automatic wait_drained(input int port_mask);
+    longint start;
+    wait_links_empty(port_mask);
+    start = cycle;
+    for (int p = 0; p < 4; p++) begin
+      if (port_mask[p]) begin
+        while (model.ports[p].out_queue.size() > 0) begin
+          @(posedge clk_core);
+          if (cycle - start > 30000) begin
+            fail($sformatf("port %0d output stopped with %0d beats missing, next group %0d", p,
+                           model.ports[p].out_queue.size(), model.ports[p].out_queue[0].group_id));
+            return;
+          end
+        end
+      end
+    end
+    repeat (400) @(posedge clk_core);
+  endtask
+
+  // Read the whole log and match each port's events in order
+  task automatic check_events(input int expected_overflow = 0);
+    bit [31:0] status;
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [63:0] word;
+    int entries;
+    int port;
+    exp_event_t expected;
+    reg_read(ADDR_EVT_STATUS, status);
+    entries = int'(status[8:0]);
+    if (int'(status[31:16]) != expected_overflow) begin
+      fail($sformatf("event overflow count %0d, expected %0d", status[31:16], expected_overflow));
+    end
+    for (int i = 0; i < entries; i++) begin
+      reg_read(ADDR_EVT_LO, low);
+      reg_read(ADDR_EVT_HI, high);
+      word = {high, low};
+      port = int'(word[59:58]);
+      if (model.ports[port].event_queue.size() == 0) begin
+        fail($sformatf("unexpected event %s from port %0d", hex64(word), port));
+      end else begin
+        expected = model.ports[port].event_queue.pop_front();
+        if (word[59:0] !== expected.word[59:0] || !expected.allowed[word[63:60]]) begin
+          fail($sformatf("port %0d event %s, expected %s (types %04h)", port, hex64(word),
+                         hex64(expected.word), expected.allowed));
+        end
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (model.ports[p].event_queue.size() != 0) begin
+        fail($sformatf("port %0d: %0d expected events missing from the log, first %s", p,
+                       model.ports[p].event_queue.size(), hex64(model.ports[p].event_queue[0].word)));
+        model.ports[p].event_queue.delete();
+      end
+    end
+    reg_expect_error(1'b0, ADDR_EVT_LO, 32'd0, "empty event log");
+  endtask
+
+  task automatic check_insecure_flags(input int port);
+    bit [63:0] flags;
+    bit [63:0] expected;
+    reg_read(port_base(port) + 16'h100, flags[31:0]);
+    reg_read(port_base(port) + 16'h104, flags[63:32]);
+    for (int s = 0; s < 64; s++) begin
+      expected[s] = model.ports[port].insecure[s];
+    end
+    if (flags !== expected) begin
+      fail($sformatf("port %0d insecure flags %s, expected %s", port, hex64(flags), hex64(expected)));
+    end
+  endtask
+
+  function automatic void set_sw_ready(int percent);
+    for (int p = 0; p < 4; p++) begin
+      sw_ready_percent[p] = percent;
+    end
+  endfunction
+
+  function automatic void set_link_gaps(int percent);
+    for (int p = 0; p < 4; p++) begin
+      link_gap_percent[p] = percent;
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Model check against the GCM specification's vectors
+
+  task automatic check_model_vectors();
+    bit [127:0] vectors [0:15];
+    bit [127:0] y;
+    int blocks;
+    int base;
+    $readmemh("tests/cases/ghash_vectors.hex", vectors);
+    // each case: H, block count, blocks..., expected GHASH
+    base = 0;
+    for (int c = 0; c < 2; c++) begin
+      y = '0;
+      blocks = int'(vectors[base + 1]);
+      for (int b = 0; b < blocks; b++) begin
+        y = ghash_step(y, vectors[base + 2 + b], vectors[base]);
+      end
+      if (y !== vectors[base + 2 + blocks]) begin
+        fail($sformatf("model GHASH case %0d: %032h, expected %032h", c, y, vectors[base + 2 + blocks]));
+      end
+      base = base + 3 + blocks;
+    end
+    y = {bench_rng.next64(), bench_rng.next64()} | 128'd1;
+    if (gf_mult(y, gf_inverse(y)) !== {1'b1, 127'd0}) begin
+      fail("model GF inverse");
+    end
+
+    // window example of the specification: 5, 6, 7 accepted, 7 again a duplicate
+    begin
+      ref_port scratch;
+      int verdicts [5];
+      scratch = new(0);
+      scratch.write_replay(0, 64'd0, 64'd0);
+      verdicts[0] = scratch.replay_check(0, 64'd5);
+      verdicts[1] = scratch.replay_check(0, 64'd6);
+      verdicts[2] = scratch.replay_check(0, 64'd7);
+      verdicts[3] = scratch.replay_check(0, 64'd7);
+      verdicts[4] = scratch.replay_check(0, 64'd200);
+      if (verdicts[0] != VERDICT_ACCEPT || verdicts[1] != VERDICT_ACCEPT || verdicts[2] != VERDICT_ACCEPT ||
+          verdicts[3] != VERDICT_DUPLICATE || scratch.replay_check(0, 64'd7) != VERDICT_TOO_OLD ||
+          scratch.replay_check(0, 64'd137) != VERDICT_ACCEPT || scratch.replay_check(0, 64'd136) != VERDICT_TOO_OLD) begin
+        fail("model replay window example");
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Tests
+
+  task automatic run_workload();
+    real rate;
+    real lowest;
+    int window;
+    setup_ports(2, 2);
+    set_sw_ready(100);
+    set_link_gaps(0);
+    cx_latency_min = 8;
+    cx_latency_max = 56;
+    cx_ready_percent = 90;
+    void'($value$plusargs("cx_latency_min=%d", cx_latency_min));
+    void'($value$plusargs("cx_latency_max=%d", cx_latency_max));
+    for (int p = 0; p < 4; p++) begin
+      link_enable[p] = 1'b0;
+      send_minimum_groups(p, 440);
+    end
+    @(posedge clk_core);
+    window = 2000;
+    window_start_cycle = cycle + 400;
+    window_end_cycle = window_start_cycle + window;
+    for (int p = 0; p < 4; p++) begin
+      link_enable[p] = 1'b1;
+    end
+    wait_drained(4'hf);
+    lowest = 1000.0;
+    for (int p = 0; p < 4; p++) begin
+      rate = 8.0 * real'(window_beats[p]) / real'(window);
+      $display("port %0d: %0d beats in the window, %0d stall cycles, longest %0d", p, window_beats[p],
+               link_stall_cycles[p], link_max_stall[p]);
+      if (rate < lowest) begin
+        lowest = rate;
+      end
+    end
+    $display("FIGURE port_bytes_per_cycle %0.3f", lowest);
+    if (lowest < 8.0) begin
+      fail($sformatf("throughput %0.3f bytes per cycle, below the line rate of 8.0", lowest));
+    end
+    check_events();
+  endtask
+
+  // R1: a 256-stored-beat group then minimum groups at line rate
+  task automatic run_mixed();
+    longint start;
+    setup_ports(2, 2);
+    set_sw_ready(100);
+    set_link_gaps(0);
+    cx_latency_min = 8;
+    cx_latency_max = 60;
+    for (int p = 0; p < 4; p++) begin
+      link_enable[p] = 1'b0;
+      send_minimum_groups(p, 20 + 3 * p);
+      case (p)
+        0: void'(send_group(p, stream_of(p, 0), 0, 1, 256));
+        1: void'(send_group(p, stream_of(p, 0), 0, 8, 32));
+        2: void'(send_group(p, stream_of(p, 1), 1, 4, 64));
+        default: void'(send_group(p, stream_of(p, 1), 0, 2, 128));
+      endcase
+      send_minimum_groups(p, 150);
+      void'(send_group(p, stream_of(p, 1), 1, 8, 32));
+      void'(send_group(p, stream_of(p, 0), 1, 3, 85));
+      send_minimum_groups(p, 120);
+    end
+    @(posedge clk_core);
+    start = cycle;
+    window_start_cycle = cycle + 60;
+    window_end_cycle = window_start_cycle + 1500;
+    for (int p = 0; p < 4; p++) begin
+      link_enable[p] = 1'b1;
+    end
+    repeat (60) @(posedge clk_core);
+    for (int p = 0; p < 4; p++) begin
+      stall_check[p] = 1'b1;
+    end
+    wait_links_empty(4'hf);
+    for (int p = 0; p < 4; p++) begin
+      stall_check[p] = 1'b0;
+      $display("port %0d: %0d beats in %0d cycles, %0d stall cycles, longest %0d", p, window_beats[p],
+               window_end_cycle - window_start_cycle, link_stall_cycles[p], link_max_stall[p]);
+      if (checked_stalls[p] != 0) begin
+        fail($sformatf("port %0d withheld credits in %0d cycles from cycle %0d, longest %0d", p, checked_stalls[p],
+                       first_checked_stall[p], link_max_stall[p]));
+      end
+      if (window_beats[p] != window_end_cycle - window_start_cycle) begin
+        fail($sformatf("port %0d accepted %0d beats in %0d cycles, below the line rate", p, window_beats[p],
+                       window_end_cycle - window_start_cycle));
+      end
+    end
+    wait_drained(4'hf);
+    check_events();
+  endtask
+
+  // Replay window cases on port 0, sub-streams overtaking on port 3
+  task automatic run_replay();
+    int s;
+    int t;
+    int index;
+    bit [63:0] hw;
+    setup_ports(2, 3);
+    set_sw_ready(85);
+    set_link_gaps(0);
+    s = stream_of(0, 0);
+    index = s * 4;
+
+    // 5, 6, 7 accepted, then 7 and 6 duplicates
+    void'(send_counter_group(0, s, 0, 1, 2, 64'd5));
+    void'(send_counter_group(0, s, 0, 1, 2, 64'd6));
+    void'(send_counter_group(0, s, 0, 1, 2, 64'd7));
+    void'(send_counter_group(0, s, 0, 1, 2, 64'd7));
+    void'(send_counter_group(0, s, 0, 1, 3, 64'd6));
+
+    // same sub-stream four cycles apart, then the whole group again
+    void'(send_counter_group(0, s, 0, 8, 2, 64'd100));
+    void'(send_counter_group(0, s, 0, 8, 2, 64'd100));
+    void'(send_counter_group(0, s, 0, 1, 2, 64'd30));
+    void'(send_counter_group(0, s, 0, 1, 2, 64'd44));
+    void'(send_counter_group(0, s, 0, 1, 2, 64'd43));
+    void'(send_counter_group(0, s, 0, 2, 2, 64'd44));
+    void'(send_counter_group(0, s, 0, 3, 2, 64'd171));
+    void'(send_counter_group(0, s, 0, 3, 2, 64'd169));
+
+    // sub-streams overtaking one another
+    t = stream_of(3, 1);
+    void'(send_counter_group(3, t, 1, 2, 2, 64'd1000));
+    void'(send_counter_group(3, t, 0, 1, 2, 64'd50));
+    void'(send_counter_group(3, t, 2, 1, 2, 64'd7));
+    void'(send_counter_group(3, t, 1, 1, 2, 64'd990));
+    void'(send_counter_group(3, t, 0, 2, 2, 64'd48));
+    void'(send_counter_group(3, t, 2, 1, 2, 64'd7));
+    void'(send_counter_group(3, t, 1, 1, 2, 64'd900));
+    void'(send_counter_group(3, t, 0, 1, 2, 64'd51));
+    void'(send_counter_group(3, t, 1, 1, 2, 64'd1001));
+    wait_drained(4'h9);
+    check_events();
+
+    // random window walk, one-TLP and multi-TLP groups back to back
+    for (int i = 0; i < 50; i++) begin
+      int sub;
+      int tlps;
+      bit [63:0] counter;
+      sub = bench_rng.range(0, 2);
+      index = s * 4 + sub;
+      hw = model.ports[0].high_water[index];
+      tlps = bench_rng.range(1, 3);
+      counter = hw + 64'(bench_rng.range(0, 3));
+      if (bench_rng.chance(50) && hw > 80) begin
+        counter = hw - 64'(bench_rng.range(0, 70));
+      end
+      void'(send_counter_group(0, s, sub, tlps, 2, counter));
+    end
+    wait_drained(4'h1);
+    check_events();
+
+    // C1: counters must run on from the first TLP, stream and sub-stream must stay
+    hw = model.ports[0].high_water[s * 4 + 1];
+    begin
+      ref_group group;
+      group = model.make_group(0, s, 1, 3, 2, hw + 64'd1, 1'b1);
+      group.tlps[2].counter = hw + 64'd4;
+      model.add_group(group);
+      void'(send_group(0, stream_of(0, 1), 0, 1, 2));
+      void'(send_group(0, s, 1, 1, 2));
+      group = model.make_group(0, stream_of(0, 1), 1, 2, 2);
+      group.tlps[1].sub_stream = 2'd0;
+      model.add_group(group);
+      void'(send_group(0, s, 2, 1, 2));
+    end
+    wait_drained(4'h1);
+    check_events();
+    check_insecure_flags(0);
+
+    // re-keyed streams pass again
+    write_config(0, s, model.ports[0].config_word[s]);
+    write_config(0, stream_of(0, 1), model.ports[0].config_word[stream_of(0, 1)]);
+    for (int i = 0; i < 6; i++) begin
+      void'(send_group(0, s, i % 3, 2, 2));
+      void'(send_group(0, stream_of(0, 1), i % 2, 1, 3));
+    end
+    wait_drained(4'h1);
+    check_events();
+  endtask
+
+  // R2, R4 and C4: tag failures, re-key during traffic and re-key deferral
+  task automatic run_tags();
+    int s0;
+    int s1;
+    ref_group group;
+    bit [31:0] unused;
+    bit error;
+    setup_ports(2, 2);
+    set_sw_ready(90);
+    set_link_gaps(5);
+    s0 = stream_of(0, 0);
+    s1 = stream_of(0, 1);
+
+    // R2: a failed MAC catches the stream's later groups, other streams pass
+    for (int p = 1; p < 4; p++) begin
+      send_random_groups(p, 40, 3, 6);
+    end
+    void'(send_group(0, s0, 0, 1, 2));
+    void'(send_group(0, s1, 0, 1, 2));
+    void'(send_group(0, s0, 0, 2, 3, 1'b1));
+    for (int i = 0; i < 10; i++) begin
+      void'(send_group(0, s0, i % 2, 1, 2));
+      void'(send_group(0, s1, i % 2, 1, 2));
+    end
+    void'(send_group(0, s1, 1, 1, 2, 1'b1));
+    void'(send_group(0, s1, 1, 1, 2));
+    wait_drained(4'hf);
+    check_events();
+    check_insecure_flags(0);
+    write_config(0, s0, model.ports[0].config_word[s0]);
+    write_config(0, s1, model.ports[0].config_word[s1]);
+    check_insecure_flags(0);
+    for (int i = 0; i < 8; i++) begin
+      void'(send_group(0, s0, i % 2, 1, 2));
+      void'(send_group(0, s1, i % 2, 2, 2));
+    end
+    wait_drained(4'h1);
+    check_events();
+
+    // R4: re-key of port 1 stream 0 to another slot while its groups arrive
+    begin
+      int s;
+      bit [7:0] new_slot;
+      s = stream_of(1, 0);
+      new_slot = 8'hc5;
+      commit_key(new_slot, {bench_rng.next64(), bench_rng.next64()});
+      rekey_stream[1] = s;
+      rekey_old_slot[1] = model.slot_of(1, s);
+      rekey_new_slot[1] = new_slot;
+      rekey_start_time[1] = 0;
+      rekey_end_time[1] = 0;
+      for (int i = 0; i < 60; i++) begin
+        void'(send_group(1, s, i % 2, 1 + i % 2, 2, 1'b0, 1'b1));
+        void'(send_group(1, stream_of(1, 1), 0, 1, 2));
+      end
+      repeat (150) @(posedge clk_core);
+      rekey_start_time[1] = $realtime;
+      reg_write(config_address(1, s), 32'(config_value(1'b1, new_slot, 12'h5a5)));
+      rekey_end_time[1] = $realtime;
+      // the model judges every lazy group as passing, so only the slot record changes
+      model.ports[1].config_word[s] = config_value(1'b1, new_slot, 12'h5a5);
+      wait_drained(4'h2);
+      check_events();
+      rekey_stream[1] = -1;
+    end
+
+    // C4: groups that began before a re-key still meet the insecure flag
+    sw_hold_low[2] = 1'b1;
+    begin
+      int s;
+      int t;
+      s = stream_of(2, 0);
+      t = stream_of(2, 1);
+      void'(send_group(2, t, 0, 1, 4));
+      void'(send_group(2, s, 0, 1, 2, 1'b1));
+      void'(send_group(2, s, 1, 1, 2));
+      void'(send_group(2, s, 0, 2, 2));
+      wait_links_empty(4'h4);
+      repeat (200) @(posedge clk_core);
+      write_config(2, s, config_value(1'b1, model.slot_of(2, s), 12'h0f0));
+      // a second re-key while one is pending is refused and changes nothing
+      reg_access(1'b1, config_address(2, t), 32'(config_value(1'b0, 8'h00, 12'h0)), unused, error);
+      if (!error) begin
+        fail("second re-key while one is pending completed without reg_err");
+        model.ports[2].config_word[t] = config_value(1'b0, 8'h00, 12'h0);
+      end
+      reg_expect(config_address(2, t), 32'(model.ports[2].config_word[t]), 32'h001f_ffff,
+                 "refused re-key left the configuration");
+      void'(send_group(2, s, 1, 1, 2));
+      void'(send_group(2, s, 0, 1, 3));
+      void'(send_group(2, t, 1, 1, 2));
+      wait_links_empty(4'h4);
+      repeat (100) @(posedge clk_core);
+      sw_hold_low[2] = 1'b0;
+      wait_drained(4'h4);
+      check_events();
+      check_insecure_flags(2);
+    end
+  endtask
+
+  // R8 and R12 group bounds, malformed TLPs, a disabled stream, and C2 a long switch stall
+  task automatic run_bounds();
+    int s;
+    int t;
+    ref_group group;
+    setup_ports(2, 2);
+    set_sw_ready(90);
+    set_link_gaps(0);
+    s = stream_of(0, 0);
+    t = stream_of(0, 1);
+
+    void'(send_group(0, s, 0, 1, 257));
+    void'(send_group(0, t, 0, 2, 3));
+    void'(send_group(0, s, 1, 1, 2));
+    void'(send_group(0, t, 1, 1, 2));
+    wait_drained(4'h1);
+    check_events();
+    write_config(0, s, model.ports[0].config_word[s]);
+    void'(send_group(0, s, 0, 8, 32));
+    void'(send_group(0, s, 1, 1, 2));
+    void'(send_group(0, t, 0, 9, 2));
+    void'(send_group(0, s, 0, 2, 2));
+    void'(send_group(0, t, 0, 1, 2));
+    void'(send_group(0, s, 1, 4, 63));
+    wait_drained(4'h1);
+    check_events();
+    write_config(0, t, model.ports[0].config_word[t]);
+
+    // malformed TLPs and a disabled stream
+    group = model.make_group(0, s, 0, 2, 2);
+    group.tlps[1].stored.delete(1);
+    model.add_group(group);
+    void'(send_group(0, t, 0, 1, 2));
+    write_config(0, s, model.ports[0].config_word[s]);
+    group = model.make_group(0, s, 0, 1, 2);
+    group.tlps[0].sub_stream = 2'd3;
+    model.add_group(group);
+    void'(send_group(0, t, 1, 1, 2));
+    wait_drained(4'h1);
+    write_config(0, s, config_value(1'b0, model.slot_of(0, s), 12'h0));
+    void'(send_group(0, s, 1, 1, 2));
+    void'(send_group(0, t, 1, 1, 2));
+    wait_drained(4'h1);
+    check_events();
+    write_config(0, s, config_value(1'b1, model.slot_of(0, s), 12'h0));
+    void'(send_group(0, s, 1, 1, 2));
+    wait_drained(4'h1);
+    check_events();
+
+    // C2: switch core stalled long with traffic on every port
+    set_link_gaps(0);
+    for (int p = 0; p < 4; p++) begin
+      sw_hold_low[p] = 1'b1;
+      send_random_groups(p, 50, 4, 20);
+    end
+    repeat (2000) @(posedge clk_core);
+    for (int p = 0; p < 4; p++) begin
+      if (model.ports[p].link_queue.size() == 0) begin
+        fail($sformatf("port %0d took all traffic with the switch core stalled", p));
+      end
+      sw_hold_low[p] = 1'b0;
+    end
+    wait_drained(4'hf);
+    check_events();
+  endtask
+
+  // Each reset alone and together, at minimum length, and across a register crossing
+  task automatic run_resets();
+    bit [31:0] data;
+    bit error;
+    bit [31:0] idcode;
+    bit [255:0] tap_out;
+    bit [3:0] captured;
+    setup_ports(2, 2);
+    set_sw_ready(90);
+    set_link_gaps(5);
+
+    // core reset alone in mid-traffic, with masks outstanding (C3)
+    cx_latency_min = 90;
+    cx_latency_max = 118;
+    cx_hold_in_reset = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      send_random_groups(p, 40, 3, 8);
+    end
+    repeat (500) @(posedge clk_core);
+    core_reset(8);
+    fork
+      begin
+        // access in the first register cycle after the reset ends
+        reg_access(1'b0, config_address(1, stream_of(1, 1)), 32'd0, data, error);
+        if (!error && data[20:0] !== model.ports[1].config_word[stream_of(1, 1)]) begin
+          fail($sformatf("configuration read right after core reset %08h, expected %06h", data,
+                         model.ports[1].config_word[stream_of(1, 1)]));
+        end
+        reg_expect(ADDR_ID, 32'h1de0_0100, 32'hffff_ffff, "ID after core reset");
+      end
+    join
+    cx_hold_in_reset = 1'b0;
+    cx_latency_min = 6;
+    cx_latency_max = 60;
+    rekey_all();
+    for (int p = 0; p < 4; p++) begin
+      send_random_groups(p, 15, 3, 8);
+    end
+    wait_drained(4'hf);
+    check_events();
+    if (cx_late_returns != 0) begin
+      fail("bench returned a mask later than 128 cycles");
+    end
+
+    // register reset alone in mid-traffic, then an access in its first cycle
+    for (int p = 0; p < 4; p++) begin
+      send_random_groups(p, 20, 3, 8);
+    end
+    repeat (200) @(posedge clk_core);
+    fork
+      begin
+        reg_access(1'b0, ADDR_STATUS, 32'd0, data, error);
+      end
+      begin
+        repeat (3) @(posedge clk_reg);
+        reg_reset(4);
+      end
+    join
+    reg_access(1'b0, ADDR_ID, 32'd0, data, error);
+    if (error || data !== 32'h1de0_0100) begin
+      fail($sformatf("ID right after register reset: %08h err %0b", data, error));
+    end
+
+    // TAP reset alone in mid-traffic and mid-shift, then IDCODE at once
+    fork
+      begin
+        tap_reset_by_tms();
+        tap_ir(IR_BYPASS, captured);
+        tap_dr(200, {256{1'b1}}, tap_out);
+      end
+      begin
+        repeat (8) @(posedge tck);
+        tap_pulse_reset();
+      end
+    join
+    tap_reset_by_tms();
+    #3.0;
+    trst_n = 1'b0;
+    #10.0;
+    trst_n = 1'b1;
+    begin
+      tap_idle();
+      tap_dr(32, '0, tap_out);
+      if (tap_out[31:0] !== 32'h11de_0001) begin
+        fail($sformatf("IDCODE right after trst_n: %08h", tap_out[31:0]));
+      end
+    end
+    wait_drained(4'hf);
+    check_events();
+
+    // every reset at its minimum length, together
+    for (int p = 0; p < 4; p++) begin
+      send_random_groups(p, 12, 3, 8);
+    end
+    repeat (200) @(posedge clk_core);
+    fork
+      core_reset(8);
+      reg_reset(4);
+      begin
+        trst_n = 1'b0;
+        #10.0;
+        trst_n = 1'b1;
+      end
+    join
+    rekey_all();
+    for (int p = 0; p < 4; p++) begin
+      send_random_groups(p, 8, 3, 8);
+    end
+    wait_drained(4'hf);
+    check_events();
+
+    // a core or register reset in each core cycle of a register crossing
+    begin
+      longint crossing_start;
+      int crossing_cycles;
+      int stream;
+      bit [31:0] value;
+      bit [31:0] old_value;
+      bit aborted;
+      int refused_landed;
+      refused_landed = 0;
+      stream = 62;
+      write_config(3, stream, config_value(1'b0, 8'h11, 12'h0));
+      crossing_start = cycle;
+      reg_read(config_address(3, stream), data);
+      crossing_cycles = int'(cycle - crossing_start) + 4;
+      for (int k = 0; k < crossing_cycles; k++) begin
+        old_value = 32'(model.ports[3].config_word[stream]);
+        value = 32'(config_value(1'b0, 8'(k), 12'(k)));
+        fork
+          begin
+            reg_access(1'b1, config_address(3, stream), value, data, error);
+          end
+          begin
+            @(posedge reg_req);
+            repeat (k) @(posedge clk_core);
+            core_reset(8);
+          end
+        join
+        model.ports[3].config_word[stream] = 21'(value);
+        wait_core_ready();
+        reg_read(config_address(3, stream), data);
+        // an acknowledged write has landed; one cut by the reset may have landed or not
+        if (error && data === old_value) begin
+          model.ports[3].config_word[stream] = 21'(old_value);
+        end
+        if (error && data === value) begin
+          refused_landed++;
+        end
+        if (data !== 32'(model.ports[3].config_word[stream])) begin
+          fail($sformatf("core reset %0d cycles into a write: read %08h, write %s, expected %08h", k, data,
+                         error ? "refused" : "acknowledged", model.ports[3].config_word[stream]));
+          model.ports[3].config_word[stream] = 21'(data);
+        end
+      end
+      $display("core reset across a register write: %0d of %0d offsets refused a write that landed",
+               refused_landed, crossing_cycles);
+      for (int k = 0; k < crossing_cycles; k += 5) begin
+        old_value = 32'(model.ports[3].config_word[stream]);
+        value = 32'(config_value(1'b0, 8'(k + 100), 12'(k)));
+        fork
+          begin
+            reg_access(1'b1, config_address(3, stream), value, data, error);
+          end
+          begin
+            @(posedge reg_req);
+            repeat (k + (k / 5) % 5) @(posedge clk_core);
+            #0.3;
+            rst_reg_n = 1'b0;
+            repeat (4) @(posedge clk_reg);
+            #0.2;
+            rst_reg_n = 1'b1;
+          end
+        join
+        aborted = reg_aborted;
+        reg_read(config_address(3, stream), data);
+        if (aborted) begin
+          if (data !== old_value && data !== value) begin
+            fail($sformatf("register reset %0d cycles into a write: read %08h, expected %08h or %08h", k,
+                           data, old_value, value));
+          end
+        end else if (!error && data !== value) begin
+          fail($sformatf("register reset %0d cycles into a write: read %08h, expected %08h", k, data, value));
+        end
+        model.ports[3].config_word[stream] = 21'(data);
+      end
+    end
+    rekey_all();
+    for (int p = 0; p < 4; p++) begin
+      send_random_groups(p, 15, 3, 8);
+    end
+    wait_drained(4'hf);
+    check_events();
+  endtask
+
+  // R7 and C5: BIST entered with traffic present, result through the TAP
+  task automatic run_bist();
+    bit [255:0] tap_in;
+    bit [255:0] tap_out;
+    bit [3:0] captured;
+    bit [31:0] status;
+    longint start;
+    int polls;
+    bit faulty;
+    int abandoned;
+    faulty = $test$plusargs("bist_faulty");
+    setup_ports(2, 2);
+    set_sw_ready(90);
+    tap_reset_by_tms();
+    tap_ir(IR_BIST, captured);
+
+    // request BIST while sparse traffic is still arriving, so groups are cut at entry
+    // the faulty models corrupt traffic, so they see BIST alone
+    set_link_gaps(80);
+    for (int p = 0; p < 4 && !faulty; p++) begin
+      send_random_groups(p, 45, 4, 12);
+    end
+    start = cycle;
+    tap_in = '0;
+    tap_in[0] = 1'b1;
+    tap_dr(BIST_DR_LENGTH, tap_in, tap_out);
+    set_link_gaps(0);
+
+    // ports drop rx_active, then complete groups leave and the incomplete one is discarded
+    for (int p = 0; p < 4; p++) begin
+      while (link_was_active[p]) begin
+        @(posedge clk_core);
+        if (cycle - start > 5000) begin
+          fail($sformatf("port %0d rx_active still high after the BIST request", p));
+          break;
+        end
+      end
+    end
+    abandoned = 0;
+    for (int p = 0; p < 4; p++) begin
+      // groups whose last beat met the falling rx_active may be taken or discarded
+      foreach (model.ports[p].out_queue[i]) begin
+        int id;
+        id = model.ports[p].out_queue[i].group_id;
+        if (group_end_cycle.exists(id) && active_fall_cycle[p] - group_end_cycle[id] <= 3) begin
+          optional_group[id] = 1'b1;
+        end
+      end
+      for (int i = 0; i < abandoned_groups[p].size(); i++) begin
+        int id;
+        int size;
+        id = abandoned_groups[p][i];
+        size = model.ports[p].out_queue.size();
+        for (int j = size - 1; j >= 0; j--) begin
+          if (model.ports[p].out_queue[j].group_id == id) begin
+            model.ports[p].out_queue.delete(j);
+          end
+        end
+      end
+      if (partial_group_dropped[p]) begin
+        abandoned++;
+      end
+    end
+    $display("BIST entry: %0d ports left an incomplete group", abandoned);
+    reg_expect(ADDR_STATUS, 32'h3, 32'h3, "STATUS in BIST");
+    reg_expect_error(1'b0, config_address(0, stream_of(0, 0)), 32'd0, "partition access in BIST");
+    for (int p = 0; p < 4; p++) begin
+      start = cycle;
+      while (model.ports[p].out_queue.size() > 0) begin
+        if (optional_group.exists(model.ports[p].out_queue[0].group_id) && cycle - start > 2000) begin
+          void'(model.ports[p].out_queue.pop_front());
+        end else begin
+          @(posedge clk_core);
+        end
+        if (cycle - start > 20000) begin
+          fail($sformatf("port %0d complete groups never left before BIST", p));
+          break;
+        end
+      end
+    end
+
+    // poll the result; the request is cleared at once, since only a core reset leaves BIST
+    polls = 0;
+    tap_out = '0;
+    tap_in[0] = 1'b0;
+    while (cycle - start < 9000) begin
+      @(posedge clk_core);
+    end
+    while (!tap_out[1]) begin
+      tap_dr(BIST_DR_LENGTH, tap_in, tap_out);
+      polls++;
+      if (cycle - start > 50000) begin
+        fail("BIST result not done within 50,000 cycles");
+        break;
+      end
+    end
+    $display("BIST done after %0d core cycles (%0d polls)", cycle - start, polls);
+    for (int m = 0; m < 21; m++) begin
+      bit [9:0] field;
+      bit [7:0] expected_address;
+      field = tap_out[2 + 10 * m +: 10];
+      if (m < 16) begin
+        case (m % 4)
+          0: expected_address = 8'h21;
+          1: expected_address = 8'h80;
+          2: expected_address = 8'h80;
+          default: expected_address = 8'h11;
+        endcase
+      end else begin
+        expected_address = (m == 20) ? 8'h80 : 8'h40;
+      end
+      if (!field[0]) begin
+        fail($sformatf("BIST macro %0d not done", m));
+      end
+      if (!faulty && field[1]) begin
+        fail($sformatf("BIST macro %0d failed at address %02h on a good model", m, field[9:2]));
+      end
+      if (faulty && (!field[1] || field[9:2] !== expected_address)) begin
+        fail($sformatf("BIST macro %0d on the faulty model: fail %0b address %02h, expected fail at %02h", m,
+                       field[1], field[9:2], expected_address));
+      end
+    end
+    if (faulty) begin
+      $display("BIST caught every faulty macro at its first failing address");
+      for (int p = 0; p < 4; p++) begin
+        model.ports[p].out_queue.delete();
+      end
+      return;
+    end
+
+    // leave BIST through a core reset, then reload and run traffic
+    core_reset(8);
+    reg_expect(ADDR_STATUS, 32'h0, 32'h2, "STATUS after BIST");
+    reload_ports();
+    for (int p = 0; p < 4; p++) begin
+      send_random_groups(p, 12, 3, 8);
+    end
+    wait_drained(4'hf);
+    check_events();
+  endtask
+
+  // Register map, R9 key rewrite during lookups, event log overflow and read order
+  task automatic run_regs();
+    bit [31:0] data;
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [127:0] old_key;
+    bit [127:0] new_key;
+    bit [127:0] x1;
+    bit [127:0] x2;
+    bit [127:0] l;
+    bit [127:0] h2;
+    bit [127:0] h3;
+    int slot;
+    int s;
+    exp_event_t expected;
+    setup_ports(2, 2);
+    set_sw_ready(95);
+    set_link_gaps(0);
+
+    // map
+    reg_expect(ADDR_ID, 32'h1de0_0100, 32'hffff_ffff, "ID");
+    reg_expect(ADDR_STATUS, 32'h1, 32'h3, "STATUS");
+    reg_expect_error(1'b1, ADDR_ID, 32'h0, "ID is read-only");
+    reg_expect_error(1'b1, ADDR_STATUS, 32'h0, "STATUS is read-only");
+    for (int w = 0; w < 4; w++) begin
+      reg_write(ADDR_KEY_DATA0 + 16'(4 * w), 32'h1357_9bdf + 32'(w));
+    end
+    for (int w = 0; w < 4; w++) begin
+      reg_expect(ADDR_KEY_DATA0 + 16'(4 * w), 32'h1357_9bdf + 32'(w), 32'hffff_ffff, "KEY_DATA read back");
+    end
+    reg_expect_error(1'b0, ADDR_KEY_COMMIT, 32'h0, "KEY_COMMIT is write-only");
+    reg_expect_error(1'b1, ADDR_EVT_STATUS, 32'h0, "EVT_STATUS is read-only");
+    reg_expect_error(1'b1, ADDR_EVT_LO, 32'h0, "EVT_LO is read-only");
+    reg_expect(ADDR_EVT_STATUS, 32'h0, 32'hffff_01ff, "EVT_STATUS empty");
+    reg_expect_error(1'b0, ADDR_EVT_LO, 32'h0, "EVT_LO of an empty log");
+    reg_expect_error(1'b0, 16'h0008, 32'h0, "undefined address");
+    reg_expect_error(1'b0, 16'h0040, 32'h0, "undefined address");
+    reg_expect_error(1'b0, 16'ha000, 32'h0, "undefined address");
+    reg_expect_error(1'b0, 16'h2200, 32'h0, "undefined address");
+    reg_expect_error(1'b1, port_base(1) + 16'h100, 32'h0, "INSECURE_LO is read-only");
+    for (int p = 0; p < 4; p++) begin
+      check_insecure_flags(p);
+      write_config(p, 40 + p, config_value(1'b0, 8'(p + 3), 12'(12'ha5a + p)));
+      reg_expect(config_address(p, 40 + p), 32'(config_value(1'b0, 8'(p + 3), 12'(12'ha5a + p))), 32'hffff_ffff,
+                 "STREAM_CFG read back");
+      write_replay(p, 200 + p, 64'h0123_4567_89ab_cdef + 64'(p), 64'hfedc_ba98_7654_3210);
+      reg_expect(replay_address(p, 200 + p, 0), 32'h7654_3210, 32'hffff_ffff, "REPLAY w0");
+      reg_expect(replay_address(p, 200 + p, 1), 32'hfedc_ba98, 32'hffff_ffff, "REPLAY w1");
+      reg_expect(replay_address(p, 200 + p, 2), 32'h89ab_cdef + 32'(p), 32'hffff_ffff, "REPLAY w2");
+      reg_expect(replay_address(p, 200 + p, 3), 32'h0123_4567, 32'hffff_ffff, "REPLAY w3");
+      // w0 alone is staged, the macro keeps its word until w3
+      reg_write(replay_address(p, 200 + p, 0), 32'h0);
+      reg_expect(replay_address(p, 200 + p, 0), 32'h7654_3210, 32'hffff_ffff, "REPLAY w0 staged");
+      reg_write(replay_address(p, 200 + p, 3), 32'h0);
+      reg_expect(replay_address(p, 200 + p, 0), 32'h0, 32'hffff_ffff, "REPLAY committed");
+      model.ports[p].write_replay(200 + p, 64'h89ab_cdef + 64'(p), 64'hfedc_ba98_0000_0000);
+      reg_expect(replay_address(p, 200 + p, 2), 32'h89ab_cdef + 32'(p), 32'hffff_ffff, "REPLAY w2 committed");
+    end
+
+    // R9: rewrite slot while its groups look it up; the data hashes alike under both keys
+    slot = int'(slot_for(0, 0));
+    s = stream_of(0, 0);
+    old_key = model.key[slot];
+    new_key = {bench_rng.next64(), bench_rng.next64()};
+    l = {64'd0, 64'd256};
+    x1 = {bench_rng.next64(), bench_rng.next64()};
+    h2 = gf_mult(old_key, old_key) ^ gf_mult(new_key, new_key);
+    h3 = gf_mult(gf_mult(old_key, old_key), old_key) ^ gf_mult(gf_mult(new_key, new_key), new_key);
+    x2 = gf_mult(gf_mult(x1, h3) ^ gf_mult(l, old_key ^ new_key), gf_inverse(h2));
+    for (int i = 0; i < 50; i++) begin
+      ref_group group;
+      group = model.make_group(0, s, i % 2, 1, 4);
+      group.tlps[0].stored[0] = x1[127:64];
+      group.tlps[0].stored[1] = x1[63:0];
+      group.tlps[0].stored[2] = x2[127:64];
+      group.tlps[0].stored[3] = x2[63:0];
+      model.add_group(group);
+      if (ghash_group(group, old_key) !== ghash_group(group, new_key)) begin
+        fail("bench: key-rewrite group does not hash alike under both keys");
+      end
+      void'(send_group(1, stream_of(1, 0), 0, 1, 2));
+    end
+    repeat (50) @(posedge clk_core);
+    for (int w = 0; w < 4; w++) begin
+      reg_write(ADDR_KEY_DATA0 + 16'(4 * w), new_key[32 * w +: 32]);
+    end
+    reg_write(ADDR_KEY_COMMIT, 32'(slot));
+    model.key[slot] = new_key;
+    wait_drained(4'h3);
+    for (int i = 0; i < 10; i++) begin
+      void'(send_group(0, s, i % 2, 1, 2));
+    end
+    wait_drained(4'h1);
+    check_events();
+
+    // event log: more than 256 events from one port, then the oldest first
+    s = stream_of(2, 1);
+    for (int i = 0; i < 262; i++) begin
+      void'(send_group(2, s, i % 2, 1, 2, i == 0));
+    end
+    wait_drained(4'h4);
+    reg_read(ADDR_EVT_STATUS, data);
+    if (data[8:0] !== 9'd256 || data[31:16] !== 16'd6) begin
+      fail($sformatf("EVT_STATUS after 262 events: %0d entries, overflow %0d, expected 256 and 6", data[8:0],
+                     data[31:16]));
+    end
+    for (int i = 0; i < 12; i++) begin
+      reg_read(ADDR_EVT_LO, low);
+      reg_read(ADDR_EVT_HI, high);
+      reg_read(ADDR_EVT_HI, data);
+      if (data !== high) begin
+        fail("EVT_HI changed without a pop");
+      end
+      expected = model.ports[2].event_queue.pop_front();
+      if ({high, low} !== expected.word || !expected.allowed[high[31:28]]) begin
+        fail($sformatf("event %0d read %s, expected %s", i, hex64({high, low}), hex64(expected.word)));
+      end
+    end
+    reg_read(ADDR_EVT_STATUS, data);
+    if (data[8:0] !== 9'd244 || data[31:16] !== 16'd6) begin
+      fail($sformatf("EVT_STATUS after 12 reads: %0d entries, overflow %0d", data[8:0], data[31:16]));
+    end
+    model.ports[2].event_queue.delete();
+  endtask
+
+  // IEEE 1149.1 instructions
+  task automatic run_tap();
+    bit [255:0] tap_in;
+    bit [255:0] tap_out;
+    bit [3:0] captured;
+    bit unused;
+    trst_n = 1'b0;
+    #12.0;
+    trst_n = 1'b1;
+
+    // IDCODE selected by trst_n
+    tap_idle();
+    tap_dr(32, '0, tap_out);
+    if (tap_out[31:0] !== 32'h11de_0001) begin
+      fail($sformatf("IDCODE after trst_n: %08h", tap_out[31:0]));
+    end
+
+    // IR capture and BYPASS
+    tap_ir(IR_BYPASS, captured);
+    if (captured !== 4'b0001) begin
+      fail($sformatf("Capture-IR shifted out %04b", captured));
+    end
+    tap_in = '0;
+    tap_in[15:0] = 16'hb3c5;
+    tap_dr(17, tap_in, tap_out);
+    if (tap_out[0] !== 1'b0 || tap_out[16:1] !== 16'hb3c5) begin
+      fail($sformatf("BYPASS shifted out %05h", tap_out[16:0]));
+    end
+    tap_ir(4'b0110, captured);
+    tap_dr(9, {247'd0, 9'h1ab}, tap_out);
+    if (tap_out[8:0] !== {8'hab, 1'b0}) begin
+      fail($sformatf("unused instruction is not BYPASS: %03h", tap_out[8:0]));
+    end
+
+    // IDCODE selected again, then by TMS reset
+    tap_ir(IR_IDCODE, captured);
+    tap_dr(32, '0, tap_out);
+    if (tap_out[31:0] !== 32'h11de_0001) begin
+      fail($sformatf("IDCODE: %08h", tap_out[31:0]));
+    end
+    tap_ir(IR_BYPASS, captured);
+    tap_reset_by_tms();
+    tap_dr(32, '0, tap_out);
+    if (tap_out[31:0] !== 32'h11de_0001) begin
+      fail($sformatf("IDCODE after TMS reset: %08h", tap_out[31:0]));
+    end
+
+    // TEST_MODE register
+    tap_ir(IR_TEST_MODE, captured);
+    tap_dr(1, 256'd1, tap_out);
+    tap_dr(1, 256'd1, tap_out);
+    if (tap_out[0] !== 1'b1) begin
+      fail("TEST_MODE did not read back 1");
+    end
+    tap_dr(1, 256'd0, tap_out);
+    tap_dr(1, 256'd0, tap_out);
+    if (tap_out[0] !== 1'b0) begin
+      fail("TEST_MODE did not read back 0");
+    end
+
+    // BIST register length and idle capture
+    tap_ir(IR_BIST, captured);
+    tap_in = '0;
+    tap_in[5:0] = 6'b101101;
+    tap_dr(BIST_DR_LENGTH + 6, tap_in, tap_out);
+    if (tap_out[BIST_DR_LENGTH + 5 -: 6] !== 6'b101101) begin
+      fail($sformatf("BIST register is not %0d bits long", BIST_DR_LENGTH));
+    end
+    if (tap_out[1] !== 1'b0) begin
+      fail("BIST register shows done before any BIST");
+    end
+    reg_expect(ADDR_STATUS, 32'h1, 32'h3, "STATUS after TAP use");
+    trst_n = 1'b0;
+    #12.0;
+    trst_n = 1'b1;
+    tap_idle();
+    tap_dr(32, '0, tap_out);
+    if (tap_out[31:0] !== 32'h11de_0001) begin
+      fail($sformatf("IDCODE after the second trst_n: %08h", tap_out[31:0]));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Main sequence and watchdog
+
+  initial begin
+    #0.01;
+    model = new(64'(seed) * 64'd7919 + 64'd17);
+    bench_rng = new(64'(seed) + 64'd1000003);
+    watchdog_cycles = 150000;
+    check_model_vectors();
+
+    // all resets from power-up, released at different times
+    #30.0;
+    trst_n = 1'b1;
+    #5.0;
+    rst_reg_n = 1'b1;
+    @(posedge clk_core);
+    #0.1;
+    rst_core_n = 1'b1;
+    reset_rise_cycle = cycle;
+
+    case (test_name)
+      "workload": run_workload();
+      "mixed": run_mixed();
+      "replay": run_replay();
+      "tags": run_tags();
+      "bounds": run_bounds();
+      "resets": run_resets();
+      "bist": run_bist();
+      "regs": run_regs();
+      "tap": run_tap();
+      "model": ;
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    for (int p = 0; p < 4; p++) begin
+      if (model.ports[p].out_queue.size() != 0) begin
+        fail($sformatf("port %0d ended with %0d expected output beats not seen", p,
+                       model.ports[p].out_queue.size()));
+      end
+    end
+    $display("run %s seed %0d: %0d core cycles, %0d mask requests", test_name, seed, cycle, cx_requests);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", error_count);
+      $error("test %s failed", test_name);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #1.0;
+    while (cycle < watchdog_cycles) begin
+      @(posedge clk_core);
+    end
+    fail("watchdog expired");
+    finish_run();
+  end
+
+endmodule
