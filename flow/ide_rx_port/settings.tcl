@@ -1,0 +1,18 @@
+# Port partition layout settings
+
+# timing modes of the constraints, the main one first
+set modes {func shift capture bist}
+
+# routing
+set signal_layers M2-M5
+set clock_layers M4-M5
+
+# placement
+set place_density 0.62
+set setup_margin 10
+
+# scan
+set scan_chains 8
+set scan_blocks {}
+set scan_block_segments 0
+set scan_exclude {}
