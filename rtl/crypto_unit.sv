@@ -39,13 +39,14 @@ module crypto_unit #(
   output logic [63:0]  mask_req_counter,
   input  logic         mask_rsp_valid,
   input  logic [5:0]   mask_rsp_seq,
-  input  logic [95:0]  mask_rsp_mask
+  input  logic [95:0]  mask_rsp_mask,
+  input  logic         mask_req_taken
 );
 
-  // The top answers one subkey lookup per port at a time. Back-to-back groups of one
-  // minimum TLP open every six cycles, faster than one lookup's round trip, so they need
-  // two lookups in flight to run at line rate.
-  localparam int KEY_LOOKUPS = 1;
+  // Back-to-back groups of one minimum TLP open every six cycles, faster than one
+  // lookup's round trip, so two lookups are kept in flight. The top holds two for each
+  // port and answers them in order.
+  localparam int KEY_LOOKUPS = 2;
 
   // Queue room covers what the link can still send once no room is reported: 32 credits,
   // up to 12 beats inside the front and 3 cycles until the report stops the credits. Each
@@ -145,6 +146,7 @@ module crypto_unit #(
     .mask_rsp_valid     (mask_rsp_valid),
     .mask_rsp_seq       (mask_rsp_seq),
     .mask_rsp_mask      (mask_rsp_mask),
+    .mask_req_taken     (mask_req_taken),
     .result_valid       (result_valid),
     .result_hash        (result_hash),
     .result_mac         (result_mac),

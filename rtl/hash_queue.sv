@@ -1,10 +1,11 @@
 // Queue of hash blocks ahead of the GHASH engine
 //
-// Stored beats are paired into 128-bit blocks as they arrive, the first beat of a pair in
-// the upper half, and a TLP with an odd number of stored beats gets a zero lower half. The
-// group's end adds its length block, whose upper 96 bits carry the MAC to the engine. The
-// queue absorbs the time until the group's hash subkey arrives and reports when its free
-// entries fall below ROOM, so that no more groups are opened.
+// Stored beats are paired into 128-bit blocks as they arrive. A block's first beat fills its
+// upper half and a zero lower half, and its second beat, if any, replaces the lower half, so
+// a TLP with an odd number of stored beats, also one cut short by the group's end, leaves a
+// padded block. The group's end adds its length block, whose upper 96 bits carry the MAC to
+// the engine. The queue absorbs the time until the group's hash subkey arrives and reports
+// when its free entries fall below ROOM, so that no more groups are opened.
 
 module hash_queue #(
   parameter int DEPTH = 16,
@@ -42,7 +43,9 @@ module hash_queue #(
   logic [8:0]               beat_count_q;
 
   logic                     write_upper;
-  logic                     write_lower;
+  logic                     write_second;
+  logic                     stored_ready;
+  logic [DEPTH-1:0]         write_hit;
   logic [63:0]              upper_bus;
   logic [63:0]              lower_bus;
   logic [31:0]              group_length;
@@ -59,11 +62,15 @@ module hash_queue #(
 
   // block assembly
   assign write_upper = (hash_valid && !half_q) || hash_group_end;
-  assign write_lower = (hash_valid && (half_q || hash_tlp_last)) || hash_group_end;
+  assign write_second = hash_valid && half_q;
   assign group_length = {17'd0, beat_count_q, 6'd0};
   assign upper_bus = hash_group_end ? hash_mac[95:32] : hash_data;
   assign lower_bus = hash_group_end ? {hash_mac[31:0], group_length} : (half_q ? hash_data : 64'd0);
-  assign half_d = hash_valid ? !half_q && !hash_tlp_last : half_q;
+
+  // A group that ends inside a TLP, cut by a sop or a drain, leaves a half-filled block,
+  // which is already padded. The group end closes it, so the next group starts on a new
+  // block whatever the framing of the last one.
+  assign half_d = hash_valid ? !half_q && !hash_tlp_last : half_q && !hash_group_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -79,7 +86,13 @@ module hash_queue #(
     end
   end
 
-  // storage
+  // storage; a half-filled block sits in the entry before write_q
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      write_hit[i] = write_q == POINTER_WIDTH'(i);
+    end
+  end
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic        upper_clk;
     logic        lower_clk;
@@ -89,14 +102,14 @@ module hash_queue #(
 
     clock_gate u_upper_gate (
       .clk         (clk),
-      .enable      (write_upper && write_q == POINTER_WIDTH'(i)),
+      .enable      (write_upper && write_hit[i]),
       .test_enable (scan_en),
       .gclk        (upper_clk)
     );
 
     clock_gate u_lower_gate (
       .clk         (clk),
-      .enable      (write_lower && write_q == POINTER_WIDTH'(i)),
+      .enable      ((write_upper && write_hit[i]) || (write_second && write_hit[(i + 1) % DEPTH])),
       .test_enable (scan_en),
       .gclk        (lower_clk)
     );
@@ -115,9 +128,10 @@ module hash_queue #(
     assign final_q[i] = final_block;
   end
 
-  // pointers
-  assign load = (!head_valid_q || block_take) && stored_q != '0;
-  assign stored_d = stored_q + COUNT_WIDTH'(write_lower) - COUNT_WIDTH'(load);
+  // pointers; the count includes a half-filled block, which the head does not take
+  assign stored_ready = stored_q > COUNT_WIDTH'(half_q);
+  assign load = (!head_valid_q || block_take) && stored_ready;
+  assign stored_d = stored_q + COUNT_WIDTH'(write_upper) - COUNT_WIDTH'(load);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -126,14 +140,14 @@ module hash_queue #(
       stored_q <= '0;
       queue_room <= 1'b1;
     end else begin
-      if (write_lower) begin
+      if (write_upper) begin
         write_q <= write_q == POINTER_WIDTH'(DEPTH - 1) ? '0 : write_q + 1'b1;
       end
       if (load) begin
         read_q <= read_q == POINTER_WIDTH'(DEPTH - 1) ? '0 : read_q + 1'b1;
       end
       stored_q <= stored_d;
-      queue_room <= stored_q + COUNT_WIDTH'(half_q) < COUNT_WIDTH'(DEPTH - ROOM);
+      queue_room <= stored_q < COUNT_WIDTH'(DEPTH - ROOM);
     end
   end
 

@@ -167,6 +167,7 @@ module ide_rx
   logic [3:0] mask_rsp_valid;
   logic [MASK_SEQ_WIDTH-1:0] mask_rsp_seq;
   logic [95:0] mask_rsp_mask;
+  logic [3:0] mask_req_taken;
   logic [3:0] evt_valid;
   logic [3:0][63:0] evt_data;
   logic [3:0] cfg_req_valid;
@@ -215,6 +216,7 @@ module ide_rx
     .mask_rsp_valid     (mask_rsp_valid[0]),
     .mask_rsp_seq       (mask_rsp_seq),
     .mask_rsp_mask      (mask_rsp_mask),
+    .mask_req_taken     (mask_req_taken[0]),
     .evt_valid          (evt_valid[0]),
     .evt_data           (evt_data[0]),
     .cfg_req_valid      (cfg_req_valid[0]),
@@ -263,6 +265,7 @@ module ide_rx
     .mask_rsp_valid     (mask_rsp_valid[1]),
     .mask_rsp_seq       (mask_rsp_seq),
     .mask_rsp_mask      (mask_rsp_mask),
+    .mask_req_taken     (mask_req_taken[1]),
     .evt_valid          (evt_valid[1]),
     .evt_data           (evt_data[1]),
     .cfg_req_valid      (cfg_req_valid[1]),
@@ -311,6 +314,7 @@ module ide_rx
     .mask_rsp_valid     (mask_rsp_valid[2]),
     .mask_rsp_seq       (mask_rsp_seq),
     .mask_rsp_mask      (mask_rsp_mask),
+    .mask_req_taken     (mask_req_taken[2]),
     .evt_valid          (evt_valid[2]),
     .evt_data           (evt_data[2]),
     .cfg_req_valid      (cfg_req_valid[2]),
@@ -359,6 +363,7 @@ module ide_rx
     .mask_rsp_valid     (mask_rsp_valid[3]),
     .mask_rsp_seq       (mask_rsp_seq),
     .mask_rsp_mask      (mask_rsp_mask),
+    .mask_req_taken     (mask_req_taken[3]),
     .evt_valid          (evt_valid[3]),
     .evt_data           (evt_data[3]),
     .cfg_req_valid      (cfg_req_valid[3]),
@@ -411,6 +416,8 @@ module ide_rx
   );
 
   // mask requests and returns
+  logic [3:0] request_taken;
+
   mask_arb u_mask_arb (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
@@ -433,8 +440,20 @@ module ide_rx
     .cx_rsp_mask       (cx_rsp_mask),
     .return_valid      (mask_rsp_valid),
     .return_seq        (mask_rsp_seq),
-    .return_mask       (mask_rsp_mask)
+    .return_mask       (mask_rsp_mask),
+    .request_taken     (request_taken)
   );
+
+  // The taken pulses leave from flops, like every other link toward the
+  // partitions. The extra cycle only makes the partitions' count of untaken
+  // requests more cautious.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      mask_req_taken <= 4'b0000;
+    end else begin
+      mask_req_taken <= request_taken;
+    end
+  end
 
   // event log
   logic event_pop_request;

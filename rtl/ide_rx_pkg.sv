@@ -14,6 +14,7 @@ package ide_rx_pkg;
   // mask requests
   localparam int MASK_SEQ_WIDTH = 6;
   localparam int MASK_OUTSTANDING = 32;
+  localparam int MASK_QUEUE_DEPTH = 8;
 
   // drop event types
   localparam logic [3:0] EVT_DUPLICATE = 4'd1;

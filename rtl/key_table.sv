@@ -1,11 +1,13 @@
 // Hash subkey table of 256 slots in four two-port register files
 //
 // Slot bit 7 selects a bank of two register files that hold the low and high
-// 64 bits of each subkey. Each bank serves one lookup a cycle, chosen round
-// robin among the waiting ports, and an uncontended lookup takes five cycles
-// from the partition's request register to its response register. A commit
-// writes both halves of one slot in one cycle, and a lookup of that slot is
-// held back for that cycle, so it reads the whole new key one cycle later.
+// 64 bits of each subkey. Each port may have two lookups waiting, in order, and
+// only the older one competes for its bank, so a port's answers return in the
+// order of its requests. Each bank serves one lookup a cycle, chosen round robin
+// among the waiting ports, and an uncontended lookup takes five cycles from the
+// partition's request register to its response register. A commit writes both
+// halves of one slot in one cycle, and a lookup of that slot is held back for
+// that cycle, so it reads the whole new key one cycle later.
 module key_table
   import ide_rx_pkg::*;
 (
@@ -49,27 +51,43 @@ module key_table
     return grant;
   endfunction
 
-  // waiting lookups
-  logic [3:0] pending_valid;
-  logic [3:0][7:0] pending_slot;
+  // Waiting lookups, two for each port. The head takes part in arbitration, and
+  // the second moves up when the head is granted. A port never has more than two
+  // lookups outstanding, so a third never arrives.
+  logic [3:0] head_valid;
+  logic [3:0][7:0] head_slot;
+  logic [3:0] second_valid;
+  logic [3:0][7:0] second_slot;
   logic [3:0] granted;
+  logic [3:0] head_kept;
+
+  assign head_kept = head_valid & ~granted;
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < 4; port++) begin
       if (!rst_n) begin
-        pending_valid[port] <= 1'b0;
-      end else if (lookup_valid[port]) begin
-        pending_valid[port] <= 1'b1;
-      end else if (granted[port]) begin
-        pending_valid[port] <= 1'b0;
+        head_valid[port] <= 1'b0;
+        second_valid[port] <= 1'b0;
+      end else begin
+        head_valid[port] <= head_kept[port] || second_valid[port] || lookup_valid[port];
+        if (head_kept[port]) begin
+          second_valid[port] <= second_valid[port] || lookup_valid[port];
+        end else begin
+          second_valid[port] <= second_valid[port] && lookup_valid[port];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < 4; port++) begin
+      if (!head_kept[port] && second_valid[port]) begin
+        head_slot[port] <= second_slot[port];
+      end else if (!head_kept[port] && lookup_valid[port]) begin
+        head_slot[port] <= lookup_slot[port];
+      end
       if (lookup_valid[port]) begin
-        pending_slot[port] <= lookup_slot[port];
+        second_slot[port] <= lookup_slot[port];
       end
     end
   end
@@ -101,7 +119,7 @@ module key_table
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      collides[port] = commit_valid && (pending_slot[port] == write_slot);
+      collides[port] = commit_valid && (head_slot[port] == write_slot);
     end
   end
 
@@ -117,7 +135,7 @@ module key_table
     granted = 4'b0000;
     for (int bank = 0; bank < 2; bank++) begin
       for (int port = 0; port < 4; port++) begin
-        bank_request[bank][port] = pending_valid[port] && (pending_slot[port][7] == bank[0]) && !collides[port];
+        bank_request[bank][port] = head_valid[port] && (head_slot[port][7] == bank[0]) && !collides[port];
       end
       bank_grant[bank] = next_grant(bank_request[bank], last_grant[bank]);
       if (bank_request[bank] != 4'b0000) begin
@@ -143,7 +161,7 @@ module key_table
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin
       read_port[bank] <= bank_grant[bank];
-      read_address[bank] <= pending_slot[bank_grant[bank]][6:0];
+      read_address[bank] <= head_slot[bank_grant[bank]][6:0];
     end
   end
 

@@ -1,7 +1,6 @@
 // Mask requests to the crypto cluster and their returns
 //
-// Each port's requests wait in a 32-entry queue, as many as a port may have
-// outstanding, and one a cycle is taken round robin and sent west to an output
+// Each port's requests wait in an 8-entry queue, and one a cycle is taken round robin and sent west to an output
 // buffer beside the crypto-cluster pins. Only that buffer sees cx_req_ready,
 // and it returns a credit for each request that leaves, so the long path back
 // to the arbiter is registered. A return is registered at the pins and passed
@@ -37,10 +36,13 @@ module mask_arb
   // returns to the ports
   output logic [3:0] return_valid,
   output logic [MASK_SEQ_WIDTH-1:0] return_seq,
-  output logic [95:0] return_mask
+  output logic [95:0] return_mask,
+
+  // requests taken from each port's queue, which the ports count against its depth
+  output logic [3:0] request_taken
 );
 
-  localparam int QUEUE_DEPTH = MASK_OUTSTANDING;
+  localparam int QUEUE_DEPTH = MASK_QUEUE_DEPTH;
   localparam int INDEX_WIDTH = $clog2(QUEUE_DEPTH);
   localparam int ENTRY_WIDTH = MASK_SEQ_WIDTH + 8 + 6 + 2 + 64;
   localparam int SEQ_COUNT = 2 ** MASK_SEQ_WIDTH;
@@ -155,6 +157,8 @@ module mask_arb
       selected_valid <= send;
     end
   end
+
+  assign request_taken = queue_pop;
 
   always_ff @(posedge clk) begin
     selected_port <= grant;

@@ -1,10 +1,11 @@
 // Mask requests and tag comparison
 //
-// Each opened group sends one mask request with the next sequence number and takes the
-// table entry of that number. The group's mask and its expected mask (the finished GHASH
-// XORed with the MAC, bits 127:32) reach the entry in either order; the first is stored and
-// the second is compared with it. Returns whose number is not outstanding are dropped, and
-// the results leave as tag_valid and tag_match in group order.
+// Each opened group takes the table entry of the next sequence number, and its mask
+// request leaves in group order once the top's queue for this port has room. The group's
+// mask and its expected mask (the finished GHASH XORed with the MAC, bits 127:32) reach the
+// entry in either order; the first is stored and the second is compared with it. Returns
+// whose number is not outstanding are dropped, and the results leave as tag_valid and
+// tag_match in group order.
 
 module tag_check
   import ide_rx_pkg::*;
@@ -30,6 +31,7 @@ module tag_check
   input  logic         mask_rsp_valid,
   input  logic [5:0]   mask_rsp_seq,
   input  logic [95:0]  mask_rsp_mask,
+  input  logic         mask_req_taken,
 
   // GHASH results
   input  logic         result_valid,
@@ -94,26 +96,90 @@ module tag_check
   assign emit_index = emit_q[INDEX_WIDTH-1:0];
   assign return_index = return_seq_q[INDEX_WIDTH-1:0];
 
-  // mask request
+  // The top queues MASK_QUEUE_DEPTH requests of this port. A request counts against that
+  // queue from the cycle it is sent until its taken pulse is back, which is longer than its
+  // stay there, so the queue never overflows. A request that finds the queue full waits
+  // in the hold queue, which the credit rule of the front keeps from overflowing.
+  localparam int HOLD_DEPTH = 4;
+  localparam int HOLD_WIDTH = $clog2(HOLD_DEPTH);
+  localparam int REQUEST_WIDTH = 8 + 6 + 2 + 64;
+
+  logic [REQUEST_WIDTH-1:0]  open_request;
+  logic [REQUEST_WIDTH-1:0]  send_request;
+  logic [REQUEST_WIDTH-1:0]  hold_q [HOLD_DEPTH];
+  logic [HOLD_WIDTH-1:0]     hold_write_q;
+  logic [HOLD_WIDTH-1:0]     hold_read_q;
+  logic [HOLD_WIDTH:0]       held_q;
+  logic [HOLD_WIDTH:0]       held_d;
+  logic [5:0]                untaken_q;
+  logic [5:0]                untaken_d;
+  logic [MASK_SEQ_WIDTH-1:0] send_q;
+  logic                      top_room;
+  logic                      send;
+  logic                      hold_push;
+  logic                      hold_pop;
+
+  assign open_request = {grp_slot, grp_stream, grp_substream, grp_counter};
+  assign send_request = held_q != '0 ? hold_q[hold_read_q] : open_request;
+
+  assign top_room = untaken_q < 6'(MASK_QUEUE_DEPTH) || mask_req_taken;
+  assign send = top_room && (held_q != '0 || grp_open_valid);
+  assign hold_pop = send && held_q != '0;
+  assign hold_push = grp_open_valid && !(send && held_q == '0);
+  assign held_d = held_q + (HOLD_WIDTH+1)'(hold_push) - (HOLD_WIDTH+1)'(hold_pop);
+  assign untaken_d = untaken_q + 6'(send) - 6'(mask_req_taken);
+
+  for (genvar i = 0; i < HOLD_DEPTH; i++) begin : g_hold
+    logic                     request_clk;
+    logic [REQUEST_WIDTH-1:0] request;
+
+    clock_gate u_request_gate (
+      .clk         (clk),
+      .enable      (hold_push && hold_write_q == HOLD_WIDTH'(i)),
+      .test_enable (scan_en),
+      .gclk        (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      request <= open_request;
+    end
+
+    assign hold_q[i] = request;
+  end
+
+  // Requests leave in group order, so the count of those sent is the sequence number.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mask_req_valid <= 1'b0;
       issue_q <= '0;
+      send_q <= '0;
+      hold_write_q <= '0;
+      hold_read_q <= '0;
+      held_q <= '0;
+      untaken_q <= '0;
     end else begin
-      mask_req_valid <= grp_open_valid;
+      mask_req_valid <= send;
       if (grp_open_valid) begin
         issue_q <= issue_q + 1'b1;
       end
+      if (send) begin
+        send_q <= send_q + 1'b1;
+      end
+      if (hold_push) begin
+        hold_write_q <= hold_write_q + 1'b1;
+      end
+      if (hold_pop) begin
+        hold_read_q <= hold_read_q + 1'b1;
+      end
+      held_q <= held_d;
+      untaken_q <= untaken_d;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (grp_open_valid) begin
-      mask_req_seq <= issue_q;
-      mask_req_slot <= grp_slot;
-      mask_req_stream <= grp_stream;
-      mask_req_substream <= grp_substream;
-      mask_req_counter <= grp_counter;
+    if (send) begin
+      mask_req_seq <= send_q;
+      {mask_req_slot, mask_req_stream, mask_req_substream, mask_req_counter} <= send_request;
     end
   end
 
@@ -272,18 +338,23 @@ module tag_check
   end
 
   // room for new groups
+  logic [5:0] request_free;
+
   assign groups_used = issue_q - emit_q;
   assign table_free = 6'(ENTRIES) - 6'(groups_used);
+  assign request_free = 6'(MASK_QUEUE_DEPTH + HOLD_DEPTH) - 6'(held_d) - untaken_d;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       crypto_groups_free <= '0;
     end else if (!queue_room) begin
       crypto_groups_free <= '0;
-    end else if (key_groups_free < table_free) begin
+    end else if (key_groups_free < table_free && key_groups_free < request_free) begin
       crypto_groups_free <= key_groups_free;
-    end else begin
+    end else if (table_free < request_free) begin
       crypto_groups_free <= table_free;
+    end else begin
+      crypto_groups_free <= request_free;
     end
   end
 
