@@ -86,13 +86,14 @@ module hash_queue #(
     end
   end
 
-  // storage; a half-filled block sits in the entry before write_q
+  // entry decode
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       write_hit[i] = write_q == POINTER_WIDTH'(i);
     end
   end
 
+  // storage
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic        upper_clk;
     logic        lower_clk;
@@ -107,6 +108,8 @@ module hash_queue #(
       .gclk        (upper_clk)
     );
 
+    // A block's first beat has already moved write_q on, so its second beat goes to the
+    // entry before write_q.
     clock_gate u_lower_gate (
       .clk         (clk),
       .enable      ((write_upper && write_hit[i]) || (write_second && write_hit[(i + 1) % DEPTH])),
@@ -128,7 +131,8 @@ module hash_queue #(
     assign final_q[i] = final_block;
   end
 
-  // pointers; the count includes a half-filled block, which the head does not take
+  // pointers
+  // The count includes a half-filled block, which the head must not take yet.
   assign stored_ready = stored_q > COUNT_WIDTH'(half_q);
   assign load = (!head_valid_q || block_take) && stored_ready;
   assign stored_d = stored_q + COUNT_WIDTH'(write_upper) - COUNT_WIDTH'(load);
