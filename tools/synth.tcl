@@ -22,7 +22,9 @@ link_design $top
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The stages of the run guide the equivalence check from the RTL to the netlist
+file delete -force $out_dir/stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 write_netlist $out_dir/synth.v
 report_cell_usage -flat > $out_dir/synth_cells.rpt

@@ -1,0 +1,72 @@
+# Simulation: the bench runs of design.json in Verilator or Poppy, the BIST run on faulty macro
+# models, and the protocol models
+
+BENCH_SIM ?= verilator
+BENCH_DIR := $(BUILD)/bench-make
+BENCH_TIMEOUT ?= 300
+VERILATOR ?= verilator
+POPPY ?= poppy
+
+# Bench, sources and runs as design.json gives them
+design_field = $(shell python3 -c 'import json; design = json.load(open("design.json")); print($(1))')
+BENCH_TOP := $(call design_field,design["bench"]["top"])
+BENCH_SOURCES := $(call design_field," ".join(design["files"] + design["bench"]["files"]))
+BENCH_TIMESCALE := $(call design_field,design["bench"].get("timescale") or "1ns/1ps")
+BENCH_PERIOD := $(call design_field,design["clocks"][0]["period_ns"])
+
+# The project's own macro models, and the kit's models of the cells that the RTL instantiates
+BENCH_MODELS := $(wildcard tests/models/*.v)
+BENCH_CELLS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
+
+$(BENCH_DIR)/sources.f: design.json $(BENCH_MODELS) FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(addprefix -v ,$(BENCH_CELLS)) $(BENCH_MODELS) $(BENCH_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# One plusargs entry a line; a run is named after its plusargs, as in sign-off
+$(BENCH_DIR)/runs.txt: design.json
+	@mkdir -p $(@D)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
+
+# Verilator builds once; warnings stop nothing
+$(BENCH_DIR)/obj/V$(BENCH_TOP): $(BENCH_DIR)/sources.f $(BENCH_SOURCES) $(BENCH_MODELS)
+	@mkdir -p $(BENCH_DIR)/logs
+	$(VERILATOR) --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale $(BENCH_TIMESCALE) \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -f $(BENCH_DIR)/sources.f \
+	  > $(BENCH_DIR)/logs/build.log 2>&1 || { tail -20 $(BENCH_DIR)/logs/build.log; exit 1; }
+
+bench_command.verilator = $(BENCH_DIR)/obj/V$(BENCH_TOP) +verilator+quiet
+bench_command.poppy = $(POPPY) sim -f $(BENCH_DIR)/sources.f --top $(BENCH_TOP) --timescale $(BENCH_TIMESCALE) \
+  --cache $(BENCH_DIR)/poppy --build-threads $(THREADS) --seed 1
+bench_needs.verilator = $(BENCH_DIR)/obj/V$(BENCH_TOP)
+bench_needs.poppy = $(BENCH_DIR)/sources.f
+
+# A run passes when it ends without error and its last line is BENCH PASS, with no BENCH FAIL before;
+# Verilator's own report lines, which begin with a dash, are not the bench's
+.PHONY: bench bist-faulty
+bench: $(bench_needs.$(BENCH_SIM)) $(BENCH_DIR)/runs.txt
+	@test -n "$(bench_command.$(BENCH_SIM))" || { echo "BENCH_SIM is $(BENCH_SIM), not verilator or poppy"; exit 1; }
+	@mkdir -p $(BENCH_DIR)/runs
+	@passed=0; failed=0; \
+	while read -r plusargs; do \
+	  name=$$(echo $$plusargs | sed 's/^+//; s/ +/,/g'); \
+	  log=$(BENCH_DIR)/runs/$(BENCH_SIM)-$$name.log; \
+	  start=$$(date +%s); \
+	  timeout $(BENCH_TIMEOUT) $(bench_command.$(BENCH_SIM)) $$plusargs +period_ns=$(BENCH_PERIOD) > $$log 2>&1 < /dev/null; \
+	  status=$$?; \
+	  last=$$(grep -v -e '^\s*$$' -e '^- ' $$log | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "PASS $$name ($$(( $$(date +%s) - start )) s)"; \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$name (exit $$status, $$(( $$(date +%s) - start )) s): $$last"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	echo "bench on $(BENCH_SIM): $$passed passed, $$failed failed, logs in $(BENCH_DIR)/runs"; \
+	[ $$failed -eq 0 ]
+
+bist-faulty:
+	BUILD_DIR=$(CURDIR)/$(BENCH_DIR) FLOW_HOME=$(FLOW_HOME) sh tests/bist_faulty.sh
+
+include model/model.mk
