@@ -78,6 +78,11 @@ model = ["tests/models/fakeram_256x64.v"]
 name = "fakeram7_64x21"
 model = ["tests/models/fakeram7_64x21.v"]
 
+# the top's key-table register files, met by the bench that tests the partition where it stands
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tests/models/fakeregfile_128x64.v"]
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }

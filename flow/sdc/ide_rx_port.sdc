@@ -72,8 +72,8 @@ set_output_delay {*}$outside -min 0 [get_ports {sw_valid sw_sop sw_eop sw_data[*
 
 # links to the top, inner edge; test_mode and bist_mode are static but get the same budget, so that
 # no input is left untimed
-set link_inputs [get_ports {rst_n test_mode bist_mode key_rsp_* mask_rsp_* cfg_req_* bist_start}]
-set link_outputs [get_ports {key_req_* mask_req_* evt_* cfg_rsp_* bist_idle bist_done bist_fail*}]
+set link_inputs [get_ports {rst_n test_mode bist_mode key_rsp_* mask_rsp_* mask_req_taken cfg_req_* bist_start}]
+set link_outputs [get_ports {key_req_* mask_req_valid mask_req_seq* mask_req_slot* mask_req_stream* mask_req_substream* mask_req_counter* evt_* cfg_rsp_* bist_idle bist_done bist_fail*}]
 set_input_delay {*}$outside -max $link_budget $link_inputs
 set_input_delay {*}$outside -min 0 $link_inputs
 set_output_delay {*}$outside -max $link_budget $link_outputs
