@@ -382,7 +382,7 @@ Pin                                        Dir  Width  Edge   Meaning
 ``sw_valid``, ``sw_sop``, ``sw_eop``       out  1      north  switch-core beat qualifier and framing
 ``sw_data``                                out  64     north  switch-core beat
 ``sw_ready``                               in   1      north  switch core ready
-``key_req_valid``                          out  1      inner  key lookup, at most one outstanding
+``key_req_valid``                          out  1      inner  key lookup, at most two outstanding
 ``key_req_slot``                           out  8      inner  its key slot
 ``key_rsp_valid``                          in   1      inner  H returned, within 6 cycles without contention
 ``key_rsp_key``                            in   128    inner  H
@@ -395,6 +395,7 @@ Pin                                        Dir  Width  Edge   Meaning
 ``mask_rsp_valid``                         in   1      inner  mask return
 ``mask_rsp_seq``                           in   6      inner  sequence number of the return
 ``mask_rsp_mask``                          in   96     inner  ``cx_rsp_mask[127:32]``
+``mask_req_taken``                         in   1      inner  a request of the port left its queue in the top
 ``evt_valid``                              out  1      inner  event
 ``evt_data``                               out  64     inner  event word, with the port field filled in by the top
 ``cfg_req_valid``, ``cfg_req_we``          in   1      inner  register access crossed into the core domain
@@ -409,10 +410,20 @@ Pin                                        Dir  Width  Edge   Meaning
 =========================================  ===  =====  =====  ====================================================
 
 A key lookup is counted from the cycle ``key_req_valid`` leaves the
-partition's register to the cycle ``key_rsp_valid`` arrives in it. The
-``bist_fail`` bits and the bytes of ``bist_fail_addr`` follow the order of the
-partition's macros in the TAP section, from bit 0 and byte 0 for the replay
-state. A configuration access carries one register access at a time, and its
+partition's register to the cycle ``key_rsp_valid`` arrives in it. A partition
+may have two lookups outstanding, and the top answers them in the order of the
+requests.
+
+The top queues at most 8 mask requests of each port, and pulses
+``mask_req_taken`` once for each request that leaves the port's queue. The
+partition counts a request from the cycle it sends it until the pulse for it
+has passed the partition's input register, and sends a request only while
+fewer than 8 are counted. The count is therefore never below what the queue
+holds, and the queue never overflows.
+
+The ``bist_fail`` bits and the bytes of ``bist_fail_addr`` follow the order of
+the partition's macros in the TAP section, from bit 0 and byte 0 for the
+replay state. A configuration access carries one register access at a time, and its
 completion comes back as one ``cfg_rsp_valid`` pulse.
 
 
@@ -471,6 +482,10 @@ Where requests meet
      - Lookups of several ports to one bank in one cycle.
      - They are served round robin. Lookups to the two banks proceed
        together.
+   * -
+     - Two lookups of one port.
+     - They are answered in the order of the requests, also when they go to
+       different banks.
    * - event log
      - Events of several ports in one cycle.
      - One is written a cycle, taking the ports in turn. Each port's order is
@@ -485,6 +500,10 @@ Where requests meet
    * - mask queue
      - Requests of several ports.
      - They are presented round robin, and each port's order is kept.
+   * -
+     - A request of a port that has 8 requests counted as not yet taken.
+     - The partition holds it until a ``mask_req_taken`` pulse arrives, and
+       withholds credits while requests wait.
    * -
      - Returns.
      - They are taken in any order, one a cycle. A return whose tag is not

@@ -353,9 +353,9 @@ Key slot and mask
 
 The key slot is read from the configuration of the group's first TLP. The
 partition looks H up in the top's key table as soon as that read is done, and
-sends the same slot with the group's mask request at beat 1 of the first TLP,
-together with the stream, sub-stream and first counter. H and the mask
-therefore always come from one key, even across a re-key (finding R4).
+sends the same slot with the group's mask request, together with the stream,
+sub-stream and first counter. H and the mask therefore always come from one
+key, even across a re-key (finding R4).
 
 The GHASH multiplier is digit-serial, 128 by DIGIT_WIDTH bits. DIGIT_WIDTH is
 64, so a block takes two cycles. The digit step with its accumulate and
@@ -570,13 +570,32 @@ Crypto cluster
 ==============
 
 The partition sends one mask request for each group. The top's mask arbiter
-queues up to 32 requests for each port, serves the ports in turn and presents
+queues up to 8 requests for each port, serves the ports in turn and presents
 each request on ``cx_req_*`` with the tag {port[1:0], seq[5:0]}. Returns carry
 the tag back, and the top routes mask bits 127:32 to the port that
 ``cx_rsp_tag[7:6]`` names. A return whose tag is not outstanding is
-discarded. A partition holds at most 32 outstanding requests, so its queue in
-the top never overflows, and a 6-bit sequence number is never reused while
-outstanding.
+discarded. A partition holds at most 32 outstanding requests, so a 6-bit
+sequence number is never reused while outstanding.
+
+The queue in the top is smaller than what a partition may have outstanding,
+because a request leaves it as soon as the cluster's side has room, long
+before its mask returns. Each partition paces its own requests. The top pulses
+the port's ``mask_req_taken`` pin for each request that leaves the port's
+queue. The partition counts a request as untaken from the cycle it sends it
+until that pulse has reached it, which covers the request's way out to the
+queue and the pulse's way back, so the count is never below what the queue
+holds. It sends only while fewer than 8 are counted, and a request that cannot
+go waits in a 4-entry hold queue in the partition's tag check.
+
+The crypto side reports room for at most 12 more groups (8 in the queue and 4
+in the hold queue), less the held and untaken requests, and the front returns
+a credit only while that room covers every group that the link's credits
+could still open. The hold queue therefore never overflows either. At line
+rate a group opens every six cycles and a request counts as untaken for about
+five (three out to the queue and two back), so about one is counted and the
+front sees room for 11 groups. When the cluster is slow to accept, the queue
+fills, requests wait in the partition, and the port withholds credits until
+the queue drains.
 
 The cluster must keep to this contract:
 
@@ -609,6 +628,14 @@ written in that cycle waits one cycle, so it returns the new key, and no
 lookup ever sees half a key (finding R9). Each bank serves the four partitions
 round robin. An uncontended lookup returns H within 6 cycles, counted from the
 request leaving the partition's boundary register to the key arriving in it.
+
+Each partition may have two lookups outstanding. Minimum one-TLP groups open
+every six cycles, while a lookup takes about eight from the partition's lookup
+unit to the stored H, with the registers at both levels. The key table keeps
+a port's two lookups in order and lets only the older one compete for its
+bank, so a partition's answers always return in the order of its requests,
+also when the two lookups go to different banks. The partition has a free H
+register for every lookup it sends.
 
 
 Register port
