@@ -2,11 +2,12 @@
 //
 // Each port's events enter a four-entry queue, and one queued event a cycle,
 // taken round robin, is written into the 256-entry circular log with its port
-// number filled in. An event is lost and counted when its queue is full on
-// arrival, or when it leaves its queue while the log holds 256 unread entries,
-// so an unread entry is never overwritten. A register pop reads the oldest
-// entry into a holding register and takes the memory port for its cycle, and
-// the queued write waits.
+// number filled in. The write data is picked a cycle after the grant from
+// queue heads registered beside their queues. An event is lost and counted
+// when its queue is full on arrival, or when it leaves its queue while the log
+// holds 256 unread entries, so an unread entry is never overwritten. A register
+// pop reads the oldest entry into a holding register and takes the memory port
+// for its cycle, and the queued write waits.
 module event_log
   import ide_rx_pkg::*;
 (
@@ -121,11 +122,9 @@ module event_log
 
   // Service one queue head a cycle unless a pop takes the memory port.
   logic [3:0] queue_ready;
-  logic [3:0][61:0] queue_head;
   logic [1:0] grant;
   logic [1:0] last_grant;
   logic service;
-  logic [61:0] head;
   logic log_write_now;
   logic log_full_drop;
   logic log_read_now;
@@ -133,11 +132,9 @@ module event_log
   always_comb begin
     for (int port = 0; port < 4; port++) begin
       queue_ready[port] = queue_count[port] != 3'd0;
-      queue_head[port] = queue_data[port][queue_read[port]];
     end
     grant = next_grant(queue_ready, last_grant);
     service = queue_ready != 4'b0000 && !pop_request;
-    head = queue_head[grant];
     log_write_now = service && !log_full;
     log_full_drop = service && log_full;
     log_read_now = pop_request && !log_empty;
@@ -175,26 +172,74 @@ module event_log
     end
   end
 
-  // memory request registers beside the macro
+  // Queue heads, read beside their queues in the grant cycle. A head loads
+  // only while its queue holds an event, and the entry it reads cannot be
+  // overwritten in that cycle.
+  logic [61:0] queue_head [4];
+
+  for (genvar port = 0; port < 4; port++) begin : g_head
+    logic head_clk;
+    logic [61:0] head_data;
+
+    clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (queue_ready[port]),
+      .test_enable (scan_en),
+      .gclk        (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_data <= queue_data[port][queue_read[port]];
+    end
+
+    assign queue_head[port] = head_data;
+  end
+
+  // memory request, one cycle after the decision
+  logic request_enable;
+  logic request_write;
+  logic [7:0] request_address;
+  logic [1:0] request_port;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_enable <= 1'b0;
+      request_write <= 1'b0;
+    end else begin
+      request_enable <= log_write_now || log_read_now;
+      request_write <= log_write_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_address <= log_read_now ? log_read : log_write;
+    request_port <= grant;
+  end
+
+  // Memory request registers beside the macro. Reads and writes take the
+  // same two stages, so the macro sees them in the order they were decided.
   logic memory_enable;
   logic memory_write;
   logic [7:0] memory_address;
   logic [63:0] memory_data;
+  logic [61:0] head;
   logic [63:0] read_data;
+
+  assign head = queue_head[request_port];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       memory_enable <= 1'b0;
       memory_write <= 1'b0;
     end else begin
-      memory_enable <= log_write_now || log_read_now;
-      memory_write <= log_write_now;
+      memory_enable <= request_enable;
+      memory_write <= request_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    memory_address <= log_read_now ? log_read : log_write;
-    memory_data <= {head[61:58], grant, head[57:0]};
+    memory_address <= request_address;
+    memory_data <= {head[61:58], request_port, head[57:0]};
   end
 
   ram_256x64 u_log_ram (
@@ -215,18 +260,21 @@ module event_log
 
   // pop result
   logic read_requested;
+  logic read_issued;
   logic read_returned;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_requested <= 1'b0;
+      read_issued <= 1'b0;
       read_returned <= 1'b0;
       pop_done <= 1'b0;
       pop_error <= 1'b0;
       holding <= 64'd0;
     end else begin
       read_requested <= log_read_now;
-      read_returned <= read_requested;
+      read_issued <= read_requested;
+      read_returned <= read_issued;
       pop_done <= read_returned || (pop_request && log_empty);
       pop_error <= pop_request && log_empty;
       if (read_returned) begin

@@ -171,9 +171,9 @@ module ide_rx
   logic [3:0] evt_valid;
   logic [3:0][63:0] evt_data;
   logic [3:0] cfg_req_valid;
-  logic cfg_req_we;
-  logic [10:0] cfg_req_addr;
-  logic [31:0] cfg_req_wdata;
+  logic [3:0] cfg_req_we;
+  logic [3:0][10:0] cfg_req_addr;
+  logic [3:0][31:0] cfg_req_wdata;
   logic [3:0] cfg_rsp_valid;
   logic [3:0] cfg_rsp_err;
   logic [3:0][31:0] cfg_rsp_rdata;
@@ -220,9 +220,9 @@ module ide_rx
     .evt_valid          (evt_valid[0]),
     .evt_data           (evt_data[0]),
     .cfg_req_valid      (cfg_req_valid[0]),
-    .cfg_req_we         (cfg_req_we),
-    .cfg_req_addr       (cfg_req_addr),
-    .cfg_req_wdata      (cfg_req_wdata),
+    .cfg_req_we         (cfg_req_we[0]),
+    .cfg_req_addr       (cfg_req_addr[0]),
+    .cfg_req_wdata      (cfg_req_wdata[0]),
     .cfg_rsp_valid      (cfg_rsp_valid[0]),
     .cfg_rsp_err        (cfg_rsp_err[0]),
     .cfg_rsp_rdata      (cfg_rsp_rdata[0]),
@@ -269,9 +269,9 @@ module ide_rx
     .evt_valid          (evt_valid[1]),
     .evt_data           (evt_data[1]),
     .cfg_req_valid      (cfg_req_valid[1]),
-    .cfg_req_we         (cfg_req_we),
-    .cfg_req_addr       (cfg_req_addr),
-    .cfg_req_wdata      (cfg_req_wdata),
+    .cfg_req_we         (cfg_req_we[1]),
+    .cfg_req_addr       (cfg_req_addr[1]),
+    .cfg_req_wdata      (cfg_req_wdata[1]),
     .cfg_rsp_valid      (cfg_rsp_valid[1]),
     .cfg_rsp_err        (cfg_rsp_err[1]),
     .cfg_rsp_rdata      (cfg_rsp_rdata[1]),
@@ -318,9 +318,9 @@ module ide_rx
     .evt_valid          (evt_valid[2]),
     .evt_data           (evt_data[2]),
     .cfg_req_valid      (cfg_req_valid[2]),
-    .cfg_req_we         (cfg_req_we),
-    .cfg_req_addr       (cfg_req_addr),
-    .cfg_req_wdata      (cfg_req_wdata),
+    .cfg_req_we         (cfg_req_we[2]),
+    .cfg_req_addr       (cfg_req_addr[2]),
+    .cfg_req_wdata      (cfg_req_wdata[2]),
     .cfg_rsp_valid      (cfg_rsp_valid[2]),
     .cfg_rsp_err        (cfg_rsp_err[2]),
     .cfg_rsp_rdata      (cfg_rsp_rdata[2]),
@@ -367,9 +367,9 @@ module ide_rx
     .evt_valid          (evt_valid[3]),
     .evt_data           (evt_data[3]),
     .cfg_req_valid      (cfg_req_valid[3]),
-    .cfg_req_we         (cfg_req_we),
-    .cfg_req_addr       (cfg_req_addr),
-    .cfg_req_wdata      (cfg_req_wdata),
+    .cfg_req_we         (cfg_req_we[3]),
+    .cfg_req_addr       (cfg_req_addr[3]),
+    .cfg_req_wdata      (cfg_req_wdata[3]),
     .cfg_rsp_valid      (cfg_rsp_valid[3]),
     .cfg_rsp_err        (cfg_rsp_err[3]),
     .cfg_rsp_rdata      (cfg_rsp_rdata[3]),

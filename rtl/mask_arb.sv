@@ -1,11 +1,12 @@
 // Mask requests to the crypto cluster and their returns
 //
-// Each port's requests wait in an 8-entry queue, and one a cycle is taken round robin and sent west to an output
-// buffer beside the crypto-cluster pins. Only that buffer sees cx_req_ready,
-// and it returns a credit for each request that leaves, so the long path back
-// to the arbiter is registered. A return is registered at the pins and passed
-// to the port named in its tag only if that request is outstanding, so returns
-// for requests from before a core reset are discarded.
+// Each port's requests wait in an 8-entry queue whose head is registered
+// beside it, and one head a cycle is taken round robin and sent west to an
+// output buffer beside the crypto-cluster pins. Only that buffer sees
+// cx_req_ready, and it returns a credit for each request that leaves, so the
+// long path back to the arbiter is registered. A return is registered at the
+// pins and passed to the port named in its tag only if that request is
+// outstanding, so returns for requests from before a core reset are discarded.
 module mask_arb
   import ide_rx_pkg::*;
 (
@@ -133,7 +134,6 @@ module mask_arb
   logic send;
   logic selected_valid;
   logic [1:0] selected_port;
-  logic [INDEX_WIDTH-1:0] selected_index;
 
   always_comb begin
     grant = next_grant(queue_ready, last_grant);
@@ -162,7 +162,29 @@ module mask_arb
 
   always_ff @(posedge clk) begin
     selected_port <= grant;
-    selected_index <= queue_read[grant];
+  end
+
+  // Queue heads, read beside their queues in the grant cycle. A head loads
+  // only while its queue holds a request, and the entry it reads cannot be
+  // overwritten in that cycle.
+  logic [ENTRY_WIDTH-1:0] queue_head [4];
+
+  for (genvar port = 0; port < 4; port++) begin : g_head
+    logic head_clk;
+    logic [ENTRY_WIDTH-1:0] head_data;
+
+    clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (queue_ready[port]),
+      .test_enable (scan_en),
+      .gclk        (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_data <= queue_data[port][queue_read[port]];
+    end
+
+    assign queue_head[port] = head_data;
   end
 
   // queue read
@@ -170,7 +192,7 @@ module mask_arb
   logic outbound_valid;
   logic [REQUEST_WIDTH-1:0] outbound_request;
 
-  assign selected_entry = queue_data[selected_port][selected_index];
+  assign selected_entry = queue_head[selected_port];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

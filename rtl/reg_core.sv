@@ -40,9 +40,9 @@ module reg_core
 
   // port configuration links
   output logic [3:0] cfg_req_valid,
-  output logic cfg_req_we,
-  output logic [10:0] cfg_req_addr,
-  output logic [31:0] cfg_req_wdata,
+  output logic [3:0] cfg_req_we,
+  output logic [3:0][10:0] cfg_req_addr,
+  output logic [3:0][31:0] cfg_req_wdata,
   input  logic [3:0] cfg_rsp_valid,
   input  logic [3:0] cfg_rsp_err,
   input  logic [3:0][31:0] cfg_rsp_rdata
@@ -82,13 +82,24 @@ module reg_core
   logic ended;
   logic [2:0] commit_wait;
   logic [1:0] active_port;
+  logic [3:0] cfg_issue;
 
-  // decode of the held address
+  // The held address is registered here before it is decoded, so that only
+  // a flop lies at the end of the crossing. It is stable for two register
+  // clock cycles before the request rises, so its copy has settled by the
+  // time the request is seen.
+  logic [15:2] address;
+
+  always_ff @(posedge clk) begin
+    address <= cross_addr[15:2];
+  end
+
+  // address decode
   logic port_window;
   logic [1:0] port;
 
-  assign port_window = cross_addr[15:13] != 3'd0;
-  assign port = 2'(cross_addr[15:13] - 3'd1);
+  assign port_window = address[15:13] != 3'd0;
+  assign port = 2'(address[15:13] - 3'd1);
   assign key_stage_slot = cross_wdata[7:0];
   assign key_stage_key = key_data;
   assign ended = aborted || !request_seen;
@@ -105,12 +116,12 @@ module reg_core
       key_stage_valid <= 1'b0;
       key_commit_valid <= 1'b0;
       event_pop_request <= 1'b0;
-      cfg_req_valid <= 4'b0000;
+      cfg_issue <= 4'b0000;
     end else begin
       key_stage_valid <= 1'b0;
       key_commit_valid <= 1'b0;
       event_pop_request <= 1'b0;
-      cfg_req_valid <= 4'b0000;
+      cfg_issue <= 4'b0000;
       if (!armed) begin
         settle <= settle + 2'd1;
       end
@@ -125,9 +136,9 @@ module reg_core
             end else if (port_window) begin
               state <= PORT;
               active_port <= port;
-              cfg_req_valid[port] <= 1'b1;
+              cfg_issue[port] <= 1'b1;
             end else begin
-              case (cross_addr[5:2])
+              case (address[5:2])
                 4'h8: begin
                   state <= COMMIT;
                   commit_wait <= COMMIT_CHECK_CYCLES;
@@ -191,7 +202,7 @@ module reg_core
           cross_err <= !armed || bist_mode;
           if (!armed || bist_mode) begin
             cross_rdata <= 32'd0;
-          end else if (cross_addr[5:2] == 4'hc) begin
+          end else if (address[5:2] == 4'hc) begin
             cross_rdata <= {event_overflow, 7'd0, event_count};
           end else begin
             cross_rdata <= event_holding[63:32];
@@ -220,11 +231,36 @@ module reg_core
   end
 
   // configuration request, held until the next one
+  logic issue_we;
+  logic [10:0] issue_addr;
+  logic [31:0] issue_wdata;
+
   always_ff @(posedge clk) begin
     if (state == IDLE && request_seen && armed && !bist_mode && port_window) begin
-      cfg_req_we <= cross_we;
-      cfg_req_addr <= cross_addr[12:2];
-      cfg_req_wdata <= cross_wdata;
+      issue_we <= cross_we;
+      issue_addr <= address[12:2];
+      issue_wdata <= cross_wdata;
+    end
+  end
+
+  // Each port gets its own copy of the request one cycle later, so that the
+  // copy for a far partition can stand halfway along the strip. Every port
+  // sees the same delay.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_req_valid <= 4'b0000;
+    end else begin
+      cfg_req_valid <= cfg_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int target = 0; target < 4; target++) begin
+      if (cfg_issue[target]) begin
+        cfg_req_we[target] <= issue_we;
+        cfg_req_addr[target] <= issue_addr;
+        cfg_req_wdata[target] <= issue_wdata;
+      end
     end
   end
 
