@@ -115,7 +115,11 @@ module reg_port
     if (!rst_n) begin
       key_data <= 128'd0;
     end else if (state == DECODE && local_write) begin
-      key_data[32*word[1:0] +: 32] <= cross_wdata;
+      for (int index = 0; index < 4; index++) begin
+        if (word[1:0] == 2'(index)) begin
+          key_data[32*index +: 32] <= cross_wdata;
+        end
+      end
     end
   end
 
