@@ -7,12 +7,15 @@ reviewers had no part in the plan and worked concrete cases through it: the
 data flow in ordinary operation, limits, errors and mode changes, and the
 budgets for area, timing, power and scan. Findings R1 to R14 came from that
 review. A second review of the changed plan worked through the protocol's own
-cases and found C1 to C5. Every fix below is part of *ide_rx specification*.
+cases and found C1 to C5. The Murphi models of the replay path found M1 to
+M4 (see *Replay path models*). Every fix below is part of *ide_rx
+specification*.
 
-The tests are the runs of the top-level testbench (bench run workload, mixed,
-replay, errors, rekey, stall, resets, bist, regs and tap), the project's own
-four-state reset simulation, and the flow runs named. None of them has run
-yet, so every row is planned.
+The tests are the nine runs of the top-level testbench (workload, mixed,
+replay, tags, bounds, resets, bist, regs and tap), the BIST run on the faulty
+macro models, the project's own four-state reset simulation, and the flow runs
+named. A row that says "passes" passed in the bench of 2026-12-25, where all
+nine runs and the faulty-model BIST run passed.
 
 .. list-table::
    :header-rows: 1
@@ -30,18 +33,21 @@ yet, so every row is planned.
        to about 4.6 bytes per cycle.
      - high
      - Groups are capped at 8 TLPs and 256 stored beats, and the stores are
-       sized for this mix (at least 73 descriptors, 53 groups).
-     - bench run mixed, asserting that no credit is withheld
-     - planned
+       sized for this mix (96 TLP descriptors, 88 groups, 72 first counters,
+       512 beats).
+     - bench run mixed, a group of 256 stored beats in 1, 2, 4 or 8 TLPs on
+       each port followed by minimum groups, asserting that no credit is
+       withheld and that each of 1,500 cycles takes a beat
+     - passes, bench of 2026-12-25
    * - R2
      - The secure bit was read at beat 0, but a tag failure is known 10 to 17
        cycles later, so the next groups of the stream were released.
      - high
      - 64 insecure flags for each port, checked when a group reaches the head
        of the in-order release buffer. Hardware never writes the 64x21.
-     - bench run errors, a MAC failure followed by groups of the same and
-       other streams
-     - planned
+     - bench run tags, a MAC failure followed by groups of the same and of
+       another stream, then a re-key of both
+     - passes, bench of 2026-12-25
    * - R3
      - The installed macro models OR each write into the old word, and the
        register file's model has the wrong ports. Counters 5, 6, 7 read as a
@@ -49,16 +55,18 @@ yet, so every row is planned.
      - medium
      - Own model of each macro type with overwrite and the LEF's pins, and a
        faulty variant for BIST.
-     - bench run replay (5, 6, 7), bench run workload (wraps the buffer
-       twice), bench run bist (good models pass)
-     - planned
+     - bench run replay (5, 6, 7, then 7 and 6 as DUPLICATE), bench run
+       workload (880 stored beats a port, round the buffer once) and mixed
+       (about 1,350, twice round), bench run bist (good models pass)
+     - passes, bench of 2026-12-25
    * - R4
      - H came from the stream's slot, while the crypto cluster found the key
        from its own binding, which nothing ordered against a re-key.
      - medium
      - ``cx_req_slot`` goes with each mask request, the slot used for H.
-     - bench run rekey, groups before and after a re-key all pass
-     - planned
+     - bench run tags, a stream re-keyed to another slot while 60 of its
+       groups arrive between groups of another stream, all passing
+     - passes, bench of 2026-12-25
    * - R5
      - A core reset alone with the link's credits used up strands them, and
        masks requested before the reset pair with new groups.
@@ -66,44 +74,49 @@ yet, so every row is planned.
      - ``rxP_active`` low in reset and BIST, full credits when it rises, the
        link clears its count. Tags carry port and sequence, and returns not
        outstanding are discarded.
-     - bench run resets, with the buffer full and masks outstanding, and an
-       access in the first cycle after
-     - planned
+     - bench run resets, a core reset in mid-traffic with masks outstanding, a
+       register access in the first register cycle after it, then traffic that
+       must pass
+     - passes, bench of 2026-12-25
    * - R6
      - With a synchronized release, ``trst_n`` held low with TCK stopped
        leaves the TAP and ``test_mode`` unknown.
      - high
      - TAP controller, instruction and test-mode registers clear
        asynchronously on ``trst_n`` and are on no chain.
-     - four-state reset simulation with TCK stopped, bench run tap (IDCODE
-       right after ``trst_n`` rises)
-     - planned
+     - bench runs tap and resets (IDCODE right after ``trst_n`` rises,
+       ``trst_n`` in mid-shift), four-state reset simulation with TCK stopped
+     - bench runs pass, bench of 2026-12-25. The four-state simulation is not
+       written yet.
    * - R7
      - BIST ran beside live traffic, so write-backs landed in cells March C-
        reads, and ``bist_mode`` crossed from TCK unsynchronized.
      - high
      - The request is synchronized, the ports drain with credits withheld,
        BIST owns every macro port and is left through a core reset.
-     - bench run bist, started with traffic present, catching the faulty
-       model within 50,000 cycles
-     - planned
+     - bench run bist, requested while traffic arrives, good models pass. BIST
+       run on the faulty models, every macro's first failing address through
+       the TAP
+     - passes, bench of 2026-12-25. All 21 faulty addresses 13,358 cycles after
+       the request.
    * - R8
      - A 600-beat group fills the 512-beat buffer before its MAC arrives,
        and the port deadlocks.
      - high
      - The group bounds are enforced. A group that breaks them fails, and
        credits keep flowing to its last beat.
-     - bench run errors, groups of 257 stored beats and of 9 TLPs, each
+     - bench run bounds, groups of 257 stored beats and of 9 TLPs, each
        followed by good traffic
-     - planned
+     - passes, bench of 2026-12-25
    * - R9
      - A subkey written as four 32-bit accesses could be looked up half old
        and half new.
      - medium
      - The subkey is staged and committed in one cycle. A lookup of that
        slot in the same cycle waits one cycle.
-     - bench run regs, lookups of a slot while it is rewritten
-     - planned
+     - bench run regs, a slot rewritten while 50 groups look it up, with data
+       that hashes alike under both keys, so only a half key fails
+     - passes, bench of 2026-12-25
    * - R10
      - The macros alone use about 2.4% of static drop at the top at 1.25
        times load, against the 1.9% the plan gave the top.
@@ -111,7 +124,8 @@ yet, so every row is planned.
      - The split is 2.1% for the top and 0.3% in a partition. Bumps are
        pad-sized feed points, and the grid is sized from a drop analysis.
      - static IR at both levels on the first power grid
-     - planned
+     - first grid at placement: partition 0.27% (limit 0.3%), top 1.50% (limit
+       2.1%), at default activity, not the workload's
    * - R11
      - Scan legs of about 20 mm and 13 to 26 mm of stitching give 4 to 7% of
        the routed signal wire.
@@ -119,14 +133,14 @@ yet, so every row is planned.
      - Scan wire is defined, chains are ordered from placement, and the
        ratio is measured at the first global route.
      - scan-wire measurement at the first global route of both levels
-     - planned
+     - planned, not yet measured, because there is no routed scan wire yet
    * - R12
      - A 2 KB group of header-only TLPs is 340 beats and 170 descriptors, so
        two of them overflow 512 beats.
      - medium
      - Groups are bounded in stored beats and TLPs, as R1 and R8.
-     - bench run errors, as R8
-     - planned
+     - bench run bounds, as R8
+     - passes, bench of 2026-12-25
    * - R13
      - About 650 macro inputs at the top need two hold buffers each, and one
        more per 17 ps of macro clock lag. At 35 ps the top passes 10%.
@@ -134,7 +148,7 @@ yet, so every row is planned.
      - Macro clock pins within about 20 ps of their launching flops, which
        stand beside the macro pins.
      - hold-buffer area of each level from the first clock tree
-     - planned
+     - planned, needs the clock tree
    * - R14
      - With the exit lockup latch inside the partition, the 520 um leg to
        ``scan_out`` had about 30 ps of slack before skew.
@@ -142,44 +156,92 @@ yet, so every row is planned.
      - Exit lockup latches stand in the top's east column beside
        ``scan_out``.
      - shift-mode timing at both corners after the first clock tree
-     - planned
+     - planned, needs the clock tree
    * - C1
      - Only the first counter of a group is authenticated, so a replayed
        group with a fresh second counter passes.
      - high
      - The group fails unless every TLP carries the first TLP's stream and
        sub-stream and counters run on from the first.
-     - bench run replay, a replayed group with a changed second counter
-     - planned
+     - bench run replay, a group whose third counter skips one and a group
+       whose second TLP changes sub-stream
+     - passes, bench of 2026-12-25
    * - C2
      - With the switch core stalled, the descriptor queue overflowed.
      - high
      - Credits are paced by free beats, TLPs and groups together.
-     - bench run stall, ``swP_ready`` low in mid-traffic with nothing lost
-     - planned
+     - bench run bounds, ``swP_ready`` low for 2,000 cycles with traffic on
+       every port, nothing lost
+     - passes, bench of 2026-12-25
    * - C3
      - A mask requested before a core reset returned after it and was taken
        for a new group.
      - high
      - The crypto cluster returns within 128 cycles, and ``rxP_active`` stays
        low for 160 cycles after a core reset.
-     - bench run resets, a late mask after a core reset
-     - planned
+     - bench run resets, masks returned 90 to 118 cycles after acceptance and
+       across a core reset, then groups that must pass
+     - passes, bench of 2026-12-25
    * - C4
      - A re-key cleared the insecure flag at once and released old groups
        queued behind a failed one.
      - high
      - The flag clears only once every group begun before the write has left
        the buffer.
-     - bench run rekey, failed group, queued groups, re-key
-     - planned
+     - bench run tags, a failed group and queued groups of its stream held by
+       the switch core, a re-key while they wait, and a second re-key refused
+     - passes, bench of 2026-12-25
    * - C5
      - With ``rxP_active`` low the last beats of an open group never came,
        so BIST never started.
      - medium
      - The incomplete last group is discarded on BIST entry.
-     - bench run bist, requested in the middle of a group
-     - planned
+     - bench run bist, requested while sparse traffic arrives, so that ports
+       hold an incomplete group at entry (all four at seed 7)
+     - passes, bench of 2026-12-25
+   * - M1
+     - A write-back a fixed 4 or more cycles after the read meets the read of
+       a later TLP on the single port, because counter beats can be any
+       number of cycles apart beyond four. Two minimum TLPs back to back lose
+       the first one's update.
+     - high
+     - The write-back goes 5 cycles after the read, or 6 when a read takes
+       that cycle, and the waiting state stays in the forwarding comparison.
+     - pipeline model with the waiting write-back, bench runs tags and
+       bounds, in which write-backs meet reads on every port
+     - model and bench runs pass, bench of 2026-12-25
+   * - M2
+     - Free macro cycles exist only for well-formed traffic. A link sending
+       only two-beat TLPs takes every cycle, and a register access of the
+       replay state waits as long as the flood lasts.
+     - medium
+     - A register access that has waited 16 cycles holds the port's credits
+       back until it gets a free cycle.
+     - a bench run flooding two- and three-beat TLPs around replay register
+       accesses
+     - planned, no bench run floods such TLPs yet
+   * - M3
+     - A register write of the replay state meets a TLP of its index between
+       read and write-back, and the write-back overwrites it. Disabling the
+       stream does not prevent it, because TLPs of a disabled stream are
+       still checked.
+     - medium
+     - The order is free. Software writes the state only of a disabled
+       stream with no TLP of it in flight.
+     - pipeline model, which reaches the case and checks the index again once
+       nothing of it is in flight
+     - model passes
+   * - M4
+     - A register access to a partition in BIST waits for a macro cycle that
+       BIST never frees, and BIST waits for the access. A write-back still in
+       flight at BIST entry lands in a cell that March C- has written.
+     - high
+     - Register accesses to a partition in BIST get ``reg_err`` at once, and
+       a port is idle for BIST only with no replay update in flight or
+       waiting.
+     - pipeline model, bench run bist (a partition access in BIST gets
+       ``reg_err``, BIST entered with traffic passes on good models)
+     - model and bench run pass, bench of 2026-12-25
 
 A few points were noted without a change to the plan. The GHASH digit step is
 about 1.04 ns at the slow corner in regular-threshold cells and 0.81 ns in
@@ -188,4 +250,11 @@ within the 35% SLVT bound, which the first placement must show. An event log
 entry could be torn across its two 32-bit reads, so the specification states
 that unread entries are never overwritten and that EVT_LO is read before
 EVT_HI. The six-cycle key lookup, the BIST run length, the partition outline
-and the pin density at the inner edge were recomputed and close.
+and the pin density at the inner edge were recomputed and close. The outline
+has since been derived again from synthesis, because the partition came to
+about 62,000 cells against the plan's 26,000.
+
+One gap in the hashing is known and left as it is. A TLP cut short by a sop
+while its group goes on is not padded at the cut, so its last beat shares a
+block with the next TLP's first. Such a group is MALFORMED and fails whatever
+its tag, and the next group starts with a clean block.

@@ -3,14 +3,14 @@ ide_rx integration notes
 ==========================
 
 ide_rx is a hard block for the I/O chiplet of a CXL switch, which carries four
-of them. Each block checks four x4 ports at 16 GT/s. It is a 6:1 strip of
-about 610 um by 102 um that sits between the die-to-die adapters on the south
-and the switch core on the north. Its receive ports are on the south edge
-below their partitions, its switch-core ports on the north edge above them,
-the crypto-cluster port on the west edge, and the register port, TAP and scan
-ports on the east edge. The core clock and reset enter mid-strip on the south
-edge. The block routes M1 to M7 and takes its supply on M8 and M9 from bumps
-on a 50 um grid, VDD and VSS in a checkerboard.
+of them. Each block checks four x4 ports at 16 GT/s. It is a strip of about
+913 um by 147 um (6.2 to 1) that sits between the die-to-die adapters on the
+south and the switch core on the north. Its receive ports are on the south
+edge below their partitions, its switch-core ports on the north edge above
+them, the crypto-cluster port on the west edge, and the register port, TAP and
+scan ports on the east edge. The core clock and reset enter mid-strip on the
+south edge. The block routes M1 to M7 and takes its supply on M8 and M9 from
+bumps on a 50 um grid, VDD and VSS in a checkerboard.
 
 Port widths, budgets and formats are in *ide_rx interface*, and the behaviour
 behind them in *ide_rx specification*.
@@ -47,10 +47,10 @@ inputs straight through, so the tester holds ``rst_core_n`` and ``rst_reg_n``
 high during shift and controls them directly in capture.
 
 A reset of the core domain alone drops ``rxP_active`` on every port, clears
-every stored packet and every outstanding mask request, and keeps ``rxP_active``
-low for 160 cycles after the reset ends. The key table, stream configuration
-and replay state keep their contents, but all streams are insecure until their
-configuration is written again.
+every stored packet and every outstanding mask request, and keeps
+``rxP_active`` low for 160 cycles after the reset ends. The key table, stream
+configuration and replay state keep their contents, but all streams are
+insecure until their configuration is written again.
 
 
 Receive link layer
@@ -109,6 +109,10 @@ mask bits 127:32. The block relies on this contract:
    * - line rate
      - returns within 64 cycles of acceptance
 
+With returns later than 64 cycles, up to the 128-cycle bound, the block is
+correct but withholds credits. A workload run with returns between 100 and
+128 cycles after acceptance gave 7.4 bytes per cycle on a port instead of 8.
+
 The 128-cycle bound is a correctness rule. After a core reset the block keeps
 its ports quiet for 160 cycles, so that every mask requested before the reset
 returns and is discarded before a new request can reuse its tag. The cluster
@@ -124,7 +128,11 @@ Register port
 The register port is a four-phase handshake on ``clk_reg``. The host raises
 ``reg_req`` with the access, waits for ``reg_ack``, drops ``reg_req`` and
 waits for ``reg_ack`` to fall before the next access. Every access completes
-within 32 ``clk_reg`` cycles, and ``reg_err`` marks one that had no effect.
+within 32 ``clk_reg`` cycles, and ``reg_err`` marks one that had no effect,
+with one exception. A write that ends with ``reg_err`` because a core reset
+overlapped its crossing may or may not have taken effect, and software repeats
+it or reads it back. A write that is acknowledged has always landed. A
+register reset abandons the access in progress without an acknowledge.
 STATUS[0] tells whether the core domain is out of reset.
 
 After power-up, or after BIST and its core reset, software loads the block in
@@ -133,7 +141,9 @@ this order:
 #. Write each subkey into KEY_DATA0 to KEY_DATA3 and commit it to its slot
    with KEY_COMMIT.
 #. Write the four replay words of every index that will carry traffic,
-   usually all zeros, word 3 last.
+   usually all zeros, word 3 last. Replay state is written only for a stream
+   that is disabled and has no TLP in flight, so this step comes before the
+   link sends traffic.
 #. Write STREAM_CFG of every stream with its enable bit and key slot. Each
    write clears the stream's insecure flag.
 
@@ -158,7 +168,10 @@ captures 0001, and the instructions IDCODE (0001, the reset value), TEST_MODE
 register, which the chip provides elsewhere if it needs one.
 
 TDI and TMS are sampled on the rising edge of TCK and ``tdo`` changes on the
-falling edge, with 8 ns of budget outside the block on each. ``tdo`` is driven
+falling edge, with 8 ns of budget outside the block on each. A new
+instruction, TEST_MODE value or BIST request takes effect at the rising TCK
+edge that leaves Update-IR or Update-DR, half a TCK period after the falling
+edge that IEEE 1149.1 names. ``tdo`` is driven
 at all times and is low outside Shift-IR and Shift-DR, so a chip that shares a
 TDO pin adds its own enable. To chain several TAPs, connect this block's
 ``tdo`` to the next TAP's TDI and count 4 instruction bits and 1 bypass bit
@@ -188,8 +201,11 @@ one source, and capture at the functional rates.
      - TEST_MODE register 0, ``scan_en`` 0
 
 The TAP and the reset synchronizers are on no chain, so the TAP keeps
-``test_mode`` through shift, and ``trst_n`` must stay high. The macros are not
-scanned and are tested by BIST, so pattern generation treats them as black
+``test_mode`` through shift, and ``trst_n`` must stay high. In capture the
+clock gates of the release buffer's descriptor queues stay open, because their
+test enable is ``test_mode``. The other clock gates follow their functional
+enables in capture, because their test enable is ``scan_en``. The macros are
+not scanned and are tested by BIST, so pattern generation treats them as black
 boxes.
 
 A production test runs in this order:
@@ -204,6 +220,8 @@ A production test runs in this order:
 #. Write the request bit with 0 and reset the core domain.
 
 The BIST steps take about 12,700 core cycles with TCK at 50 MHz (estimate).
+In the bench's BIST run on the faulty macro models, every macro's first
+failing address could be read 13,358 core cycles after the request.
 
 
 Hand-off views

@@ -121,8 +121,10 @@ A return is a one-cycle pulse on ``cx_rsp_valid`` with ``cx_rsp_tag`` and
 cycle. Only ``cx_rsp_mask[127:32]`` is used, and ``cx_rsp_mask[31:0]`` is
 read by nothing. The cluster accepts each request within 8 cycles of its
 presentation and returns its mask within 128 cycles of acceptance, in any
-order. Line rate needs returns within 64 cycles. A return whose tag is not
-outstanding is discarded.
+order. A return whose tag is not outstanding is discarded. Line rate needs
+returns within 64 cycles of acceptance. With returns later than that, up to
+the 128-cycle bound, the block stays correct but withholds credits and falls
+below line rate.
 
 
 Register port
@@ -264,7 +266,8 @@ REPLAY p, i, w
   Writes of words 0 to 2 go to staging registers in the partition, which all
   indices share and a core reset clears. A write of word 3 commits the staged
   words and its own into the index, all 128 bits at once. Every read reads the
-  macro.
+  macro. Software writes an index only while its stream is disabled and no
+  TLP of that stream is in flight in the port.
 
 A port's window reaches the partition as ``cfg_req_addr``, which is bits 12:2
 of the byte offset within the window.
@@ -326,8 +329,12 @@ Bits       Field           Value
 [0]        fixed           1
 =========  ==============  ========
 
-The TEST_MODE register and the BIST request bit are cleared asynchronously by
-``trst_n``. The BIST register holds:
+A new instruction takes effect at the rising TCK edge that leaves Update-IR,
+and a new TEST_MODE value or BIST request bit at the rising edge that leaves
+Update-DR, half a TCK period after the falling edge that IEEE 1149.1 names.
+``tdo`` is 0 outside Shift-IR and Shift-DR. The TEST_MODE register and the
+BIST request bit are cleared asynchronously by ``trst_n``, and also in
+Test-Logic-Reset. The BIST register holds:
 
 =====================  ================================================
 Bits                   Content
@@ -364,7 +371,9 @@ Partition pins
 ==============
 
 A partition has these pins. All but ``clk``, ``rst_n``, ``test_mode``,
-``scan_en`` and ``bist_mode`` are registered at the partition's edge. The
+``scan_en``, ``bist_mode`` and ``sw_ready`` are registered at the partition's
+edge. ``sw_ready`` acts on the held output beat in its own cycle, so it is not
+registered. The
 inner edge is east in the partition's own orientation and faces the
 mid-strip. Every ``_valid`` is a one-cycle pulse with its data, and no link
 has a ready, because each receiver is sized for what can arrive.
@@ -395,7 +404,8 @@ Pin                                        Dir  Width  Edge   Meaning
 ``mask_rsp_valid``                         in   1      inner  mask return
 ``mask_rsp_seq``                           in   6      inner  sequence number of the return
 ``mask_rsp_mask``                          in   96     inner  ``cx_rsp_mask[127:32]``
-``mask_req_taken``                         in   1      inner  a request of the port left its queue in the top
+``mask_req_taken``                         in   1      inner  a request of the port left its queue in the top,
+                                                              from a single top flop
 ``evt_valid``                              out  1      inner  event
 ``evt_data``                               out  64     inner  event word, with the port field filled in by the top
 ``cfg_req_valid``, ``cfg_req_we``          in   1      inner  register access crossed into the core domain
@@ -414,12 +424,15 @@ partition's register to the cycle ``key_rsp_valid`` arrives in it. A partition
 may have two lookups outstanding, and the top answers them in the order of the
 requests.
 
-The top queues at most 8 mask requests of each port, and pulses
+A group is opened toward the crypto side at its fourth beat, and its key
+lookup and mask request follow from there. The top queues at most 8 mask
+requests of each port, and pulses
 ``mask_req_taken`` once for each request that leaves the port's queue. The
 partition counts a request from the cycle it sends it until the pulse for it
 has passed the partition's input register, and sends a request only while
 fewer than 8 are counted. The count is therefore never below what the queue
-holds, and the queue never overflows.
+holds, and the queue never overflows. A request that cannot go waits in a
+4-entry hold queue in the partition.
 
 The ``bist_fail`` bits and the bytes of ``bist_fail_addr`` follow the order of
 the partition's macros in the TAP section, from bit 0 and byte 0 for the
@@ -438,16 +451,22 @@ Where requests meet
      - Requests that meet
      - Outcome
    * - replay state
-     - Two TLPs of one index, four or more cycles apart.
+     - Two TLPs of one index, whatever their spacing.
      - The later one is checked against the state after the earlier one.
+   * -
+     - A write-back and a pipeline read in one cycle.
+     - The read goes first, and the write-back follows in the next cycle. A
+       read of its index in between takes the waiting state.
    * -
      - A pipeline read or write and a register access in one cycle.
      - The pipeline goes first, and the register access takes the next free
-       cycle.
+       cycle. After waiting 16 cycles it holds the port's credits back until
+       it gets one.
    * -
      - A register write of an index and a TLP of that index in flight.
-     - The order is free. Software writes the state only of a disabled
-       stream.
+     - The order is free, also for a disabled stream, and a write-back that
+       lands later overwrites the register write. Software writes the state
+       only of a disabled stream with no TLP of it in flight.
    * -
      - A register read and a pipeline update of one index.
      - The order is free. The read returns the word before or after the
@@ -469,6 +488,10 @@ Where requests meet
    * -
      - A second configuration write on a port while a re-key is pending.
      - It completes with ``reg_err`` and changes nothing.
+   * -
+     - A pending re-key and the release of a group that it waits for.
+     - The group counts as left once the switch core has taken its last
+       beat. Until then the head decides no further group.
    * -
      - A register read of INSECURE and a flag change in one cycle.
      - The read returns the flags before the change.
@@ -511,7 +534,20 @@ Where requests meet
    * - register crossing
      - Accesses from the host.
      - One is in flight at a time, by the four-phase handshake.
+   * -
+     - A core-domain write and a core reset that overlaps its crossing.
+     - It completes with ``reg_err``, and it may or may not have taken
+       effect. A write that is acknowledged has always landed.
+   * -
+     - A request seen by the core side in its first 3 cycles after a core
+       reset.
+     - It is answered with ``reg_err`` and not carried out.
+   * -
+     - An access and a register reset.
+     - The access is abandoned without an acknowledge. It may or may not
+       have taken effect, and a pop of the event log then loses its entry.
    * - macros in BIST
      - Traffic, lookups and register accesses.
-     - BIST owns every macro port. Traffic is drained first, and register
-       accesses to the core domain complete with ``reg_err``.
+     - BIST owns every macro port once the port has drained. Register
+       accesses to a partition, the key table or the event log complete
+       with ``reg_err`` at once.

@@ -25,26 +25,34 @@ Levels and data flow
    * - Level
      - Module
      - Instances
-     - Cells (estimate)
+     - Cells (synthesis)
      - Macros
    * - partition
      - ``ide_rx_port``
      - ``u_port0`` to ``u_port3``, west to east
-     - 26,000 each
+     - about 62,000 each
      - ``fakeram_256x128`` (replay state), two ``fakeram_256x64`` (release
        buffer), ``fakeram7_64x21`` (stream configuration)
    * - top
      - ``ide_rx``
      - 1
-     - 12,000 of its own
+     - about 15,400 of its own
      - four ``fakeregfile_128x64`` (key table), one ``fakeram_256x64``
        (event log)
 
-That makes about 116,000 cells and 21 macros. Each macro is reached only
-through a wrapper, which also holds its BIST collar. Simulation uses the
-project's own model of each macro type, with the pins of its LEF and plain
-overwrite on write, because the installed models OR each write into the old
-word (finding R3 of *ide_rx design review*).
+That makes about 263,000 cells and 21 macros. The plan estimated 26,000
+cells for a partition and 12,000 for the top's own logic, about 116,000 in
+all. The figures above are estimates from synthesis at the first full runs,
+the top's after its mask queues were cut to 8 entries, and layout figures
+will replace them. About 20,000 of a partition's cells are flops. Its GHASH
+array takes about 16,700 cells, the hash queue and the mask table about
+14,000 together, and the release buffer's descriptor stores most of the rest.
+The excess over the plan is therefore storage, not the multiplier.
+
+Each macro is reached only through a wrapper, which also holds its BIST
+collar. Simulation uses the project's own model of each macro type, with the
+pins of its LEF and plain overwrite on write, because the installed models OR
+each write into the old word (finding R3 of *ide_rx design review*).
 
 A partition handles one port. Its units, in data-flow order, are:
 
@@ -54,12 +62,13 @@ A partition handles one port. Its units, in data-flow order, are:
 #. ``stream_cfg`` reads the stream's configuration at beat 0 and keeps the 64
    insecure flags.
 #. ``replay_check`` reads and updates the sub-stream's replay state at beat 1.
-#. ``key_fetch`` gets the hash subkey H of the group's key slot from the top
-   and sends the group's mask request.
-#. ``ghash`` folds the stored beats of the group, one 16-byte block every two
-   cycles.
-#. ``tag_check`` holds the returned masks and compares each finished tag with
-   its MAC.
+#. ``key_fetch`` gets the hash subkey H of the group's key slot from the top,
+   with up to two lookups in flight.
+#. ``hash_queue`` pairs the stored beats into 16-byte blocks and holds them
+   until the group's H is there.
+#. ``ghash`` folds the blocks of the group, one every two cycles.
+#. ``tag_check`` sends the group's mask request, holds the returned masks and
+   compares each finished tag with its MAC.
 #. ``release_buf`` stores the released beats and TLP descriptors in arrival
    order and decides each group at the head.
 #. ``sw_egress`` drives the switch-core port.
@@ -220,8 +229,9 @@ transfer while the logic behind it is in reset.
        to KEY_DATA3 clear to 0.
      - No effect.
    * - register crossing, core side
-     - It returns to idle, and never carries out after the reset an access
-       that was requested before it.
+     - It returns to idle. A request that it sees in its first 3 cycles
+       after the reset was raised before it, so it is answered with
+       ``reg_err`` and not carried out.
      - It sees the request fall, finishes any access it had started and
        drops its acknowledge.
      - No effect.
@@ -238,10 +248,11 @@ transfer while the logic behind it is in reset.
      - Traffic goes on. A BIST run in progress finishes, and its results
        can be read once ``trst_n`` is high again.
 
-A core-domain write that reached its target before a core reset may have taken
-effect even though it completes with ``reg_err``. The same holds for an access
-abandoned by a register reset, where a pop of the event log then loses its
-entry. Software repeats such an access.
+A core-domain write that completes with ``reg_err`` because a core reset
+overlapped its crossing may or may not have taken effect, and the order of
+the two is free. An acknowledged write has always landed. A register reset
+abandons the access in progress, which may also have taken effect or not, and
+a pop of the event log then loses its entry. Software repeats such an access.
 
 STATUS[0] falls as soon as ``rst_core_n`` falls and rises within four
 ``clk_reg`` cycles after the core domain's synchronized reset is released.
@@ -344,27 +355,56 @@ X3     c0           c1
 X4     0            320 (five stored beats of 64 bits)
 =====  ===========  ==================================
 
+A TLP cut short by the end of its group, for example by a group bound, leaves
+a half-filled block, and that block is padded with zeros at the group's end as
+the TLP's pad. In a group that passes the 256-beat bound, the 256th stored
+beat ends the hashed data of its TLP in the same way. A TLP cut short by a sop
+while its group goes on is not padded at the cut, because only its eop or the
+256-beat bound ends a TLP's hashed data. Its next TLP's first beat then shares
+a block with it. That group is MALFORMED anyway and fails whatever its tag,
+and the next group starts with a clean block.
+
 The tag is T = GHASH xor mask, where the mask is the 128-bit value that the
 crypto cluster returned for the group. The group's MAC matches when T[127:32]
-equals MAC[95:0]. The low 32 mask bits are unused.
+equals MAC[95:0]. The low 32 mask bits are unused. The tag check stores
+whichever of mask[127:32] and GHASH[127:32] xor MAC arrives first, and
+compares the second with it.
 
 Key slot and mask
 -----------------
 
 The key slot is read from the configuration of the group's first TLP. The
-partition looks H up in the top's key table as soon as that read is done, and
-sends the same slot with the group's mask request, together with the stream,
-sub-stream and first counter. H and the mask therefore always come from one
-key, even across a re-key (finding R4).
+front opens the group toward the crypto side at the group's fourth beat, the
+last beat before the MAC in the smallest legal group. Its hashed beats wait in
+the front until then. A group that ends before its fourth beat is malformed
+and is never opened, so a run of one-beat groups cannot fill the crypto side.
+At the opening, the key fetch looks H up in the top's key table, and the tag
+check allocates the group's entry in its mask table and sends the mask request
+with the same slot, the stream, the sub-stream and the first counter. H and
+the mask therefore always come from one key, even across a re-key (finding
+R4). Opening at the fourth beat instead of beat 1 sends a minimum group's mask
+request about 2 cycles later.
+
+Each port can have two key lookups in flight, and it holds an H register for
+each, so the next group's lookup overlaps the current group's hashing. The
+hash queue ahead of the multiplier holds 32 blocks and absorbs the lookup.
+When fewer than 24 of its entries are free, the crypto side reports no room
+for new groups, and the front stops returning credits. The 24 entries cover
+what the link can still send then. That is 32 credits, up to 12 beats inside
+the front and 3 cycles until the credits stop, 47 beats in all, and because
+each TLP brings two beats that are not hashed they fill at most 24 blocks. The
+other 8 entries hold the blocks that wait for a subkey at line rate.
 
 The GHASH multiplier is digit-serial, 128 by DIGIT_WIDTH bits. DIGIT_WIDTH is
 64, so a block takes two cycles. The digit step with its accumulate and
 reduction cannot be pipelined, because each digit depends on the accumulator,
 and at about 0.8 ns at the slow corner in low-threshold cells (estimate) it is
-the partition's critical loop. DIGIT_WIDTH may be set from 32 to 64, and at 32
-the line rate halves. A queue of stored beats ahead of the multiplier absorbs
-the key lookup, and two H registers let the next group's lookup overlap the
-current group's hashing.
+the partition's critical loop. The requirements accept 32 to 64, but
+DIGIT_WIDTH stays 64, because at 32 a block takes four cycles and the line
+rate falls to half of the 8 bytes per cycle that this specification requires.
+A digit width of 32 would also save little. The crypto unit would shrink from
+about 31,700 cells to about 23,800 (synthesis estimates), while most of the
+partition's cells are storage.
 
 
 Replay window
@@ -384,7 +424,8 @@ A TLP with counter c is checked at beat 1:
   bitmap bit d is set. Otherwise it is accepted and bit d is set.
 
 A TLP that reaches beat 1 with a valid sub-stream is always checked and updates
-its window, including a TLP past a group bound. A rejected TLP is removed from
+its window, whatever happens to its group. That includes TLPs of a disabled
+stream, TLPs past a group bound and TLPs that break group consistency. A rejected TLP is removed from
 its group at release with its own event, and the rest of the group is still
 judged by its tag. The window is updated when the TLP is checked and is not
 rolled back when its group fails. The failed group makes its stream insecure
@@ -406,19 +447,36 @@ Counter  Verdict            hw after  Bitmap after
 =======  =================  ========  =====================
 
 The replay macro has a single port. The pipeline reads the state in the cycle
-after beat 1 and writes it back a fixed number of cycles later. The next TLP
-of the same sub-stream can be checked four cycles after the previous one,
-before that write-back has reached the macro. The read index is therefore
-compared with the indices of the updates still in flight, and the newest
-in-flight state replaces the macro's read data. This is the address comparison
-that the RC4 unit of *Embedded Implementation of IEEE802.11i Cipher
-Algorithms* (section 3.2) uses on its single-port state memory. Each TLP is thus
-checked against a state that includes the updates of all TLPs before it on the
-port.
+after beat 1 and writes it back 5 cycles after the read, or 6 cycles after it
+when a read takes the port in the fifth cycle. A fixed write-back delay does
+not work here for any delay of 4 cycles or more. Counter beats are at least 4
+cycles apart but may be any number of cycles apart beyond that, so a fixed
+write-back meets the read of some later TLP, and the single port leaves
+nothing to give way (see *Replay path models*). A write-back that waits one cycle
+never meets a second read, because reads are at least two cycles apart.
 
-A TLP uses at most one read and one write of the macro, and a TLP is at least
-four beats long, so at least half of the macro's cycles are free. Register
-accesses use those free cycles, and the pipeline has priority.
+The next TLP of the same sub-stream can be checked before the write-back has
+reached the macro. The read index is therefore compared with the indices of
+the updates still in flight, waiting write-backs included, and the newest
+matching state replaces the macro's read data. This is the address comparison
+that the RC4 unit of *Embedded Implementation of IEEE802.11i Cipher
+Algorithms* (section 3.2) uses on its single-port state memory. Each TLP is
+thus checked against a state that includes the updates of all TLPs before it
+on the port.
+
+A TLP uses at most one read and one write of the macro. With well-formed
+traffic a TLP is at least four beats long, so at least two cycles in four are
+free, and register accesses use them, with the pipeline first. Malformed TLPs
+of two or three beats can take every cycle. A register access that has waited
+16 cycles therefore holds the port's credits back until it gets a free cycle,
+which happens only in such a flood.
+
+Software writes the replay state of an index only while its stream is
+disabled and no TLP of that stream is in flight in the port. Disabling the
+stream alone is not enough, because TLPs of a disabled stream are still
+checked. If a write meets a TLP of its index between its read and its
+write-back, the order is free, and a write-back that lands after the register
+write overwrites it.
 
 
 Stream configuration and re-keying
@@ -437,7 +495,11 @@ configuration is written. A group failure sets its stream's flag.
 A register write of a stream's configuration is a re-key. It clears the
 stream's flag, but only once every group that had begun arriving before the
 write has left the release buffer. A group has begun arriving when its first
-TLP's configuration was read in or before the cycle of the write. Without the
+TLP's configuration was read in or before the cycle of the write, and it has
+left once it was skipped or the switch core has taken its last beat. While a
+re-key waits for groups that were decided at the head but not yet delivered,
+the head decides no further group, so the next decision sees the flag as the
+re-key leaves it. Without the
 deferral, groups of the old key queued behind a failed one would be released
 as soon as software re-keyed the stream (case C4). A re-key with no such group
 in the buffer clears the flag at once. Each port takes one re-key at a time,
@@ -464,6 +526,11 @@ TLP's stream, sub-stream and counter. Fields that never arrived read as zero.
 Released TLPs leave on the switch-core port as their stored beats only, with
 ``sw_sop`` on the first and ``sw_eop`` on the last, one beat per cycle while
 ``sw_ready`` is high. The IDE header, counter and MAC beats are not passed on.
+The port is a plain valid and ready handshake, and a beat holds while
+``sw_valid`` is high and ``sw_ready`` low. ``sw_ready`` is therefore not
+registered at the partition pin. It drives the load of the output register
+and the read side of the queue in front of it directly, so that a held beat
+moves in the same cycle as the switch core takes it.
 
 Events are produced at the head, in order, at most one per cycle per port. The
 top gives each port a 4-entry queue and writes the events into the 256-entry
@@ -488,7 +555,9 @@ credit count. When it rises, the port returns its 32 initial credits one a
 cycle, each a one-cycle pulse on ``rxP_credit``. After that it returns one
 credit for each beat it has taken in, at most one a cycle, while its stores
 can hold everything that the credits then held by the link layer could bring:
-buffer beats, TLP descriptors, groups and mask requests. The link layer never
+buffer beats, TLP descriptors, groups and first counters in the release
+buffer, and mask table entries, mask requests and hash blocks on the crypto
+side. The link layer never
 holds more than 32 credits. A reset of the core domain alone therefore neither
 strands nor doubles credits (finding R5).
 
@@ -525,35 +594,47 @@ two cycles, paid for by its two MAC beats.
 The stores are sized from two worst legal mixes:
 
 * Mix A is back-to-back one-TLP groups of minimum size, six beats each. Each
-  group waits for its mask, which arrives at most 96 cycles after its first
-  beat. That is beat 1, about 3 cycles out through the top (estimate), 8 to
-  be accepted, 64 to return and about 3 back, with the compare and margin on
-  top. About 16 groups are waiting at any time.
+  group waits for its mask, which arrives at most about 98 cycles after its
+  first beat. That is the fourth beat, where the group is opened, about 3
+  cycles out through the top (estimate), 8 to be accepted, 64 to return and
+  about 3 back, with the compare and margin on top. About 17 groups are
+  waiting at any time.
 * Mix B is a group of 256 stored beats followed by minimum TLPs at line rate.
   Its tag must be known within 16 cycles of its last beat, and it drains in
   256 cycles. Meanwhile, 272 cycles of minimum TLPs arrive behind it, at most 64
   TLPs in 8-TLP groups (4.25 beats each) or 46 groups of one TLP (6 beats
   each). This is the case of finding R1.
 
-On top of what is waiting, each store keeps room for what the link layer's
-credits, at most 32, could still bring. That is 32 stored beats, 8 TLPs, 6
-groups and 6 mask requests.
+On top of what is waiting, each store keeps a reserve for what the link
+layer's 32 credits and the beats still on their way into the store could
+bring, 40 beats at most. The reserves are set by malformed traffic, which
+opens more per beat than legal traffic. One-beat groups open far more groups
+per 32 credits than minimum legal groups, a group with a first counter takes
+at least two beats and a TLP with stored beats at least three. The mask
+table's reserve is smaller, because a group reaches the crypto side only at
+its fourth beat, so 40 beats open at most 10 groups there.
 
-=========================  =====  ========  ===================  =========  ===========
-Store                      Mix A  Mix B     Room for 32 credits  Needed     Provided
-=========================  =====  ========  ===================  =========  ===========
-buffer beats               32     256 + 16  32                   about 304  512
-TLP descriptors            16     64 + 1    8                    73         at least 73
-groups                     16     46 + 1    6                    53         at least 53
-mask requests outstanding  14     14        6                    20         32
-=========================  =====  ========  ===================  =========  ===========
+=========================  =====  ========  =======  =======  ========
+Store                      Mix A  Mix B     Reserve  Needed   Provided
+=========================  =====  ========  =======  =======  ========
+buffer beats               34     256 + 16  40       312      512
+TLP descriptors            17     64 + 1    16       81       96
+groups                     17     46 + 1    36       83       88
+first counters             17     46 + 1    20       67       72
+mask table entries         17     17        10       27       32
+=========================  =====  ========  =======  =======  ========
 
 The buffer's 512 beats come from the two 256x64 macros, interleaved by beat
-address so that a write and a read can proceed in the same cycle, and the 208
-beats over the need are margin. The 32 mask entries still cover mix A when
-masks take the full 128 cycles (about 24 outstanding plus 6). Only stored
-beats use the buffer, so a 2 KB group of header-only TLPs counts as its stored
-beats, not its bytes (finding R12).
+address so that a write and a read can proceed in the same cycle, and the 200
+beats over the need are margin. Only stored beats use the buffer, so a 2 KB
+group of header-only TLPs counts as its stored beats, not its bytes (finding
+R12).
+
+The mask table is the store that sets the line-rate condition. With returns
+near the contract's 128 cycles, mix A keeps about 27 groups waiting, and with
+the reserve of 10 the table is short of room, so the port withholds credits.
+The block stays correct, but it is not at line rate then. A workload run with
+returns between 100 and 128 cycles after acceptance gave 7.4 bytes per cycle.
 
 The credit loop, from a beat at ``rxP_data`` back to the link layer and its
 next beat, must be shorter than 32 cycles. The block's part is at most 4
@@ -569,7 +650,8 @@ workload run also gives the activity for power.
 Crypto cluster
 ==============
 
-The partition sends one mask request for each group. The top's mask arbiter
+The partition's tag check sends one mask request for each group, when it
+allocates the group's mask table entry at the opening. The top's mask arbiter
 queues up to 8 requests for each port, serves the ports in turn and presents
 each request on ``cx_req_*`` with the tag {port[1:0], seq[5:0]}. Returns carry
 the tag back, and the top routes mask bits 127:32 to the port that
@@ -580,8 +662,8 @@ sequence number is never reused while outstanding.
 The queue in the top is smaller than what a partition may have outstanding,
 because a request leaves it as soon as the cluster's side has room, long
 before its mask returns. Each partition paces its own requests. The top pulses
-the port's ``mask_req_taken`` pin for each request that leaves the port's
-queue. The partition counts a request as untaken from the cycle it sends it
+the port's ``mask_req_taken`` pin, from a single top flop, for each request
+that leaves the port's queue. The partition counts a request as untaken from the cycle it sends it
 until that pulse has reached it, which covers the request's way out to the
 queue and the pulse's way back, so the count is never below what the queue
 holds. It sends only while fewer than 8 are counted, and a request that cannot
@@ -608,7 +690,8 @@ back-pressure on returns                none, the block takes every return
 line rate                               needs returns within 64 cycles of acceptance
 ======================================  ==================================================================
 
-Between 64 and 128 cycles the block stays correct but may withhold credits.
+Between 64 and 128 cycles the block stays correct but may withhold credits, as
+section Line-rate argument shows.
 A late return beyond 128 cycles after a core reset can be taken for a new
 group, so the 128-cycle bound is a correctness rule, not a performance goal.
 
@@ -626,13 +709,14 @@ Software stages a subkey in KEY_DATA0 to KEY_DATA3 and commits it with the
 slot number, which writes both halves in one cycle. A lookup of the slot being
 written in that cycle waits one cycle, so it returns the new key, and no
 lookup ever sees half a key (finding R9). Each bank serves the four partitions
-round robin. An uncontended lookup returns H within 6 cycles, counted from the
-request leaving the partition's boundary register to the key arriving in it.
+round robin. An uncontended lookup must return H within 6 cycles, counted from
+the request leaving the partition's boundary register to the key arriving in
+it, and the table takes five.
 
 Each partition may have two lookups outstanding. Minimum one-TLP groups open
 every six cycles, while a lookup takes about eight from the partition's lookup
-unit to the stored H, with the registers at both levels. The key table keeps
-a port's two lookups in order and lets only the older one compete for its
+unit to the stored H, with the registers at both levels. The key table holds
+two lookups for each port, keeps them in order and lets only the older one compete for its
 bank, so a partition's answers always return in the order of its requests,
 also when the two lookups go to different banks. The partition has a free H
 register for every lookup it sends.
@@ -649,7 +733,9 @@ phases ensure that only one access is in flight. An access completes with
 ``reg_err`` and no effect when its address is undefined, when it reads a
 write-only or writes a read-only register, when its target's domain is in
 reset, or when it reaches a partition, the key table or the event log during
-BIST. An access completes within 32 ``clk_reg`` cycles. The register map
+BIST. In BIST the partition answers at once with ``reg_err`` and does not wait
+for a free macro cycle, which BIST never leaves. An access completes within 32
+``clk_reg`` cycles. The register map
 and the outcome wherever requests meet are given in *ide_rx interface*.
 
 
@@ -660,8 +746,12 @@ The BIST controller takes the request bit from the TAP's BIST register through
 a synchronizer. While the request is 1 and the core domain is out of reset, it
 sets ``bist_mode``. Each partition then drops ``rx_active``, discards its
 incomplete last group without an event, and lets its complete groups leave,
-released or dropped. It raises ``bist_idle`` when its buffer is empty and it
-has no key lookup or mask request outstanding. Discarding the incomplete group
+released or dropped. It raises ``bist_idle`` when its buffer and the queue
+toward the switch core are empty, it has no key lookup or mask request
+outstanding, and no replay update is in flight or waiting. The BIST collars
+hand the macros to BIST only when ``bist_mode`` is set and the port has
+drained, so a late write-back can never land in a cell that March C- has
+written. Discarding the incomplete group
 matters, because with ``rx_active`` low its last beats never come, and BIST
 would never start (case C5). The drain needs the switch core to accept data.
 
@@ -682,7 +772,9 @@ The run length is well inside the 50,000 cycles of the requirement. With TCK at
 300 core cycles and each pass through the 212-bit BIST register about 4,400.
 The drain takes at most about 1,000 cycles with the switch core ready
 (estimate) and the March run 2,560. Request, run and read-back together come
-to about 12,700 core cycles.
+to about 12,700 core cycles. In the bench's BIST run on the faulty macro
+models, which polls the result from 9,000 cycles on, all 21 macros report
+their faulty first address 13,358 cycles after the request.
 
 BIST leaves the memories' contents undefined and is left only through a core
 reset. The request bit must be 0 before that reset ends, or BIST starts again.
@@ -696,7 +788,12 @@ The TAP is an IEEE 1149.1 controller with a 4-bit instruction register and the
 instructions BYPASS, IDCODE, TEST_MODE and BIST. The instruction register
 resets to IDCODE and captures 0001. TDI and TMS are sampled on the rising edge
 of TCK, and ``tdo`` changes on the falling edge. Outside Shift-IR and Shift-DR
-``tdo`` is low. The TAP is on no scan chain, so it holds ``test_mode`` through
+``tdo`` is 0. A new instruction, a new TEST_MODE value and a new BIST request
+bit take effect at the rising TCK edge that leaves Update-IR or Update-DR.
+That is half a TCK period later than the falling edge in Update that IEEE
+1149.1 names, so that these registers stay on rising-edge flops.
+Test-Logic-Reset, reached by TMS or by ``trst_n``,
+also clears ``test_mode`` and the BIST request bit. The TAP is on no scan chain, so it holds ``test_mode`` through
 shift. There is no boundary-scan register. The data registers, IDCODE fields
 and the BIST register's layout are in *ide_rx interface*.
 
@@ -709,15 +806,17 @@ port of the same number. A chain starts with a segment of top flops, passes a
 lockup latch in the top, runs through one of the 32 partition segments (8 in
 each partition, all of equal length), and ends at a second lockup latch in the
 top's east column beside its ``scan_out`` port. The exit latch stands there,
-and not inside the partition, so that the 520 um leg back from ``u_port0`` gets
-a full shift cycle instead of half a cycle (finding R14). A change from
+and not inside the partition, so that the leg of about 700 um back from
+``u_port0`` gets a full shift cycle instead of half a cycle (finding R14). A change from
 register-clock to core-clock flops inside a top segment gets another lockup
 latch. The top segments have equal lengths, so the chains are within 2% of one
 length, and they are ordered from placement.
 
 No TCK-domain flop and no reset-synchronizer flop is on a chain. The macros
-are not scanned, and BIST covers them. Clock gates pass the clock while
-``scan_en`` is high.
+are not scanned, and BIST covers them. Clock gates pass the clock in shift.
+Those of the crypto unit, the event log and the top's mask queues take
+``scan_en`` as their test enable. Those of the release buffer's descriptor
+queues take ``test_mode``, so they pass the clock in capture too.
 
 Scan wire is counted as the stitching nets, the lockup-latch nets and the legs
 between the east edge and the partitions, with the ``scan_en`` tree reported
@@ -749,32 +848,38 @@ Macro                   Size (um)     Area (um2)  Count
 ``fakeregfile_128x64``  8.36 x 33.6   280.9       4
 ======================  ============  ==========  =====
 
-A partition holds 2,871 um2 of macros. At about 0.155 um2 a cell (estimate),
-its 26,000 cells take about 4,030 um2, so 54% utilization, counted as cells,
-taps and macros over the core area, needs about 12,780 um2. The upright 84 um
-macros with 7 um above and below set the height at 98 um, which gives a
-partition of about 130 um by 98 um.
+The plan's outline figures, a partition of about 130 um by 98 um for 26,000
+cells and a strip of about 610 um by 102 um, were estimates made before the
+first synthesis. The figures below replace them and follow from the synthesis
+estimates in section Levels and data flow.
 
-The strip is a partition's height plus a corridor of about 2 um along the
-north and south edges, 102 um, and six times that long, about 610 um. The four
-partitions take 520 um of the length, and the rest is shared as follows
-(estimates, to be corrected by the first synthesis):
+A partition holds 2,871 um2 of macros. Its 62,000 cells, with each flop counted
+at the size of the scan flop that replaces it, and its taps come to about
+12,300 um2, so the partition takes about 15,100 um2 of cells, taps and
+macros. Its height is chosen so that the whole strip comes out about six
+times as long as it is high, and at least tall enough for the release-buffer
+pair (84 um) over the stream configuration macro. That gives a partition of
+199 um by 141 um, sized at 54% utilization and at about 55% once placed.
+
+The strip is a partition's height plus a corridor of 8 rows (2.2 um) along the
+north and south edges, 147 um, and 913 um long, a ratio of 6.2 to 1. The four
+partitions take 796 um of the length, and the rest is shared as follows:
 
 ===========  ==================  =======================================================
 Region       Width (um)          Holds
 ===========  ==================  =======================================================
-west column  8                   crypto-cluster interface registers, 227 pins
-mid-strip    64                  key table, event log, mask arbiter, BIST controller,
+west column  10.8                crypto-cluster interface registers, 227 pins
+mid-strip    60                  key table, event log, mask arbiter, BIST controller,
                                  clock entry
-east column  8                   register port, TAP, scan exit latches, 156 pins
-channels     6 x 2               between neighbours, at most 10 um each
-corridors    2, north and south  repeaters and pipeline flops for top nets, at most 10
-                                 um each
+east column  10.8                register port, TAP, scan exit latches, 156 pins
+channels     6 x 5.4             between neighbours, at most 10 um each
+corridors    2.2, north and      repeaters and pipeline flops for top nets, at most 10
+             south               um each
 ===========  ==================  =======================================================
 
-The top's own cells and macros come to about 3,690 um2 (estimate), which the
-mid-strip holds at about 55% once the columns take their share. The strip's
-area is about 0.062 mm2.
+The mid-strip is sized for the top's own cells and macros, about 5,100 um2, at
+the partitions' utilization, less what the columns, channels and corridors
+hold. The strip's area is about 0.134 mm2.
 
 Inside a partition, the release-buffer pair stands at the outer edge and the
 replay-state macro in a column beside the parser, with the GHASH and link
@@ -782,10 +887,9 @@ logic between it and the inner edge. The macros' pins are all on one long edge
 in M4, and each macro is oriented so that its pins face the logic it serves.
 The ``rx_`` pins are on the partition's south edge below it, the ``sw_`` pins
 on its north edge, and all link, test and clock pins on its inner edge. The
-inner edge holds about 530 pins over 98 um, about one pin every four M4
-tracks. Top nets cross the partitions on M6 and M7. Macro placement, pin order
-and this arrangement are confirmed at the first placement from the congestion
-map.
+inner edge holds about 530 pins over 141 um. Top nets cross the partitions on
+M6 and M7. Macro placement, pin order and this arrangement are confirmed at
+the first placement from the congestion map.
 
 The partitions route M1 to M5 and keep their supply straps to M5. The top
 routes M1 to M7 and carries supply on M6 to M9. SLVT cells are at most 35% of
@@ -823,12 +927,12 @@ total             21     72
 =======  =======  =====  ==
 
 Each partition has 15 mW of macros and the top 12 mW. At 1.25 times full load
-the macros alone draw 90 mW, about 1.45 W/mm2 over the strip. Logic power
+the macros alone draw 90 mW, about 0.67 W/mm2 over the strip. Logic power
 comes from the workload run's activity on the routed design.
 
 Supply comes from bumps on a 50 um grid, VDD and VSS in a checkerboard, so the
-strip has about 24 bump sites, 12 for each rail, one per 5,000 um2 of each
-rail. The macros alone put about 11 mA on each VDD bump at 1.25 times full load
+strip has about 53 bump sites, 26 for each rail, one per 5,000 um2 of each
+rail. The macros alone put about 5 mA on each VDD bump at 1.25 times full load
 and 0.7 V (estimate). M8 and M9 carry supply only.
 
 The static drop limit is 3% of each rail at 1.25 times full-load power, which
@@ -846,7 +950,9 @@ Scaled from the platform's measurements, the macros alone would take about
 2.4% at 1.25 times load at the top with one feed point for each bump. The top
 therefore gets most of the budget, and each bump feeds the straps over its
 whole pad (finding R10). The grid is sized from a drop analysis on the first
-floorplan with these powers.
+floorplan with these powers. The first analysis, at placement and with default
+activity rather than the workload's, gives 0.27% in a partition and 1.50% at
+the top.
 
 
 Targets measured by the project
@@ -862,9 +968,23 @@ macro orientation and routing layers.
 Protocol models
 ===============
 
-The replay and release rules are checked with two small Murphi models before
-the RTL is written. One models the messages between link layer, partition, top
-and crypto cluster at the smallest size at which requests collide. The other
-models the replay pipeline cycle by cycle with its macro, its in-flight updates
-and the forwarding stated above. ``make model`` runs them. Neither model has
-run at this revision.
+The replay and release rules are checked with two small Murphi models. One
+models the messages between link layer, partition and crypto side at the
+smallest size at which requests collide. The other models the replay pipeline
+cycle by cycle with its macro, its in-flight updates and the forwarding stated
+above. ``make model`` runs them, and both pass. Their sizes, results and what
+they leave out are in *Replay path models*.
+
+The models decided these rules of this specification:
+
+* A fixed write-back of 4 or more cycles after the read meets the read of a
+  later TLP on the single port. The write-back therefore waits one cycle when
+  it meets a read, and the forwarding covers the waiting write-back.
+* Free macro cycles for register accesses exist only with well-formed
+  traffic, so a starved register access holds credits back.
+* A register write of the replay state has a free order against a TLP of its
+  index in flight, also for a disabled stream. Software writes the state only
+  of a disabled stream with no TLP of it in flight.
+* A port is idle for BIST only with no replay update in flight or waiting,
+  and a register access to a partition in BIST fails at once instead of
+  waiting for a macro cycle that BIST never frees.
