@@ -70,3 +70,54 @@ bist-faulty:
 	BUILD_DIR=$(CURDIR)/$(BENCH_DIR) FLOW_HOME=$(FLOW_HOME) sh tests/bist_faulty.sh
 
 include model/model.mk
+
+# Four-state reset check with the resets at their minimum lengths: once with TCK stopped and once
+# with it running. No two-state or initial-register option is given, so every flop and memory starts
+# at X. reset-x-bad leaves one domain unreset at a time, with TCK stopped, and passes only when the
+# check reports an unknown output in each run.
+RESET_X_DIR := $(BUILD)/resetx
+RESET_X_TIMEOUT ?= 300
+RESET_X_SOURCES := $(call design_field," ".join(design["files"])) tb/reset_x_tb.sv
+reset_x_command = $(POPPY) sim -f $(RESET_X_DIR)/sources.f --top reset_x_tb --cache $(RESET_X_DIR)/poppy \
+  --build-threads $(THREADS) --seed 1
+
+$(RESET_X_DIR)/sources.f: design.json $(BENCH_MODELS) FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(addprefix -v ,$(BENCH_CELLS)) $(BENCH_MODELS) $(RESET_X_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: reset-x reset-x-bad
+reset-x: $(RESET_X_DIR)/sources.f
+	@failed=0; \
+	for tck in stopped running; do \
+	  log=$(RESET_X_DIR)/tck-$$tck.log; \
+	  start=$$(date +%s); \
+	  timeout $(RESET_X_TIMEOUT) $(reset_x_command) +tck=$$tck > $$log 2>&1 < /dev/null; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx 'RESET X PASS' $$log && ! grep -q 'RESET X FAIL' $$log; then \
+	    echo "PASS reset-x tck=$$tck ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    echo "FAIL reset-x tck=$$tck (exit $$status, $$(( $$(date +%s) - start )) s): $$(grep -m1 'RESET X FAIL' $$log || tail -1 $$log)"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	echo "logs in $(RESET_X_DIR)"; \
+	[ $$failed -eq 0 ]
+
+reset-x-bad: $(RESET_X_DIR)/sources.f
+	@failed=0; \
+	for domain in tap core reg; do \
+	  log=$(RESET_X_DIR)/skip-$$domain.log; \
+	  start=$$(date +%s); \
+	  timeout $(RESET_X_TIMEOUT) $(reset_x_command) +tck=stopped +skip_reset=$$domain > $$log 2>&1 < /dev/null; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -q '^RESET X unknown' $$log && grep -q '^RESET X FAIL' $$log \
+	      && ! grep -q 'RESET X PASS' $$log; then \
+	    echo "PASS reset-x-bad skip=$$domain, the check failed as it must ($$(( $$(date +%s) - start )) s): $$(grep -m1 '^RESET X FAIL' $$log)"; \
+	  else \
+	    echo "FAIL reset-x-bad skip=$$domain, no unknown output reported (exit $$status, $$(( $$(date +%s) - start )) s)"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	echo "logs in $(RESET_X_DIR)"; \
+	[ $$failed -eq 0 ]
