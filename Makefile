@@ -10,6 +10,8 @@ MODES_ide_rx := func shift capture bist tap
 .DEFAULT_GOAL := place
 
 include tools/flow.mk
+include tools/eqcheck.mk
+include tools/sim.mk
 
 # Sources, package first
 RTL_FILES := rtl/ide_rx_pkg.sv $(filter-out rtl/ide_rx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -27,6 +29,16 @@ TYPICAL_LIBS := $(call corner_libs,TT)
 FAST_LIBS := $(call corner_libs,FF)
 MACRO_LIBS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x21 fakeregfile_128x64,$(LIB_DIR)/$(macro).lib)
 
+# Open tools for the GDS merge (KLayout's Python module) and the layout picture
+PYTHON_EXE ?= python3
+OPENROAD ?= openroad
+
+# Physical views of the kit, for the GDS
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x21 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 # Scripts and settings that every layout stage reads
 FLOW_COMMON := flow/lib/setup.tcl tools/flow.mk
 FLOW_SETTINGS := $(THREADS) $(SLOW_LIBS) $(MACRO_LIBS) $(TOOL_VERSIONS)
@@ -41,15 +53,16 @@ define signature
 endef
 
 # Partition views for the top, written from this stage of the partition
-VIEW_STAGE := place
+VIEW_STAGE ?= final
 PARTITION_VIEWS := $(BUILD)/$(PARTITION)/views/$(PARTITION).lef $(foreach corner,SS TT FF,$(BUILD)/$(PARTITION)/views/$(PARTITION)_$(corner).lib)
 
 # Per level: $(1) level, $(2) hardened blocks, $(3) their LEF, $(4) their slow Liberty, $(5) their
-# typical Liberty, $(6) their power from the drop analysis
+# typical Liberty, $(6) their power from the drop analysis, $(7) their GDS
 define level_rules
 $(1)_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) LEVEL=$(1) TOP=$(1) \
   OUT_DIR=$(CURDIR)/$(BUILD)/$(1) NETLIST=$(CURDIR)/$(BUILD)/$(1)/synth.v SDC=$(CURDIR)/flow/sdc/$(1).sdc \
   LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" BLOCK_LEFS="$(addprefix $(CURDIR)/,$(3))" BLOCK_LIBS="$(addprefix $(CURDIR)/,$(4))"
+$(1)_FAST_ENV := FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" FAST_BLOCK_LIBS="$(addprefix $(CURDIR)/,$(subst _SS.lib,_FF.lib,$(4)))"
 
 $(BUILD)/$(1)/synth.sig: $(RTL_FILES) flow/sdc/$(1).sdc $(SYNTH_SCRIPT) tools/flow.mk FORCE
 	$$(call signature,$(RTL_FILES) flow/sdc/$(1).sdc $(SYNTH_SCRIPT) tools/flow.mk,$(2) $(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(TOOL_VERSIONS))
@@ -78,6 +91,49 @@ $(BUILD)/$(1)/groute.sig: $(BUILD)/$(1)/place.odb FORCE
 $(BUILD)/$(1)/groute.odb: $(BUILD)/$(1)/groute.sig
 	$$(call layout,flow/lib/groute.tcl,$(BUILD)/$(1)/logs/groute.log,$$($(1)_ENV))
 
+# Clock tree and timing repair at both corners
+$(BUILD)/$(1)/cts.sig: $(BUILD)/$(1)/place.odb FORCE
+	$$(call signature,$(BUILD)/$(1)/place.odb $(FLOW_COMMON) flow/$(1)/settings.tcl flow/lib/cts.tcl flow/sdc/$(1).sdc,$(FLOW_SETTINGS) $(FAST_LIBS))
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sig
+	$$(call layout,flow/lib/cts.tcl,$(BUILD)/$(1)/logs/cts.log,$$($(1)_ENV) $$($(1)_FAST_ENV))
+
+# Global and detailed route
+$(BUILD)/$(1)/route.sig: $(BUILD)/$(1)/cts.odb FORCE
+	$$(call signature,$(BUILD)/$(1)/cts.odb $(FLOW_COMMON) flow/$(1)/settings.tcl flow/lib/route.tcl flow/sdc/$(1).sdc,$(FLOW_SETTINGS) $(FAST_LIBS))
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sig
+	@mkdir -p $(BUILD)/$(1)/reports
+	$$(call layout,flow/lib/route.tcl,$(BUILD)/$(1)/logs/route.log,$$($(1)_ENV) $$($(1)_FAST_ENV))
+
+# Final database, netlist and parasitics, then the GDS with the cells' and blocks' layouts and a picture
+$(BUILD)/$(1)/final.sig: $(BUILD)/$(1)/route.odb $(7) FORCE
+	$$(call signature,$(BUILD)/$(1)/route.odb $(7) $(FLOW_COMMON) flow/$(1)/settings.tcl flow/lib/final.tcl flow/lib/gds.py flow/lib/picture.tcl,$(FLOW_SETTINGS) $(CELL_GDS))
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sig
+	$$(call layout,flow/lib/final.tcl,$(BUILD)/$(1)/logs/final.log,$$($(1)_ENV))
+
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb ;
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb
+	$(PYTHON_EXE) flow/lib/gds.py --def $(BUILD)/$(1)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(3) --gds $(CELL_GDS) $(if $(7),--block-gds $(7)) --blackbox 'fake*' \
+	  --out $$@ > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+
+$(BUILD)/$(1)/layout.png: $(BUILD)/$(1)/final.odb
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$(3)" DEF=$(BUILD)/$(1)/final.def \
+	  IMAGE=$$@ WIDTH=1600 $(OPENROAD) -exit flow/lib/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
+
+# Routed timing and figures, one session a corner with every mode
+$(foreach corner,SS FF,
+$(BUILD)/$(1)/reports/final_$(corner).sig: $(BUILD)/$(1)/final.odb FORCE
+	$$(call signature,$(BUILD)/$(1)/final.odb $(FLOW_COMMON) flow/$(1)/settings.tcl flow/lib/final_report.tcl flow/sdc/$(1).sdc,$(corner) $(FLOW_SETTINGS) $(FAST_LIBS))
+
+$(BUILD)/$(1)/reports/final_$(corner).rpt: $(BUILD)/$(1)/reports/final_$(corner).sig
+	$$(call layout,flow/lib/final_report.tcl,$(BUILD)/$(1)/logs/report_final_$(corner).log,$$($(1)_ENV) CORNER=$(corner) \
+	  $(if $(filter FF,$(corner)),LIBS="$(FAST_LIBS) $(MACRO_LIBS)" BLOCK_LIBS="$(addprefix $(CURDIR)/,$(subst _SS.lib,_FF.lib,$(4)))"))
+)
+
 # Timing reports, one session a mode
 $(foreach stage,place groute,$(foreach mode,$(MODES_$(1)),
 $(BUILD)/$(1)/reports/$(stage)_$(mode).sig: $(BUILD)/$(1)/$(stage).odb FORCE
@@ -97,8 +153,11 @@ $(BUILD)/$(1)/logs/check_place_$(mode).pass: $(BUILD)/$(1)/logs/check_place_$(mo
 	@touch $$@
 )
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-groute $(1)-reports $(1)-check
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-groute $(1)-cts $(1)-route $(1)-final $(1)-reports $(1)-check
 $(1)-synth: $(BUILD)/$(1)/synth.v
+$(1)-cts: $(BUILD)/$(1)/cts.odb
+$(1)-route: $(BUILD)/$(1)/route.odb
+$(1)-final: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/layout.png $(foreach corner,SS FF,$(BUILD)/$(1)/reports/final_$(corner).rpt)
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)-place: $(BUILD)/$(1)/place.odb $(foreach mode,$(MODES_$(1)),$(BUILD)/$(1)/reports/place_$(mode).rpt)
 $(1)-groute: $(BUILD)/$(1)/groute.odb $(foreach mode,$(MODES_$(1)),$(BUILD)/$(1)/reports/groute_$(mode).rpt)
@@ -115,41 +174,172 @@ $(BUILD)/$(1)/reports/place_irdrop.rpt: $(BUILD)/$(1)/reports/place_irdrop.sig
 $(1)-irdrop: $(BUILD)/$(1)/reports/place_irdrop.rpt
 endef
 
-$(eval $(call level_rules,$(PARTITION),,,,,))
+$(eval $(call level_rules,$(PARTITION),,,,,,))
 $(eval $(call level_rules,$(TOP),$(PARTITION),$(BUILD)/$(PARTITION)/views/$(PARTITION).lef,$(BUILD)/$(PARTITION)/views/$(PARTITION)_SS.lib,\
-  $(BUILD)/$(PARTITION)/views/$(PARTITION)_TT.lib,$(BUILD)/$(PARTITION)/reports/place_power.txt))
+  $(BUILD)/$(PARTITION)/views/$(PARTITION)_TT.lib,$(BUILD)/$(PARTITION)/reports/place_power.txt,$(BUILD)/$(PARTITION)/final.gds))
 
 $(BUILD)/$(PARTITION)/reports/place_power.txt: $(BUILD)/$(PARTITION)/reports/place_irdrop.rpt ;
 
-# Partition views: constraints without set_driving_cell, then one session a corner
-$(BUILD)/$(PARTITION)/views/views.sdc: flow/sdc/$(PARTITION).sdc
-	@mkdir -p $(@D)
-	grep -v set_driving_cell $< > $@
+# Views of a level: constraints without set_driving_cell, then one session a corner
+define view_rules
+$(BUILD)/$(1)/views/views.sdc: flow/sdc/$(1).sdc
+	@mkdir -p $$(@D)
+	grep -v set_driving_cell $$< > $$@
 
-$(BUILD)/$(PARTITION)/views/views.sig: $(BUILD)/$(PARTITION)/$(VIEW_STAGE).odb $(BUILD)/$(PARTITION)/views/views.sdc FORCE
-	$(call signature,$(BUILD)/$(PARTITION)/$(VIEW_STAGE).odb $(BUILD)/$(PARTITION)/views/views.sdc $(FLOW_COMMON) flow/$(PARTITION)/settings.tcl flow/lib/abstract.tcl,$(FLOW_SETTINGS) $(TYPICAL_LIBS) $(FAST_LIBS))
+$(BUILD)/$(1)/views/views.sig: $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/views/views.sdc FORCE
+	$$(call signature,$(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/views/views.sdc $(FLOW_COMMON) flow/$(1)/settings.tcl flow/lib/abstract.tcl,$(FLOW_SETTINGS) $(TYPICAL_LIBS) $(FAST_LIBS))
 
-$(PARTITION_VIEWS) &: $(BUILD)/$(PARTITION)/views/views.sig
-	$(call layout,flow/lib/abstract.tcl,$(BUILD)/$(PARTITION)/logs/views_SS.log,$($(PARTITION)_ENV) SDC=$(CURDIR)/$(BUILD)/$(PARTITION)/views/views.sdc STAGE=$(VIEW_STAGE) CORNER=SS)
-	$(call layout,flow/lib/abstract.tcl,$(BUILD)/$(PARTITION)/logs/views_TT.log,$($(PARTITION)_ENV) SDC=$(CURDIR)/$(BUILD)/$(PARTITION)/views/views.sdc STAGE=$(VIEW_STAGE) CORNER=TT LIBS="$(TYPICAL_LIBS) $(MACRO_LIBS)")
-	$(call layout,flow/lib/abstract.tcl,$(BUILD)/$(PARTITION)/logs/views_FF.log,$($(PARTITION)_ENV) SDC=$(CURDIR)/$(BUILD)/$(PARTITION)/views/views.sdc STAGE=$(VIEW_STAGE) CORNER=FF LIBS="$(FAST_LIBS) $(MACRO_LIBS)")
+$(BUILD)/$(1)/views/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/$(1)/views/$(1)_$(corner).lib) &: $(BUILD)/$(1)/views/views.sig
+	$$(call layout,flow/lib/abstract.tcl,$(BUILD)/$(1)/logs/views_SS.log,$$($(1)_ENV) SDC=$(CURDIR)/$(BUILD)/$(1)/views/views.sdc STAGE=$(2) CORNER=SS)
+	$$(call layout,flow/lib/abstract.tcl,$(BUILD)/$(1)/logs/views_TT.log,$$($(1)_ENV) SDC=$(CURDIR)/$(BUILD)/$(1)/views/views.sdc STAGE=$(2) CORNER=TT \
+	  LIBS="$(TYPICAL_LIBS) $(MACRO_LIBS)" BLOCK_LIBS="$(addprefix $(CURDIR)/,$(subst _SS.lib,_TT.lib,$(3)))")
+	$$(call layout,flow/lib/abstract.tcl,$(BUILD)/$(1)/logs/views_FF.log,$$($(1)_ENV) SDC=$(CURDIR)/$(BUILD)/$(1)/views/views.sdc STAGE=$(2) CORNER=FF \
+	  LIBS="$(FAST_LIBS) $(MACRO_LIBS)" BLOCK_LIBS="$(addprefix $(CURDIR)/,$(subst _SS.lib,_FF.lib,$(3)))")
+endef
 
-.PHONY: views synth floorplan place groute irdrop ci-flow FORCE
+$(eval $(call view_rules,$(PARTITION),$(VIEW_STAGE),))
+$(eval $(call view_rules,$(TOP),final,$(BUILD)/$(PARTITION)/views/$(PARTITION)_SS.lib))
+
+# Hand-off to chip integration: both levels' layouts, netlists and parasitics, the top's views and
+# its constraints
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES := $(TOP).gds $(TOP).lef $(foreach corner,SS TT FF,$(TOP)_$(corner).lib) \
+  $(TOP).v $(PARTITION).v $(TOP).spef $(PARTITION).spef $(TOP).sdc
+
+define copy_rule
+$(HANDOFF)/$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(eval $(call copy_rule,$(TOP).gds,$(BUILD)/$(TOP)/final.gds))
+$(eval $(call copy_rule,$(TOP).lef,$(BUILD)/$(TOP)/views/$(TOP).lef))
+$(foreach corner,SS TT FF,$(eval $(call copy_rule,$(TOP)_$(corner).lib,$(BUILD)/$(TOP)/views/$(TOP)_$(corner).lib)))
+$(foreach level,$(TOP) $(PARTITION),$(eval $(call copy_rule,$(level).v,$(BUILD)/$(level)/final.v)))
+$(foreach level,$(TOP) $(PARTITION),$(eval $(call copy_rule,$(level).spef,$(BUILD)/$(level)/final.spef)))
+$(eval $(call copy_rule,$(TOP).sdc,flow/sdc/$(TOP).sdc))
+
+.PHONY: views synth floorplan place groute cts route final gds handoff irdrop ci-flow FORCE
 views: $(PARTITION_VIEWS)
 synth: $(PARTITION)-synth $(TOP)-synth
 floorplan: $(PARTITION)-floorplan $(TOP)-floorplan
 place: $(PARTITION)-place $(TOP)-place
 groute: $(PARTITION)-groute $(TOP)-groute
+cts: $(PARTITION)-cts $(TOP)-cts
+route: $(PARTITION)-route $(TOP)-route
+final: $(PARTITION)-final $(TOP)-final
+gds: $(BUILD)/$(PARTITION)/final.gds $(BUILD)/$(TOP)/final.gds
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 irdrop: $(PARTITION)-irdrop $(TOP)-irdrop
 
 # CI: the partition through global placement, with the placement checks in every mode
 ci-flow: $(PARTITION)-place $(PARTITION)-check
 
-# Later stages, not yet written
-STUB_TARGETS := $(foreach level,$(PARTITION) $(TOP),$(level)-cts $(level)-route $(level)-final) gds handoff signoff
-.PHONY: $(STUB_TARGETS)
-$(STUB_TARGETS):
+# Sign-off, not yet written
+.PHONY: signoff
+signoff:
 	@echo "$@: this stage has no script yet"
 	@exit 1
 
 FORCE:
+
+# Floorplan and scan targets of the placed partition
+TARGETS_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow LEVEL=$(PARTITION) CHECK_LAYOUT=$(1) \
+  openroad -exit -no_init -no_splash -threads 2 flow/check/targets.tcl
+BAD_LAYOUT := $(BUILD)/check/bad/$(PARTITION).def
+
+$(BUILD)/$(PARTITION)/place.def: $(BUILD)/$(PARTITION)/place.odb ;
+
+.PHONY: check-targets check-targets-bad
+check-targets: $(BUILD)/$(PARTITION)/place.def
+	$(call TARGETS_CHECK,$<)
+
+# The same check on a copy with four planted faults passes only if it runs to its end and fails
+# each of the four items
+check-targets-bad: $(BUILD)/$(PARTITION)/place.def
+	@mkdir -p $(dir $(BAD_LAYOUT))
+	PLATFORM_DIR=$(PLATFORM_DIR) GOOD_LAYOUT=$< BAD_LAYOUT=$(BAD_LAYOUT) \
+	  openroad -exit -no_init -no_splash tests/cases/targets_bad_partition.tcl > $(BUILD)/check/bad/faults.log 2>&1 \
+	  || { tail -20 $(BUILD)/check/bad/faults.log; exit 1; }
+	@$(call TARGETS_CHECK,$(BAD_LAYOUT)) > $(BUILD)/check/bad/check.log 2>&1; \
+	status=$$?; \
+	cat $(BUILD)/check/bad/check.log; \
+	missed=""; \
+	for item in pin_sides macro_orientation scan_chains routing_layers; do \
+	  grep -q "^FAIL $$item " $(BUILD)/check/bad/check.log || missed="$$missed $$item"; \
+	done; \
+	if [ $$status -ne 0 ] && [ -z "$$missed" ] && grep -Eqx '[0-9]+ passed, [1-9][0-9]* failed' $(BUILD)/check/bad/check.log; then \
+	  echo "$@: the check fails the bad layout on all four planted faults"; \
+	else \
+	  echo "$@: the check passed a planted fault or did not finish (exit $$status, not failed:$${missed:- none})"; \
+	  exit 1; \
+	fi
+
+# Constraints and taps of each level before routing: the partition as CI places it, the top on its
+# placed layout where that is newer than its netlist, else on the netlist. SIGNOFF PARTIAL is the
+# best verdict of such a run and exits 0.
+.PHONY: early early-$(PARTITION) early-$(TOP)
+early: early-$(PARTITION) early-$(TOP)
+
+early-$(PARTITION): $(BUILD)/$(PARTITION)/place.def
+	signoff run -j $(THREADS) signoff/$(PARTITION).toml --early $< --out $(BUILD)/signoff/early-$(PARTITION)
+
+early-$(TOP): $(BUILD)/$(TOP)/synth.v
+	layout=$<; \
+	if [ $(BUILD)/$(TOP)/place.def -nt $< ]; then layout=$(BUILD)/$(TOP)/place.def; fi; \
+	signoff run -j $(THREADS) signoff/$(TOP).toml --early $$layout --out $(BUILD)/signoff/early-$(TOP)
+
+# CI: every step runs and is judged, whatever the others give; independent steps run side by side
+# (CI_JOBS=1 runs them one after the other). The steps that read the placed partition run after the
+# flow and never rebuild it, so a failed flow fails them at once. Each step's own make runs its
+# stages one at a time.
+CI_DIR := $(BUILD)/ci
+CI_JOBS ?= 4
+CI_KEEP_LAYOUT := -o $(BUILD)/$(PARTITION)/place.odb -o $(BUILD)/$(PARTITION)/synth.v
+CI_STEPS := lock signoff-$(PARTITION) signoff-$(TOP) flow eqcheck early-$(PARTITION) early-$(TOP) \
+  check-targets check-targets-bad docs
+CI_AFTER_FLOW := eqcheck early-$(PARTITION) check-targets check-targets-bad
+
+ci_command.lock = signoff lock
+ci_command.signoff-$(PARTITION) = signoff run -j $(THREADS) signoff/$(PARTITION).toml --only lock,design,bench \
+  --out $(BUILD)/signoff/ci-$(PARTITION)
+ci_command.signoff-$(TOP) = signoff run -j $(THREADS) signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/ci-$(TOP)
+ci_command.flow = MAKEFLAGS= $(MAKE) ci-flow
+ci_command.eqcheck = MAKEFLAGS= $(MAKE) $(CI_KEEP_LAYOUT) $(PARTITION)-eqcheck
+ci_command.early-$(PARTITION) = MAKEFLAGS= $(MAKE) $(CI_KEEP_LAYOUT) early-$(PARTITION)
+ci_command.early-$(TOP) = MAKEFLAGS= $(MAKE) early-$(TOP)
+ci_command.check-targets = MAKEFLAGS= $(MAKE) $(CI_KEEP_LAYOUT) check-targets
+ci_command.check-targets-bad = MAKEFLAGS= $(MAKE) $(CI_KEEP_LAYOUT) check-targets-bad
+ci_command.docs = for document in doc/*.rst; do echo $$document; python3 -m docutils --halt=warning $$document /dev/null || exit 1; done
+
+define ci_step
+.PHONY: ci-step-$(1)
+ci-step-$(1): $(if $(filter $(1),$(CI_AFTER_FLOW)),ci-step-flow)
+	@mkdir -p $(CI_DIR)
+	@echo "ci: $(1) started, log in $(CI_DIR)/$(1).log"
+	@start=$$$$(date +%s); \
+	{ $$(ci_command.$(1)); } > $(CI_DIR)/$(1).log 2>&1 < /dev/null; \
+	status=$$$$?; \
+	if [ $$$$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$$$$verdict $(1)" > $(CI_DIR)/$(1).result; \
+	echo "ci: $(1) $$$$verdict (exit $$$$status) after $$$$(( $$$$(date +%s) - start )) s"
+endef
+$(foreach step,$(CI_STEPS),$(eval $(call ci_step,$(step))))
+
+.PHONY: ci ci-steps
+ci-steps: $(addprefix ci-step-,$(CI_STEPS))
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/*.result
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) ci-steps; \
+	echo "ci: $$(( $$(date +%s) - start )) s in all"; \
+	passed=0; \
+	failed=0; \
+	for step in $(CI_STEPS); do \
+	  result=$$(cat $(CI_DIR)/$$step.result 2>/dev/null || echo "FAIL $$step"); \
+	  echo "$$result"; \
+	  case "$$result" in PASS*) passed=$$((passed + 1)) ;; *) failed=$$((failed + 1)) ;; esac; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -16,3 +16,23 @@ set scan_chains 32
 set scan_blocks {u_port0 u_port1 u_port2 u_port3}
 set scan_block_segments 8
 set scan_exclude {u_tap.*}
+
+# clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 25
+
+# repair after the tree; hold at both corners
+set hold_margin 10
+
+# fill; each threshold's rows take fill of their own implant
+set filler_cells {}
+foreach threshold {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$threshold FILLERxp5_ASAP7_75t_$threshold
+}
+
+# shift: clk_reg is brought to clk_core's register arrival (see the clock tree stage), in steps of
+# about one delay buffer at the slow corner
+set shift_balanced_clocks {clk_core clk_reg}
+set clock_delay_cell BUFx2_ASAP7_75t_R
+set clock_delay_step 16

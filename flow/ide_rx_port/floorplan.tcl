@@ -67,8 +67,11 @@ set core_y $margin
 set core_top [expr {$core_y + $core_height}]
 set pair_top [expr {floor($core_top / $track) * $track}]
 set config_y [expr {ceil($core_y / $track) * $track}]
+# The pair stands 0.48 um apart: abutted, the upper macro's lowest pin (48 nm above its edge) could
+# be entered only past the lower macro's M4 obstruction, which left a spacing fault after routing.
+set pair_gap 0.48
 place_macro -macro_name [lindex $release_buffer 0] -location [list $core_x [expr {$pair_top - 42.0}]] -orientation MY
-place_macro -macro_name [lindex $release_buffer 1] -location [list $core_x [expr {$pair_top - 84.0}]] -orientation MY
+place_macro -macro_name [lindex $release_buffer 1] -location [list $core_x [expr {$pair_top - 84.0 - $pair_gap}]] -orientation MY
 place_macro -macro_name $stream_config -location [list $core_x $config_y] -orientation MY
 
 # Replay-state column beside the parser, pins facing west to it; GHASH and the link registers fill

@@ -16,3 +16,17 @@ set scan_chains 8
 set scan_blocks {}
 set scan_block_segments 0
 set scan_exclude {}
+
+# clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 25
+
+# repair after the tree; hold at both corners with room for the top's flat timing
+set hold_margin 10
+
+# fill; each threshold's rows take fill of their own implant
+set filler_cells {}
+foreach threshold {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$threshold FILLERxp5_ASAP7_75t_$threshold
+}

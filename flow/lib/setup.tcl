@@ -1,5 +1,6 @@
 # Libraries, design and settings shared by every layout stage
 
+set stage_start [clock seconds]
 set platform $::env(PLATFORM_DIR)
 set level $::env(LEVEL)
 set out_dir $::env(OUT_DIR)
@@ -27,6 +28,18 @@ foreach view $::env(BLOCK_LIBS) {
   read_liberty $view
 }
 
+# The fast corner, for the stages that repair and report hold there; the macros' single views
+# serve both corners and are read once
+set fast_libraries {}
+if {[info exists ::env(FAST_LIBS)]} {
+  set fast_libraries [concat $::env(FAST_LIBS) $::env(FAST_BLOCK_LIBS)]
+  foreach library $fast_libraries {
+    if {$library ni [concat $::env(LIBS) $::env(BLOCK_LIBS)]} {
+      read_liberty $library
+    }
+  }
+}
+
 # Cells that layout may not add: the kit's thin cells crowd the pins, and the Q-output
 # flops have no scan twin
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
@@ -42,15 +55,29 @@ proc read_mode {mode} {
   read_sdc $::env(SDC)
 }
 
-# Every mode of the level, each its own scene at the session's corner, so that repairs see them all
+# Every mode of the level, each its own scene at the session's corner and, where the stage reads
+# it, at the fast corner too, so that repairs see them all. Read again once the tree is built, the
+# port budgets count from the mean clock arrival at the registers, and the clocks are propagated.
 proc read_all_modes {} {
   foreach mode $::modes {
     set ::SIGNOFF_MODE $mode
     read_sdc -mode $mode $::env(SDC)
   }
-  set libraries [concat $::env(LIBS) $::env(BLOCK_LIBS)]
-  foreach mode $::modes {
-    define_scene $mode -mode $mode -liberty $libraries
+  if {![info exists ::scenes_defined]} {
+    set libraries [concat $::env(LIBS) $::env(BLOCK_LIBS)]
+    foreach mode $::modes {
+      define_scene $mode -mode $mode -liberty $libraries
+      if {[llength $::fast_libraries]} {
+        define_scene ${mode}_fast -mode $mode -liberty $::fast_libraries
+      }
+    }
+    set ::scenes_defined 1
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach mode $::modes {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+    }
   }
   set_mode [lindex $::modes 0]
 }
@@ -60,4 +87,5 @@ proc save_stage {name} {
   global_connect
   write_db $::out_dir/$name.odb
   write_def $::out_dir/$name.def
+  puts [format "Stage %s: %.1f min" $name [expr {([clock seconds] - $::stage_start) / 60.0}]]
 }
