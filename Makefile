@@ -296,7 +296,7 @@ CI_DIR := $(BUILD)/ci
 CI_JOBS ?= 4
 CI_KEEP_LAYOUT := -o $(BUILD)/$(PARTITION)/place.odb -o $(BUILD)/$(PARTITION)/synth.v
 CI_STEPS := lock signoff-$(PARTITION) signoff-$(TOP) flow eqcheck early-$(PARTITION) early-$(TOP) \
-  check-targets check-targets-bad docs
+  check-targets check-targets-bad reset-x docs
 CI_AFTER_FLOW := eqcheck early-$(PARTITION) check-targets check-targets-bad
 
 ci_command.lock = signoff lock
@@ -309,6 +309,7 @@ ci_command.early-$(PARTITION) = MAKEFLAGS= $(MAKE) $(CI_KEEP_LAYOUT) early-$(PAR
 ci_command.early-$(TOP) = MAKEFLAGS= $(MAKE) early-$(TOP)
 ci_command.check-targets = MAKEFLAGS= $(MAKE) $(CI_KEEP_LAYOUT) check-targets
 ci_command.check-targets-bad = MAKEFLAGS= $(MAKE) $(CI_KEEP_LAYOUT) check-targets-bad
+ci_command.reset-x = MAKEFLAGS= $(MAKE) reset-x reset-x-bad
 ci_command.docs = for document in doc/*.rst; do echo $$document; python3 -m docutils --halt=warning $$document /dev/null || exit 1; done
 
 define ci_step
