@@ -98,6 +98,30 @@ set log_x [expr {$mid_x + round(($mid_width / 2 - 8.36) / $site_width) * $site_w
 set log_y [expr {$margin + round(($core_height - 42.0) / 2 / $row_height) * $row_height}]
 place_macro -macro_name $event_log -location [list $log_x $log_y] -orientation R0
 
+# Crypto interface column
+# The mask arbiter's output buffer, its output registers and the registered returns sit in the west
+# column beside the cx_ pins: cx_req_ready selects every output register's next value, so with the
+# registers elsewhere its 450 ps after the input budget go to wire.
+set dbu [$block getDbUnitsPerMicron]
+set west_region [odb::dbRegion_create $block crypto_column]
+odb::dbBox_create $west_region [expr {round($margin * $dbu)}] [expr {round($margin * $dbu)}] \
+  [expr {round(($margin + $column) * $dbu)}] [expr {round(($margin + $core_height) * $dbu)}]
+set west_group [odb::dbGroup_create $west_region crypto_column]
+set west_count 0
+foreach inst [$block getInsts] {
+  if {[string match {u_mask_arb.cx_req_*} [$inst getName]]
+      || [string match {u_mask_arb.g_buffer*} [$inst getName]]
+      || [string match {u_mask_arb.buffer_*} [$inst getName]]
+      || [string match {u_mask_arb.response_*} [$inst getName]]} {
+    $west_group addInst $inst
+    incr west_count
+  }
+}
+if {$west_count == 0} {
+  error "crypto interface column: no mask arbiter interface registers found"
+}
+puts "Crypto interface column: $west_count cells"
+
 # Pins
 proc port_names {patterns} {
   lmap port [get_ports $patterns] { get_name $port }
