@@ -300,9 +300,9 @@ CI_STEPS := lock signoff-$(PARTITION) signoff-$(TOP) flow eqcheck early-$(PARTIT
 CI_AFTER_FLOW := eqcheck early-$(PARTITION) check-targets check-targets-bad
 
 ci_command.lock = signoff lock
-ci_command.signoff-$(PARTITION) = signoff run -j $(THREADS) signoff/$(PARTITION).toml --only lock,design,bench \
+ci_command.signoff-$(PARTITION) = signoff run -j $(THREADS) signoff/$(PARTITION).toml --only lock,design,bench,mutants \
   --out $(BUILD)/signoff/ci-$(PARTITION)
-ci_command.signoff-$(TOP) = signoff run -j $(THREADS) signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/ci-$(TOP)
+ci_command.signoff-$(TOP) = signoff run -j $(THREADS) signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-$(TOP)
 ci_command.flow = MAKEFLAGS= $(MAKE) ci-flow
 ci_command.eqcheck = MAKEFLAGS= $(MAKE) $(CI_KEEP_LAYOUT) $(PARTITION)-eqcheck
 ci_command.early-$(PARTITION) = MAKEFLAGS= $(MAKE) $(CI_KEEP_LAYOUT) early-$(PARTITION)
