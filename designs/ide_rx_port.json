@@ -67,7 +67,8 @@
       "+test=resets +seed=6",
       "+test=bist +seed=7",
       "+test=regs +seed=8",
-      "+test=tap +seed=9"
+      "+test=tap +seed=9",
+      "+test=bist +seed=10 +macro_fault"
     ],
     "instance": "dut.u_port0",
     "timescale": "1ns/1ps"

@@ -11,11 +11,12 @@ cases and found C1 to C5. The Murphi models of the replay path found M1 to
 M4 (see *Replay path models*). Every fix below is part of *ide_rx
 specification*.
 
-The tests are the nine runs of the top-level testbench (workload, mixed,
-replay, tags, bounds, resets, bist, regs and tap), the BIST run on the faulty
+The tests are the ten runs of the top-level testbench (workload, mixed,
+replay, tags, bounds, resets, bist, regs and tap, and a second bist run with
+one stuck bit injected into every macro model), the BIST run on the faulty
 macro models, the project's own four-state reset simulation, and the flow runs
 named. A row that says "passes" passed in the bench of 2026-12-25, where all
-nine runs and the faulty-model BIST run passed.
+ten runs and the faulty-model BIST run passed.
 
 .. list-table::
    :header-rows: 1
@@ -95,8 +96,8 @@ nine runs and the faulty-model BIST run passed.
      - The request is synchronized, the ports drain with credits withheld,
        BIST owns every macro port and is left through a core reset.
      - bench run bist, requested while traffic arrives, good models pass. BIST
-       run on the faulty models, every macro's first failing address through
-       the TAP
+       run on the faulty models and the bench's second bist run with injected
+       stuck bits, every macro's first failing address through the TAP
      - passes, bench of 2026-12-25. All 21 faulty addresses 13,358 cycles after
        the request.
    * - R8

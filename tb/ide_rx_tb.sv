@@ -1342,33 +1342,50 @@ module ide_rx_tb;
     setup_ports(2, 2);
     set_sw_ready(90);
     set_link_gaps(5);
-    s0 = stream_of(0, 0);
-    s1 = stream_of(0, 1);
 
-    // R2: a failed MAC catches the stream's later groups, other streams pass
+    // a key of its own for each port's second slot, so that a group hashed with the
+    // other stream's slot fails its tag
+    for (int p = 0; p < 4; p++) begin
+      commit_key(slot_for(p, 1), {bench_rng.next64(), bench_rng.next64()});
+    end
+
+    // R2 on every port: a failed MAC catches the stream's later groups, other streams pass
     for (int p = 1; p < 4; p++) begin
       send_random_groups(p, 40, 3, 6);
     end
-    void'(send_group(0, s0, 0, 1, 2));
-    void'(send_group(0, s1, 0, 1, 2));
-    void'(send_group(0, s0, 0, 2, 3, 1'b1));
-    for (int i = 0; i < 10; i++) begin
-      void'(send_group(0, s0, i % 2, 1, 2));
-      void'(send_group(0, s1, i % 2, 1, 2));
+    for (int p = 0; p < 4; p++) begin
+      s0 = stream_of(p, 0);
+      s1 = stream_of(p, 1);
+      void'(send_group(p, s0, 0, 1, 2));
+      void'(send_group(p, s1, 0, 1, 2));
+      void'(send_group(p, s0, 0, 2, 3, 1'b1));
+      for (int i = 0; i < 10; i++) begin
+        void'(send_group(p, s0, i % 2, 1, 2));
+        void'(send_group(p, s1, i % 2, 1, 2));
+      end
+      void'(send_group(p, s1, 1, 1, 2, 1'b1));
+      void'(send_group(p, s1, 1, 1, 2));
     end
-    void'(send_group(0, s1, 1, 1, 2, 1'b1));
-    void'(send_group(0, s1, 1, 1, 2));
     wait_drained(4'hf);
     check_events();
-    check_insecure_flags(0);
-    write_config(0, s0, model.ports[0].config_word[s0]);
-    write_config(0, s1, model.ports[0].config_word[s1]);
-    check_insecure_flags(0);
-    for (int i = 0; i < 8; i++) begin
-      void'(send_group(0, s0, i % 2, 1, 2));
-      void'(send_group(0, s1, i % 2, 2, 2));
+    for (int p = 0; p < 4; p++) begin
+      s0 = stream_of(p, 0);
+      s1 = stream_of(p, 1);
+      check_insecure_flags(p);
+      write_config(p, s0, model.ports[p].config_word[s0]);
+      write_config(p, s1, model.ports[p].config_word[s1]);
+      check_insecure_flags(p);
     end
-    wait_drained(4'h1);
+
+    // after the re-key both streams pass again, in an order that is not periodic
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 8; i++) begin
+        void'(send_group(p, stream_of(p, 0), i % 2, 1, 2));
+        void'(send_group(p, stream_of(p, 1), i % 2, 2, 2));
+      end
+      send_random_groups(p, 24, 1, 2);
+    end
+    wait_drained(4'hf);
     check_events();
 
     // R4: re-key of port 1 stream 0 to another slot while its groups arrive
@@ -1702,8 +1719,10 @@ module ide_rx_tb;
     longint start;
     int polls;
     bit faulty;
+    bit injected;
     int abandoned;
-    faulty = $test$plusargs("bist_faulty");
+    injected = $test$plusargs("macro_fault");
+    faulty = $test$plusargs("bist_faulty") || injected;
     setup_ports(2, 2);
     set_sw_ready(90);
     tap_reset_by_tms();
@@ -1794,7 +1813,19 @@ module ide_rx_tb;
       bit [9:0] field;
       bit [7:0] expected_address;
       field = tap_out[2 + 10 * m +: 10];
-      if (m < 16) begin
+      if (injected) begin
+        // the models' own injected faults, one per macro type
+        if (m < 16) begin
+          case (m % 4)
+            0: expected_address = 8'h5a;
+            1: expected_address = 8'h37;
+            2: expected_address = 8'h37;
+            default: expected_address = 8'h2c;
+          endcase
+        end else begin
+          expected_address = (m == 20) ? 8'h37 : 8'h6b;
+        end
+      end else if (m < 16) begin
         case (m % 4)
           0: expected_address = 8'h21;
           1: expected_address = 8'h80;

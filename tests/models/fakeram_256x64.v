@@ -10,13 +10,25 @@ module fakeram_256x64 (
 
   reg [63:0] memory [0:255];
 
+  // optional fault for BIST runs, bit 41 of address 8'h37 reads as 1
+  reg fault;
+  reg [63:0] read_word;
+
+  initial fault = $test$plusargs("macro_fault");
+
+  always @(*) begin
+    read_word = memory[addr_in];
+    if (fault && addr_in == 8'h37)
+      read_word[41] = 1'b1;
+  end
+
   // write overwrites the word, read data is registered
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in)
         memory[addr_in] <= wd_in;
       else
-        rd_out <= memory[addr_in];
+        rd_out <= read_word;
     end
   end
 

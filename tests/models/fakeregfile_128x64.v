@@ -19,10 +19,22 @@ module fakeregfile_128x64 (
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
   end
 
+  // optional fault for BIST runs, bit 23 of address 7'h6b reads as 1
+  reg fault;
+  reg [63:0] read_word;
+
+  initial fault = $test$plusargs("macro_fault");
+
+  always @(*) begin
+    read_word = memory[raddr_in];
+    if (fault && raddr_in == 7'h6b)
+      read_word[23] = 1'b1;
+  end
+
   // registered read
   always @(posedge rclk) begin
     if (ren_in)
-      rdata_out <= memory[raddr_in];
+      rdata_out <= read_word;
   end
 
 endmodule

@@ -20,7 +20,7 @@ layout has not been through a whole sign-off run yet. Open items are listed in
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Line rate, lowest port | at least 8.0 bytes per cycle | 8.000 | bench run workload, sign-off bench of both levels |
-| Bench runs | all pass | 9 of 9 at the top, 9 of 9 through the partition | `signoff run --only lock,design,bench`, run 04 |
+| Bench runs | all pass | 10 of 10 at the top and through the partition | `signoff run --only lock,design,bench` |
 | Setup at SS, partition | WNS >= 0 (issue goal: within 5% at placement) | +13.7 ps at global route; +40.6 ps routed (older RTL) | runs 04 and 03 |
 | Setup at SS, top | WNS >= 0 | 0.0 ps at global route (-13.4 ps placed) | run 04 |
 | Hold, partition routed | >= 0 at SS and FF | +27.7 ps SS, +7.8 ps FF | run 03 |
@@ -33,7 +33,7 @@ layout has not been through a whole sign-off run yet. Open items are listed in
 | Hold-buffer area | under 10% of cell area | 5.6% partition | run 03 |
 | Scan | 32 chains within 2% | 0.07% spread at the top placement | run 02 |
 | Scan wire | under 4% of signal wire | not measured | |
-| BIST | every macro, faulty model caught within 50,000 cycles | 21 of 21 caught, 13,358 cycles, on RTL | `make bist-faulty` |
+| BIST | every macro, faulty model caught within 50,000 cycles | 21 of 21 caught, 13,358 cycles, on RTL; also in bench run bist with injected stuck bits | `make bist-faulty` |
 | Reset | no control output unknown | passes with TCK stopped and running | `make reset-x` |
 | Equivalence | placed partition equal to RTL | proved | `make ide_rx_port-eqcheck` |
 
