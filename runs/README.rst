@@ -8,17 +8,18 @@ hold is the worst hold slack at the corner named. Placement and global-route
 figures use ideal clocks. Area is standard-cell area (without macros). A dash
 means the run did not reach or did not measure that figure.
 
-========  ==========  ===========  ========  ========  ==================  =========  =====  ============  ===============
-Run       Level       Stage        WNS (ps)  TNS (ps)  Hold (ps)           Overflow   DRC    Cells         Area (um2)
-========  ==========  ===========  ========  ========  ==================  =========  =====  ============  ===============
-01        partition   placement    +60.7     0         -8.5 SS             ..         ..     57,849 synth  12,617 synth
-01        top         synthesis    -12       -67       ..                  ..         ..     51,805 synth  9,521 synth
-02        partition   global route +50.0     0         -8.2 SS             0          ..     62,537 synth  13,439 synth
-02        top         global route -95.8     -927      -7.6 SS             0          ..     15,419 synth  4,579 synth
-03        partition   routed       +40.6     0         +27.7 SS, +7.8 FF   0          0      ..            ..
-04        partition   global route +13.7     0         -7.8 SS             0          ..     63,327 synth  13,584 synth
-04        top         global route 0.0       0         -8.8 SS             0          ..     17,337 synth  4,929 synth
-========  ==========  ===========  ========  ========  ==================  =========  =====  ============  ===============
+===  =========  ============  ========  ========  =================  ========  ===  ============  ============
+Run  Level      Stage         WNS (ps)  TNS (ps)  Hold (ps)          Overflow  DRC  Cells         Area (um2)
+===  =========  ============  ========  ========  =================  ========  ===  ============  ============
+01   partition  placement     +60.7     0         -8.5 SS            ..        ..   57,849 synth  12,617 synth
+01   top        synthesis     -12       -67       ..                 ..        ..   51,805 synth  9,521 synth
+02   partition  global route  +50.0     0         -8.2 SS            0         ..   62,537 synth  13,439 synth
+02   top        global route  -95.8     -927      -7.6 SS            0         ..   15,419 synth  4,579 synth
+03   partition  routed        +40.6     0         +27.7 SS, +7.8 FF  0         0    ..            ..
+03   top        routed        -100.7    -4,300    +1.2 SS, -5.8 FF   0         0    ..            ..
+04   partition  global route  +13.7     0         -7.8 SS            0         ..   63,327 synth  13,584 synth
+04   top        global route  0.0       0         -8.8 SS            0         ..   17,337 synth  4,929 synth
+===  =========  ============  ========  ========  =================  ========  ===  ============  ============
 
 Records
 =======
@@ -27,6 +28,7 @@ Records
 * ``02-mask-queue.rst``: the top over its cell limit, and the global route after the mask-queue change.
 * ``03-partition-route.rst``: the partition through clock tree, routing and GDS.
 * ``04-final-rtl.rst``: both levels to global route on the RTL of this landing.
+* ``05-bench-mutants.rst``: the bench and mutant checks of the sign-off command on both levels.
 
 ``ide_rx_port_layout.png`` is the routed partition of run 03, drawn by
 ``flow/lib/picture.tcl`` and scaled to 640 pixels wide with ImageMagick

@@ -21,6 +21,7 @@ layout has not been through a whole sign-off run yet. Open items are listed in
 |---|---|---|---|
 | Line rate, lowest port | at least 8.0 bytes per cycle | 8.000 | bench run workload, sign-off bench of both levels |
 | Bench runs | all pass | 10 of 10 at the top and through the partition | `signoff run --only lock,design,bench` |
+| Mutants caught | at least 85% | 90% top, 73% partition (pending) | run 05 |
 | Setup at SS, partition | WNS >= 0 (issue goal: within 5% at placement) | +13.7 ps at global route; +40.6 ps routed (older RTL) | runs 04 and 03 |
 | Setup at SS, top | WNS >= 0 | 0.0 ps at global route (-13.4 ps placed) | run 04 |
 | Hold, partition routed | >= 0 at SS and FF | +27.7 ps SS, +7.8 ps FF | run 03 |
