@@ -1,6 +1,6 @@
-================================
+==================================
 Run 05: bench and mutants sign-off
-================================
+==================================
 
 ``signoff run CONFIG --only lock,design,bench,mutants`` on both levels, with
 the ten bench runs of this landing. The partition is tested where it stands,
