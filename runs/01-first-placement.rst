@@ -1,6 +1,6 @@
-======================================
+=======================================
 Run 01: first placement of the full RTL
-======================================
+=======================================
 
 The first synthesis of the complete RTL at full size, at the slow corner with
 every threshold, followed by the partition's floorplan, scan swap and

@@ -1,6 +1,6 @@
-=====================================
+===================================
 Run 03: clock tree, routing and GDS
-=====================================
+===================================
 
 Both levels through clock tree, detailed routing, fill and GDS, from the
 netlists of run 02 (the RTL before the top's timing fixes and the hash-queue

@@ -1,6 +1,6 @@
-==========================================
+========================================
 Run 04: both levels on the landing's RTL
-==========================================
+========================================
 
 Synthesis, floorplan, scan swap and stitching, placement and global route of
 both levels on the RTL of this landing (two key lookups in flight, paced
