@@ -32,5 +32,14 @@ The partition's worst path is still the GHASH digit step, 13.7 ps inside the
 period after global route; run 03 shows it closing after routing at +40.6 ps
 on the previous netlist.
 
+The scan wire, measured from the global-route guides by
+``flow/check/scan_wire.tcl``, is 6.7% of signal wire in the partition
+(33,574 of 500,810 um) and 7.2% at the top (58,999 of 818,729 um), against
+under 4%. Almost every partition stitching net is a flop output that also feeds
+logic, and for those only the leg from the scan pin to its nearest other pin is
+counted, which is an estimate. The scan_en trees add 5.6% and 3.9% beside
+them. Design review R11 foresaw this; chain ordering and the port legs are the
+next work.
+
 Not run on this RTL: clock tree, routing and the sign-off command on the
 layout. The static drop was measured in run 02.

@@ -33,7 +33,7 @@ layout has not been through a whole sign-off run yet. Open items are listed in
 | Clock skew | 100 ps across the hierarchy | 38.8 ps inside the partition; flat skew not measured | run 03 |
 | Hold-buffer area | under 10% of cell area | 5.6% partition | run 03 |
 | Scan | 32 chains within 2% | 0.07% spread at the top placement | run 02 |
-| Scan wire | under 4% of signal wire | not measured | |
+| Scan wire | under 4% of signal wire | 6.7% partition, 7.2% top, at global route (estimate) | run 04, `flow/check/scan_wire.tcl` |
 | BIST | every macro, faulty model caught within 50,000 cycles | 21 of 21 caught, 13,358 cycles, on RTL; also in bench run bist with injected stuck bits | `make bist-faulty` |
 | Reset | no control output unknown | passes with TCK stopped and running | `make reset-x` |
 | Equivalence | placed partition equal to RTL | proved | `make ide_rx_port-eqcheck` |
