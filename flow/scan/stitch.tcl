@@ -91,14 +91,37 @@ foreach inst [$block getInsts] {
 set flop_count [llength $flops]
 puts "Scan: $flop_count flops, $scan_chains chains"
 
-# Order within one segment: a U from the east edge, west along its lower half and back east along its
-# upper half, so both ends of the segment face the east edge
-proc u_order {members} {
-  set members [lsort -integer -index 2 $members]
-  set half [expr {[llength $members] / 2}]
-  set lower [lsort -integer -decreasing -index 1 [lrange $members 0 [expr {$half - 1}]]]
-  set upper [lsort -integer -index 1 [lrange $members $half end]]
-  concat $lower $upper
+# Order within one segment: a serpentine of horizontal strips from the south, the first strip run
+# westward from the east edge. The strip height balances the vertical steps within a strip (a third
+# of its height on average) against the horizontal steps between neighbours (the inverse of the
+# flop density times the height): h = sqrt(3 A / n) for n flops over an area A. An even number of
+# strips brings the segment's end back to the east edge.
+proc strip_count {members} {
+  set count [llength $members]
+  if {$count < 4} {
+    return 1
+  }
+  set xs [lmap member $members { lindex $member 1 }]
+  set ys [lmap member $members { lindex $member 2 }]
+  set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+  set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set strip [expr {sqrt(3.0 * $width * $height / $count)}]
+  expr {max(2, 2 * round($height / $strip / 2.0))}
+}
+
+proc serpentine {members} {
+  set strips [equal_runs [lsort -integer -index 2 $members] [strip_count $members]]
+  set order {}
+  set westward 1
+  foreach strip $strips {
+    if {$westward} {
+      lappend order {*}[lsort -integer -decreasing -index 1 $strip]
+    } else {
+      lappend order {*}[lsort -integer -index 1 $strip]
+    }
+    set westward [expr {!$westward}]
+  }
+  return $order
 }
 
 # Splits an ordered list into count runs whose lengths differ by one at most
@@ -157,7 +180,7 @@ proc drive_port {name net} {
 }
 
 if {[llength $scan_blocks] == 0} {
-  # Partition: bands of equal flop count from south to north, each a U from the east edge; chain i
+  # Partition: bands of equal flop count from south to north, each a serpentine from the east edge; chain i
   # takes the band at the height of its scan_in pin
   set bands [equal_runs [lsort -integer -index 2 $flops] $scan_chains]
   set pins {}
@@ -169,7 +192,7 @@ if {[llength $scan_blocks] == 0} {
   set band_index 0
   foreach pin [lsort -integer -index 1 $pins] {
     set chain [lindex $pin 0]
-    set run [off_synchronizer_end [u_order [lindex $bands $band_index]]]
+    set run [off_synchronizer_end [serpentine [lindex $bands $band_index]]]
     lassign [thread $run [port_net scan_in\[$chain\]] $chain] data clock_net
     drive_port scan_out\[$chain\] $data
     puts "Scan chain $chain: [llength $run] flops"
@@ -177,8 +200,8 @@ if {[llength $scan_blocks] == 0} {
   }
 } else {
   # Top: flops by clock, then west to east, cut into equal segments; the western segments serve the
-  # western partitions. Each segment runs east to west within each clock, so that a clock changes
-  # at most once per segment.
+  # western partitions. Each segment takes its flops clock by clock, each clock's flops as a
+  # serpentine, so that the clock changes as seldom as the segment's clocks allow.
   set ordered [lsort -index 3 [lsort -integer -index 1 $flops]]
   set runs [equal_runs $ordered $scan_chains]
   set runs [lsort -integer -index 1 [lmap run $runs {
@@ -191,7 +214,11 @@ if {[llength $scan_blocks] == 0} {
     set partition_clock [[$instance findITerm clk] getNet]
     for {set segment 0} {$segment < $scan_block_segments} {incr segment} {
       set run [lindex $runs $chain]
-      set run [lsort -index 3 [lsort -integer -decreasing -index 1 $run]]
+      set ordered_run {}
+      foreach clock [lsort -unique [lmap member $run { lindex $member 3 }]] {
+        lappend ordered_run {*}[serpentine [lsearch -all -inline -index 3 -exact $run $clock]]
+      }
+      set run [off_synchronizer_end $ordered_run]
       lassign [thread $run [port_net scan_in\[$chain\]] $chain] data clock_net
 
       # entry lockup latch beside the partition's scan_in pin
