@@ -106,9 +106,16 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sig
 	@mkdir -p $(BUILD)/$(1)/reports
 	$$(call layout,flow/lib/route.tcl,$(BUILD)/$(1)/logs/route.log,$$($(1)_ENV) $$($(1)_FAST_ENV))
 
+# Hold repair on the extracted routes
+$(BUILD)/$(1)/eco.sig: $(BUILD)/$(1)/route.odb FORCE
+	$$(call signature,$(BUILD)/$(1)/route.odb $(FLOW_COMMON) flow/$(1)/settings.tcl flow/lib/eco.tcl flow/sdc/$(1).sdc,$(FLOW_SETTINGS) $(FAST_LIBS))
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sig
+	$$(call layout,flow/lib/eco.tcl,$(BUILD)/$(1)/logs/eco.log,$$($(1)_ENV) $$($(1)_FAST_ENV))
+
 # Final database, netlist and parasitics, then the GDS with the cells' and blocks' layouts and a picture
-$(BUILD)/$(1)/final.sig: $(BUILD)/$(1)/route.odb $(7) FORCE
-	$$(call signature,$(BUILD)/$(1)/route.odb $(7) $(FLOW_COMMON) flow/$(1)/settings.tcl flow/lib/final.tcl flow/lib/gds.py flow/lib/picture.tcl,$(FLOW_SETTINGS) $(CELL_GDS))
+$(BUILD)/$(1)/final.sig: $(BUILD)/$(1)/eco.odb $(7) FORCE
+	$$(call signature,$(BUILD)/$(1)/eco.odb $(7) $(FLOW_COMMON) flow/$(1)/settings.tcl flow/lib/final.tcl flow/lib/gds.py flow/lib/picture.tcl,$(FLOW_SETTINGS) $(CELL_GDS))
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sig
 	$$(call layout,flow/lib/final.tcl,$(BUILD)/$(1)/logs/final.log,$$($(1)_ENV))
@@ -153,10 +160,11 @@ $(BUILD)/$(1)/logs/check_place_$(mode).pass: $(BUILD)/$(1)/logs/check_place_$(mo
 	@touch $$@
 )
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-groute $(1)-cts $(1)-route $(1)-final $(1)-reports $(1)-check
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-groute $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-reports $(1)-check
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-cts: $(BUILD)/$(1)/cts.odb
 $(1)-route: $(BUILD)/$(1)/route.odb
+$(1)-eco: $(BUILD)/$(1)/eco.odb
 $(1)-final: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/layout.png $(foreach corner,SS FF,$(BUILD)/$(1)/reports/final_$(corner).rpt)
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)-place: $(BUILD)/$(1)/place.odb $(foreach mode,$(MODES_$(1)),$(BUILD)/$(1)/reports/place_$(mode).rpt)
@@ -218,7 +226,7 @@ $(foreach level,$(TOP) $(PARTITION),$(eval $(call copy_rule,$(level).v,$(BUILD)/
 $(foreach level,$(TOP) $(PARTITION),$(eval $(call copy_rule,$(level).spef,$(BUILD)/$(level)/final.spef)))
 $(eval $(call copy_rule,$(TOP).sdc,flow/sdc/$(TOP).sdc))
 
-.PHONY: views synth floorplan place groute cts route final gds handoff irdrop ci-flow FORCE
+.PHONY: views synth floorplan place groute cts route eco final gds handoff irdrop ci-flow FORCE
 views: $(PARTITION_VIEWS)
 synth: $(PARTITION)-synth $(TOP)-synth
 floorplan: $(PARTITION)-floorplan $(TOP)-floorplan
@@ -226,6 +234,7 @@ place: $(PARTITION)-place $(TOP)-place
 groute: $(PARTITION)-groute $(TOP)-groute
 cts: $(PARTITION)-cts $(TOP)-cts
 route: $(PARTITION)-route $(TOP)-route
+eco: $(PARTITION)-eco $(TOP)-eco
 final: $(PARTITION)-final $(TOP)-final
 gds: $(BUILD)/$(PARTITION)/final.gds $(BUILD)/$(TOP)/final.gds
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
@@ -273,6 +282,40 @@ check-targets-bad: $(BUILD)/$(PARTITION)/place.def
 	  echo "$@: the check passed a planted fault or did not finish (exit $$status, not failed:$${missed:- none})"; \
 	  exit 1; \
 	fi
+
+# Scan wire of each routed level, and the same check on a partition whose chains were rethreaded
+# to cross the block, which passes only if the check fails it on its figure
+SCAN_WIRE_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LAYOUT=$(1) CHECK_GUIDE=$(2) BLOCK_LEFS="$(3)" \
+  openroad -exit -no_init -no_splash -threads 2 flow/check/scan_wire.tcl
+SCAN_WIRE_BAD := $(BUILD)/check/scan_wire_bad
+
+.PHONY: scan-wire scan-wire-bad
+scan-wire: $(BUILD)/$(PARTITION)/final.def $(BUILD)/$(TOP)/final.def
+	@mkdir -p $(BUILD)/check
+	@status=0; \
+	$(call SCAN_WIRE_CHECK,$(BUILD)/$(PARTITION)/final.def,$(BUILD)/$(PARTITION)/route.guide,) \
+	  > $(BUILD)/check/scan_wire_$(PARTITION).log 2>&1 || status=1; \
+	$(call SCAN_WIRE_CHECK,$(BUILD)/$(TOP)/final.def,$(BUILD)/$(TOP)/route.guide,$(BUILD)/$(PARTITION)/views/$(PARTITION).lef) \
+	  > $(BUILD)/check/scan_wire_$(TOP).log 2>&1 || status=1; \
+	grep -h -E '^(Checking|PASS|FAIL|[0-9]+ passed)' $(BUILD)/check/scan_wire_$(PARTITION).log $(BUILD)/check/scan_wire_$(TOP).log; \
+	exit $$status
+
+scan-wire-bad: $(BUILD)/$(PARTITION)/groute.def
+	@mkdir -p $(SCAN_WIRE_BAD)
+	PLATFORM_DIR=$(PLATFORM_DIR) GOOD_LAYOUT=$< BAD_LAYOUT=$(SCAN_WIRE_BAD)/$(PARTITION).def BAD_GUIDE=$(SCAN_WIRE_BAD)/$(PARTITION).guide \
+	  openroad -exit -no_init -no_splash -threads 2 tests/cases/scan_wire_bad.tcl > $(SCAN_WIRE_BAD)/layout.log 2>&1 \
+	  || { tail -20 $(SCAN_WIRE_BAD)/layout.log; exit 1; }
+	@$(call SCAN_WIRE_CHECK,$(SCAN_WIRE_BAD)/$(PARTITION).def,$(SCAN_WIRE_BAD)/$(PARTITION).guide,) > $(SCAN_WIRE_BAD)/check.log 2>&1; \
+	status=$$?; \
+	grep -E '^(Checking|PASS|FAIL|[0-9]+ passed)' $(SCAN_WIRE_BAD)/check.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL scan_wire [0-9.]*% .* because scan wire' $(SCAN_WIRE_BAD)/check.log; then \
+	  echo "$@: the check fails the rethreaded chains on their scan wire"; \
+	else \
+	  echo "$@: the check passed the rethreaded chains or did not measure them (exit $$status)"; \
+	  exit 1; \
+	fi
+
+$(BUILD)/$(PARTITION)/groute.def: $(BUILD)/$(PARTITION)/groute.odb ;
 
 # Constraints and taps of each level before routing: the partition as CI places it, the top on its
 # placed layout where that is newer than its netlist, else on the netlist. SIGNOFF PARTIAL is the

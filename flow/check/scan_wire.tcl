@@ -138,13 +138,43 @@ proc guide_lengths {file} {
   return $lengths
 }
 
+# Routed length of every net that has wiring, in database units, as the router's own report gives it
+# (the database's wire objects give no length of their own)
+proc routed_lengths {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  set lengths {}
+  if {[llength $names] == 0} {
+    return $lengths
+  }
+  set file [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] scan_wire_[pid].txt]
+  report_wire_length -net $names -detailed_route -file $file
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[lindex $line 0] ne "drt:"} continue
+    if {[llength $line] != 4 || ![string is double -strict [lindex $line 2]]} {
+      error "unparsed wire-length line: $line"
+    }
+    dict set lengths [lindex $line 1] [expr {round([lindex $line 2] * $::dbu)}]
+  }
+  close $channel
+  file delete $file
+  if {[dict size $lengths] != [llength $names]} {
+    error "wire lengths for [dict size $lengths] of [llength $names] routed nets"
+  }
+  return $lengths
+}
+
 # Length of a net: its wiring if the layout holds any, else its guides
 proc net_length {net} {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    return [$wire getLength]
-  }
   set name [$net getName]
+  if {[dict exists $::routed $name]} {
+    return [dict get $::routed $name]
+  }
   if {[dict exists $::guides $name]} {
     return [dict get $::guides $name]
   }
@@ -254,6 +284,7 @@ proc enable_tree {block} {
 
 check scan_wire {
   set guides [guide_lengths $guide]
+  set routed [routed_lengths $block]
   if {[dict size $guides] == 0} {
     error "no guides in $guide"
   }
