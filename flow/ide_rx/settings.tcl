@@ -22,8 +22,10 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 25
 
-# repair after the tree; hold at both corners
-set hold_margin 10
+# hold at both corners: after the tree only what the placement's wires show short, the rest on
+# the extracted routes with a small margin for sign-off's own extraction
+set hold_margin 0
+set eco_hold_margin 5
 
 # fill; each threshold's rows take fill of their own implant
 set filler_cells {}

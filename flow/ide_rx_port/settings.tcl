@@ -22,8 +22,10 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 25
 
-# repair after the tree; hold at both corners with room for the top's flat timing
+# hold at both corners, after the tree and again on the extracted routes, with room for the top's
+# flat timing
 set hold_margin 10
+set eco_hold_margin 10
 
 # fill; each threshold's rows take fill of their own implant
 set filler_cells {}

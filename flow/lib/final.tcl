@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/lib/setup.tcl
 
-read_db $out_dir/route.odb
+read_db $out_dir/eco.odb
 check_placement
 save_stage final
 write_verilog $out_dir/final.v

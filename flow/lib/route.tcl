@@ -15,10 +15,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair on the global routes; the routes of the nets that it touches are redone
+# Setup repair on the global routes; the routes of the nets that it touches are redone. Hold is
+# left to the ECO stage, on the extracted wires.
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -guide_file $out_dir/route.guide
 estimate_parasitics -global_routing
