@@ -12,6 +12,7 @@ MODES_ide_rx := func shift capture bist tap
 include tools/flow.mk
 include tools/eqcheck.mk
 include tools/sim.mk
+include flow/check/check.mk
 
 # Sources, package first
 RTL_FILES := rtl/ide_rx_pkg.sv $(filter-out rtl/ide_rx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -261,6 +262,20 @@ $(BUILD)/$(PARTITION)/place.def: $(BUILD)/$(PARTITION)/place.odb ;
 .PHONY: check-targets check-targets-bad
 check-targets: $(BUILD)/$(PARTITION)/place.def
 	$(call TARGETS_CHECK,$<)
+
+# The same targets on both levels' final layouts
+.PHONY: targets
+targets: $(BUILD)/$(PARTITION)/final.def $(BUILD)/$(TOP)/final.def
+	@mkdir -p $(BUILD)/check
+	@status=0; \
+	for level in $(PARTITION) $(TOP); do \
+	  lefs=""; \
+	  if [ $$level = $(TOP) ]; then lefs=$(BUILD)/$(PARTITION)/views/$(PARTITION).lef; fi; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow LEVEL=$$level CHECK_LAYOUT=$(BUILD)/$$level/final.def BLOCK_LEFS="$$lefs" \
+	    openroad -exit -no_init -no_splash -threads 2 flow/check/targets.tcl > $(BUILD)/check/targets_$$level.log 2>&1 || status=1; \
+	  grep -E '^(Checking|PASS|FAIL|[0-9]+ passed)' $(BUILD)/check/targets_$$level.log; \
+	done; \
+	exit $$status
 
 # The same check on a copy with four planted faults passes only if it runs to its end and fails
 # each of the four items
