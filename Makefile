@@ -13,6 +13,7 @@ include tools/flow.mk
 include tools/eqcheck.mk
 include tools/sim.mk
 include flow/check/check.mk
+include tools/gatesim.mk
 
 # Sources, package first
 RTL_FILES := rtl/ide_rx_pkg.sv $(filter-out rtl/ide_rx_pkg.sv,$(sort $(wildcard rtl/*.sv)))

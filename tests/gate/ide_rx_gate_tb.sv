@@ -1,0 +1,489 @@
+// Netlist bench of ide_rx for the scan shift through every chain and for memory BIST through
+// the TAP. Both runs reach the test logic only through the top's ports. The scan run sets test mode in
+// the TAP, shifts a pattern into all 32 chains and measures each chain from the first bit that
+// leaves it. The BIST run starts March C- with the TAP's BIST register and reads the result back.
+`timescale 1ns/1ps
+
+module ide_rx_gate_tb;
+
+  localparam real CORE_PERIOD = 1.0;
+  localparam real REG_PERIOD = 5.0;
+  localparam real TCK_PERIOD = 20.0;
+  localparam real SHIFT_PERIOD = 5.0;
+
+  localparam int CHAINS = 32;
+  localparam int MACROS = 21;
+  localparam int BIST_DR_LENGTH = 212;
+  localparam int BIST_CYCLE_LIMIT = 50000;
+
+  localparam bit [3:0] IR_TEST_MODE = 4'b0010;
+  localparam bit [3:0] IR_BIST = 4'b0011;
+
+  // clocks; in shift the register clock is the core clock
+  logic core_clock = 1'b0;
+  logic reg_clock = 1'b0;
+  logic tck = 1'b0;
+  bit shift_clocks = 1'b0;
+  bit core_running = 1'b0;
+  bit tck_running = 1'b1;
+  wire clk_core = core_clock;
+  wire clk_reg = shift_clocks ? core_clock : reg_clock;
+
+  logic rst_core_n = 1'b1;
+  logic rst_reg_n = 1'b1;
+  logic trst_n = 1'b1;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+
+  // idle traffic inputs
+  logic [3:0] rx_valid = '0;
+  logic [3:0] rx_sop = '0;
+  logic [3:0] rx_eop = '0;
+  logic [63:0] rx_data [4] = '{default: '0};
+  logic [3:0] sw_ready = '1;
+  logic cx_req_ready = 1'b1;
+  logic cx_rsp_valid = 1'b0;
+  logic [7:0] cx_rsp_tag = '0;
+  logic [127:0] cx_rsp_mask = '0;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic scan_en = 1'b0;
+  logic [31:0] scan_in = '0;
+
+  wire [3:0] rx_credit;
+  wire [3:0] rx_active;
+  wire [3:0] sw_valid;
+  wire [3:0] sw_sop;
+  wire [3:0] sw_eop;
+  wire [63:0] sw_data [4];
+  wire cx_req_valid;
+  wire [7:0] cx_req_tag;
+  wire [7:0] cx_req_slot;
+  wire [5:0] cx_req_stream;
+  wire [1:0] cx_req_substream;
+  wire [63:0] cx_req_counter;
+  wire reg_ack;
+  wire reg_err;
+  wire [31:0] reg_rdata;
+  wire [31:0] scan_out;
+  wire tdo;
+
+  ide_rx dut (
+    .clk_core         (clk_core),
+    .rst_core_n       (rst_core_n),
+    .clk_reg          (clk_reg),
+    .rst_reg_n        (rst_reg_n),
+    .tck              (tck),
+    .tms              (tms),
+    .tdi              (tdi),
+    .trst_n           (trst_n),
+    .tdo              (tdo),
+    .rx0_valid        (rx_valid[0]),
+    .rx0_sop          (rx_sop[0]),
+    .rx0_eop          (rx_eop[0]),
+    .rx0_data         (rx_data[0]),
+    .rx0_credit       (rx_credit[0]),
+    .rx0_active       (rx_active[0]),
+    .sw0_valid        (sw_valid[0]),
+    .sw0_sop          (sw_sop[0]),
+    .sw0_eop          (sw_eop[0]),
+    .sw0_data         (sw_data[0]),
+    .sw0_ready        (sw_ready[0]),
+    .rx1_valid        (rx_valid[1]),
+    .rx1_sop          (rx_sop[1]),
+    .rx1_eop          (rx_eop[1]),
+    .rx1_data         (rx_data[1]),
+    .rx1_credit       (rx_credit[1]),
+    .rx1_active       (rx_active[1]),
+    .sw1_valid        (sw_valid[1]),
+    .sw1_sop          (sw_sop[1]),
+    .sw1_eop          (sw_eop[1]),
+    .sw1_data         (sw_data[1]),
+    .sw1_ready        (sw_ready[1]),
+    .rx2_valid        (rx_valid[2]),
+    .rx2_sop          (rx_sop[2]),
+    .rx2_eop          (rx_eop[2]),
+    .rx2_data         (rx_data[2]),
+    .rx2_credit       (rx_credit[2]),
+    .rx2_active       (rx_active[2]),
+    .sw2_valid        (sw_valid[2]),
+    .sw2_sop          (sw_sop[2]),
+    .sw2_eop          (sw_eop[2]),
+    .sw2_data         (sw_data[2]),
+    .sw2_ready        (sw_ready[2]),
+    .rx3_valid        (rx_valid[3]),
+    .rx3_sop          (rx_sop[3]),
+    .rx3_eop          (rx_eop[3]),
+    .rx3_data         (rx_data[3]),
+    .rx3_credit       (rx_credit[3]),
+    .rx3_active       (rx_active[3]),
+    .sw3_valid        (sw_valid[3]),
+    .sw3_sop          (sw_sop[3]),
+    .sw3_eop          (sw_eop[3]),
+    .sw3_data         (sw_data[3]),
+    .sw3_ready        (sw_ready[3]),
+    .cx_req_valid     (cx_req_valid),
+    .cx_req_tag       (cx_req_tag),
+    .cx_req_slot      (cx_req_slot),
+    .cx_req_stream    (cx_req_stream),
+    .cx_req_substream (cx_req_substream),
+    .cx_req_counter   (cx_req_counter),
+    .cx_req_ready     (cx_req_ready),
+    .cx_rsp_valid     (cx_rsp_valid),
+    .cx_rsp_tag       (cx_rsp_tag),
+    .cx_rsp_mask      (cx_rsp_mask),
+    .reg_req          (reg_req),
+    .reg_we           (reg_we),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (reg_ack),
+    .reg_err          (reg_err),
+    .reg_rdata        (reg_rdata),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // clock generators
+  always begin
+    #((shift_clocks ? SHIFT_PERIOD : CORE_PERIOD) / 2.0);
+    if (core_running) begin
+      core_clock = ~core_clock;
+    end
+  end
+
+  always begin
+    #(REG_PERIOD / 2.0);
+    reg_clock = ~reg_clock;
+  end
+
+  always begin
+    #(TCK_PERIOD / 2.0);
+    if (tck_running) begin
+      tck = ~tck;
+    end
+  end
+
+  longint core_cycles = 0;
+  always @(posedge clk_core) begin
+    core_cycles++;
+  end
+
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("FAIL %s", message);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // TAP host, which changes TMS and TDI on the falling edge of TCK and reads TDO on the rising edge
+
+  task automatic tap_step(input bit tms_value, input bit tdi_value, output logic tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_reset();
+    logic unused;
+    repeat (6) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // From Run-Test/Idle through a shift of the instruction or data register and back
+  longint capture_cycle;
+
+  task automatic tap_shift(input bit instruction, input int length, input logic [255:0] data_in,
+                           output logic [255:0] data_out);
+    logic value;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, value);
+    if (instruction) begin
+      tap_step(1'b1, 1'b0, value);
+    end
+    tap_step(1'b0, 1'b0, value);
+    tap_step(1'b0, 1'b0, value);
+    capture_cycle = core_cycles;
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data_in[i], value);
+      data_out[i] = value;
+    end
+    tap_step(1'b1, 1'b0, value);
+    tap_step(1'b0, 1'b0, value);
+  endtask
+
+  task automatic tap_instruction(input bit [3:0] code);
+    logic [255:0] captured;
+    tap_shift(1'b1, 4, 256'(code), captured);
+    if (captured[3:0] !== 4'b0001) begin
+      fail($sformatf("TAP instruction capture %b, expected 0001", captured[3:0]));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Scan shift
+
+  // Each chain gets a start bit, a walking one through eight 8-bit frames, its own number and its
+  // complement, then 0011 repeated, so a chain whose data leaves at another chain's output fails.
+  localparam int PATTERN_LENGTH = 1 + 64 + 10 + 32;
+
+  function automatic bit pattern_bit(int chain, int index);
+    if (index == 0) begin
+      return 1'b1;
+    end
+    index -= 1;
+    if (index < 64) begin
+      return (index % 8) == (index / 8);
+    end
+    index -= 64;
+    if (index < 5) begin
+      return chain[index];
+    end
+    if (index < 10) begin
+      return !chain[index - 5];
+    end
+    index -= 10;
+    return (index % 4) >= 2;
+  endfunction
+
+  task automatic run_scan_shift();
+    int flush;
+    int cycles;
+    int lengths [CHAINS];
+    bit [CHAINS-1:0] polarity;
+    logic [CHAINS-1:0] observed [];
+    logic [255:0] tap_out;
+    int shortest;
+    int longest;
+
+    // Zeros fill every chain first; the flush must exceed the longest chain
+    if (!$value$plusargs("flush=%d", flush)) begin
+      flush = 4000;
+    end
+    cycles = 2 * flush + PATTERN_LENGTH;
+    observed = new[cycles];
+
+    // test mode through the TAP, with the core and register clocks stopped
+    trst_n = 1'b0;
+    #(TCK_PERIOD);
+    trst_n = 1'b1;
+    tap_reset();
+    tap_instruction(IR_TEST_MODE);
+    tap_shift(1'b0, 1, 256'd1, tap_out);
+    tap_shift(1'b0, 1, 256'd1, tap_out);
+    if (tap_out[0] !== 1'b1) begin
+      fail($sformatf("test-mode register reads %b after it was set", tap_out[0]));
+    end
+    $display("SCAN test mode set through the TAP at %0t", $time);
+
+    // The TAP rests in Run-Test/Idle and holds test mode with TCK stopped
+    @(negedge tck);
+    tck_running = 1'b0;
+    scan_en = 1'b1;
+    shift_clocks = 1'b1;
+    #(SHIFT_PERIOD);
+    core_running = 1'b1;
+
+    // New data follows each falling edge, the outputs are read just ahead of each rising edge
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(negedge clk_core);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (cycle >= flush && cycle < flush + PATTERN_LENGTH) begin
+          scan_in[chain] = pattern_bit(chain, cycle - flush);
+        end else begin
+          scan_in[chain] = 1'b0;
+        end
+      end
+      #(SHIFT_PERIOD / 2.0 - 0.1);
+      observed[cycle] = scan_out;
+    end
+    core_running = 1'b0;
+
+    // Each chain: the level after the flush gives its polarity, the first change its length, and
+    // every bit from there must be the pattern with that polarity
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      logic level;
+      int first_change;
+      int mismatches;
+      int first_mismatch;
+      level = observed[flush][chain];
+      lengths[chain] = -1;
+      if (level === 1'bx || level === 1'bz) begin
+        fail($sformatf("chain %0d: scan_out[%0d] still unknown after %0d cycles of flush", chain, chain, flush));
+        continue;
+      end
+      first_change = -1;
+      for (int cycle = flush; cycle < cycles; cycle++) begin
+        if (observed[cycle][chain] !== level) begin
+          first_change = cycle;
+          break;
+        end
+      end
+      if (first_change < 0) begin
+        fail($sformatf("chain %0d: scan_out[%0d] never left %b", chain, chain, level));
+        continue;
+      end
+      lengths[chain] = first_change - flush;
+      polarity[chain] = level;
+      mismatches = 0;
+      first_mismatch = -1;
+      for (int cycle = flush; cycle < cycles; cycle++) begin
+        int index;
+        logic expected;
+        index = cycle - flush - lengths[chain];
+        expected = level;
+        if (index >= 0 && index < PATTERN_LENGTH) begin
+          expected = pattern_bit(chain, index) ^ level;
+        end
+        if (observed[cycle][chain] !== expected) begin
+          if (first_mismatch < 0) begin
+            first_mismatch = index;
+          end
+          mismatches++;
+        end
+      end
+      if (mismatches > 0) begin
+        fail($sformatf("chain %0d: %0d bits differ from the pattern, the first at pattern bit %0d", chain,
+                       mismatches, first_mismatch));
+      end
+      if (level != lengths[chain] % 2) begin
+        fail($sformatf("chain %0d: polarity %0d for %0d flops, every scan flop inverts", chain, level,
+                       lengths[chain]));
+      end
+    end
+
+    // lengths and balance
+    shortest = 0;
+    longest = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      $display("SCAN chain %0d length %0d inverted %0d", chain, lengths[chain], polarity[chain]);
+      if (lengths[chain] > 0) begin
+        if (shortest == 0 || lengths[chain] < shortest) begin
+          shortest = lengths[chain];
+        end
+        if (lengths[chain] > longest) begin
+          longest = lengths[chain];
+        end
+      end
+    end
+    if (longest > 0) begin
+      $display("SCAN lengths from %0d to %0d, spread %.2f%% of the longest", shortest, longest,
+               100.0 * (longest - shortest) / longest);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Memory BIST through the TAP
+
+  // First failing address of each macro type's faulty model, in the order of the BIST register
+  function automatic bit [7:0] faulty_address(int macro);
+    if (macro < 16) begin
+      case (macro % 4)
+        0: return 8'h21;
+        1: return 8'h80;
+        2: return 8'h80;
+        default: return 8'h11;
+      endcase
+    end
+    return (macro == 20) ? 8'h80 : 8'h40;
+  endfunction
+
+  task automatic run_bist();
+    bit [MACROS-1:0] faulty;
+    logic [255:0] tap_in;
+    logic [255:0] tap_out;
+    longint start;
+    longint running_capture;
+    int polls;
+
+    // Macros that run on a faulty model, by their place in the BIST register
+    if (!$value$plusargs("faulty_macros=%h", faulty)) begin
+      faulty = '0;
+    end
+
+    // resets at twice the specification's minimum lengths
+    trst_n = 1'b0;
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    core_running = 1'b1;
+    repeat (16) @(posedge clk_core);
+    trst_n = 1'b1;
+    repeat (8) @(posedge reg_clock);
+    #0.1;
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
+    repeat (200) @(posedge clk_core);
+
+    tap_reset();
+    tap_instruction(IR_BIST);
+    tap_in = '0;
+    tap_in[0] = 1'b1;
+    tap_shift(1'b0, BIST_DR_LENGTH, tap_in, tap_out);
+    start = core_cycles;
+    $display("BIST requested at %0t", $time);
+
+    // Each poll clears the request again, since only a core reset leaves BIST. The result is
+    // captured at the start of a poll, so done lies between the last two captures.
+    tap_in = '0;
+    polls = 0;
+    running_capture = start;
+    do begin
+      tap_shift(1'b0, BIST_DR_LENGTH, tap_in, tap_out);
+      polls++;
+      if (tap_out[1] !== 1'b1) begin
+        running_capture = capture_cycle;
+      end
+    end while (tap_out[1] !== 1'b1 && capture_cycle - start < BIST_CYCLE_LIMIT);
+    if (tap_out[1] !== 1'b1 || capture_cycle - start > BIST_CYCLE_LIMIT) begin
+      fail($sformatf("BIST not done within %0d core cycles", BIST_CYCLE_LIMIT));
+    end else begin
+      $display("BIST done between %0d and %0d core cycles after the request (%0d polls)", running_capture - start,
+               capture_cycle - start, polls);
+    end
+
+    for (int macro = 0; macro < MACROS; macro++) begin
+      logic [9:0] field;
+      string name;
+      field = tap_out[2 + 10 * macro +: 10];
+      name = macro < 16 ? $sformatf("port %0d macro %0d", macro / 4, macro % 4) : $sformatf("top macro %0d", macro - 16);
+      $display("BIST %s done %b fail %b address %02h", name, field[0], field[1], field[9:2]);
+      if (field[0] !== 1'b1) begin
+        fail($sformatf("BIST %s not done", name));
+      end
+      if (!faulty[macro] && field[1] !== 1'b0) begin
+        fail($sformatf("BIST %s failed at %02h on a good model", name, field[9:2]));
+      end
+      if (faulty[macro] && (field[1] !== 1'b1 || field[9:2] !== faulty_address(macro))) begin
+        fail($sformatf("BIST %s on a faulty model: fail %b at %02h, expected a fail at %02h", name, field[1],
+                       field[9:2], faulty_address(macro)));
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+
+  initial begin
+    string test;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "scan_shift";
+    end
+    if (test == "scan_shift") begin
+      run_scan_shift();
+    end else if (test == "bist") begin
+      run_bist();
+    end else begin
+      fail($sformatf("unknown test %s", test));
+    end
+    if (errors != 0) begin
+      $fatal(1, "GATE FAIL %s: %0d errors", test, errors);
+    end
+    $display("GATE PASS %s", test);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,230 @@
+#!/usr/bin/env python3
+"""Netlist copies for the failing cases: broken scan chains, and macros on their faulty models."""
+
+import argparse
+import os
+import re
+import sys
+
+INSTANCE = re.compile(r"^(\s*)([A-Za-z_]\w*)(\s+)(\\\S+|[A-Za-z_][\w$]*)(\s*\()(.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
+
+# Place of each macro in the BIST register: a partition's four, then the top's five
+PARTITION_MACROS = {
+    "u_replay_check.u_replay_ram.u_macro": 0,
+    "u_release_buf.u_release_ram_even.u_macro": 1,
+    "u_release_buf.u_release_ram_odd.u_macro": 2,
+    "u_stream_cfg.u_cfg_ram.u_macro": 3,
+}
+TOP_MACROS = {
+    "u_key_table.u_key_rf_b0_lo.u_macro": 0,
+    "u_key_table.u_key_rf_b0_hi.u_macro": 1,
+    "u_key_table.u_key_rf_b1_lo.u_macro": 2,
+    "u_key_table.u_key_rf_b1_hi.u_macro": 3,
+    "u_event_log.u_log_ram.u_macro": 4,
+}
+PARTITIONS = 4
+
+
+def plain(name):
+    name = name.strip()
+    return name[1:] if name.startswith("\\") else name
+
+
+def instances(text):
+    for match in INSTANCE.finditer(text):
+        if match.group(2) in ("module", "input", "output", "wire", "assign"):
+            continue
+        pins = {pin: net.strip() for pin, net in CONNECTION.findall(match.group(6))}
+        yield match, match.group(2), plain(match.group(4)), pins
+
+
+def scan_successors(text):
+    """Scan path steps: the net into each scan flop, lockup latch, buffer and inverter, and the net out."""
+    steps = {}
+    for _, cell, name, pins in instances(text):
+        if cell.startswith("SDFH"):
+            step = (pins.get("SI"), pins.get("QN"))
+        elif cell.startswith("DLL") and "scan_lockup" in name:
+            step = (pins.get("D"), pins.get("Q"))
+        elif cell.startswith(("BUF", "INV")):
+            step = (pins.get("A"), pins.get("Y"))
+        else:
+            continue
+        steps.setdefault(step[0], []).append((name, cell, step[1]))
+    return steps
+
+
+def trace(text, start, depth):
+    """The scan flop that is depth flops down the chain from the net start, through buffers and the
+    inverter pairs that repair puts on long nets."""
+    steps = scan_successors(text)
+    net = start
+    count = 0
+    while True:
+        frontier = [net]
+        found = None
+        while frontier and found is None:
+            current = frontier.pop(0)
+            for name, cell, output in steps.get(current, []):
+                if cell.startswith(("SDFH", "DLL")):
+                    if found is not None and found[0] != name:
+                        sys.exit(f"netlist_variant: net {current} feeds two scan elements")
+                    found = (name, cell, output)
+                else:
+                    frontier.append(output)
+        if found is None:
+            sys.exit(f"netlist_variant: the chain from {start} ends after {count} flops")
+        name, cell, net = found
+        if cell.startswith("SDFH"):
+            count += 1
+            if count == depth:
+                return name
+
+
+def reconnect(text, instance_name, pin, new_net):
+    """The text with one pin of one instance on another net, and the net it left, both as written
+    in the netlist (an escaped name keeps the space that ends it)."""
+    for match, _, name, pins in instances(text):
+        if name != instance_name:
+            continue
+        body = match.group(6)
+        pattern = re.compile(r"\." + pin + r"\(([^()]*)\)")
+        old = pattern.search(body)
+        body = body[:old.start()] + f".{pin}({new_net})" + body[old.end():]
+        start, end = match.span(6)
+        old_net = old.group(1).strip()
+        if old_net.startswith("\\"):
+            old_net += " "
+        return text[:start] + body + text[end:], old_net
+    sys.exit(f"netlist_variant: no instance {instance_name}")
+
+
+def break_chains(arguments):
+    """A copy of one level's netlist with a scan link cut, or the inputs of two scan flops swapped."""
+    with open(arguments.netlist) as handle:
+        text = handle.read()
+    first_chain, first_depth = arguments.first
+    first = trace(text, f"scan_in[{first_chain}]", first_depth)
+    if arguments.mode == "cut":
+        # the flop's scan input is left on a net that nothing drives
+        text, old = reconnect(text, first, "SI", "scan_link_cut")
+        text = re.sub(r"(\n\s*wire\s)", r"\n wire scan_link_cut;\1", text, count=1)
+        print(f"netlist_variant: scan input of {first} (chain {first_chain}, flop {first_depth}) cut from {old}")
+    else:
+        second_chain, second_depth = arguments.second
+        second = trace(text, f"scan_in[{second_chain}]", second_depth)
+        text, first_old = reconnect(text, first, "SI", "SCAN_SWAP_PLACEHOLDER")
+        text, second_old = reconnect(text, second, "SI", first_old)
+        text = text.replace("SCAN_SWAP_PLACEHOLDER", second_old)
+        print(f"netlist_variant: scan inputs of {first} (chain {first_chain}, flop {first_depth}) and "
+              f"{second} (chain {second_chain}, flop {second_depth}) swapped")
+    with open(arguments.out, "w") as handle:
+        handle.write(text)
+
+
+def faulty_macros(arguments):
+    """Copies of both netlists in which the named macros use the faulty model of their type."""
+    with open(arguments.partition) as handle:
+        partition_text = handle.read()
+    with open(arguments.top) as handle:
+        top_text = handle.read()
+    os.makedirs(arguments.out_dir, exist_ok=True)
+    mask = 0
+    cells = set()
+
+    # one partition module per port with a faulty macro
+    partitions = []
+    by_port = {}
+    for fault in arguments.faults:
+        scope, macro = fault.split(":", 1)
+        by_port.setdefault(scope, []).append(macro)
+    for port in range(PARTITIONS):
+        macros = by_port.pop(f"u_port{port}", [])
+        if not macros:
+            continue
+        module = f"ide_rx_port_fault{port}"
+        text = re.sub(r"^module ide_rx_port\b", f"module {module}", partition_text, count=1, flags=re.M)
+        for macro in macros:
+            if macro not in PARTITION_MACROS:
+                sys.exit(f"netlist_variant: {macro} is no partition macro")
+            text, cell = rename_cell(text, macro)
+            cells.add(cell)
+            mask |= 1 << (4 * port + PARTITION_MACROS[macro])
+        partitions.append(text)
+        top_text, count = re.subn(rf"^(\s*)ide_rx_port(\s+\\?u_port{port}\b)", rf"\1{module}\2", top_text, flags=re.M)
+        if count != 1:
+            sys.exit(f"netlist_variant: no partition instance u_port{port} in the top")
+
+    for macro in by_port.pop("top", []):
+        if macro not in TOP_MACROS:
+            sys.exit(f"netlist_variant: {macro} is no top macro")
+        top_text, cell = rename_cell(top_text, macro)
+        cells.add(cell)
+        mask |= 1 << (4 * PARTITIONS + TOP_MACROS[macro])
+    if by_port:
+        sys.exit(f"netlist_variant: unknown scopes {sorted(by_port)}")
+
+    # the faulty models under their new names
+    for cell in sorted(cells):
+        with open(os.path.join(arguments.faulty_models, f"{cell}.v")) as handle:
+            model = handle.read()
+        model = re.sub(rf"^module {cell}\b", f"module {cell}_faulty", model, count=1, flags=re.M)
+        with open(os.path.join(arguments.out_dir, f"{cell}_faulty.v"), "w") as handle:
+            handle.write(model)
+
+    with open(os.path.join(arguments.out_dir, "partitions.v"), "w") as handle:
+        handle.write("\n".join(partitions))
+    with open(os.path.join(arguments.out_dir, "top.v"), "w") as handle:
+        handle.write(top_text)
+    with open(os.path.join(arguments.out_dir, "sources.f"), "w") as handle:
+        for cell in sorted(cells):
+            handle.write(os.path.join(arguments.out_dir, f"{cell}_faulty.v") + "\n")
+        handle.write(os.path.join(arguments.out_dir, "partitions.v") + "\n")
+        handle.write(os.path.join(arguments.out_dir, "top.v") + "\n")
+        handle.write(f"+faulty_macros={mask:x}\n")
+    print(f"netlist_variant: {len(arguments.faults)} macros on faulty models, BIST register mask {mask:06x}")
+
+
+def rename_cell(text, instance_name):
+    for match, cell, name, _ in instances(text):
+        if name == instance_name:
+            start, end = match.span(2)
+            return text[:start] + f"{cell}_faulty" + text[end:], cell
+    sys.exit(f"netlist_variant: no macro instance {instance_name}")
+
+
+def chain_place(value):
+    chain, depth = value.split(":")
+    return int(chain), int(depth)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    chains = commands.add_parser("scan", help=break_chains.__doc__)
+    chains.add_argument("--netlist", required=True)
+    chains.add_argument("--mode", choices=("cut", "swap"), required=True)
+    chains.add_argument("--first", type=chain_place, required=True, help="CHAIN:FLOP, counted from scan_in")
+    chains.add_argument("--second", type=chain_place, help="CHAIN:FLOP for a swap")
+    chains.add_argument("--out", required=True)
+
+    macros = commands.add_parser("faulty", help=faulty_macros.__doc__)
+    macros.add_argument("--partition", required=True)
+    macros.add_argument("--top", required=True)
+    macros.add_argument("--faulty-models", required=True)
+    macros.add_argument("--faults", nargs="+", required=True, help="u_portP:INSTANCE or top:INSTANCE")
+    macros.add_argument("--out-dir", required=True)
+
+    arguments = parser.parse_args()
+    if arguments.command == "scan":
+        if arguments.mode == "swap" and arguments.second is None:
+            parser.error("a swap needs --second")
+        break_chains(arguments)
+    else:
+        faulty_macros(arguments)
+
+
+if __name__ == "__main__":
+    main()
