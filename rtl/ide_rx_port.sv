@@ -133,10 +133,17 @@ module ide_rx_port
     .drained            (drained)
   );
 
-  // The macros stay with their units until the port has drained in BIST.
+  // The macros stay with their units until the port has drained in BIST. The selection is a
+  // register, so that bist_mode's wire from the top ends at one flop and not at every macro pin.
   logic bist_select;
 
-  assign bist_select = bist_mode_buffered && drained;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_select <= 1'b0;
+    end else begin
+      bist_select <= bist_mode_buffered && drained;
+    end
+  end
 
   // parser
   logic        cfg_read;
