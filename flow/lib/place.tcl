@@ -12,10 +12,20 @@ global_placement -timing_driven -density $place_density
 source $::env(FLOW_DIR)/scan/stitch.tcl
 global_placement -timing_driven -incremental -density $place_density
 
-# Electrical repair; scan_en is held by case analysis in every mode but still needs its buffer tree
+# Electrical repair; scan_en is held by case analysis in every mode but still needs its buffer tree.
+# The named test_mode and bist_mode buffers are held too, and the repair leaves a held net as it is,
+# so their case analysis is lifted while it runs: sign-off judges the slew of a held net all the same.
 estimate_parasitics -placement
+foreach mode $modes {
+  set_mode $mode
+  foreach pin [get_pins -quiet {u_test_mode_buf.u_buf/Y u_bist_mode_buf.u_buf/Y}] {
+    unset_case_analysis $pin
+  }
+}
+set_mode [lindex $modes 0]
 repair_design -case_ports
 detailed_placement
+read_all_modes
 
 # Setup repair at the slow corner, in every mode
 estimate_parasitics -placement
