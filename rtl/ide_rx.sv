@@ -394,10 +394,23 @@ module ide_rx
   logic rf_bist_cmp;
   logic [3:0] rf_mismatch;
 
+  // The top's register files and log memory stay with their units until every port has drained in
+  // BIST, since the ports' last complete groups still look up their keys. bist_start follows at
+  // least a cycle after this register is set.
+  logic macro_bist_select;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      macro_bist_select <= 1'b0;
+    end else begin
+      macro_bist_select <= bist_mode && (&port_bist_idle);
+    end
+  end
+
   key_table u_key_table (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
-    .bist_mode      (bist_mode),
+    .bist_mode      (macro_bist_select),
     .lookup_valid   (key_req_valid),
     .lookup_slot    (key_req_slot),
     .response_valid (key_rsp_valid),
@@ -473,7 +486,7 @@ module ide_rx
     .clk            (clk_core),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
-    .bist_mode      (bist_mode),
+    .bist_mode      (macro_bist_select),
     .event_valid    (evt_valid),
     .event_data     (evt_data),
     .pop_request    (event_pop_request),
