@@ -68,7 +68,8 @@
       "+test=bist +seed=7",
       "+test=regs +seed=8",
       "+test=tap +seed=9",
-      "+test=bist +seed=10 +macro_fault"
+      "+test=bist +seed=10 +macro_fault",
+      "+test=bist +seed=11 +read_fault"
     ],
     "instance": "dut.u_port0",
     "timescale": "1ns/1ps"

@@ -259,15 +259,23 @@ module ide_rx_tb;
         if (!link_was_active[p]) begin
           active_rise_cycle[p] = cycle;
           initial_credit_count[p] = 0;
-          if (rst_core_n && cycle - reset_rise_cycle < 160) begin
-            fail($sformatf("port %0d rx_active rose %0d cycles after the core reset, within the quiet period",
+          if (rst_core_n && (cycle - reset_rise_cycle < 160 || cycle - reset_rise_cycle > 170)) begin
+            fail($sformatf("port %0d rx_active rose %0d cycles after the core reset, not 160 to 170",
                            p, cycle - reset_rise_cycle));
           end
         end
         link_was_active[p] = 1'b1;
         if (rx_credit[p] === 1'b1) begin
           credits[p]++;
-          initial_credit_count[p]++;
+        end
+
+        // the initial 32 credits come one a cycle, from the cycle after rx_active rises
+        if (cycle - active_rise_cycle[p] <= 32) begin
+          initial_credit_count[p] += (rx_credit[p] === 1'b1);
+          if (cycle - active_rise_cycle[p] == 32 && initial_credit_count[p] != 32) begin
+            fail($sformatf("port %0d returned %0d credits in the 32 cycles after rx_active rose", p,
+                           initial_credit_count[p]));
+          end
         end
         if (credits[p] > 32) begin
           fail($sformatf("port %0d link holds %0d credits, more than 32", p, credits[p]));
@@ -761,9 +769,11 @@ module ide_rx_tb;
   // --------------------------------------------------------------------------
   // TAP driver: TMS and TDI change on the falling edge, TDO is sampled on the rising edge
 
+  // a scan with a pause stops in Pause-DR or Pause-IR after that many bits (0 for none)
   typedef struct packed {
     bit [1:0] kind;
     bit [8:0] length;
+    bit [8:0] pause;
     bit [255:0] data;
   } tap_request_t;
 
@@ -810,10 +820,24 @@ module ide_rx_tb;
             tap_step(1'b1, 1'b0, value);
           end
           tap_step(1'b0, 1'b0, value);
-          tap_step(1'b0, 1'b0, value);
+
+          // an empty scan goes from Capture straight to Exit1
+          if (length == 0) begin
+            tap_step(1'b1, 1'b0, value);
+          end else begin
+            tap_step(1'b0, 1'b0, value);
+          end
           for (int i = 0; i < length; i++) begin
-            tap_step(i == length - 1, request.data[i], value);
+            tap_step(i == length - 1 || i + 1 == int'(request.pause), request.data[i], value);
             tap_result[i] = value;
+
+            // Exit1, two cycles in Pause, Exit2, back to Shift
+            if (i + 1 == int'(request.pause) && i != length - 1) begin
+              tap_step(1'b0, 1'b0, value);
+              tap_step(1'b0, 1'b0, value);
+              tap_step(1'b1, 1'b0, value);
+              tap_step(1'b0, 1'b0, value);
+            end
           end
           tap_step(1'b1, 1'b0, value);
           tap_step(1'b0, 1'b0, value);
@@ -824,9 +848,9 @@ module ide_rx_tb;
   end
 
   task automatic tap_command(input bit [1:0] kind, input int length, input bit [255:0] data_in,
-                             output bit [255:0] data_out);
+                             output bit [255:0] data_out, input int pause = 0);
     int ticket;
-    tap_requests.push_back({kind, 9'(length), data_in});
+    tap_requests.push_back({kind, 9'(length), 9'(pause), data_in});
     tap_issued++;
     ticket = tap_issued;
     while (tap_completed < ticket) begin
@@ -851,8 +875,15 @@ module ide_rx_tb;
     captured = result[3:0];
   endtask
 
-  task automatic tap_dr(input int length, input bit [255:0] data_in, output bit [255:0] data_out);
-    tap_command(TAP_DR, length, data_in, data_out);
+  task automatic tap_dr(input int length, input bit [255:0] data_in, output bit [255:0] data_out,
+                        input int pause = 0);
+    tap_command(TAP_DR, length, data_in, data_out, pause);
+  endtask
+
+  task automatic tap_ir_paused(input bit [3:0] code, input int pause, output bit [3:0] captured);
+    bit [255:0] result;
+    tap_command(TAP_IR, 4, 256'(code), result, pause);
+    captured = result[3:0];
   endtask
 
   task automatic tap_pulse_reset();
@@ -1035,7 +1066,13 @@ module ide_rx_tb;
         end
       end
     end
-    repeat (400) @(posedge clk_core);
+
+    // every mask returned, then time for the last decisions and their events
+    start = cycle;
+    while (pending_masks.size() > 0 && cycle - start < 2000) begin
+      @(posedge clk_core);
+    end
+    repeat (100) @(posedge clk_core);
   endtask
 
   // Read the whole log and match each port's events in order
@@ -1377,7 +1414,9 @@ module ide_rx_tb;
       check_insecure_flags(p);
     end
 
-    // after the re-key both streams pass again, in an order that is not periodic
+    // After the re-key both streams pass again, in an order that is not periodic. The
+    // crypto cluster is slow to accept, so mask requests back up into the ports.
+    cx_ready_percent = 15;
     for (int p = 0; p < 4; p++) begin
       for (int i = 0; i < 8; i++) begin
         void'(send_group(p, stream_of(p, 0), i % 2, 1, 2));
@@ -1386,6 +1425,7 @@ module ide_rx_tb;
       send_random_groups(p, 24, 1, 2);
     end
     wait_drained(4'hf);
+    cx_ready_percent = 80;
     check_events();
 
     // R4: re-key of port 1 stream 0 to another slot while its groups arrive
@@ -1504,10 +1544,12 @@ module ide_rx_tb;
       sw_hold_low[p] = 1'b1;
       send_random_groups(p, 50, 4, 20);
     end
-    repeat (2000) @(posedge clk_core);
+    // the buffer fills in about 600 cycles, and credits stay withheld from then on
+    repeat (1000) @(posedge clk_core);
     for (int p = 0; p < 4; p++) begin
-      if (model.ports[p].link_queue.size() == 0) begin
-        fail($sformatf("port %0d took all traffic with the switch core stalled", p));
+      if (model.ports[p].link_queue.size() == 0 || link_stall_run[p] < 200) begin
+        fail($sformatf("port %0d returned credits %0d cycles ago with the switch core stalled", p,
+                       link_stall_run[p]));
       end
       sw_hold_low[p] = 1'b0;
     end
@@ -1717,22 +1759,36 @@ module ide_rx_tb;
     bit [3:0] captured;
     bit [31:0] status;
     longint start;
+    longint drain_start;
     int polls;
     bit faulty;
     bit injected;
+    bit read_fault;
     int abandoned;
     injected = $test$plusargs("macro_fault");
-    faulty = $test$plusargs("bist_faulty") || injected;
-    setup_ports(2, 2);
+    read_fault = $test$plusargs("read_fault");
+    faulty = $test$plusargs("bist_faulty") || injected || read_fault;
+
+    // the faulty models corrupt traffic, so they see BIST alone
+    if (!faulty) begin
+      setup_ports(2, 2);
+    end
     set_sw_ready(90);
     tap_reset_by_tms();
     tap_ir(IR_BIST, captured);
 
-    // request BIST while sparse traffic is still arriving, so groups are cut at entry
-    // the faulty models corrupt traffic, so they see BIST alone
+    // Request BIST while sparse traffic is still arriving, so groups are cut at entry.
+    // With bist_dense, minimum groups arrive back to back when the request lands.
     set_link_gaps(80);
+    if ($test$plusargs("bist_dense")) begin
+      set_link_gaps(0);
+    end
     for (int p = 0; p < 4 && !faulty; p++) begin
-      send_random_groups(p, 45, 4, 12);
+      if ($test$plusargs("bist_dense")) begin
+        send_minimum_groups(p, 900);
+      end else begin
+        send_random_groups(p, 45, 4, 12);
+      end
     end
     start = cycle;
     tap_in = '0;
@@ -1779,21 +1835,22 @@ module ide_rx_tb;
     reg_expect(ADDR_STATUS, 32'h3, 32'h3, "STATUS in BIST");
     reg_expect_error(1'b0, config_address(0, stream_of(0, 0)), 32'd0, "partition access in BIST");
     for (int p = 0; p < 4; p++) begin
-      start = cycle;
+      drain_start = cycle;
       while (model.ports[p].out_queue.size() > 0) begin
-        if (optional_group.exists(model.ports[p].out_queue[0].group_id) && cycle - start > 2000) begin
+        if (optional_group.exists(model.ports[p].out_queue[0].group_id) && cycle - drain_start > 2000) begin
           void'(model.ports[p].out_queue.pop_front());
         end else begin
           @(posedge clk_core);
         end
-        if (cycle - start > 20000) begin
+        if (cycle - drain_start > 20000) begin
           fail($sformatf("port %0d complete groups never left before BIST", p));
           break;
         end
       end
     end
 
-    // poll the result; the request is cleared at once, since only a core reset leaves BIST
+    // Poll the result from 9,000 cycles after the request. The request is cleared at once,
+    // since only a core reset leaves BIST.
     polls = 0;
     tap_out = '0;
     tap_in[0] = 1'b0;
@@ -1809,11 +1866,20 @@ module ide_rx_tb;
       end
     end
     $display("BIST done after %0d core cycles (%0d polls)", cycle - start, polls);
+    if (polls == 1 && tap_out[0] !== 1'b1) begin
+      fail("BIST register did not capture the request bit");
+    end
     for (int m = 0; m < 21; m++) begin
       bit [9:0] field;
+      bit expected_fail;
       bit [7:0] expected_address;
       field = tap_out[2 + 10 * m +: 10];
-      if (injected) begin
+      expected_fail = faulty;
+      if (read_fault) begin
+        // only the replay state macro has the fault, met at the very last read
+        expected_fail = m < 16 && m % 4 == 0;
+        expected_address = 8'hff;
+      end else if (injected) begin
         // the models' own injected faults, one per macro type
         if (m < 16) begin
           case (m % 4)
@@ -1838,10 +1904,11 @@ module ide_rx_tb;
       if (!field[0]) begin
         fail($sformatf("BIST macro %0d not done", m));
       end
-      if (!faulty && field[1]) begin
-        fail($sformatf("BIST macro %0d failed at address %02h on a good model", m, field[9:2]));
+      if (!expected_fail && field[9:1] !== 9'd0) begin
+        fail($sformatf("BIST macro %0d failed at address %02h on a good model (fail %0b)", m, field[9:2],
+                       field[1]));
       end
-      if (faulty && (!field[1] || field[9:2] !== expected_address)) begin
+      if (expected_fail && (!field[1] || field[9:2] !== expected_address)) begin
         fail($sformatf("BIST macro %0d on the faulty model: fail %0b address %02h, expected fail at %02h", m,
                        field[1], field[9:2], expected_address));
       end
@@ -1922,6 +1989,17 @@ module ide_rx_tb;
       reg_expect(replay_address(p, 200 + p, 0), 32'h0, 32'hffff_ffff, "REPLAY committed");
       model.ports[p].write_replay(200 + p, 64'h89ab_cdef + 64'(p), 64'hfedc_ba98_0000_0000);
       reg_expect(replay_address(p, 200 + p, 2), 32'h89ab_cdef + 32'(p), 32'hffff_ffff, "REPLAY w2 committed");
+
+      // a w3 write to the index 128 lower commits the staged words into another entry
+      reg_write(replay_address(p, 72 + p, 3), 32'h0000_0c00 + 32'(p));
+      model.ports[p].write_replay(72 + p, {32'h0000_0c00 + 32'(p), 32'h89ab_cdef + 32'(p)},
+                                  64'hfedc_ba98_0000_0000);
+      reg_expect(replay_address(p, 72 + p, 3), 32'h0000_0c00 + 32'(p), 32'hffff_ffff, "REPLAY low index");
+      reg_expect(replay_address(p, 200 + p, 3), 32'h0, 32'hffff_ffff, "REPLAY high index kept");
+
+      // gaps in the port window
+      reg_expect_error(1'b0, port_base(p) + 16'h0200, 32'h0, "undefined address in a port window");
+      reg_expect_error(1'b1, port_base(p) + 16'h0800, 32'h1, "undefined address in a port window");
     end
 
     // R9: rewrite slot while its groups look it up; the data hashes alike under both keys
@@ -2007,14 +2085,14 @@ module ide_rx_tb;
       fail($sformatf("IDCODE after trst_n: %08h", tap_out[31:0]));
     end
 
-    // IR capture and BYPASS
-    tap_ir(IR_BYPASS, captured);
+    // IR capture and BYPASS, both scans stopping in their Pause state on the way
+    tap_ir_paused(IR_BYPASS, 2, captured);
     if (captured !== 4'b0001) begin
       fail($sformatf("Capture-IR shifted out %04b", captured));
     end
     tap_in = '0;
     tap_in[15:0] = 16'hb3c5;
-    tap_dr(17, tap_in, tap_out);
+    tap_dr(17, tap_in, tap_out, 7);
     if (tap_out[0] !== 1'b0 || tap_out[16:1] !== 16'hb3c5) begin
       fail($sformatf("BYPASS shifted out %05h", tap_out[16:0]));
     end
@@ -2024,12 +2102,16 @@ module ide_rx_tb;
       fail($sformatf("unused instruction is not BYPASS: %03h", tap_out[8:0]));
     end
 
-    // IDCODE selected again, then by TMS reset
-    tap_ir(IR_IDCODE, captured);
-    tap_dr(32, '0, tap_out);
+    // An IR scan with no shift updates the captured 0001, which selects IDCODE again.
+    // A DR scan with no shift changes nothing.
+    tap_command(TAP_IR, 0, '0, tap_out);
+    tap_command(TAP_DR, 0, '0, tap_out);
+    tap_dr(32, '0, tap_out, 13);
     if (tap_out[31:0] !== 32'h11de_0001) begin
-      fail($sformatf("IDCODE: %08h", tap_out[31:0]));
+      fail($sformatf("IDCODE after an IR scan with no shift: %08h", tap_out[31:0]));
     end
+
+    // IDCODE selected by TMS reset
     tap_ir(IR_BYPASS, captured);
     tap_reset_by_tms();
     tap_dr(32, '0, tap_out);
