@@ -245,11 +245,38 @@ irdrop: $(PARTITION)-irdrop $(TOP)-irdrop
 # CI: the partition through global placement, with the placement checks in every mode
 ci-flow: $(PARTITION)-place $(PARTITION)-check
 
-# Sign-off, not yet written
+# Sign-off: both levels to GDS with the hand-off views, the sign-off command on the partition and
+# then on the top (one whole run at a time), and the project's own checks of what the command does
+# not measure, each with the bad case that it must fail. Every step runs and is reported; the
+# target fails if any step fails. SIGNOFF OPEN (all misses pending) exits 0 and is reported as
+# such, not as signed off.
+SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_CHECKS := targets check-targets-bad scan-wire scan-wire-bad flat-timing flat-timing-bad measures measures-bad \
+  scan-shift scan-shift-bad bist-netlist bist-netlist-faulty reset-x reset-x-bad
+
 .PHONY: signoff
 signoff:
-	@echo "$@: this stage has no script yet"
-	@exit 1
+	@mkdir -p $(SIGNOFF_DIR)
+	@status=0; \
+	$(MAKE) --no-print-directory final handoff > $(SIGNOFF_DIR)/layout.log 2>&1 \
+	  || { echo "FAIL layout, see $(SIGNOFF_DIR)/layout.log"; tail -20 $(SIGNOFF_DIR)/layout.log; exit 1; }; \
+	echo "PASS layout: both levels to GDS, hand-off views in $(HANDOFF)"; \
+	for level in $(PARTITION) $(TOP); do \
+	  signoff run -j $(THREADS) signoff/$$level.toml --out $(SIGNOFF_DIR)/$$level > $(SIGNOFF_DIR)/$$level.log 2>&1; \
+	  code=$$?; \
+	  verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/$$level.log | tail -1); \
+	  echo "$${verdict:-SIGNOFF ERROR $$level: no verdict} (exit $$code, log $(SIGNOFF_DIR)/$$level.log)"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1 < /dev/null; then \
+	    echo "PASS $$check"; \
+	  else \
+	    echo "FAIL $$check, see $(SIGNOFF_DIR)/$$check.log"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 FORCE:
 
@@ -359,9 +386,9 @@ CI_STEPS := lock signoff-$(PARTITION) signoff-$(TOP) flow eqcheck early-$(PARTIT
 CI_AFTER_FLOW := eqcheck early-$(PARTITION) check-targets check-targets-bad
 
 ci_command.lock = signoff lock
-ci_command.signoff-$(PARTITION) = signoff run -j $(THREADS) signoff/$(PARTITION).toml --only lock,design,bench,mutants \
+ci_command.signoff-$(PARTITION) = signoff run -j $(THREADS) signoff/$(PARTITION).toml --only lock,design,bench,coverage,mutants \
   --out $(BUILD)/signoff/ci-$(PARTITION)
-ci_command.signoff-$(TOP) = signoff run -j $(THREADS) signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-$(TOP)
+ci_command.signoff-$(TOP) = signoff run -j $(THREADS) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-$(TOP)
 ci_command.flow = MAKEFLAGS= $(MAKE) ci-flow
 ci_command.eqcheck = MAKEFLAGS= $(MAKE) $(CI_KEEP_LAYOUT) $(PARTITION)-eqcheck
 ci_command.early-$(PARTITION) = MAKEFLAGS= $(MAKE) $(CI_KEEP_LAYOUT) early-$(PARTITION)
