@@ -17,6 +17,9 @@ set scan_blocks {u_port0 u_port1 u_port2 u_port3}
 set scan_block_segments 8
 set scan_exclude {u_tap.*}
 
+# buffer of a port that meets logic directly
+set port_buffer_cell BUFx2_ASAP7_75t_R
+
 # clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -25,6 +28,9 @@ set clock_max_skew 25
 # hold at both corners: after the tree only what the placement's wires show short, the rest on
 # the extracted routes with a small margin for sign-off's own extraction
 set hold_margin 0
+# setup repair on the extracted routes too, where the partitions' clock latency leaves the top's
+# input ports and memories little room
+set eco_setup_margin 5
 set eco_hold_margin 5
 
 # fill; each threshold's rows take fill of their own implant

@@ -17,6 +17,9 @@ set scan_blocks {}
 set scan_block_segments 0
 set scan_exclude {}
 
+# buffer of a port that meets logic directly
+set port_buffer_cell BUFx2_ASAP7_75t_R
+
 # clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

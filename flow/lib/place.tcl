@@ -24,8 +24,38 @@ foreach mode $modes {
 }
 set_mode [lindex $modes 0]
 repair_design -case_ports
-detailed_placement
 read_all_modes
+
+# A port whose net meets logic without a buffer gets one of its own, beside its pin; clock ports
+# are left to the tree
+proc is_buffer {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_name $source]
+  }
+}
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![is_buffer [$iterm getInst]]} {
+      set bare 1
+    }
+  }
+  if {!$bare || [llength [$net getITerms]] == 0} continue
+  lassign [$bterm getFirstPinLocation] found x y
+  set dbu [[ord::get_db_block] getDefUnits]
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name port_buffer_$port_buffers \
+    -net_name port_net_$port_buffers -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  incr port_buffers
+}
+puts "Port buffers: $port_buffers"
+detailed_placement
 
 # Setup repair at the slow corner, in every mode
 estimate_parasitics -placement
