@@ -1,4 +1,4 @@
-# ECO stage: hold repair on the extracted routed layout, at both corners in every mode
+# ECO stage: setup and hold repair on the extracted routed layout, at both corners in every mode
 
 # Hold is repaired here rather than on the global routes. There the fast corner's estimates put
 # some paths into the top's partitions over 100 ps short of hold, and the buffers added for them
@@ -41,6 +41,9 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+if {[info exists eco_setup_margin]} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 
