@@ -30,27 +30,54 @@ proc slack_line {label name} {
 }
 slack_line "Routed" eco_routed
 
-# Cells as routed: kept in place, and compared afterwards to find the new and resized ones
+# Cells and nets as routed, compared after the repairs to find what changed
 remove_fillers
 set masters {}
+set locations {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
+  dict set locations [$inst getName] [$inst getLocation]
+}
+set pin_counts {}
+foreach net [$block getNets] {
+  dict set pin_counts [$net getName] [expr {[$net getITermCount] + [$net getBTermCount]}]
 }
 
 global_route -start_incremental
+
+# Slew and load on the extracted wires. The held scan_en, test_mode and bist_mode nets are repaired
+# with their case analysis lifted, since sign-off judges their slew all the same.
+foreach mode $modes {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+  foreach pin [get_pins -quiet {u_test_mode_buf.u_buf/Y u_bist_mode_buf.u_buf/Y}] {
+    unset_case_analysis $pin
+  }
+}
+set_mode [lindex $modes 0]
+repair_design -case_ports
+read_all_modes
+
 if {[info exists eco_setup_margin]} {
-  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
 }
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Only new and resized cells move
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 detailed_placement
 
 # Nets whose pins were added, removed or moved lose their wires and are routed again
 set changed {}
 set new_cells 0
 set resized_cells 0
+set moved_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -60,6 +87,8 @@ foreach inst [$block getInsts] {
     incr new_cells
   } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
     incr resized_cells
+  } elseif {[dict get $locations $name] ne [$inst getLocation]} {
+    incr moved_cells
   } else {
     continue
   }
@@ -70,6 +99,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pin_counts $name]
+      || [dict get $pin_counts $name] != [$net getITermCount] + [$net getBTermCount])} {
+    dict set changed $name $net
+  }
+}
 set removed_cells [expr {[dict size $masters] + $new_cells - [llength [$block getInsts]]}]
 dict for {name net} $changed {
   set wire [$net getWire]
@@ -77,7 +113,7 @@ dict for {name net} $changed {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: $new_cells new cells, $resized_cells resized, $removed_cells removed, [dict size $changed] nets routed again"
+puts "ECO: $new_cells new cells, $resized_cells resized, $moved_cells moved, $removed_cells removed, [dict size $changed] nets routed again"
 global_route -end_incremental -guide_file $out_dir/eco.guide
 
 filler_placement $filler_cells

@@ -54,6 +54,10 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     -net_name port_net_$port_buffers -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   incr port_buffers
 }
+# later repairs would take out buffers put in by hand
+if {$port_buffers > 0} {
+  set_dont_touch [get_cells port_buffer_*]
+}
 puts "Port buffers: $port_buffers"
 detailed_placement
 
