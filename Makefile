@@ -1,7 +1,8 @@
 # Synthesis and layout of the port partition and the top
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-THREADS ?= 4
+# Threads of every tool run; the layouts repeat exactly only at the same count, and runs/ used 8
+THREADS ?= 8
 BUILD := build
 PARTITION := ide_rx_port
 TOP := ide_rx
@@ -380,6 +381,7 @@ early-$(TOP): $(BUILD)/$(TOP)/synth.v
 # stages one at a time.
 CI_DIR := $(BUILD)/ci
 CI_JOBS ?= 4
+CI_THREADS ?= 4
 CI_KEEP_LAYOUT := -o $(BUILD)/$(PARTITION)/place.odb -o $(BUILD)/$(PARTITION)/synth.v
 CI_STEPS := lock signoff-$(PARTITION) signoff-$(TOP) flow eqcheck early-$(PARTITION) early-$(TOP) \
   check-targets check-targets-bad reset-x docs
@@ -419,7 +421,7 @@ ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/*.result
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j $(CI_JOBS) ci-steps; \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) THREADS=$(CI_THREADS) ci-steps; \
 	echo "ci: $$(( $$(date +%s) - start )) s in all"; \
 	passed=0; \
 	failed=0; \

@@ -1,6 +1,7 @@
 # Partition layout whose chains hop between far ends of the block, routed again for the scan wire check
 # Each chain's flops are rethreaded from west-most to east-most and back in turn, so nearly every
-# stitch crosses the partition, and the global route is redone on the new nets.
+# stitch crosses the partition, and the global route is redone on the new nets. The crossing chains
+# overflow every channel, so the route is taken after two rounds, as it stands: only its length counts.
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -75,5 +76,5 @@ while {[set port [$block findBTerm scan_in\[$chain\]]] ne "NULL"} {
 }
 
 set_routing_layers -signal M2-M5 -clock M4-M5
-global_route -guide_file $::env(BAD_GUIDE)
+global_route -guide_file $::env(BAD_GUIDE) -allow_congestion -congestion_iterations 2
 write_def $::env(BAD_LAYOUT)
