@@ -559,7 +559,11 @@ proc wire_levels {wire} {
   set levels {}
   set path_codes [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
     $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]
-  set decoder [odb::dbWireDecoder]
+  # one decoder serves every wire; deleting decoders one by one corrupted the heap on a routed block
+  if {![info exists ::wire_decoder]} {
+    set ::wire_decoder [odb::dbWireDecoder]
+  }
+  set decoder $::wire_decoder
   $decoder begin $wire
   while {1} {
     set opcode [$decoder next]
@@ -575,7 +579,6 @@ proc wire_levels {wire} {
       dict set levels [[[$decoder getVia] getTopLayer] getRoutingLevel] 1
     }
   }
-  odb::delete_dbWireDecoder $decoder
   dict keys $levels
 }
 
