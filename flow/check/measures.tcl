@@ -1,10 +1,11 @@
 # Utilization, SLVT share and hold-buffer area of one level, measured on its final database
 
 # Targets of the specification (Floorplan)
-# Utilization is cells and taps over the core area that the macros leave free. The partition is
-# held to a band of 50-58% around its 54% target, as the placement check holds it. The top has no
-# such target, because its free area also holds the columns, channels and corridors, so its figure
-# is recorded without a verdict.
+# Utilization of the partition is cells, taps and macros over the core area, as the floorplan sizes
+# the core and the placement check measures it, held to a band of 50-58% around its 54% target.
+# The top has no such target, because its free area also holds the columns, channels and
+# corridors, so its figure (cells and taps over the core that the partitions and macros leave) is
+# recorded without a verdict.
 # SLVT is counted in cells, hold buffers in area against the cells' area. Cells are every standard
 # cell but taps and fill.
 set partition_master ide_rx_port
@@ -121,10 +122,16 @@ if {[catch {
 }
 
 # Utilization
-set utilization [expr {100.0 * ($cell_area + $tap_area) / $free_area}]
+if {$level eq $partition_master} {
+  set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+  set basis [format "(%.0f um2 of cells, taps and macros over %.0f um2 of core)" \
+    [expr {$cell_area + $tap_area + $macro_area}] $core_area]
+} else {
+  set utilization [expr {100.0 * ($cell_area + $tap_area) / $free_area}]
+  set basis [format "(%.0f um2 of cells and taps over %.0f um2 of core, less %.0f um2 of macros)" \
+    [expr {$cell_area + $tap_area}] $core_area $macro_area]
+}
 set figure [format "%.1f%%" $utilization]
-set basis [format "(%.0f um2 of cells and taps over %.0f um2 of core, less %.0f um2 of macros)" \
-  [expr {$cell_area + $tap_area}] $core_area $macro_area]
 if {$level eq $partition_master} {
   lassign $utilization_band low high
   result utilization/$level [expr {$utilization >= $low && $utilization <= $high}] \
