@@ -299,8 +299,10 @@ targets: $(BUILD)/$(PARTITION)/final.def $(BUILD)/$(TOP)/final.def
 	@status=0; \
 	for level in $(PARTITION) $(TOP); do \
 	  lefs=""; \
-	  if [ $$level = $(TOP) ]; then lefs=$(BUILD)/$(PARTITION)/views/$(PARTITION).lef; fi; \
+	  blocks=""; \
+	  if [ $$level = $(TOP) ]; then lefs=$(BUILD)/$(PARTITION)/views/$(PARTITION).lef; blocks=$(BUILD)/$(PARTITION)/final.def; fi; \
 	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow LEVEL=$$level CHECK_LAYOUT=$(BUILD)/$$level/final.def BLOCK_LEFS="$$lefs" \
+	    CHECK_BLOCK_DEFS="$$blocks" \
 	    openroad -exit -no_init -no_splash -threads 2 flow/check/targets.tcl > $(BUILD)/check/targets_$$level.log 2>&1 || status=1; \
 	  grep -E '^(Checking|PASS|FAIL|[0-9]+ passed)' $(BUILD)/check/targets_$$level.log; \
 	done; \

@@ -11,12 +11,14 @@ cases and found C1 to C5. The Murphi models of the replay path found M1 to
 M4 (see *Replay path models*). Every fix below is part of *ide_rx
 specification*.
 
-The tests are the ten runs of the top-level testbench (workload, mixed,
-replay, tags, bounds, resets, bist, regs and tap, and a second bist run with
-one stuck bit injected into every macro model), the BIST run on the faulty
-macro models, the project's own four-state reset simulation, and the flow runs
-named. A row that says "passes" passed in the bench of 2026-12-25, where all
-ten runs and the faulty-model BIST run passed.
+The tests are the twelve runs of the top-level testbench (workload, mixed,
+replay, tags, bounds, resets, bist, regs and tap, a second bist run with one
+stuck bit injected into every macro model, a third with a read-after-read
+fault in the replay-state model, and a fourth with dense traffic at BIST
+entry), the BIST run on the faulty macro models, the project's own four-state
+reset simulation, the scan shift and BIST simulations of both routed netlists,
+and the flow runs named. A row that says "passes" passed in the bench of
+2026-12-26, where all twelve runs and the faulty-model BIST run passed.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +41,7 @@ ten runs and the faulty-model BIST run passed.
      - bench run mixed, a group of 256 stored beats in 1, 2, 4 or 8 TLPs on
        each port followed by minimum groups, asserting that no credit is
        withheld and that each of 1,500 cycles takes a beat
-     - passes, bench of 2026-12-25
+     - passes, bench of 2026-12-26
    * - R2
      - The secure bit was read at beat 0, but a tag failure is known 10 to 17
        cycles later, so the next groups of the stream were released.
@@ -48,7 +50,7 @@ ten runs and the faulty-model BIST run passed.
        of the in-order release buffer. Hardware never writes the 64x21.
      - bench run tags, a MAC failure followed by groups of the same and of
        another stream, then a re-key of both
-     - passes, bench of 2026-12-25
+     - passes, bench of 2026-12-26
    * - R3
      - The installed macro models OR each write into the old word, and the
        register file's model has the wrong ports. Counters 5, 6, 7 read as a
@@ -59,7 +61,7 @@ ten runs and the faulty-model BIST run passed.
      - bench run replay (5, 6, 7, then 7 and 6 as DUPLICATE), bench run
        workload (880 stored beats a port, round the buffer once) and mixed
        (about 1,350, twice round), bench run bist (good models pass)
-     - passes, bench of 2026-12-25
+     - passes, bench of 2026-12-26
    * - R4
      - H came from the stream's slot, while the crypto cluster found the key
        from its own binding, which nothing ordered against a re-key.
@@ -67,7 +69,7 @@ ten runs and the faulty-model BIST run passed.
      - ``cx_req_slot`` goes with each mask request, the slot used for H.
      - bench run tags, a stream re-keyed to another slot while 60 of its
        groups arrive between groups of another stream, all passing
-     - passes, bench of 2026-12-25
+     - passes, bench of 2026-12-26
    * - R5
      - A core reset alone with the link's credits used up strands them, and
        masks requested before the reset pair with new groups.
@@ -78,7 +80,7 @@ ten runs and the faulty-model BIST run passed.
      - bench run resets, a core reset in mid-traffic with masks outstanding, a
        register access in the first register cycle after it, then traffic that
        must pass
-     - passes, bench of 2026-12-25
+     - passes, bench of 2026-12-26
    * - R6
      - With a synchronized release, ``trst_n`` held low with TCK stopped
        leaves the TAP and ``test_mode`` unknown.
@@ -87,8 +89,8 @@ ten runs and the faulty-model BIST run passed.
        asynchronously on ``trst_n`` and are on no chain.
      - bench runs tap and resets (IDCODE right after ``trst_n`` rises,
        ``trst_n`` in mid-shift), four-state reset simulation with TCK stopped
-     - bench runs pass, bench of 2026-12-25. The four-state simulation is not
-       written yet.
+     - passes: bench runs, bench of 2026-12-26, and ``make reset-x``, which
+       also fails as required when any one domain's reset is skipped
    * - R7
      - BIST ran beside live traffic, so write-backs landed in cells March C-
        reads, and ``bist_mode`` crossed from TCK unsynchronized.
@@ -96,10 +98,13 @@ ten runs and the faulty-model BIST run passed.
      - The request is synchronized, the ports drain with credits withheld,
        BIST owns every macro port and is left through a core reset.
      - bench run bist, requested while traffic arrives, good models pass. BIST
-       run on the faulty models and the bench's second bist run with injected
-       stuck bits, every macro's first failing address through the TAP
-     - passes, bench of 2026-12-25. All 21 faulty addresses 13,358 cycles after
-       the request.
+       run on the faulty models, the bench's bist runs with injected stuck bits
+       and with a read-after-read fault, every macro's first failing address
+       through the TAP; ``make bist-netlist`` and ``bist-netlist-faulty`` on
+       both routed netlists
+     - passes, bench of 2026-12-26. All 21 faulty addresses 13,360 cycles after
+       the request; on the routed netlists six faulty macros flagged at their
+       first failing addresses (run 08)
    * - R8
      - A 600-beat group fills the 512-beat buffer before its MAC arrives,
        and the port deadlocks.
@@ -108,7 +113,7 @@ ten runs and the faulty-model BIST run passed.
        credits keep flowing to its last beat.
      - bench run bounds, groups of 257 stored beats and of 9 TLPs, each
        followed by good traffic
-     - passes, bench of 2026-12-25
+     - passes, bench of 2026-12-26
    * - R9
      - A subkey written as four 32-bit accesses could be looked up half old
        and half new.
@@ -117,7 +122,7 @@ ten runs and the faulty-model BIST run passed.
        slot in the same cycle waits one cycle.
      - bench run regs, a slot rewritten while 50 groups look it up, with data
        that hashes alike under both keys, so only a half key fails
-     - passes, bench of 2026-12-25
+     - passes, bench of 2026-12-26
    * - R10
      - The macros alone use about 2.4% of static drop at the top at 1.25
        times load, against the 1.9% the plan gave the top.
@@ -133,31 +138,37 @@ ten runs and the faulty-model BIST run passed.
      - high
      - Scan wire is defined, chains are ordered from placement, and the
        ratio is measured at the first global route.
-     - scan-wire measurement at the first global route of both levels
-     - planned, not yet measured, because there is no routed scan wire yet
+     - ``make scan-wire`` on both routed levels, and ``scan-wire-bad``
+     - passes: 3.62% in the partition and 3.21% at the top (run 07), with
+       chains ordered as serpentines of strips sized to the flop density
    * - R12
      - A 2 KB group of header-only TLPs is 340 beats and 170 descriptors, so
        two of them overflow 512 beats.
      - medium
      - Groups are bounded in stored beats and TLPs, as R1 and R8.
      - bench run bounds, as R8
-     - passes, bench of 2026-12-25
+     - passes, bench of 2026-12-26
    * - R13
      - About 650 macro inputs at the top need two hold buffers each, and one
        more per 17 ps of macro clock lag. At 35 ps the top passes 10%.
      - medium
      - Macro clock pins within about 20 ps of their launching flops, which
        stand beside the macro pins.
-     - hold-buffer area of each level from the first clock tree
-     - planned, needs the clock tree
+     - memory clock offsets and hold-buffer area of each routed level
+       (``make measures``)
+     - partition: +14 to +20 ps, hold buffers 6.21%. Top: the log memory +27
+       ps, the key table's register files +64 to +79 ps, hold buffers 12.7%,
+       over the 10% target (run 07, open)
    * - R14
      - With the exit lockup latch inside the partition, the 520 um leg to
        ``scan_out`` had about 30 ps of slack before skew.
      - medium
      - Exit lockup latches stand in the top's east column beside
        ``scan_out``.
-     - shift-mode timing at both corners after the first clock tree
-     - planned, needs the clock tree
+     - shift-mode timing at both corners on the routed top, flat timing in
+       shift mode, ``make scan-shift`` through all 32 chains
+     - passes: shift setup +83.6 ps SS and hold +5.8 ps FF at the top, flat
+       shift mode met at SS and FF, all chains shift (runs 07 and 08)
    * - C1
      - Only the first counter of a group is authenticated, so a replayed
        group with a fresh second counter passes.
@@ -166,14 +177,15 @@ ten runs and the faulty-model BIST run passed.
        sub-stream and counters run on from the first.
      - bench run replay, a group whose third counter skips one and a group
        whose second TLP changes sub-stream
-     - passes, bench of 2026-12-25
+     - passes, bench of 2026-12-26
    * - C2
      - With the switch core stalled, the descriptor queue overflowed.
      - high
      - Credits are paced by free beats, TLPs and groups together.
-     - bench run bounds, ``swP_ready`` low for 2,000 cycles with traffic on
-       every port, nothing lost
-     - passes, bench of 2026-12-25
+     - bench run bounds, ``swP_ready`` low for 1,000 cycles with traffic on
+       every port and credits withheld for at least the last 200, nothing
+       lost
+     - passes, bench of 2026-12-26
    * - C3
      - A mask requested before a core reset returned after it and was taken
        for a new group.
@@ -182,7 +194,7 @@ ten runs and the faulty-model BIST run passed.
        low for 160 cycles after a core reset.
      - bench run resets, masks returned 90 to 118 cycles after acceptance and
        across a core reset, then groups that must pass
-     - passes, bench of 2026-12-25
+     - passes, bench of 2026-12-26
    * - C4
      - A re-key cleared the insecure flag at once and released old groups
        queued behind a failed one.
@@ -191,7 +203,7 @@ ten runs and the faulty-model BIST run passed.
        the buffer.
      - bench run tags, a failed group and queued groups of its stream held by
        the switch core, a re-key while they wait, and a second re-key refused
-     - passes, bench of 2026-12-25
+     - passes, bench of 2026-12-26
    * - C5
      - With ``rxP_active`` low the last beats of an open group never came,
        so BIST never started.
@@ -199,7 +211,7 @@ ten runs and the faulty-model BIST run passed.
      - The incomplete last group is discarded on BIST entry.
      - bench run bist, requested while sparse traffic arrives, so that ports
        hold an incomplete group at entry (all four at seed 7)
-     - passes, bench of 2026-12-25
+     - passes, bench of 2026-12-26
    * - M1
      - A write-back a fixed 4 or more cycles after the read meets the read of
        a later TLP on the single port, because counter beats can be any
@@ -210,7 +222,7 @@ ten runs and the faulty-model BIST run passed.
        that cycle, and the waiting state stays in the forwarding comparison.
      - pipeline model with the waiting write-back, bench runs tags and
        bounds, in which write-backs meet reads on every port
-     - model and bench runs pass, bench of 2026-12-25
+     - model and bench runs pass, bench of 2026-12-26
    * - M2
      - Free macro cycles exist only for well-formed traffic. A link sending
        only two-beat TLPs takes every cycle, and a register access of the
@@ -242,7 +254,7 @@ ten runs and the faulty-model BIST run passed.
        waiting.
      - pipeline model, bench run bist (a partition access in BIST gets
        ``reg_err``, BIST entered with traffic passes on good models)
-     - model and bench run pass, bench of 2026-12-25
+     - model and bench run pass, bench of 2026-12-26
 
 A few points were noted without a change to the plan. The GHASH digit step is
 about 1.04 ns at the slow corner in regular-threshold cells and 0.81 ns in

@@ -750,8 +750,10 @@ released or dropped. It raises ``bist_idle`` when its buffer and the queue
 toward the switch core are empty, it has no key lookup or mask request
 outstanding, and no replay update is in flight or waiting. The BIST collars
 hand the macros to BIST only when ``bist_mode`` is set and the port has
-drained, so a late write-back can never land in a cell that March C- has
-written. Discarding the incomplete group
+drained, a cycle after both, so a late write-back can never land in a cell
+that March C- has written. The top's register files and log memory pass to
+BIST a cycle after all four partitions are idle, since the ports' last
+complete groups still look up their keys. Discarding the incomplete group
 matters, because with ``rx_active`` low its last beats never come, and BIST
 would never start (case C5). The drain needs the switch core to accept data.
 
@@ -774,7 +776,7 @@ The drain takes at most about 1,000 cycles with the switch core ready
 (estimate) and the March run 2,560. Request, run and read-back together come
 to about 12,700 core cycles. In the bench's BIST run on the faulty macro
 models, which polls the result from 9,000 cycles on, all 21 macros report
-their faulty first address 13,358 cycles after the request.
+their faulty first address 13,360 cycles after the request.
 
 BIST leaves the memories' contents undefined and is left only through a core
 reset. The request bit must be 0 before that reset ends, or BIST starts again.
@@ -962,7 +964,25 @@ The sign-off command does not measure these across the levels, so the
 project's own scripts do: utilization, SLVT share (at most 35%), flat skew
 across the hierarchy (at most 100 ps), hold-buffer area (under 10%), scan
 balance (within 2%), scan wire (under 4% of routed signal wire), pin sides,
-macro orientation and routing layers.
+macro orientation and routing layers. Flat timing links both levels' routed
+netlists with their parasitics and times every mode at SS and FF. Scan shift
+through all 32 chains and BIST through the TAP are simulated on both routed
+netlists together. ``make signoff`` runs them all, each with a bad input that
+it must fail.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 4e0964f, in which the top's register files and log
+memory stay with their units until every port has drained in BIST. The last
+changes before it came from the first routed runs and the bench: the
+partition's BIST macro selection became a register (flat timing found the
+bist_mode path 707 ps short in tap mode), and the top's memories wait for the
+ports (a bench run with dense traffic at BIST entry dropped complete groups).
+From the freeze on, an RTL change needs a reason from a report, a review
+finding or a failing test, and the coverage check (90% of lines and branches
+at both levels) runs in CI beside the bench and mutant checks.
 
 
 Protocol models

@@ -24,6 +24,7 @@ foreach inst [$block getInsts] {
 # SLVT twins
 set swapped 0
 foreach inst $cells {
+  if {[$inst isDoNotTouch]} continue
   if {![regsub {_ASAP7_75t_[RL]$} [[$inst getMaster] getName] _ASAP7_75t_SL twin_name]} continue
   set twin [$db findMaster $twin_name]
   if {$twin ne "NULL" && [$inst swapMaster $twin]} {
