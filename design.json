@@ -79,7 +79,8 @@
       "+test=regs +seed=8",
       "+test=tap +seed=9",
       "+test=bist +seed=10 +macro_fault",
-      "+test=bist +seed=11 +read_fault"
+      "+test=bist +seed=11 +read_fault",
+      "+test=bist +seed=12 +bist_dense"
     ],
     "timescale": "1ns/1ps"
   },

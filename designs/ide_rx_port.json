@@ -69,7 +69,8 @@
       "+test=regs +seed=8",
       "+test=tap +seed=9",
       "+test=bist +seed=10 +macro_fault",
-      "+test=bist +seed=11 +read_fault"
+      "+test=bist +seed=11 +read_fault",
+      "+test=bist +seed=12 +bist_dense"
     ],
     "instance": "dut.u_port0",
     "timescale": "1ns/1ps"

@@ -175,6 +175,40 @@ module ide_rx_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Reset tracking
+
+  // From a random start state, a domain's outputs mean nothing until its reset has been low long
+  // enough to reach every flop. The core reset passes a synchronizer and a registered copy before
+  // it reaches the partitions' flops, so the core monitors start at the fifth cycle of the first
+  // core reset, where the quiet checks begin. The register and TAP hosts likewise wait for their
+  // own resets. Later resets start from a known state and are judged throughout.
+  localparam int RESET_SETTLE_CYCLES = 4;
+
+  bit core_settled = 1'b0;
+  bit reg_settled = 1'b0;
+  bit tap_settled = 1'b0;
+  int reg_reset_cycles = 0;
+
+  always @(posedge clk_reg) begin
+    if (!rst_reg_n) begin
+      reg_reset_cycles++;
+      if (reg_reset_cycles >= RESET_SETTLE_CYCLES) begin
+        reg_settled <= 1'b1;
+      end
+    end else begin
+      reg_reset_cycles = 0;
+    end
+  end
+
+  // A flop model that saw no falling trst_n at time zero clears at the first TCK edge in reset,
+  // so the TAP host waits for one
+  always @(posedge tck) begin
+    if (!trst_n) begin
+      tap_settled <= 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Link layer: one credit counter per port, cleared while rx_active is low
 
   int credits [4];
@@ -220,9 +254,14 @@ module ide_rx_tb;
       stall_check[p] = 1'b0;
       checked_stalls[p] = 0;
       window_beats[p] = 0;
+      partial_group_dropped[p] = 1'b0;
+      active_fall_cycle[p] = 0;
+      active_rise_cycle[p] = 0;
+      initial_credit_count[p] = 0;
     end
     window_start_cycle = -1;
     window_end_cycle = -1;
+    reset_rise_cycle = 0;
   end
 
   always @(posedge clk_core) begin
@@ -230,7 +269,7 @@ module ide_rx_tb;
       link_beat_t beat;
       ref_group group;
       bit ready;
-      if (model == null) begin
+      if (model == null || !core_settled) begin
         rx_valid[p] <= 1'b0;
       end else if (rx_active[p] !== 1'b1) begin
         if (link_was_active[p]) begin
@@ -379,10 +418,10 @@ module ide_rx_tb;
           fail($sformatf("port %0d switch output changed while stalled", p));
         end
       end
-      prev_stalled[p] = (sw_valid[p] === 1'b1) && !sw_ready[p];
+      prev_stalled[p] = core_settled && (sw_valid[p] === 1'b1) && !sw_ready[p];
       prev_beat[p] = {sw_sop[p], sw_eop[p], sw_data[p]};
 
-      if (model != null && sw_valid[p] === 1'b1 && sw_ready[p]) begin
+      if (model != null && core_settled && sw_valid[p] === 1'b1 && sw_ready[p]) begin
         out_beats[p]++;
         done = 1'b0;
         while (!done) begin
@@ -469,10 +508,10 @@ module ide_rx_tb;
         fail("crypto request changed before it was accepted");
       end
     end
-    cx_prev_waiting = (cx_req_valid === 1'b1) && !cx_req_ready;
+    cx_prev_waiting = core_settled && (cx_req_valid === 1'b1) && !cx_req_ready;
     cx_prev_request = request;
 
-    if (model != null && cx_req_valid === 1'b1 && cx_req_ready) begin
+    if (model != null && core_settled && cx_req_valid === 1'b1 && cx_req_ready) begin
       int port;
       cx_requests++;
       if (trace_crypto) begin
@@ -570,7 +609,10 @@ module ide_rx_tb;
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       core_reset_cycles++;
-      if (core_reset_cycles > 4) begin
+      if (core_reset_cycles >= RESET_SETTLE_CYCLES) begin
+        core_settled <= 1'b1;
+      end
+      if (core_reset_cycles > RESET_SETTLE_CYCLES) begin
         for (int p = 0; p < 4; p++) begin
           if (rx_active[p] !== 1'b0 || rx_credit[p] !== 1'b0 || sw_valid[p] !== 1'b0) begin
             fail($sformatf("port %0d active, credit or output valid during core reset", p));
@@ -598,9 +640,9 @@ module ide_rx_tb;
   reg_request_t reg_requests [$];
   int reg_issued = 0;
   int reg_completed = 0;
-  bit [31:0] reg_result_data;
-  bit reg_result_error;
-  bit reg_aborted;
+  bit [31:0] reg_result_data = '0;
+  bit reg_result_error = 1'b0;
+  bit reg_aborted = 1'b0;
 
   initial begin : register_host
     reg_request_t request;
@@ -608,7 +650,7 @@ module ide_rx_tb;
     bit finished;
     forever begin
       @(posedge clk_reg);
-      if (reg_requests.size() > 0 && rst_reg_n) begin
+      if (reg_requests.size() > 0 && rst_reg_n && reg_settled) begin
         request = reg_requests.pop_front();
         reg_aborted = 1'b0;
         reg_result_data = '0;
@@ -801,7 +843,7 @@ module ide_rx_tb;
     bit value;
     int length;
     forever begin
-      if (tap_requests.size() == 0) begin
+      if (tap_requests.size() == 0 || !tap_settled) begin
         @(negedge tck);
       end else begin
         request = tap_requests.pop_front();
