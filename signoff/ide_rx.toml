@@ -34,10 +34,11 @@ input_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# supply bumps on a 50 um grid, VDD and VSS in a checkerboard, each a feed point on M9
+# supply bumps on a 50 um grid, VDD and VSS in a checkerboard, each a 16 um pad: a feed point on
+# every M9 strap of its net under the pad (from the drop analysis's listing, flow/lib/irdrop.tcl)
 [power]
-sources.VDD = [["M9", 25.000, 25.000], ["M9", 25.000, 125.000], ["M9", 75.000, 75.000], ["M9", 125.000, 25.000], ["M9", 125.000, 125.000], ["M9", 175.000, 75.000], ["M9", 225.000, 25.000], ["M9", 225.000, 125.000], ["M9", 275.000, 75.000], ["M9", 325.000, 25.000], ["M9", 325.000, 125.000], ["M9", 375.000, 75.000], ["M9", 425.000, 25.000], ["M9", 425.000, 125.000], ["M9", 475.000, 75.000], ["M9", 525.000, 25.000], ["M9", 525.000, 125.000], ["M9", 575.000, 75.000], ["M9", 625.000, 25.000], ["M9", 625.000, 125.000], ["M9", 675.000, 75.000], ["M9", 725.000, 25.000], ["M9", 725.000, 125.000], ["M9", 775.000, 75.000], ["M9", 825.000, 25.000], ["M9", 825.000, 125.000], ["M9", 875.000, 75.000]]
-sources.VSS = [["M9", 25.000, 75.000], ["M9", 75.000, 25.000], ["M9", 75.000, 125.000], ["M9", 125.000, 75.000], ["M9", 175.000, 25.000], ["M9", 175.000, 125.000], ["M9", 225.000, 75.000], ["M9", 275.000, 25.000], ["M9", 275.000, 125.000], ["M9", 325.000, 75.000], ["M9", 375.000, 25.000], ["M9", 375.000, 125.000], ["M9", 425.000, 75.000], ["M9", 475.000, 25.000], ["M9", 475.000, 125.000], ["M9", 525.000, 75.000], ["M9", 575.000, 25.000], ["M9", 575.000, 125.000], ["M9", 625.000, 75.000], ["M9", 675.000, 25.000], ["M9", 675.000, 125.000], ["M9", 725.000, 75.000], ["M9", 775.000, 25.000], ["M9", 775.000, 125.000], ["M9", 825.000, 75.000], ["M9", 875.000, 25.000], ["M9", 875.000, 125.000]]
+sources.VDD = [["M9", 25.140, 25.000], ["M9", 25.140, 125.000], ["M9", 75.140, 75.000], ["M9", 125.140, 25.000], ["M9", 125.140, 125.000], ["M9", 175.140, 75.000], ["M9", 225.140, 25.000], ["M9", 225.140, 125.000], ["M9", 275.140, 75.000], ["M9", 325.140, 25.000], ["M9", 325.140, 125.000], ["M9", 375.140, 75.000], ["M9", 425.140, 25.000], ["M9", 425.140, 125.000], ["M9", 475.140, 75.000], ["M9", 525.140, 25.000], ["M9", 525.140, 125.000], ["M9", 575.140, 75.000], ["M9", 625.140, 25.000], ["M9", 625.140, 125.000], ["M9", 675.140, 75.000], ["M9", 725.140, 25.000], ["M9", 725.140, 125.000], ["M9", 775.140, 75.000], ["M9", 825.140, 25.000], ["M9", 825.140, 125.000], ["M9", 875.140, 75.000]]
+sources.VSS = [["M9", 32.370, 75.000], ["M9", 22.540, 75.000], ["M9", 82.370, 25.000], ["M9", 72.540, 25.000], ["M9", 82.370, 125.000], ["M9", 72.540, 125.000], ["M9", 132.370, 75.000], ["M9", 122.540, 75.000], ["M9", 182.370, 25.000], ["M9", 172.540, 25.000], ["M9", 182.370, 125.000], ["M9", 172.540, 125.000], ["M9", 232.370, 75.000], ["M9", 222.540, 75.000], ["M9", 282.370, 25.000], ["M9", 272.540, 25.000], ["M9", 282.370, 125.000], ["M9", 272.540, 125.000], ["M9", 332.370, 75.000], ["M9", 322.540, 75.000], ["M9", 382.370, 25.000], ["M9", 372.540, 25.000], ["M9", 382.370, 125.000], ["M9", 372.540, 125.000], ["M9", 432.370, 75.000], ["M9", 422.540, 75.000], ["M9", 482.370, 25.000], ["M9", 472.540, 25.000], ["M9", 482.370, 125.000], ["M9", 472.540, 125.000], ["M9", 532.370, 75.000], ["M9", 522.540, 75.000], ["M9", 582.370, 25.000], ["M9", 572.540, 25.000], ["M9", 582.370, 125.000], ["M9", 572.540, 125.000], ["M9", 632.370, 75.000], ["M9", 622.540, 75.000], ["M9", 682.370, 25.000], ["M9", 672.540, 25.000], ["M9", 682.370, 125.000], ["M9", 672.540, 125.000], ["M9", 732.370, 75.000], ["M9", 722.540, 75.000], ["M9", 782.370, 25.000], ["M9", 772.540, 25.000], ["M9", 782.370, 125.000], ["M9", 772.540, 125.000], ["M9", 832.370, 75.000], ["M9", 822.540, 75.000], ["M9", 882.370, 25.000], ["M9", 872.540, 25.000], ["M9", 882.370, 125.000], ["M9", 872.540, 125.000]]
 
 # hardened partition
 [[macro]]
@@ -75,3 +76,57 @@ reason = "scan flops, lockup latches and chains are inserted after the floorplan
 what = "unread_input"
 names = ["cx_rsp_mask[0]", "cx_rsp_mask[1]", "cx_rsp_mask[2]", "cx_rsp_mask[3]", "cx_rsp_mask[4]", "cx_rsp_mask[5]", "cx_rsp_mask[6]", "cx_rsp_mask[7]", "cx_rsp_mask[8]", "cx_rsp_mask[9]", "cx_rsp_mask[10]", "cx_rsp_mask[11]", "cx_rsp_mask[12]", "cx_rsp_mask[13]", "cx_rsp_mask[14]", "cx_rsp_mask[15]", "cx_rsp_mask[16]", "cx_rsp_mask[17]", "cx_rsp_mask[18]", "cx_rsp_mask[19]", "cx_rsp_mask[20]", "cx_rsp_mask[21]", "cx_rsp_mask[22]", "cx_rsp_mask[23]", "cx_rsp_mask[24]", "cx_rsp_mask[25]", "cx_rsp_mask[26]", "cx_rsp_mask[27]", "cx_rsp_mask[28]", "cx_rsp_mask[29]", "cx_rsp_mask[30]", "cx_rsp_mask[31]"]
 reason = "the tag is the masked GHASH truncated to its upper 96 bits, so the low 32 mask bits are never used"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, inserted after placement where a chain changes clock and where it enters and leaves a partition, open while the launching clock is low"
+
+# clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_ctrl.results_done", "u_bist_ctrl.bist_mode", "u_reg_core.cross_ack", "u_reg_port.cross_req", "u_tap.bist_request"]
+reason = "two-flop synchronizers: the BIST done flag into the TAP, bist_mode into the register status, the register request and acknowledge of the core-domain handshake, and the TAP's BIST request into the core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+to = ["u_core_reset_sync.release_meta", "u_core_reset_sync.release_sync", "u_reg_reset_sync.release_meta", "u_reg_reset_sync.release_sync", "u_reg_port.u_core_up_sync.release_meta", "u_reg_port.u_core_up_sync.release_sync"]
+modes = ["func"]
+reason = "each reset is released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+reason = "the reset's assertion: the synchronizer clears at once and every register of the domain takes the reset at its next edge, while the release is synchronous; in test mode the synchronizers are bypassed and the tester drives the resets between captures; BIST is left only through a core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_ctrl.results"]
+reason = "the BIST results are static once done is set, and the TAP captures them only when the synchronized done flag is set"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reg_port.cross_addr", "u_reg_port.cross_we", "u_reg_port.cross_wdata", "u_reg_port.key_data"]
+reason = "address, write data and the staged key are held stable in the register domain from before the request is raised until the acknowledge returns, and the core domain uses them only once the synchronized request has arrived; in BIST the access is refused and they are not used"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reg_core.cross_rdata", "u_reg_core.cross_err"]
+reason = "read data and the error flag are held stable in the core domain from before the acknowledge is raised until the request falls, and the register port takes them only once the synchronized acknowledge has arrived"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "the TAP controller, instruction and test-mode registers clear asynchronously on trst_n, as IEEE 1149.1 has it; trst_n is released with TCK stopped or TMS high, so the controller stays in Test-Logic-Reset"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tap.test_mode"]
+modes = ["tap"]
+reason = "test_mode is written at Update-DR of the TAP's test register before a test mode starts, and held through it"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_entry_30", "scan_lockup_entry_31"]
+reason = "shift data only: these chains pass from register-clock flops into a partition through a lockup latch, and only shift mode, which times both clocks together, moves data on them"

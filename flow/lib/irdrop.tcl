@@ -46,10 +46,41 @@ puts $file $level_total
 close $file
 
 # Feed points: the level's supply sources (bumps at the top, the M5 supply pins of a partition),
-# also listed as the sign-off configuration's power sources
+# also listed as the sign-off configuration's power sources. Sign-off takes points that lie on the
+# net's own wires, so each source gives one point on every strap of its net that crosses its pad,
+# at the middle of the crossing.
+proc strap_points {net x y size} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set half [expr {$size / 2.0}]
+  set points {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $::source_layer} continue
+      set x0 [expr {max([$box xMin] / double($dbu), $x - $half)}]
+      set x1 [expr {min([$box xMax] / double($dbu), $x + $half)}]
+      set y0 [expr {max([$box yMin] / double($dbu), $y - $half)}]
+      set y1 [expr {min([$box yMax] / double($dbu), $y + $half)}]
+      if {$x0 < $x1 && $y0 < $y1} {
+        lappend points [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+      }
+    }
+  }
+  return $points
+}
 set listing [open $out_dir/reports/${stage}_sources.toml w]
 foreach net {VDD VSS} {
-  set points [lmap point [supply_sources $net] { format {["%s", %.3f, %.3f]} $source_layer {*}[lrange $point 0 1] }]
+  set points {}
+  foreach source [supply_sources $net] {
+    lassign $source x y size
+    set on_straps [strap_points $net $x $y $size]
+    if {[llength $on_straps] == 0} {
+      error "$net source at $x $y crosses no $source_layer strap of its net"
+    }
+    foreach point $on_straps {
+      lappend points [format {["%s", %.3f, %.3f]} $source_layer {*}$point]
+    }
+  }
   puts $listing "sources.$net = \[[join $points {, }]\]"
 }
 close $listing
