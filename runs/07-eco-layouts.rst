@@ -52,4 +52,4 @@ flat-timing``; record 08 has the netlist simulations):
   partitions' late memories and the key table's register files (794 ps).
 * measures: SLVT 3.5% and 7.2%, hold buffers 6.21% and 12.74%.
 
-The outline is unchanged: partition 201.5 x 142.8 um, top 921.2 x 148.2 um.
+The outline: partition 201.1 x 142.8 um, top 919.5 x 148.2 um (both a little narrower than in run 04, from the floorplan's own sizing).

@@ -19,6 +19,11 @@ Run  Level      Stage         WNS (ps)  TNS (ps)  Hold (ps)          Overflow  D
 03   top        routed        -100.7    -4,300    +1.2 SS, -5.8 FF   0         0    ..            ..
 04   partition  global route  +13.7     0         -7.8 SS            0         ..   63,327 synth  13,584 synth
 04   top        global route  0.0       0         -8.8 SS            0         ..   17,337 synth  4,929 synth
+06   partition  routed        +71.1     0         +6.7 FF            0         0    79,229        13,798
+07   partition  routed (ECO)  +44.7     0         +29.9 SS, +9.9 FF  0         0    83,400        14,108
+07   top        routed (ECO)  0.0       0         +18.2 SS, +5.8 FF  0         0    35,782        5,452
+08   partition  sign-off      +46.2     0         +7.5 FF            0         0    83,406        14,108
+08   top        sign-off      0.0       0         -0.03 FF           0         ..   ..            ..
 ===  =========  ============  ========  ========  =================  ========  ===  ============  ============
 
 Records
@@ -29,7 +34,12 @@ Records
 * ``03-partition-route.rst``: the partition through clock tree, routing and GDS.
 * ``04-final-rtl.rst``: both levels to global route on the RTL of this landing.
 * ``05-bench-mutants.rst``: the bench and mutant checks of the sign-off command on both levels.
+* ``06-partition-signoff.rst``: the partition's first whole sign-off run.
+* ``07-eco-layouts.rst``: both levels to GDS with the ECO stage, and the project's own checks.
+* ``08-signoff.rst``: whole sign-off runs of both levels on the layouts of run 07, and the netlist
+  simulations.
 
-``ide_rx_port_layout.png`` is the routed partition of run 03, drawn by
-``flow/lib/picture.tcl`` and scaled to 640 pixels wide with ImageMagick
-(``convert -resize 640x -colors 48 -strip``).
+``ide_rx_port_layout.png`` and ``ide_rx_layout.png`` are the routed partition
+and top of run 07, drawn by ``flow/lib/picture.tcl`` and scaled with
+ImageMagick (``convert -resize 640x -colors 48 -strip``, 1280 pixels wide for
+the top).

@@ -9,34 +9,64 @@ logs it. The block is four hardened `ide_rx_port` partitions and a top with the
 key table, mask arbiter, event log, register port, memory BIST and an IEEE
 1149.1 TAP, with 21 SRAM macros and 32 scan chains.
 
-![Routed port partition (run 03)](runs/ide_rx_port_layout.png)
+![Routed top: four partitions and the mid-strip (run 07)](runs/ide_rx_layout.png)
 
-The design is **not signed off**. Sign-off has run on the bench only; the
-layout has not been through a whole sign-off run yet. Open items are listed in
-`signoff/pending` and below.
+![Routed port partition (run 07)](runs/ide_rx_port_layout.png)
+
+The design is **not signed off**. Both levels are routed to GDS and have been
+through the sign-off command (runs 06 and 08; the top's run ended before its
+DRC and mutants); the misses are listed in `signoff/pending` and below. The RTL is frozen at commit 4e0964f
+(see *RTL freeze* in the specification).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Line rate, lowest port | at least 8.0 bytes per cycle | 8.000 | bench run workload, sign-off bench of both levels |
-| Bench runs | all pass | 10 of 10 at the top and through the partition | `signoff run --only lock,design,bench` |
-| Mutants caught | at least 85% | 90% top, 73% partition (pending) | run 05 |
-| Setup at SS, partition | WNS >= 0 (issue goal: within 5% at placement) | +13.7 ps at global route; +40.6 ps routed (older RTL) | runs 04 and 03 |
-| Setup at SS, top | WNS >= 0 | 0.0 ps at global route (-13.4 ps placed) | run 04 |
-| Hold, partition routed | >= 0 at SS and FF | +27.7 ps SS, +7.8 ps FF | run 03 |
-| Cells, partition | about 26,000 (limit 78,000) | 63,327 after synthesis | run 04 |
-| Cells, top's own logic | about 12,000 (limit 36,000) | 17,337 after synthesis | run 04 |
-| Utilization, partition | 54% | 55.2% | run 04 |
-| SLVT share | at most 35% of cells | 1.9% partition | run 04 |
-| Static drop at the workload's power | 0.3% partition, 2.1% top | 0.27% and 1.50% at placement, default activity | run 02 |
-| Clock skew | 100 ps across the hierarchy | 38.8 ps inside the partition; flat skew not measured | run 03 |
-| Hold-buffer area | under 10% of cell area | 5.6% partition | run 03 |
-| Scan | 32 chains within 2% | 0.07% spread at the top placement | run 02 |
-| Scan wire | under 4% of signal wire | 6.7% partition, 7.2% top, at global route (estimate) | run 04, `flow/check/scan_wire.tcl` |
-| BIST | every macro, faulty model caught within 50,000 cycles | 21 of 21 caught, 13,358 cycles, on RTL; also in bench run bist with injected stuck bits | `make bist-faulty` |
+| Bench runs | all pass | 12 of 12 at the top and through the partition | `make bench`, sign-off bench |
+| Coverage | 90% of lines and branches | top 98.1% / 97.1%, partition 97.6% / 96.5% | sign-off coverage |
+| Mutants caught | at least 85% (control 70%) | top 28 of 30, partition 24 of 30 (pending) | sign-off mutants |
+| Setup at SS, routed | WNS >= 0 | partition +44.7 ps, top 0.0 ps (flow's extraction) | run 07 |
+| Hold at SS and FF, routed | >= 0 | partition +29.9 / +9.9 ps, top +18.2 / +5.8 ps | run 07 |
+| Flat timing, both levels linked | setup and hold in every mode | hold met; setup -43.2 ps SS at top input ports, -984 ps in tap mode (pending) | run 07, `make flat-timing` |
+| Clock skew across the hierarchy | 100 ps | 145.0 ps SS, 99.0 ps FF (pending); 36.0 ps inside the partition | run 07, `make flat-timing` |
+| Utilization, partition | 54% | 54% at the floorplan, 60.2% routed (pending) | run 07, `make targets` |
+| SLVT share | at most 35% of cells | 3.5% partition, 7.2% top | run 07, `make measures` |
+| Hold-buffer area | under 10% of cell area | 6.21% partition, 12.7% top (pending) | run 07, `make measures` |
+| Static drop at the workload's power | 0.3% partition, 2.1% top | 0.16% partition; top VDD passes, VSS 3.32% (pending) | sign-off ir, run 08 |
+| Scan | 32 chains within 2% | 2,813 to 2,815 flops (0.07%), all shift | `make targets`, `make scan-shift` |
+| Scan wire | under 4% of routed signal wire | 3.62% partition, 3.21% top | run 07, `make scan-wire` |
+| BIST | every macro, faulty model caught within 50,000 cycles | RTL: 21 of 21 at 13,360 cycles; routed netlists: done within 4,400 cycles, six faulty macros flagged | `make bist-faulty`, `make bist-netlist-faulty` |
 | Reset | no control output unknown | passes with TCK stopped and running | `make reset-x` |
-| Equivalence | placed partition equal to RTL | proved | `make ide_rx_port-eqcheck` |
+| Equivalence | routed netlist equal to RTL | partition proved; top equal but for the partitions' scan-in pins (pending, `tool:`) | sign-off equiv, rtl, run 08 |
+| Outline | | partition 201.1 x 142.8 um, top 919.5 x 148.2 um | run 07 |
+
+## Sign-off status
+
+The machine's `signoff` command is the project's sign-off; only SIGNOFF PASS
+is signed off. On the layouts of run 07 (run 08):
+
+- Partition: SIGNOFF OPEN. Every check passes but mutants, 24 of 30 caught
+  against 26 needed, which stands in `signoff/pending`.
+- Top: its whole run was stopped before its DRC deck and mutants had ended
+  (run 08). The items that failed or stay open are listed in
+  `signoff/pending` with their figures: one hold path 0.03 ps short at FF,
+  3.32% static drop on VSS against 2.1%, and the equivalence and RTL
+  comparisons of the partitions' 32 scan-in pins. The latter two are rows whose
+  reason starts with `tool:`: the command's `[[inserted]]` list takes only the
+  top's own ports, so scan stitched into a hardened block's pins can't be
+  listed, and the project's own scan shift simulation of both netlists
+  (`make scan-shift`) checks those pins through every chain in its place.
+  Structure and crossings, which failed in that run for want of entries, pass
+  with the entries now listed (`--only` runs).
+
+The project's own checks cover what the command does not measure across the
+levels, and each is seen to fail on a bad input (`make signoff` runs both):
+floorplan and scan targets, scan wire, flat timing and skew, utilization, SLVT
+share and hold-buffer area, scan shift, BIST through the TAP on the routed
+netlists, and the four-state reset simulation. Their misses (utilization,
+top hold-buffer area, flat skew and flat setup) are the rows of
+`signoff/pending` without a colon.
 
 ## Using it
 
@@ -52,8 +82,15 @@ ASAP7 platform files are used where they lie.
 | `make bench` | every bench run in the simulator |
 | `make ide_rx_port-place`, `make ide_rx-groute` | a level through a stage |
 | `make final`, `make gds`, `make handoff` | routed databases, GDS and the hand-off views |
+| `make signoff` | both levels to GDS, the sign-off command on the partition and then the top, and the project's own checks with their bad cases |
+| `make targets scan-wire measures flat-timing` | floorplan and scan targets, scan wire, utilization, SLVT and hold buffers, flat timing and skew |
+| `make scan-shift bist-netlist` | scan shift through every chain and BIST through the TAP on both routed netlists |
 | `make model` | the Murphi models (needs rumur) |
 | `make reset-x`, `make bist-faulty` | four-state reset simulation, BIST on faulty macro models |
+
+Every tool run uses `THREADS` threads, 8 unless set; a layout repeats exactly
+only at the same count, and the figures in `runs/` were made with 8. CI's
+steps run side by side with 4 each.
 
 The test command is `make ci`.
 
