@@ -385,16 +385,16 @@ CI_DIR := $(BUILD)/ci
 CI_JOBS ?= 4
 CI_THREADS ?= 4
 CI_KEEP_LAYOUT := -o $(BUILD)/$(PARTITION)/place.odb -o $(BUILD)/$(PARTITION)/synth.v
-CI_STEPS := lock signoff-$(PARTITION) signoff-$(TOP) flow eqcheck early-$(PARTITION) early-$(TOP) \
+CI_STEPS := lock signoff-$(PARTITION) signoff-$(TOP) flow equivalence early-$(PARTITION) early-$(TOP) \
   check-targets check-targets-bad reset-x docs
-CI_AFTER_FLOW := eqcheck early-$(PARTITION) check-targets check-targets-bad
+CI_AFTER_FLOW := equivalence early-$(PARTITION) check-targets check-targets-bad
 
 ci_command.lock = signoff lock
 ci_command.signoff-$(PARTITION) = signoff run -j $(THREADS) signoff/$(PARTITION).toml --only lock,design,bench,coverage,mutants \
   --out $(BUILD)/signoff/ci-$(PARTITION)
 ci_command.signoff-$(TOP) = signoff run -j $(THREADS) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-$(TOP)
 ci_command.flow = MAKEFLAGS= $(MAKE) ci-flow
-ci_command.eqcheck = MAKEFLAGS= $(MAKE) $(CI_KEEP_LAYOUT) $(PARTITION)-eqcheck
+ci_command.equivalence = MAKEFLAGS= $(MAKE) $(CI_KEEP_LAYOUT) $(PARTITION)-equivalence
 ci_command.early-$(PARTITION) = MAKEFLAGS= $(MAKE) $(CI_KEEP_LAYOUT) early-$(PARTITION)
 ci_command.early-$(TOP) = MAKEFLAGS= $(MAKE) early-$(TOP)
 ci_command.check-targets = MAKEFLAGS= $(MAKE) $(CI_KEEP_LAYOUT) check-targets

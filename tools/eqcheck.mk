@@ -10,8 +10,8 @@ EQCHECK_BUDGET_S ?= 900
 # Only exit 0 is a proof: 1 is a difference, and 2 no answer within the budget.
 # $(1) level, $(2) clocks, $(3) inputs held as name and value, $(4) outputs that scan adds
 define eqcheck_rules
-.PHONY: $(1)-eqcheck
-$(1)-eqcheck: $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/synth.v
+.PHONY: $(1)-equivalence
+$(1)-equivalence: $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/synth.v
 	@rm -rf $(BUILD)/$(1)/eqcheck
 	@mkdir -p $(BUILD)/$(1)/eqcheck/in
 	DATABASE=$(BUILD)/$(1)/place.odb NETLIST=$(BUILD)/$(1)/eqcheck/netlist.v \
@@ -30,7 +30,7 @@ $(1)-eqcheck: $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/synth.v
 	@cd $$$$(cd $(BUILD)/$(1)/eqcheck && pwd -P) && start=$$$$(date +%s) && \
 	  { $$(EQCHECK) --config job.yaml > run.log 2>&1; status=$$$$?; } ; \
 	  grep -h "Verdict" run.log | tail -1 | cut -c1-400; \
-	  echo "$(1)-eqcheck: exit $$$$status after $$$$(( $$$$(date +%s) - start )) s, log in $(BUILD)/$(1)/eqcheck/run.log"; \
+	  echo "$(1)-equivalence: exit $$$$status after $$$$(( $$$$(date +%s) - start )) s, log in $(BUILD)/$(1)/eqcheck/run.log"; \
 	  exit $$$$status
 endef
 
