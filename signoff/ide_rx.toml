@@ -64,12 +64,15 @@ model = ["tests/models/fakeram7_64x21.v"]
 name = "fakeregfile_128x64"
 model = ["tests/models/fakeregfile_128x64.v"]
 
-# scan
+# scan: each chain enters a partition at its scan_in pin, which the RTL ties low. The pin feeds
+# only the scan data inputs of the partition's scan flops, which scan_en = 0 deselects; the
+# partition's own comparison, with its scan_in ports free and scan_en held at 0, finds its outputs
+# equal to its RTL's, so the pin's value is not seen in functional mode and is held at the RTL's 0
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_port*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, lockup latches and chains are inserted after the floorplan and stitched after the first global placement"
+reason = "scan flops, lockup latches and chains are inserted after the floorplan and stitched after the first global placement; the partitions' scan_in pins, tied low in the RTL, feed only scan data inputs that scan_en = 0 deselects"
 
 # low mask bits
 [[allow]]
