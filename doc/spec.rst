@@ -132,6 +132,9 @@ core reset seen by the register domain  core to register  a flag cleared asynchr
 BIST request                            test to core      two flops
 BIST all done                           core to test      two flops, and the result fields are static once
                                                           done is set
+``test_mode``                           test to core      held static. It changes only as the TAP leaves
+                                                          Update, and a test starts its core cycles at
+                                                          least one TCK cycle later
 ======================================  ================  ==================================================
 
 

@@ -29,9 +29,10 @@ set clock_max_skew 25
 # the extracted routes with a small margin for sign-off's own extraction
 set hold_margin 0
 # setup repair on the extracted routes too, where the partitions' clock latency leaves the top's
-# input ports and memories little room
+# input ports and memories little room. Hold keeps 8 ps there: with 5, sign-off's own extraction
+# found one input port path into a partition 0.03 ps short at FF (run 08).
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 8
 
 # fill; each threshold's rows take fill of their own implant
 set filler_cells {}

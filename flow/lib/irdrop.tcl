@@ -47,8 +47,11 @@ close $file
 
 # Feed points: the level's supply sources (bumps at the top, the M5 supply pins of a partition),
 # also listed as the sign-off configuration's power sources. Sign-off takes points that lie on the
-# net's own wires, so each source gives one point on every strap of its net that crosses its pad,
-# at the middle of the crossing.
+# net's own wires, each a square as wide as the wire. A pad feeds the whole length of every strap
+# of its net that it covers, so each source gives a row of such squares along each strap under the
+# pad, abutting, from one end of the covered length to the other. A single point at the middle
+# reaches only the grid nodes within that square, and a pad centred between two vias of its strap
+# then feeds it from none.
 proc strap_points {net x y size} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -61,8 +64,23 @@ proc strap_points {net x y size} {
       set x1 [expr {min([$box xMax] / double($dbu), $x + $half)}]
       set y0 [expr {max([$box yMin] / double($dbu), $y - $half)}]
       set y1 [expr {min([$box yMax] / double($dbu), $y + $half)}]
-      if {$x0 < $x1 && $y0 < $y1} {
-        lappend points [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+      if {$x0 >= $x1 || $y0 >= $y1} continue
+      set width [expr {min([$box getDX], [$box getDY]) / double($dbu)}]
+      set vertical [expr {[$box getDY] > [$box getDX]}]
+      if {$vertical} {
+        lassign [list $y0 $y1 [expr {($x0 + $x1) / 2.0}]] start end across
+      } else {
+        lassign [list $x0 $x1 [expr {($y0 + $y1) / 2.0}]] start end across
+      }
+      set count [expr {max(1, int(ceil(($end - $start) / $width)))}]
+      set step [expr {$count > 1 ? ($end - $start - $width) / ($count - 1) : 0.0}]
+      for {set index 0} {$index < $count} {incr index} {
+        set along [expr {$count > 1 ? $start + $width / 2.0 + $index * $step : ($start + $end) / 2.0}]
+        if {$vertical} {
+          lappend points [list $across $along]
+        } else {
+          lappend points [list $along $across]
+        }
       }
     }
   }
