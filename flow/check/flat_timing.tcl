@@ -56,6 +56,14 @@ proc read_constraints {} {
     # partitions' scan data inputs carry shift data only, see above
     set_max_delay $::shift_period -to [get_pins [lmap name $::partitions { string cat $name /*/SI }]]
   }
+  if {$::mode eq "tap"} {
+    # test_mode changes only as the TAP leaves Update, and a test starts its core cycles at least
+    # one TCK cycle later (specification, crossings), so its paths into the core domain get one
+    # TCK cycle. The top's own constraints can't state it: with the partitions as views these
+    # paths end at pins that carry no check.
+    set_max_delay [get_property [get_clocks tck] period] -ignore_clock_latency -from [get_clocks tck] \
+      -through [get_pins u_test_mode_buf.u_buf/Y]
+  }
   # memories with a typical view only, see above
   set memories [get_lib_cells */fake*]
   set_timing_derate -cell_delay -early [expr {1.0 - $::typical_only_derate}] $memories

@@ -133,7 +133,7 @@ report_clock_latency -digits 1
 # Repair after the tree: setup at the slow corner and hold at both, every mode. The memories' inputs
 # need about 50 ps of hold, which the repair meets with delay cells near their pins.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

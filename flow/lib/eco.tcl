@@ -61,7 +61,7 @@ read_all_modes
 if {[info exists eco_setup_margin]} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
 }
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 
 # Only new and resized cells move
 foreach inst [$block getInsts] {

@@ -44,6 +44,16 @@ if {[info exists ::env(FAST_LIBS)]} {
 # flops have no scan twin
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 
+# Hold repair with the kit's delay cells
+# HB1 to HB4 give up to twice a buffer's delay for their area, so hold costs fewer and smaller
+# cells. They are thin cells too, and are freed only while hold is repaired.
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+proc repair_hold {margin} {
+  unset_dont_use $::hold_delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_delay_cells
+}
+
 # Wire parasitics of the kit
 proc load_wire_rc {} {
   source $::platform/setRC.tcl

@@ -150,11 +150,6 @@ foreach pair $crossings {
   # no hold across the crossing, see above
   set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }
-if {$mode eq "tap"} {
-  # test_mode changes only as the TAP leaves Update-IR or Update-DR, and a test starts its core
-  # cycles at least one TCK cycle after that, so its paths into the core domain get one TCK cycle
-  set_max_delay $tck_period -ignore_clock_latency -from [get_clocks tck] -through [get_pins u_test_mode_buf.u_buf/Y]
-}
 
 # Variation
 # 5% on every cell and net, early and late
