@@ -488,6 +488,15 @@ module ide_rx_tb;
   bit [7:0] rekey_new_slot [4];
   int rekey_stream [4];
 
+  // In burst mode the masks of one port are held and then returned back to back, oldest
+  // first. They leave on request, or at the latest when the last of them would come back
+  // 124 cycles after its acceptance.
+  localparam longint CX_HELD = 64'h7fff_ffff_ffff_ffff;
+  localparam int CX_BURST_LIMIT = 124;
+  int cx_burst_port = -1;
+  bit cx_release_held = 1'b0;
+  longint cx_bursts = 0;
+
   initial begin
     for (int p = 0; p < 4; p++) begin
       rekey_start_time[p] = 0;
@@ -499,6 +508,8 @@ module ide_rx_tb;
   always @(posedge clk_core) begin
     pending_mask_t entry;
     int pick;
+    int held;
+    longint oldest;
     bit [87:0] request;
     request = {cx_req_tag, cx_req_slot, cx_req_stream, cx_req_substream, cx_req_counter};
 
@@ -521,6 +532,9 @@ module ide_rx_tb;
       port = int'(cx_req_tag[7:6]);
       entry.accepted = cycle;
       entry.due = cycle + bench_rng.range(cx_latency_min, cx_latency_max);
+      if (port == cx_burst_port) begin
+        entry.due = CX_HELD;
+      end
       entry.tag = cx_req_tag;
       entry.mask = crypto_mask(cx_req_slot, cx_req_stream, cx_req_substream, cx_req_counter);
       pending_masks.push_back(entry);
@@ -547,6 +561,27 @@ module ide_rx_tb;
       cx_req_ready <= 1'b0;
       cx_low_run++;
     end
+
+    // held masks all fall due together
+    held = 0;
+    oldest = cycle;
+    foreach (pending_masks[i]) begin
+      if (pending_masks[i].due == CX_HELD) begin
+        held++;
+        if (pending_masks[i].accepted < oldest) begin
+          oldest = pending_masks[i].accepted;
+        end
+      end
+    end
+    if (held > 0 && (cx_release_held || cycle - oldest + held >= CX_BURST_LIMIT)) begin
+      foreach (pending_masks[i]) begin
+        if (pending_masks[i].due == CX_HELD) begin
+          pending_masks[i].due = cycle;
+        end
+      end
+      cx_bursts++;
+    end
+    cx_release_held = 1'b0;
 
     // one return per cycle, the earliest due first
     pick = -1;
@@ -1318,6 +1353,34 @@ module ide_rx_tb;
       end
     end
     wait_drained(4'hf);
+    check_events();
+
+    // Masks returned in bursts. The crypto cluster holds the masks of port 0 and returns them
+    // back to back near the end of its 128 cycles, and while a burst lasts the port's finished
+    // GHASH result waits. Groups of one TLP with three stored beats arrive exactly as fast as
+    // the GHASH takes them, so the blocks that pile up meanwhile stay, and the second burst of
+    // a round fills the 32-block hash queue past the point where credits stop. Each round
+    // starts from an idle port and moves the queue on by 120 blocks, so the four rounds fill
+    // it at different entries.
+    cx_ready_percent = 100;
+    for (int round = 0; round < 4; round++) begin
+      cx_burst_port = 0;
+      for (int i = 0; i < 40; i++) begin
+        void'(send_group(0, stream_of(0, i % 2), (i / 2) % 2, 1, 3));
+      end
+      wait_links_empty(4'h1);
+      cx_burst_port = -1;
+      cx_release_held = 1'b1;
+      while (pending_masks.size() > 0) begin
+        @(posedge clk_core);
+      end
+      repeat (40) @(posedge clk_core);
+    end
+    wait_drained(4'h1);
+    $display("port 0 took %0d mask bursts", cx_bursts);
+    if (cx_late_returns != 0) begin
+      fail("bench returned a mask later than 128 cycles");
+    end
     check_events();
   endtask
 
