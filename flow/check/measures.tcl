@@ -14,10 +14,11 @@ set utilization_band {50.0 58.0}
 set slvt_limit 35.0
 set hold_limit 10.0
 
-# Hold buffers are exactly the cells that hold repair inserted after the tree and on the global
-# routes. It names each one hold followed by a number, and later repairs may resize it but keep
-# the name.
-set hold_name {^hold[0-9]+$}
+# Hold buffers are exactly the cells that hold repair inserted after the tree and on the routes,
+# and the delay cells that the ECO stage puts at the ends it left short. The repair names each one
+# hold followed by a number, the ECO stage hold_end and a number, and later repairs may resize
+# them but keep the names.
+set hold_name {^hold(_end)?[0-9]+$}
 set slvt_master {_ASAP7_75t_SL$}
 
 set passed 0

@@ -33,6 +33,10 @@ set hold_margin 0
 # found one input port path into a partition 0.03 ps short at FF (run 08).
 set eco_setup_margin 5
 set eco_hold_margin 8
+# ends that the hold repair leaves under the margin get a delay cell each, where setup has room
+set eco_hold_floor 8
+set eco_end_cell HB2xp67_ASAP7_75t_R
+set eco_end_setup_room 60
 
 # fill; each threshold's rows take fill of their own implant
 set filler_cells {}
