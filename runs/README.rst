@@ -24,6 +24,7 @@ Run  Level      Stage         WNS (ps)  TNS (ps)  Hold (ps)          Overflow  D
 07   top        routed (ECO)  0.0       0         +18.2 SS, +5.8 FF  0         0    35,782        5,452
 08   partition  sign-off      +46.2     0         +7.5 FF            0         0    83,406        14,108
 08   top        sign-off      0.0       0         -0.03 FF           0         ..   ..            ..
+09   top        sign-off      0.0       0         +23.1 SS, +4.9 FF  0         0    35,019        5,460
 ===  =========  ============  ========  ========  =================  ========  ===  ============  ============
 
 Records
@@ -38,6 +39,7 @@ Records
 * ``07-eco-layouts.rst``: both levels to GDS with the ECO stage, and the project's own checks.
 * ``08-signoff.rst``: whole sign-off runs of both levels on the layouts of run 07, and the netlist
   simulations.
+* ``09-top-signoff.rst``: the top's first whole sign-off run, on a layout with more hold margin.
 
 ``ide_rx_port_layout.png`` and ``ide_rx_layout.png`` are the routed partition
 and top of run 07, drawn by ``flow/lib/picture.tcl`` and scaled with
