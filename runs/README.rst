@@ -25,6 +25,8 @@ Run  Level      Stage         WNS (ps)  TNS (ps)  Hold (ps)          Overflow  D
 08   partition  sign-off      +46.2     0         +7.5 FF            0         0    83,406        14,108
 08   top        sign-off      0.0       0         -0.03 FF           0         ..   ..            ..
 09   top        sign-off      0.0       0         +23.1 SS, +4.9 FF  0         0    35,019        5,460
+10   partition  sign-off      +40.3     0         +31.1 SS, +8.7 FF  0         0    82,260        13,888
+10   top        routed (ECO)  0.0       0         +27.0 SS, +0.9 FF  0         0    32,803        5,112
 ===  =========  ============  ========  ========  =================  ========  ===  ============  ============
 
 Records
@@ -40,8 +42,10 @@ Records
 * ``08-signoff.rst``: whole sign-off runs of both levels on the layouts of run 07, and the netlist
   simulations.
 * ``09-top-signoff.rst``: the top's first whole sign-off run, on a layout with more hold margin.
+* ``10-delay-cells.rst``: both levels with hold repaired by delay cells, the partition's whole
+  sign-off run, and flat timing.
 
 ``ide_rx_port_layout.png`` and ``ide_rx_layout.png`` are the routed partition
-and top of run 07, drawn by ``flow/lib/picture.tcl`` and scaled with
+and top of run 10, drawn by ``flow/lib/picture.tcl`` and scaled with
 ImageMagick (``convert -resize 640x -colors 48 -strip``, 1280 pixels wide for
 the top).

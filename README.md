@@ -9,9 +9,9 @@ logs it. The block is four hardened `ide_rx_port` partitions and a top with the
 key table, mask arbiter, event log, register port, memory BIST and an IEEE
 1149.1 TAP, with 21 SRAM macros and 32 scan chains.
 
-![Routed top: four partitions and the mid-strip (run 07)](runs/ide_rx_layout.png)
+![Routed top: four partitions and the mid-strip (run 10)](runs/ide_rx_layout.png)
 
-![Routed port partition (run 07)](runs/ide_rx_port_layout.png)
+![Routed port partition (run 10)](runs/ide_rx_port_layout.png)
 
 The design is **not signed off**. Both levels are routed to GDS and have been
 through the sign-off command (runs 06 and 08; the top's run ended before its
@@ -24,22 +24,22 @@ DRC and mutants); the misses are listed in `signoff/pending` and below. The RTL 
 |---|---|---|---|
 | Line rate, lowest port | at least 8.0 bytes per cycle | 8.000 | bench run workload, sign-off bench of both levels |
 | Bench runs | all pass | 12 of 12 at the top and through the partition | `make bench`, sign-off bench |
-| Coverage | 90% of lines and branches | top 98.1% / 97.1%, partition 97.6% / 96.5% | sign-off coverage |
-| Mutants caught | at least 85% (control 70%) | top 28 of 30, partition 24 of 30 (pending) | sign-off mutants |
-| Setup at SS, routed | WNS >= 0 | partition +44.7 ps, top 0.0 ps (flow's extraction) | run 07 |
-| Hold at SS and FF, routed | >= 0 | partition +29.9 / +9.9 ps, top +18.2 / +5.8 ps | run 07 |
-| Flat timing, both levels linked | setup and hold in every mode | hold met; setup -43.2 ps SS at top input ports, -984 ps in tap mode (pending) | run 07, `make flat-timing` |
-| Clock skew across the hierarchy | 100 ps | 145.0 ps SS, 99.0 ps FF (pending); 36.0 ps inside the partition | run 07, `make flat-timing` |
-| Utilization, partition | 54% | 54% at the floorplan, 60.2% routed (pending) | run 07, `make targets` |
-| SLVT share | at most 35% of cells | 3.5% partition, 7.2% top | run 07, `make measures` |
-| Hold-buffer area | under 10% of cell area | 6.21% partition, 12.7% top (pending) | run 07, `make measures` |
-| Static drop at the workload's power | 0.3% partition, 2.1% top | 0.16% partition; top VDD passes, VSS 3.32% (pending) | sign-off ir, run 08 |
+| Coverage | 90% of lines and branches | top 98.6% / 98.2%, partition 98.3% / 98.1% | sign-off coverage (`--only`, bench of this landing) |
+| Mutants caught | at least 85% (control 70%) | top 28 of 30, partition 25 of 30 (pending) | sign-off mutants (`--only`, bench of this landing) |
+| Setup at SS, routed | WNS >= 0 | partition +40.3 ps, top 0.0 ps | sign-off slack, runs 09 and 10 |
+| Hold at SS and FF, routed | >= 0 | partition +31.1 / +8.7 ps, top +27.0 / +3.5 ps | sign-off slack, run 10 |
+| Flat timing, both levels linked | setup and hold in every mode | setup -50.8 ps SS at a top input port, -336.7 ps in tap mode on bist_mode; hold -7.9 ps FF at top output ports (pending) | run 10, `make flat-timing` |
+| Clock skew across the hierarchy | 100 ps | 137.3 ps SS, 99.2 ps FF (pending); 37.5 ps inside the partition | run 10, `make flat-timing` |
+| Utilization, partition | 54% | 54% at the floorplan, 59.5% routed (pending) | run 10, `make targets` |
+| SLVT share | at most 35% of cells | 3.2% partition, 10.6% top | run 10, `make measures` |
+| Hold-buffer area | under 10% of cell area | 4.67% partition, 7.92% top | run 10, `make measures` |
+| Static drop at the workload's power | 0.3% partition, 2.1% top | 0.16% partition, 1.27% top | sign-off ir, runs 09 and 10 |
 | Scan | 32 chains within 2% | 2,813 to 2,815 flops (0.07%), all shift | `make targets`, `make scan-shift` |
-| Scan wire | under 4% of routed signal wire | 3.62% partition, 3.21% top | run 07, `make scan-wire` |
+| Scan wire | under 4% of routed signal wire | 3.50% partition, 3.24% top | run 10, `make scan-wire` |
 | BIST | every macro, faulty model caught within 50,000 cycles | RTL: 21 of 21 at 13,360 cycles; routed netlists: done within 4,400 cycles, six faulty macros flagged | `make bist-faulty`, `make bist-netlist-faulty` |
 | Reset | no control output unknown | passes with TCK stopped and running | `make reset-x` |
-| Equivalence | routed netlist equal to RTL | partition proved; top equal but for the partitions' scan-in pins (pending, `tool:`) | sign-off equiv, rtl, run 08 |
-| Outline | | partition 201.1 x 142.8 um, top 919.5 x 148.2 um | run 07 |
+| Equivalence | routed netlist equal to RTL | both levels proved | sign-off equiv, rtl, runs 09 and 10 |
+| Outline | | partition 201.1 x 142.8 um, top 919.5 x 148.2 um | run 10 |
 
 ## Sign-off status
 
