@@ -139,7 +139,7 @@ and the flow runs named. A row that says "passes" passed in the bench of
      - Scan wire is defined, chains are ordered from placement, and the
        ratio is measured at the first global route.
      - ``make scan-wire`` on both routed levels, and ``scan-wire-bad``
-     - passes: 3.62% in the partition and 3.21% at the top (run 07), with
+     - passes: 3.50% in the partition and 3.24% at the top (run 10), with
        chains ordered as serpentines of strips sized to the flop density
    * - R12
      - A 2 KB group of header-only TLPs is 340 beats and 170 descriptors, so
@@ -156,9 +156,9 @@ and the flow runs named. A row that says "passes" passed in the bench of
        stand beside the macro pins.
      - memory clock offsets and hold-buffer area of each routed level
        (``make measures``)
-     - partition: +14 to +20 ps, hold buffers 6.21%. Top: the log memory +27
-       ps, the key table's register files +64 to +79 ps, hold buffers 12.7%,
-       over the 10% target (run 07, open)
+     - partition: +14 to +22 ps, hold cells 4.67%. Top: the log memory +32
+       ps, the key table's register files +49 to +66 ps (open), hold cells
+       7.92% with hold repaired by delay cells (run 10)
    * - R14
      - With the exit lockup latch inside the partition, the 520 um leg to
        ``scan_out`` had about 30 ps of slack before skew.
@@ -167,8 +167,10 @@ and the flow runs named. A row that says "passes" passed in the bench of
        ``scan_out``.
      - shift-mode timing at both corners on the routed top, flat timing in
        shift mode, ``make scan-shift`` through all 32 chains
-     - passes: shift setup +83.6 ps SS and hold +5.8 ps FF at the top, flat
-       shift mode met at SS and FF, all chains shift (runs 07 and 08)
+     - passes: shift setup +92.2 ps SS at the top and +137.1 ps flat, all
+       chains shift (run 10); the top's hold at FF is +0.9 ps by the flow's
+       extraction, and flat hold misses by 7.9 ps at FF only at the
+       cx_req_counter output ports, on no scan path
    * - C1
      - Only the first counter of a group is authenticated, so a replayed
        group with a fresh second counter passes.

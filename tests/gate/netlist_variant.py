@@ -40,14 +40,15 @@ def instances(text):
 
 
 def scan_successors(text):
-    """Scan path steps: the net into each scan flop, lockup latch, buffer and inverter, and the net out."""
+    """Scan path steps: the net into each scan flop, lockup latch, buffer, delay cell and inverter
+    (clock inverters too, which repair may put on a scan path), and the net out."""
     steps = {}
     for _, cell, name, pins in instances(text):
         if cell.startswith("SDFH"):
             step = (pins.get("SI"), pins.get("QN"))
         elif cell.startswith("DLL") and "scan_lockup" in name:
             step = (pins.get("D"), pins.get("Q"))
-        elif cell.startswith(("BUF", "INV")):
+        elif cell.startswith(("BUF", "CKINV", "HB", "INV")):
             step = (pins.get("A"), pins.get("Y"))
         else:
             continue
@@ -56,8 +57,8 @@ def scan_successors(text):
 
 
 def trace(text, start, depth):
-    """The scan flop that is depth flops down the chain from the net start, through buffers and the
-    inverter pairs that repair puts on long nets."""
+    """The scan flop that is depth flops down the chain from the net start, through buffers, the
+    delay cells of hold repair and the inverter pairs that repair puts on long nets."""
     steps = scan_successors(text)
     net = start
     count = 0
