@@ -76,3 +76,39 @@ gatesim, bench, coverage     24 of 24, 15 of 15, 97.6% / 96.5%
 The bench of commit 64d2899 returns one port's masks in bursts and fills its
 hash queue past the credit stop: 25 of 30 partition mutants caught (control 19
 of 20) and coverage 98.3% / 98.1% in ``--only`` runs; the top stays at 28 of 30.
+
+Top: whole sign-off run (SIGNOFF FAIL on electrical)
+====================================================
+
+``signoff run signoff/ide_rx.toml --record -j 12`` in the same copy, moved to
+commit 51c0e4e (whose flow files match those that made this layout), after the
+partition's run (62 minutes). 27 checks pass; electrical fails; levels is open
+because the partition's run says OPEN.
+
+===========================  ====================================================
+Check                        Result
+===========================  ====================================================
+electrical                   26 of 31: 4 pins over the 320 ps slew limit at SS in
+                             every mode, worst load_slew9902/A at 337 ps, on long
+                             top-level nets that the flow's extraction reads
+                             within the limit (pending)
+levels                       open: the partition's run says OPEN
+slack                        105 of 105: setup 0.0 ps SS (+163 in shift); hold
+                             +26.9 ps SS, +14.5 TT, +3.5 FF
+exceptions                   3 of 3 (the tap-mode bound is gone from the top's
+                             constraints)
+drc                          0 violations in 276 sampled windows
+ir                           1.70% at 229 mW, the partitions' own power counted
+mutants, coverage            28 of 30 (control 20 of 20); 98.6% / 98.2% on the
+                             bench of commit 64d2899
+clocks                       55 of 55; latency 617 ps SS, the top's own register
+                             skew 141.6 ps (99.5 ps in run 09)
+gatesim, bench               24 of 24, 17 of 17 (42 s of bench)
+equiv, rtl, lvs, routing     pass
+===========================  ====================================================
+
+A trial with 10% of slew margin in the top's ECO stage left the same four pins
+over (``--only slack,electrical``: worst 341 ps) and cost the flow's setup 2.2
+ps, so it was not kept. The own checks (``make scan-shift bist-netlist
+bist-netlist-faulty scan-shift-bad``) pass on the netlists of this run, the bad
+cases failing exactly the broken chains (5, 13, 21, 29 cut; 3, 20 swapped).

@@ -27,6 +27,7 @@ Run  Level      Stage         WNS (ps)  TNS (ps)  Hold (ps)          Overflow  D
 09   top        sign-off      0.0       0         +23.1 SS, +4.9 FF  0         0    35,019        5,460
 10   partition  sign-off      +40.3     0         +31.1 SS, +8.7 FF  0         0    82,260        13,888
 10   top        routed (ECO)  0.0       0         +27.0 SS, +0.9 FF  0         0    32,803        5,112
+10   top        sign-off      0.0       0         +26.9 SS, +3.5 FF  0         0    32,803        5,112
 ===  =========  ============  ========  ========  =================  ========  ===  ============  ============
 
 Records
@@ -42,8 +43,8 @@ Records
 * ``08-signoff.rst``: whole sign-off runs of both levels on the layouts of run 07, and the netlist
   simulations.
 * ``09-top-signoff.rst``: the top's first whole sign-off run, on a layout with more hold margin.
-* ``10-delay-cells.rst``: both levels with hold repaired by delay cells, the partition's whole
-  sign-off run, and flat timing.
+* ``10-delay-cells.rst``: both levels with hold repaired by delay cells, the whole sign-off runs
+  of the partition and the top, and flat timing.
 
 ``ide_rx_port_layout.png`` and ``ide_rx_layout.png`` are the routed partition
 and top of run 10, drawn by ``flow/lib/picture.tcl`` and scaled with

@@ -1,29 +1,29 @@
 name,figure,value
 ide_rx,bench_port_bytes_per_cycle,8
-ide_rx,cell_area_um2,5460.06
+ide_rx,cell_area_um2,5111.53
 ide_rx,core_area_um2,135147
 ide_rx,die_area_um2,136299
 ide_rx,excepted_endpoints,44770
-ide_rx,exceptions,14
-ide_rx,hold_slack_ns,0.004864
+ide_rx,exceptions,13
+ide_rx,hold_slack_ns,0.003473
 ide_rx,max_delays_ns,26
 ide_rx,period_ns,1
-ide_rx,power_mw,48.3855
+ide_rx,power_mw,229.288
 ide_rx,setup_slack_ns,0
 ide_rx,synth_cells,17418
-ide_rx,timed_endpoints,83482
-ide_rx,wire_length_um,662132
+ide_rx,timed_endpoints,83478
+ide_rx,wire_length_um,657321
 ide_rx_port,bench_port_bytes_per_cycle,8
-ide_rx_port,cell_area_um2,14107.9
+ide_rx_port,cell_area_um2,13888.2
 ide_rx_port,core_area_um2,28352.3
 ide_rx_port,die_area_um2,28722.5
 ide_rx_port,excepted_endpoints,62310
 ide_rx_port,exceptions,5
-ide_rx_port,hold_slack_ns,0.007471
+ide_rx_port,hold_slack_ns,0.008688
 ide_rx_port,max_delays_ns,5
 ide_rx_port,period_ns,1
-ide_rx_port,power_mw,45.8342
-ide_rx_port,setup_slack_ns,0.046217
+ide_rx_port,power_mw,45.5433
+ide_rx_port,setup_slack_ns,0.040325
 ide_rx_port,synth_cells,63223
 ide_rx_port,timed_endpoints,169938
-ide_rx_port,wire_length_um,548894
+ide_rx_port,wire_length_um,542680

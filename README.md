@@ -14,9 +14,10 @@ key table, mask arbiter, event log, register port, memory BIST and an IEEE
 ![Routed port partition (run 10)](runs/ide_rx_port_layout.png)
 
 The design is **not signed off**. Both levels are routed to GDS and have been
-through the sign-off command (runs 06 and 08; the top's run ended before its
-DRC and mutants); the misses are listed in `signoff/pending` and below. The RTL is frozen at commit 4e0964f
-(see *RTL freeze* in the specification).
+through whole runs of the sign-off command on the layouts of run 10: the
+partition is SIGNOFF OPEN (mutants), and the top failed on four pins' slew,
+since listed. Every miss is in `signoff/pending` and below. The RTL is frozen
+at commit 4e0964f (see *RTL freeze* in the specification).
 
 ## Targets and results
 
@@ -26,14 +27,14 @@ DRC and mutants); the misses are listed in `signoff/pending` and below. The RTL 
 | Bench runs | all pass | 12 of 12 at the top and through the partition | `make bench`, sign-off bench |
 | Coverage | 90% of lines and branches | top 98.6% / 98.2%, partition 98.3% / 98.1% | sign-off coverage (`--only`, bench of this landing) |
 | Mutants caught | at least 85% (control 70%) | top 28 of 30, partition 25 of 30 (pending) | sign-off mutants (`--only`, bench of this landing) |
-| Setup at SS, routed | WNS >= 0 | partition +40.3 ps, top 0.0 ps | sign-off slack, runs 09 and 10 |
-| Hold at SS and FF, routed | >= 0 | partition +31.1 / +8.7 ps, top +27.0 / +3.5 ps | sign-off slack, run 10 |
+| Setup at SS, routed | WNS >= 0 | partition +40.3 ps, top 0.0 ps | sign-off slack, run 10 |
+| Hold at SS and FF, routed | >= 0 | partition +31.1 / +8.7 ps, top +26.9 / +3.5 ps | sign-off slack, run 10 |
 | Flat timing, both levels linked | setup and hold in every mode | setup -50.8 ps SS at a top input port, -336.7 ps in tap mode on bist_mode; hold -7.9 ps FF at top output ports (pending) | run 10, `make flat-timing` |
 | Clock skew across the hierarchy | 100 ps | 137.3 ps SS, 99.2 ps FF (pending); 37.5 ps inside the partition | run 10, `make flat-timing` |
 | Utilization, partition | 54% | 54% at the floorplan, 59.5% routed (pending) | run 10, `make targets` |
 | SLVT share | at most 35% of cells | 3.2% partition, 10.6% top | run 10, `make measures` |
 | Hold-buffer area | under 10% of cell area | 4.67% partition, 7.92% top | run 10, `make measures` |
-| Static drop at the workload's power | 0.3% partition, 2.1% top | 0.16% partition, 1.27% top | sign-off ir, runs 09 and 10 |
+| Static drop at the workload's power | 0.3% partition, 2.1% top | 0.16% partition, 1.70% top (at 229 mW with the partitions' power) | sign-off ir, run 10 |
 | Scan | 32 chains within 2% | 2,813 to 2,815 flops (0.07%), all shift | `make targets`, `make scan-shift` |
 | Scan wire | under 4% of routed signal wire | 3.50% partition, 3.24% top | run 10, `make scan-wire` |
 | BIST | every macro, faulty model caught within 50,000 cycles | RTL: 21 of 21 at 13,360 cycles; routed netlists: done within 4,400 cycles, six faulty macros flagged | `make bist-faulty`, `make bist-netlist-faulty` |
@@ -44,29 +45,28 @@ DRC and mutants); the misses are listed in `signoff/pending` and below. The RTL 
 ## Sign-off status
 
 The machine's `signoff` command is the project's sign-off; only SIGNOFF PASS
-is signed off. On the layouts of run 07 (run 08):
+is signed off. Whole runs on the layouts of run 10 (`runs/10-delay-cells.rst`):
 
-- Partition: SIGNOFF OPEN. Every check passes but mutants, 24 of 30 caught
-  against 26 needed, which stands in `signoff/pending`.
-- Top: its whole run was stopped before its DRC deck and mutants had ended
-  (run 08). The items that failed or stay open are listed in
-  `signoff/pending` with their figures: one hold path 0.03 ps short at FF,
-  3.32% static drop on VSS against 2.1%, and the equivalence and RTL
-  comparisons of the partitions' 32 scan-in pins. The latter two are rows whose
-  reason starts with `tool:`: the command's `[[inserted]]` list takes only the
-  top's own ports, so scan stitched into a hardened block's pins can't be
-  listed, and the project's own scan shift simulation of both netlists
-  (`make scan-shift`) checks those pins through every chain in its place.
-  Structure and crossings, which failed in that run for want of entries, pass
-  with the entries now listed (`--only` runs).
+- Partition: SIGNOFF OPEN. 26 checks pass; mutants is open at 24 of 30 with
+  the bench of that run (26 needed), 25 of 30 with the bench of this landing.
+  The five left change no pin under legal stimulus (see `signoff/pending`).
+- Top: SIGNOFF FAIL on electrical, four pins up to 17 ps over the 320 ps slew
+  limit at SS on long top-level nets, now listed in `signoff/pending`; levels
+  stays open while the partition is open. The other 27 checks pass, among
+  them slack (setup 0.0 ps SS, hold +3.5 ps FF), DRC (0 in 276 windows), IR
+  (1.70%), equivalence with the partitions' scan-in pins held at the RTL's 0,
+  mutants 28 of 30 and coverage.
+- The first whole top run (run 09) failed on a tap-mode bound that matched no
+  path at the top alone (moved to the flat timing script) and on levels, run
+  from a copy without the partition's report.
 
 The project's own checks cover what the command does not measure across the
 levels, and each is seen to fail on a bad input (`make signoff` runs both):
 floorplan and scan targets, scan wire, flat timing and skew, utilization, SLVT
 share and hold-buffer area, scan shift, BIST through the TAP on the routed
 netlists, and the four-state reset simulation. Their misses (utilization,
-top hold-buffer area, flat skew and flat setup) are the rows of
-`signoff/pending` without a colon.
+flat skew, flat setup and flat hold) are the rows of `signoff/pending`
+without a colon.
 
 ## Using it
 
