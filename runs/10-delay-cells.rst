@@ -89,9 +89,10 @@ because the partition's run says OPEN.
 Check                        Result
 ===========================  ====================================================
 electrical                   26 of 31: 4 pins over the 320 ps slew limit at SS in
-                             every mode, worst load_slew9902/A at 337 ps, on long
-                             top-level nets that the flow's extraction reads
-                             within the limit (pending)
+                             every mode, worst load_slew9902/A at 337 ps (pending).
+                             The ECO stage rerouted their nets after its slew
+                             repair, with detours near the south edge: net16424
+                             joins two buffers 52 um apart with 225 um of wire
 levels                       open: the partition's run says OPEN
 slack                        105 of 105: setup 0.0 ps SS (+163 in shift); hold
                              +26.9 ps SS, +14.5 TT, +3.5 FF
@@ -109,6 +110,7 @@ equiv, rtl, lvs, routing     pass
 
 A trial with 10% of slew margin in the top's ECO stage left the same four pins
 over (``--only slack,electrical``: worst 341 ps) and cost the flow's setup 2.2
-ps, so it was not kept. The own checks (``make scan-shift bist-netlist
+ps, so it was not kept: the repair runs before the reroute that makes the
+detours, and a repair after it is the next step. The own checks (``make scan-shift bist-netlist
 bist-netlist-faulty scan-shift-bad``) pass on the netlists of this run, the bad
 cases failing exactly the broken chains (5, 13, 21, 29 cut; 3, 20 swapped).

@@ -51,7 +51,8 @@ is signed off. Whole runs on the layouts of run 10 (`runs/10-delay-cells.rst`):
   the bench of that run (26 needed), 25 of 30 with the bench of this landing.
   The five left change no pin under legal stimulus (see `signoff/pending`).
 - Top: SIGNOFF FAIL on electrical, four pins up to 17 ps over the 320 ps slew
-  limit at SS on long top-level nets, now listed in `signoff/pending`; levels
+  limit at SS on nets that the ECO stage rerouted with detours after its slew
+  repair, now listed in `signoff/pending`; levels
   stays open while the partition is open. The other 27 checks pass, among
   them slack (setup 0.0 ps SS, hold +3.5 ps FF), DRC (0 in 276 windows), IR
   (1.70%), equivalence with the partitions' scan-in pins held at the RTL's 0,
