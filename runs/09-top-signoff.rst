@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Run 09: the top's first whole sign-off run
-=========================================
+==========================================
 
 The top laid out again from commit 23efc26 with three changes from run 08:
 8 ps of hold margin in the ECO stage (5 before), a tap-mode bound of one TCK

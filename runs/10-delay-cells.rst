@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 Run 10: hold repair with delay cells, both levels again
-=====================================================
+=======================================================
 
 Both levels laid out again (``make gds handoff final THREADS=8``) with hold
 repair free to use the kit's HB1 to HB4 delay cells, which give up to twice a
