@@ -1,6 +1,11 @@
 // Self-checking top-level testbench of ide_rx
 `timescale 1ns/1ps
 
+// failures of the port checks, which the bench's verdict counts
+package port_check_pkg;
+  int failures = 0;
+endpackage
+
 module ide_rx_tb;
   import ide_rx_ref_pkg::*;
 
@@ -136,6 +141,11 @@ module ide_rx_tb;
     trace_crypto = $test$plusargs("trace_crypto");
   end
 
+  // As a tester does for a scan capture, the bench can hold the core clock low and then give it
+  // single pulses
+  bit core_clock_held = 1'b0;
+  int core_clock_pulses = 0;
+
   // Phases differ per seed, because the three clocks are asynchronous
   initial begin
     real phase;
@@ -144,7 +154,14 @@ module ide_rx_tb;
     #(phase);
     forever begin
       #(core_period_ns / 2.0);
-      clk_core = ~clk_core;
+      if (clk_core) begin
+        clk_core = 1'b0;
+      end else if (!core_clock_held) begin
+        clk_core = 1'b1;
+      end else if (core_clock_pulses > 0) begin
+        core_clock_pulses--;
+        clk_core = 1'b1;
+      end
     end
   end
 
@@ -235,6 +252,9 @@ module ide_rx_tb;
   longint reset_rise_cycle;
   int initial_credit_count [4];
 
+  // a port whose count is not negative sends only that many more beats
+  int link_stop_beats [4];
+
   initial begin
     for (int p = 0; p < 4; p++) begin
       rx_valid[p] = 1'b0;
@@ -258,6 +278,7 @@ module ide_rx_tb;
       active_fall_cycle[p] = 0;
       active_rise_cycle[p] = 0;
       initial_credit_count[p] = 0;
+      link_stop_beats[p] = -1;
     end
     window_start_cycle = -1;
     window_end_cycle = -1;
@@ -333,6 +354,9 @@ module ide_rx_tb;
           if (link_gap_percent[p] > 0 && bench_rng.chance(link_gap_percent[p])) begin
             ready = 1'b0;
           end
+          if (link_stop_beats[p] == 0) begin
+            ready = 1'b0;
+          end
         end
         if (ready && credits[p] > 0) begin
           beat = model.ports[p].link_queue.pop_front();
@@ -355,6 +379,9 @@ module ide_rx_tb;
             link_in_group[p] = 1'b0;
           end
           credits[p]--;
+          if (link_stop_beats[p] > 0) begin
+            link_stop_beats[p]--;
+          end
           rx_valid[p] <= 1'b1;
           rx_sop[p] <= beat.sop;
           rx_eop[p] <= beat.eop;
@@ -397,10 +424,16 @@ module ide_rx_tb;
   longint out_beats [4];
   bit optional_group [int];
 
+  // While a port's output is recorded, its beats are kept for a later comparison instead of
+  // being checked one by one
+  bit out_record [4];
+  bit [65:0] recorded_beats [4][$];
+
   initial begin
     for (int p = 0; p < 4; p++) begin
       sw_ready_percent[p] = 100;
       sw_hold_low[p] = 1'b0;
+      out_record[p] = 1'b0;
       prev_stalled[p] = 1'b0;
       out_beats[p] = 0;
     end
@@ -421,7 +454,9 @@ module ide_rx_tb;
       prev_stalled[p] = core_settled && (sw_valid[p] === 1'b1) && !sw_ready[p];
       prev_beat[p] = {sw_sop[p], sw_eop[p], sw_data[p]};
 
-      if (model != null && core_settled && sw_valid[p] === 1'b1 && sw_ready[p]) begin
+      if (out_record[p] && core_settled && sw_valid[p] === 1'b1 && sw_ready[p]) begin
+        recorded_beats[p].push_back({sw_sop[p], sw_eop[p], sw_data[p]});
+      end else if (model != null && core_settled && sw_valid[p] === 1'b1 && sw_ready[p]) begin
         out_beats[p]++;
         done = 1'b0;
         while (!done) begin
@@ -968,6 +1003,25 @@ module ide_rx_tb;
     trst_n = 1'b0;
     #10.5;
     trst_n = 1'b1;
+  endtask
+
+  task automatic set_test_mode(input bit value);
+    bit [255:0] unused;
+    bit [3:0] captured;
+    tap_ir(IR_TEST_MODE, captured);
+    tap_dr(1, 256'(value), unused);
+  endtask
+
+  // test_mode reaches core logic, so a test holds the core clock while test_mode changes and starts
+  // its core cycles at least one TCK cycle later
+  task automatic hold_core_clock();
+    core_clock_held = 1'b1;
+    #(core_period_ns);
+  endtask
+
+  task automatic resume_core_clock();
+    repeat (2) @(posedge tck);
+    core_clock_held = 1'b0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -1857,51 +1911,10 @@ module ide_rx_tb;
     check_events();
   endtask
 
-  // R7 and C5: BIST entered with traffic present, result through the TAP
-  task automatic run_bist();
-    bit [255:0] tap_in;
-    bit [255:0] tap_out;
-    bit [3:0] captured;
-    bit [31:0] status;
-    longint start;
+  // Ports drop rx_active, then complete groups leave and the incomplete one is discarded
+  task automatic bist_entry(input longint start);
     longint drain_start;
-    int polls;
-    bit faulty;
-    bit injected;
-    bit read_fault;
     int abandoned;
-    injected = $test$plusargs("macro_fault");
-    read_fault = $test$plusargs("read_fault");
-    faulty = $test$plusargs("bist_faulty") || injected || read_fault;
-
-    // the faulty models corrupt traffic, so they see BIST alone
-    if (!faulty) begin
-      setup_ports(2, 2);
-    end
-    set_sw_ready(90);
-    tap_reset_by_tms();
-    tap_ir(IR_BIST, captured);
-
-    // Request BIST while sparse traffic is still arriving, so groups are cut at entry.
-    // With bist_dense, minimum groups arrive back to back when the request lands.
-    set_link_gaps(80);
-    if ($test$plusargs("bist_dense")) begin
-      set_link_gaps(0);
-    end
-    for (int p = 0; p < 4 && !faulty; p++) begin
-      if ($test$plusargs("bist_dense")) begin
-        send_minimum_groups(p, 900);
-      end else begin
-        send_random_groups(p, 45, 4, 12);
-      end
-    end
-    start = cycle;
-    tap_in = '0;
-    tap_in[0] = 1'b1;
-    tap_dr(BIST_DR_LENGTH, tap_in, tap_out);
-    set_link_gaps(0);
-
-    // ports drop rx_active, then complete groups leave and the incomplete one is discarded
     for (int p = 0; p < 4; p++) begin
       while (link_was_active[p]) begin
         @(posedge clk_core);
@@ -1953,6 +1966,51 @@ module ide_rx_tb;
         end
       end
     end
+  endtask
+
+  // R7 and C5: BIST entered with traffic present, result through the TAP
+  task automatic run_bist();
+    bit [255:0] tap_in;
+    bit [255:0] tap_out;
+    bit [3:0] captured;
+    bit [31:0] status;
+    longint start;
+    int polls;
+    bit faulty;
+    bit injected;
+    bit read_fault;
+    injected = $test$plusargs("macro_fault");
+    read_fault = $test$plusargs("read_fault");
+    faulty = $test$plusargs("bist_faulty") || injected || read_fault;
+
+    // the faulty models corrupt traffic, so they see BIST alone
+    if (!faulty) begin
+      setup_ports(2, 2);
+    end
+    set_sw_ready(90);
+    tap_reset_by_tms();
+    tap_ir(IR_BIST, captured);
+
+    // Request BIST while sparse traffic is still arriving, so groups are cut at entry.
+    // With bist_dense, minimum groups arrive back to back when the request lands.
+    set_link_gaps(80);
+    if ($test$plusargs("bist_dense")) begin
+      set_link_gaps(0);
+    end
+    for (int p = 0; p < 4 && !faulty; p++) begin
+      if ($test$plusargs("bist_dense")) begin
+        send_minimum_groups(p, 900);
+      end else begin
+        send_random_groups(p, 45, 4, 12);
+      end
+    end
+    start = cycle;
+    tap_in = '0;
+    tap_in[0] = 1'b1;
+    tap_dr(BIST_DR_LENGTH, tap_in, tap_out);
+    set_link_gaps(0);
+
+    bist_entry(start);
 
     // Poll the result from 9,000 cycles after the request. The request is cleared at once,
     // since only a core reset leaves BIST.
@@ -2032,6 +2090,118 @@ module ide_rx_tb;
     reload_ports();
     for (int p = 0; p < 4; p++) begin
       send_random_groups(p, 12, 3, 8);
+    end
+    wait_drained(4'hf);
+    check_events();
+    if (!$test$plusargs("bist_dense")) begin
+      run_bist_restart();
+    end
+  endtask
+
+  // BIST requested while each port's parser holds part of a TLP. Each port sends a whole group
+  // and stops at a different beat of the next one: after its header, after its counter, inside
+  // its second TLP, and before its last MAC beat. The whole groups must leave and the partial
+  // ones must not. The request then stays set through a core reset of the minimum length in
+  // the middle of the run, so BIST starts again in the first cycles after the reset. TAP and
+  // register resets of that run must leave it to finish, with rx_active low throughout and
+  // every macro passing, and all three resets together then leave BIST.
+  task automatic run_bist_restart();
+    bit [255:0] tap_in;
+    bit [255:0] tap_out;
+    bit [3:0] captured;
+    int stop_after [4] = '{8, 9, 16, 20};
+    longint start;
+    longint held_from;
+    int polls;
+    set_link_gaps(0);
+    set_sw_ready(100);
+    for (int p = 0; p < 4; p++) begin
+      void'(send_group(p, stream_of(p, 0), 0, 1, 3));
+      void'(send_group(p, stream_of(p, 1), 1, 2, 4));
+      link_stop_beats[p] = stop_after[p];
+    end
+    start = cycle;
+    for (int p = 0; p < 4; p++) begin
+      while (link_stop_beats[p] != 0 && cycle - start < 2000) begin
+        @(posedge clk_core);
+      end
+    end
+    repeat (20) @(posedge clk_core);
+    start = cycle;
+    tap_in = '0;
+    tap_in[0] = 1'b1;
+    tap_dr(BIST_DR_LENGTH, tap_in, tap_out);
+    bist_entry(start);
+    for (int p = 0; p < 4; p++) begin
+      if (!partial_group_dropped[p]) begin
+        fail($sformatf("port %0d held no partial group at BIST entry", p));
+      end
+      link_stop_beats[p] = -1;
+    end
+
+    repeat (bench_rng.range(300, 2000)) @(posedge clk_core);
+    held_from = cycle;
+    core_reset(8);
+    start = cycle;
+    wait_core_ready();
+    reg_expect(ADDR_STATUS, 32'h3, 32'h3, "STATUS after a core reset with the BIST request set");
+
+    // TAP and register resets at their minimum lengths, without a core reset, while that run goes on
+    repeat (bench_rng.range(20, 2000)) @(posedge clk_core);
+    fork
+      reg_reset(4);
+      begin
+        trst_n = 1'b0;
+        #10.0;
+        trst_n = 1'b1;
+      end
+    join
+    tap_idle();
+    tap_ir(IR_BIST, captured);
+    while (cycle - start < 3000) begin
+      @(posedge clk_core);
+    end
+    polls = 0;
+    tap_out = '0;
+    tap_in[0] = 1'b0;
+    while (!tap_out[1]) begin
+      tap_dr(BIST_DR_LENGTH, tap_in, tap_out);
+      polls++;
+      if (cycle - start > 50000) begin
+        fail("BIST after a held request not done within 50,000 cycles");
+        break;
+      end
+    end
+    $display("BIST restarted by a core reset: done after %0d core cycles (%0d polls)", cycle - start, polls);
+    for (int m = 0; m < 21; m++) begin
+      if (tap_out[2 + 10 * m] !== 1'b1 || tap_out[3 + 10 * m +: 9] !== 9'd0) begin
+        fail($sformatf("BIST macro %0d after a held request: done %0b fail %0b address %02h", m,
+                       tap_out[2 + 10 * m], tap_out[3 + 10 * m], tap_out[4 + 10 * m +: 8]));
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (active_rise_cycle[p] >= held_from) begin
+        fail($sformatf("port %0d rx_active rose at cycle %0d while the BIST request was set", p,
+                       active_rise_cycle[p]));
+      end
+    end
+
+    // All three resets together at their minimum lengths leave BIST, since trst_n has cleared the
+    // request
+    fork
+      core_reset(8);
+      reg_reset(4);
+      begin
+        trst_n = 1'b0;
+        #10.0;
+        trst_n = 1'b1;
+      end
+    join
+    wait_core_ready();
+    reg_expect(ADDR_STATUS, 32'h1, 32'h3, "STATUS after the BIST request was cleared");
+    reload_ports();
+    for (int p = 0; p < 4; p++) begin
+      send_random_groups(p, 6, 3, 8);
     end
     wait_drained(4'hf);
     check_events();
@@ -2225,6 +2395,7 @@ module ide_rx_tb;
     end
 
     // TEST_MODE register
+    hold_core_clock();
     tap_ir(IR_TEST_MODE, captured);
     tap_dr(1, 256'd1, tap_out);
     tap_dr(1, 256'd1, tap_out);
@@ -2236,6 +2407,7 @@ module ide_rx_tb;
     if (tap_out[0] !== 1'b0) begin
       fail("TEST_MODE did not read back 0");
     end
+    resume_core_clock();
 
     // BIST register length and idle capture
     tap_ir(IR_BIST, captured);
@@ -2257,6 +2429,185 @@ module ide_rx_tb;
     if (tap_out[31:0] !== 32'h11de_0001) begin
       fail($sformatf("IDCODE after the second trst_n: %08h", tap_out[31:0]));
     end
+
+    run_capture();
+  endtask
+
+  // Groups of the expected output that the recorded beats hold whole and in order
+  function automatic int count_intact_groups(int port, output int groups);
+    out_beat_t expected [$];
+    int position;
+    int first;
+    int last;
+    int intact;
+    bit whole;
+    expected = model.ports[port].out_queue;
+    position = 0;
+    first = 0;
+    intact = 0;
+    groups = 0;
+    while (first < expected.size()) begin
+      last = first;
+      while (last + 1 < expected.size() && expected[last + 1].group_id == expected[first].group_id) begin
+        last++;
+      end
+      groups++;
+      whole = position + last - first < recorded_beats[port].size();
+      for (int i = 0; whole && i <= last - first; i++) begin
+        if (recorded_beats[port][position + i] !== {expected[first + i].sop, expected[first + i].eop,
+                                                    expected[first + i].data}) begin
+          whole = 1'b0;
+        end
+      end
+      if (whole) begin
+        intact++;
+        position += last - first + 1;
+      end
+      first = last + 1;
+    end
+    return intact;
+  endfunction
+
+  // Scan capture at RTL. Six groups wait in port 0's release buffer for their masks when the
+  // tester holds the core clock, sets test_mode through the TAP with scan_en low, gives one
+  // capture pulse and clears test_mode again. The clock gates of the descriptor queues take
+  // test_mode, so they pass the pulse, and every queue entry loads what its write side holds.
+  // The queued groups can then no longer all leave as they were sent. A core reset ends the test.
+  task automatic run_capture();
+    int s;
+    int intact;
+    int groups;
+    s = stream_of(0, 0);
+    stream_count = 1;
+    sub_stream_count = 1;
+    wait_core_ready();
+    commit_key(slot_for(0, 0), {bench_rng.next64(), bench_rng.next64()});
+    write_config(0, s, config_value(1'b1, slot_for(0, 0), 12'h3c3));
+    clear_replay(0, s * 4, 1'b1);
+    set_sw_ready(100);
+    set_link_gaps(0);
+    cx_burst_port = 0;
+    for (int i = 0; i < 6; i++) begin
+      void'(send_group(0, s, 0, 1 + i % 2, 2 + i));
+    end
+    wait_links_empty(4'h1);
+    repeat (40) @(posedge clk_core);
+
+    out_record[0] = 1'b1;
+    hold_core_clock();
+    set_test_mode(1'b1);
+    repeat (2) @(posedge tck);
+    core_clock_pulses = 1;
+    #(2.0 * core_period_ns);
+    set_test_mode(1'b0);
+    resume_core_clock();
+
+    cx_burst_port = -1;
+    cx_release_held = 1'b1;
+    repeat (600) @(posedge clk_core);
+    intact = count_intact_groups(0, groups);
+    $display("capture: %0d of %0d queued groups left as they were sent", intact, groups);
+    if (groups != 6 || intact == groups) begin
+      fail($sformatf("a capture pulse in test mode left %0d of %0d queued groups intact", intact, groups));
+    end
+    core_reset(8);
+    out_record[0] = 1'b0;
+    recorded_beats[0].delete();
+    wait_core_ready();
+    write_config(0, s, model.ports[0].config_word[s]);
+    for (int i = 0; i < 6; i++) begin
+      void'(send_group(0, s, 0, 1 + i % 2, 2 + i));
+    end
+    wait_drained(4'h1);
+    check_events();
+  endtask
+
+  // Inputs that the port checks below must reject. None of them is a listed run. No legal stimulus
+  // moves the design's BIST and configuration pins as most cases need, and the bench does not
+  // force the design, so those cases drive a copy of the checks from the bench. The last changes
+  // test_mode through the TAP with the core clock running, and the checks bound into the
+  // partitions see it.
+  logic bad_rst_n = 1'b0;
+  logic bad_bist_mode = 1'b0;
+  logic bad_bist_start = 1'b0;
+  logic bad_cfg_req = 1'b0;
+  logic bad_cfg_rsp = 1'b0;
+
+  port_test_checks u_bad_case_checks (
+    .clk           (clk_core),
+    .rst_n         (bad_rst_n),
+    .test_mode     (1'b0),
+    .bist_mode     (bad_bist_mode),
+    .bist_start    (bad_bist_start),
+    .cfg_req_valid (bad_cfg_req),
+    .cfg_rsp_valid (bad_cfg_rsp)
+  );
+
+  task automatic run_bad_case();
+    string bad_case;
+    bad_case = "";
+    void'($value$plusargs("bad_case=%s", bad_case));
+    repeat (4) @(posedge clk_core);
+    #0.1;
+    bad_rst_n = 1'b1;
+    repeat (4) @(posedge clk_core);
+    case (bad_case)
+      "bist_start_early": begin
+        #0.1;
+        bad_bist_mode = 1'b1;
+        repeat (3) @(posedge clk_core);
+        #0.1;
+        bad_bist_start = 1'b1;
+        @(posedge clk_core);
+        #0.1;
+        bad_bist_start = 1'b0;
+        repeat (10) @(posedge clk_core);
+      end
+      "bist_mode_fall": begin
+        #0.1;
+        bad_bist_mode = 1'b1;
+        repeat (20) @(posedge clk_core);
+        #0.1;
+        bad_bist_mode = 1'b0;
+        repeat (10) @(posedge clk_core);
+      end
+      "bist_start_alone": begin
+        #0.1;
+        bad_bist_start = 1'b1;
+        @(posedge clk_core);
+        #0.1;
+        bad_bist_start = 1'b0;
+        repeat (10) @(posedge clk_core);
+      end
+      "cfg_two_requests": begin
+        #0.1;
+        bad_cfg_req = 1'b1;
+        repeat (2) @(posedge clk_core);
+        #0.1;
+        bad_cfg_req = 1'b0;
+        repeat (10) @(posedge clk_core);
+      end
+      "cfg_two_responses": begin
+        #0.1;
+        bad_cfg_req = 1'b1;
+        @(posedge clk_core);
+        #0.1;
+        bad_cfg_req = 1'b0;
+        bad_cfg_rsp = 1'b1;
+        repeat (2) @(posedge clk_core);
+        #0.1;
+        bad_cfg_rsp = 1'b0;
+        repeat (10) @(posedge clk_core);
+      end
+      "test_mode_clock": begin
+        tap_reset_by_tms();
+        set_test_mode(1'b1);
+        repeat (40) @(posedge clk_core);
+        set_test_mode(1'b0);
+        repeat (40) @(posedge clk_core);
+      end
+      default: fail($sformatf("unknown bad case '%s'", bad_case));
+    endcase
   endtask
 
   // --------------------------------------------------------------------------
@@ -2289,6 +2640,7 @@ module ide_rx_tb;
       "bist": run_bist();
       "regs": run_regs();
       "tap": run_tap();
+      "bad": run_bad_case();
       "model": ;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -2303,10 +2655,10 @@ module ide_rx_tb;
       end
     end
     $display("run %s seed %0d: %0d core cycles, %0d mask requests", test_name, seed, cycle, cx_requests);
-    if (error_count == 0) begin
+    if (error_count == 0 && port_check_pkg::failures == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %0d errors", error_count);
+      $display("BENCH FAIL %0d errors, %0d port check failures", error_count, port_check_pkg::failures);
       $error("test %s failed", test_name);
     end
     $finish;
@@ -2322,3 +2674,110 @@ module ide_rx_tb;
   end
 
 endmodule
+
+// Checks at a partition's test and BIST pins, bound into every partition by the checks build of
+// the bench. The tap-mode timing exceptions rest on them: bist_start comes at least
+// BIST_START_LEAD cycles after bist_mode rises, bist_start comes only in BIST mode, bist_mode falls
+// only with the partition's reset, and no core clock edge comes within one TCK period after
+// test_mode changes. A partition answers each configuration request once, whatever cycle of BIST
+// entry it meets.
+module port_test_checks #(
+  parameter int BIST_START_LEAD = 7,
+  parameter real TCK_PERIOD_NS = 20.0
+) (
+  input logic clk,
+  input logic rst_n,
+  input logic test_mode,
+  input logic bist_mode,
+  input logic bist_start,
+  input logic cfg_req_valid,
+  input logic cfg_rsp_valid
+);
+
+  logic    armed = 1'b0;
+  logic    reset_seen = 1'b0;
+  logic    bist_mode_q = 1'b0;
+  int      mode_cycles = 0;
+  int      cfg_pending = 0;
+  logic    test_mode_last = 1'bx;
+  realtime test_mode_change = -1.0e9;
+
+  function automatic void check_failed(string message);
+    port_check_pkg::failures++;
+    $display("BENCH FAIL port check %m: %s at %0t", message, $realtime);
+    $error("port check failed");
+  endfunction
+
+  // From a random start state the pins mean nothing until the partition's first reset has ended
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen = 1'b1;
+    end else if (rst_n === 1'b1 && reset_seen) begin
+      armed = 1'b1;
+    end
+  end
+
+  // BIST controller's guarantees
+  always @(posedge clk) begin
+    if (armed && rst_n === 1'b1) begin
+      if (bist_mode_q === 1'b1 && bist_mode === 1'b0) begin
+        check_failed("bist_mode fell with rst_n high");
+      end
+      if (bist_mode === 1'b1) begin
+        mode_cycles = (bist_mode_q === 1'b1) ? mode_cycles + 1 : 1;
+      end else begin
+        mode_cycles = 0;
+      end
+      if (bist_start === 1'b1 && bist_mode !== 1'b1) begin
+        check_failed("bist_start without bist_mode");
+      end
+      if (bist_start === 1'b1 && mode_cycles <= BIST_START_LEAD) begin
+        check_failed($sformatf("bist_start %0d cycles after bist_mode rose, at least %0d needed", mode_cycles - 1,
+                               BIST_START_LEAD));
+      end
+    end else begin
+      mode_cycles = 0;
+    end
+    bist_mode_q = bist_mode;
+  end
+
+  // one response for each configuration request
+  always @(posedge clk) begin
+    if (!armed || rst_n !== 1'b1) begin
+      cfg_pending = 0;
+    end else begin
+      if (cfg_rsp_valid === 1'b1) begin
+        if (cfg_pending == 0) begin
+          check_failed("configuration response without a request");
+        end else begin
+          cfg_pending--;
+        end
+      end
+      if (cfg_req_valid === 1'b1) begin
+        if (cfg_pending != 0) begin
+          check_failed("configuration request while one is pending");
+        end
+        cfg_pending++;
+      end
+    end
+  end
+
+  // test_mode is held static: the tester starts core cycles only a TCK cycle after it changes
+  always @(test_mode) begin
+    if (armed && (test_mode === 1'b0 || test_mode === 1'b1) && (test_mode_last === 1'b0 || test_mode_last === 1'b1)
+        && test_mode !== test_mode_last) begin
+      test_mode_change = $realtime;
+    end
+    if (test_mode === 1'b0 || test_mode === 1'b1) begin
+      test_mode_last = test_mode;
+    end
+  end
+
+  always @(posedge clk) begin
+    if ($realtime - test_mode_change < TCK_PERIOD_NS) begin
+      check_failed($sformatf("core clock edge %0.1f ns after test_mode changed", $realtime - test_mode_change));
+    end
+  end
+
+endmodule
+
