@@ -1,5 +1,5 @@
-# Simulation: the bench runs of design.json in Verilator or Poppy, the BIST run on faulty macro
-# models, and the protocol models
+# Simulation: the bench runs of design.json in Verilator or Poppy, with or without the port checks,
+# the BIST run on faulty macro models in both, and the protocol models
 
 BENCH_SIM ?= verilator
 BENCH_DIR := $(BUILD)/bench-make
@@ -18,9 +18,24 @@ BENCH_PERIOD := $(call design_field,design["clocks"][0]["period_ns"])
 BENCH_MODELS := $(wildcard tests/models/*.v)
 BENCH_CELLS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
 
-$(BENCH_DIR)/sources.f: design.json $(BENCH_MODELS) FORCE
+# With BENCH_CHECKS=1 the bench is built with port_test_checks bound into every partition. The
+# sign-off bench may not reach inside the design, so that bind is written into the build folder
+# and never enters the bench of design.json.
+BENCH_CHECKS ?= 0
+ifeq ($(BENCH_CHECKS),1)
+BENCH_DIR := $(BUILD)/bench-checks
+BENCH_BIND := $(BENCH_DIR)/bind.sv
+endif
+
+$(BENCH_DIR)/bind.sv: tools/sim.mk
 	@mkdir -p $(@D)
-	@printf '%s\n' $(addprefix -v ,$(BENCH_CELLS)) $(BENCH_MODELS) $(BENCH_SOURCES) > $@.new
+	@printf '%s\n' 'bind ide_rx_port port_test_checks u_port_test_checks (' \
+	  '  .clk (clk), .rst_n (rst_n), .test_mode (test_mode), .bist_mode (bist_mode), .bist_start (bist_start),' \
+	  '  .cfg_req_valid (cfg_req_valid), .cfg_rsp_valid (cfg_rsp_valid));' > $@
+
+$(BENCH_DIR)/sources.f: design.json $(BENCH_MODELS) $(BENCH_BIND) FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(addprefix -v ,$(BENCH_CELLS)) $(BENCH_MODELS) $(BENCH_SOURCES) $(BENCH_BIND) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # One plusargs entry a line; a run is named after its plusargs, as in sign-off
@@ -29,7 +44,7 @@ $(BENCH_DIR)/runs.txt: design.json
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
 
 # Verilator builds once; warnings stop nothing
-$(BENCH_DIR)/obj/V$(BENCH_TOP): $(BENCH_DIR)/sources.f $(BENCH_SOURCES) $(BENCH_MODELS)
+$(BENCH_DIR)/obj/V$(BENCH_TOP): $(BENCH_DIR)/sources.f $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_BIND)
 	@mkdir -p $(BENCH_DIR)/logs
 	$(VERILATOR) --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale $(BENCH_TIMESCALE) \
 	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -f $(BENCH_DIR)/sources.f \
@@ -66,8 +81,62 @@ bench: $(bench_needs.$(BENCH_SIM)) $(BENCH_DIR)/runs.txt
 	echo "bench on $(BENCH_SIM): $$passed passed, $$failed failed, logs in $(BENCH_DIR)/runs"; \
 	[ $$failed -eq 0 ]
 
-bist-faulty:
-	BUILD_DIR=$(CURDIR)/$(BENCH_DIR) FLOW_HOME=$(FLOW_HOME) sh tests/bist_faulty.sh
+# Bad cases of the port checks, with BENCH_CHECKS=1. Each passes only when its run fails on a
+# port check's message and never reaches BENCH PASS. All but test_mode_clock drive a copy of the
+# checks from the bench, because no legal stimulus moves the design's pins that way.
+BENCH_BAD_CASES := bist_start_early bist_mode_fall bist_start_alone cfg_two_requests cfg_two_responses test_mode_clock
+
+.PHONY: bench-checks-bad
+bench-checks-bad: $(bench_needs.$(BENCH_SIM))
+	@test "$(BENCH_CHECKS)" = 1 || { echo "bench-checks-bad needs BENCH_CHECKS=1"; exit 1; }
+	@mkdir -p $(BENCH_DIR)/bad
+	@failed=0; \
+	for bad_case in $(BENCH_BAD_CASES); do \
+	  log=$(BENCH_DIR)/bad/$(BENCH_SIM)-$$bad_case.log; \
+	  timeout $(BENCH_TIMEOUT) $(bench_command.$(BENCH_SIM)) +test=bad +bad_case=$$bad_case +seed=1 \
+	    +period_ns=$(BENCH_PERIOD) > $$log 2>&1 < /dev/null; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -q 'BENCH FAIL port check' $$log && ! grep -q 'BENCH PASS' $$log; then \
+	    echo "PASS bench-checks-bad $$bad_case, the check failed as it must: $$(grep -m1 'BENCH FAIL port check' $$log | sed 's/.*check_failed: //')"; \
+	  else \
+	    echo "FAIL bench-checks-bad $$bad_case, no port check failed (exit $$status)"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	echo "logs in $(BENCH_DIR)/bad"; \
+	[ $$failed -eq 0 ]
+
+# BIST on the faulty macro models, once in Verilator and once in Poppy's four states
+BIST_FAULTY_DIR := $(BENCH_DIR)/bist_faulty
+BIST_FAULTY_MODELS := $(wildcard tests/models/faulty/*.v)
+bist_faulty_poppy = $(POPPY) sim -f $(BIST_FAULTY_DIR)/sources.f --top $(BENCH_TOP) --timescale $(BENCH_TIMESCALE) \
+  --cache $(BIST_FAULTY_DIR)/poppy --build-threads $(THREADS) --seed 1
+
+$(BIST_FAULTY_DIR)/sources.f: design.json $(BIST_FAULTY_MODELS) FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(addprefix -v ,$(BENCH_CELLS)) $(BIST_FAULTY_MODELS) $(BENCH_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+bist-faulty: $(BIST_FAULTY_DIR)/sources.f
+	@failed=0; \
+	if BUILD_DIR=$(CURDIR)/$(BENCH_DIR) FLOW_HOME=$(FLOW_HOME) sh tests/bist_faulty.sh > $(BIST_FAULTY_DIR)/verilator.out 2>&1; then \
+	  echo "PASS bist-faulty in verilator: $$(grep -m1 'BIST done' $(BIST_FAULTY_DIR)/run.log)"; \
+	else \
+	  echo "FAIL bist-faulty in verilator: $$(grep -m1 'BENCH FAIL' $(BIST_FAULTY_DIR)/verilator.out || tail -1 $(BIST_FAULTY_DIR)/verilator.out)"; \
+	  failed=1; \
+	fi; \
+	log=$(BIST_FAULTY_DIR)/poppy.log; \
+	timeout $(BENCH_TIMEOUT) $(bist_faulty_poppy) +test=bist +bist_faulty +seed=1 +period_ns=$(BENCH_PERIOD) > $$log 2>&1 < /dev/null; \
+	status=$$?; \
+	last=$$(grep -v -e '^\s*$$' $$log | tail -1); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	  echo "PASS bist-faulty in poppy: $$(grep -m1 'BIST done' $$log)"; \
+	else \
+	  echo "FAIL bist-faulty in poppy (exit $$status): $$(grep -m1 'BENCH FAIL' $$log || echo $$last)"; \
+	  failed=1; \
+	fi; \
+	echo "logs in $(BIST_FAULTY_DIR)"; \
+	[ $$failed -eq 0 ]
 
 include model/model.mk
 
