@@ -96,10 +96,10 @@ $(BUILD)/$(1)/groute.odb: $(BUILD)/$(1)/groute.sig
 
 # Clock tree and timing repair at both corners
 $(BUILD)/$(1)/cts.sig: $(BUILD)/$(1)/place.odb FORCE
-	$$(call signature,$(BUILD)/$(1)/place.odb $(FLOW_COMMON) flow/$(1)/settings.tcl flow/lib/cts.tcl flow/sdc/$(1).sdc,$(FLOW_SETTINGS) $(FAST_LIBS))
+	$$(call signature,$(BUILD)/$(1)/place.odb $(FLOW_COMMON) flow/$(1)/settings.tcl flow/lib/clock.tcl $(wildcard flow/$(1)/clock*.tcl) flow/$(1)/cts.tcl flow/sdc/$(1).sdc,$(FLOW_SETTINGS) $(FAST_LIBS))
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sig
-	$$(call layout,flow/lib/cts.tcl,$(BUILD)/$(1)/logs/cts.log,$$($(1)_ENV) $$($(1)_FAST_ENV))
+	$$(call layout,flow/$(1)/cts.tcl,$(BUILD)/$(1)/logs/cts.log,$$($(1)_ENV) $$($(1)_FAST_ENV))
 
 # Global and detailed route
 $(BUILD)/$(1)/route.sig: $(BUILD)/$(1)/cts.odb FORCE
@@ -111,10 +111,10 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sig
 
 # Hold repair on the extracted routes
 $(BUILD)/$(1)/eco.sig: $(BUILD)/$(1)/route.odb FORCE
-	$$(call signature,$(BUILD)/$(1)/route.odb $(FLOW_COMMON) flow/$(1)/settings.tcl flow/lib/eco.tcl flow/sdc/$(1).sdc,$(FLOW_SETTINGS) $(FAST_LIBS))
+	$$(call signature,$(BUILD)/$(1)/route.odb $(FLOW_COMMON) flow/$(1)/settings.tcl flow/lib/eco.tcl $(wildcard flow/$(1)/clock*.tcl) flow/$(1)/eco.tcl flow/sdc/$(1).sdc,$(FLOW_SETTINGS) $(FAST_LIBS))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sig
-	$$(call layout,flow/lib/eco.tcl,$(BUILD)/$(1)/logs/eco.log,$$($(1)_ENV) $$($(1)_FAST_ENV))
+	$$(call layout,flow/$(1)/eco.tcl,$(BUILD)/$(1)/logs/eco.log,$$($(1)_ENV) $$($(1)_FAST_ENV))
 
 # Final database, netlist and parasitics, then the GDS with the cells' and blocks' layouts and a picture
 $(BUILD)/$(1)/final.sig: $(BUILD)/$(1)/eco.odb $(7) FORCE
@@ -253,7 +253,14 @@ ci-flow: $(PARTITION)-place $(PARTITION)-check
 # such, not as signed off.
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_CHECKS := targets check-targets-bad scan-wire scan-wire-bad flat-timing flat-timing-bad measures measures-bad \
-  scan-shift scan-shift-bad bist-netlist bist-netlist-faulty reset-x reset-x-bad
+  scan-shift scan-shift-bad bist-netlist bist-netlist-faulty reset-x reset-x-bad port-checks port-checks-bad
+
+# The bench's twelve runs with the port checks bound into every partition, and their bad inputs
+.PHONY: port-checks port-checks-bad
+port-checks:
+	$(MAKE) --no-print-directory bench BENCH_CHECKS=1
+port-checks-bad:
+	$(MAKE) --no-print-directory bench-checks-bad BENCH_CHECKS=1
 
 .PHONY: signoff
 signoff:

@@ -20,16 +20,6 @@ set scan_exclude {}
 # buffer of a port that meets logic directly
 set port_buffer_cell BUFx2_ASAP7_75t_R
 
-# clock tree
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_max_skew 25
-
-# hold at both corners, after the tree and again on the extracted routes, with room for the top's
-# flat timing
-set hold_margin 10
-set eco_hold_margin 10
-
 # fill; each threshold's rows take fill of their own implant
 set filler_cells {}
 foreach threshold {R L SL} {

@@ -1,18 +1,4 @@
-# ECO stage: setup and hold repair on the extracted routed layout, at both corners in every mode
-
-# Hold is repaired here rather than on the global routes. There the fast corner's estimates put
-# some paths into the top's partitions over 100 ps short of hold, and the buffers added for them
-# then cost setup at the slow corner once the wires were extracted. Only new and resized cells move,
-# and only the nets whose pins they change are routed again.
-
-source $::env(FLOW_DIR)/lib/setup.tcl
-
-read_db $out_dir/route.odb
-set clock_tree_built 1
-read_all_modes
-load_wire_rc
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set block [ord::get_db_block]
+# ECO steps shared by the levels, on the extracted routed layout
 
 # Parasitics of the routed wires, written and read back: extracted in a session with several
 # corners, they reach only the first corner's scenes, and the fast corner's hold would be timed
@@ -28,7 +14,6 @@ proc slack_line {label name} {
   puts [format "%s: setup %.1f ps, hold %.1f ps" $label [sta::time_sta_ui [sta::worst_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
-slack_line "Routed" eco_routed
 
 # Cells and nets as they stand, compared after the repairs to find what changed
 proc snapshot_cells {} {
@@ -104,33 +89,9 @@ proc route_changes {guide} {
   detailed_route -output_drc $::out_dir/reports/${guide}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
-remove_fillers
-snapshot_cells
-global_route -start_incremental
-
-# Slew and load on the extracted wires. The held scan_en, test_mode and bist_mode nets are repaired
-# with their case analysis lifted, since sign-off judges their slew all the same.
-foreach mode $modes {
-  set_mode $mode
-  unset_case_analysis [get_ports scan_en]
-  foreach pin [get_pins -quiet {u_test_mode_buf.u_buf/Y u_bist_mode_buf.u_buf/Y}] {
-    unset_case_analysis $pin
-  }
-}
-set_mode [lindex $modes 0]
-repair_design -case_ports
-read_all_modes
-
-if {[info exists eco_setup_margin]} {
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
-}
-repair_hold $eco_hold_margin
-route_changes eco
-slack_line "After the ECO" eco
-
 # Ends that hold repair left under the floor get one delay cell at their pin, where setup has
 # room for it; the repair gives up on a few ends in every round
-proc short_hold_ends {floor} {
+proc short_hold_ends {floor setup_room} {
   set scenes {}
   foreach mode $::modes {
     lappend scenes $mode
@@ -143,7 +104,7 @@ proc short_hold_ends {floor} {
     set name [get_full_name [get_property $path endpoint]]
     if {[llength [get_pins -quiet $name]] == 0 || $name in $ends} continue
     set setup [find_timing_paths -scenes $scenes -path_delay max -to [get_pins $name] -endpoint_path_count 1 -sort_by_slack]
-    if {[llength $setup] == 0 || [get_property [lindex $setup 0] slack] < $::eco_end_setup_room} {
+    if {[llength $setup] == 0 || [get_property [lindex $setup 0] slack] < $setup_room} {
       puts "Hold end $name: no setup room for a delay cell"
       continue
     }
@@ -151,21 +112,61 @@ proc short_hold_ends {floor} {
   }
   lsort $ends
 }
-if {[info exists eco_hold_floor]} {
-  set ends [short_hold_ends $eco_hold_floor]
-  puts "Ends under $eco_hold_floor ps of hold after the repair: [llength $ends] [lrange $ends 0 9]"
-  if {[llength $ends]} {
+
+# Slew and load repair. The held scan_en, test_mode and bist_mode nets are repaired with their case
+# analysis lifted, since sign-off judges their slew all the same.
+proc lift_held_nets {} {
+  foreach mode $::modes {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+    foreach pin [get_pins -quiet {u_test_mode_buf.u_buf/Y u_bist_mode_buf.u_buf/Y}] {
+      unset_case_analysis $pin
+    }
+  }
+  set_mode [lindex $::modes 0]
+}
+
+proc tighten_slew {limit} {
+  foreach mode $::modes {
+    set_mode $mode
+    set_max_transition $limit [current_design]
+  }
+  set_mode [lindex $::modes 0]
+}
+
+proc repair_electrical {slew_limit} {
+  lift_held_nets
+  repair_design -case_ports
+  read_all_modes
+  tighten_slew $slew_limit
+}
+
+# Slew and load after the last reroute
+# A repair's buffers are placed on estimated wires, and the router can still take their nets round
+# a detour, so the stage ends with a check on the extracted routes. Pins over the limit get another
+# repair and reroute, and the stage fails if any are left after the last round.
+proc close_electrical {slew_limit rounds} {
+  for {set round 1} {1} {incr round} {
+    lift_held_nets
+    set slew [sta::max_slew_violation_count]
+    set load [sta::max_capacitance_violation_count]
+    if {$slew + $load > 0} {
+      report_check_types -max_slew -max_capacitance -violators -digits 1
+    }
+    read_all_modes
+    tighten_slew $slew_limit
+    puts "Electrical check $round: $slew pins over $slew_limit ps of slew, $load over their load limit"
+    if {$slew + $load == 0} {
+      return
+    }
+    if {$round > $rounds} {
+      error "$slew pins over the slew limit and $load over the load limit after $rounds rounds of repair"
+    }
     remove_fillers
     snapshot_cells
     global_route -start_incremental
-    unset_dont_use $hold_delay_cells
-    foreach name $ends {
-      insert_buffer -buffer_cell $eco_end_cell -load_pins [get_pins $name] -buffer_name hold_end -net_name hold_end
-    }
-    set_dont_use $hold_delay_cells
-    route_changes eco_end
-    slack_line "After delay cells at [llength $ends] ends" eco
+    repair_electrical $slew_limit
+    route_changes eco_electrical_$round
+    slack_line "After electrical round $round" eco
   }
 }
-report_design_area
-save_stage eco

@@ -1,0 +1,76 @@
+# Top ECO on the extracted routes: partition clock branches, slew, setup, hold, and a last slew check
+
+# Hold is repaired here rather than on the global routes. There the fast corner's estimates put
+# some paths into the partitions over 100 ps short of hold, and the buffers added for them then
+# cost setup at the slow corner once the wires were extracted. Only new and resized cells move,
+# and only the nets whose pins they change are routed again.
+
+source $::env(FLOW_DIR)/lib/setup.tcl
+source $::env(FLOW_DIR)/lib/eco.tcl
+source $::env(FLOW_DIR)/ide_rx/clock_branches.tcl
+
+read_db $out_dir/route.odb
+set clock_tree_built 1
+read_all_modes
+load_wire_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+slack_line "Routed" eco_routed
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ide_rx_port"} {
+    lappend partitions $inst
+  }
+}
+report_partition_branches $partitions
+
+# Sign-off's own extraction read up to 5% more slew than ours on rerouted nets (run 10), so the
+# repairs and the last check hold every pin to 300 ps against the limit of 320 ps
+set slew_limit 300
+tighten_slew $slew_limit
+
+remove_fillers
+snapshot_cells
+global_route -start_incremental
+
+# Partition branches on the extracted routes
+# The clock tree stage left each partition pin about 10 ps ahead of its target; delay buffers beside
+# the pin now make up what the routed wires leave
+set targets [partition_targets $partitions]
+foreach partition $partitions {
+  set name [$partition getName]
+  set target [dict get $targets $name]
+  set arrival [pin_arrival [get_pins $name/clk] [scene_of SS]]
+  set count [expr {max(0, round(($target - $arrival) / $branch_delay_step))}]
+  puts [format "Partition %s: clock pin at %.1f ps against %.1f, %d delay buffers added" $name $arrival $target $count]
+  add_branch_delay $name $count
+}
+
+# Repairs, with 5 ps of setup for the input ports and memories, and 8 ps of hold: with 5, sign-off's
+# own extraction found one input port path into a partition 0.03 ps short at FF (run 08)
+repair_electrical $slew_limit
+repair_timing -setup -setup_margin 5 -skip_cell_moves
+repair_hold 8
+route_changes eco
+slack_line "After the ECO" eco
+
+# Ends that the hold repair left under 8 ps get a delay cell each, where setup has 60 ps of room
+set ends [short_hold_ends 8 60]
+puts "Ends under 8 ps of hold after the repair: [llength $ends] [lrange $ends 0 9]"
+if {[llength $ends]} {
+  remove_fillers
+  snapshot_cells
+  global_route -start_incremental
+  unset_dont_use $hold_delay_cells
+  foreach name $ends {
+    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins [get_pins $name] -buffer_name hold_end -net_name hold_end
+  }
+  set_dont_use $hold_delay_cells
+  route_changes eco_end
+  slack_line "After delay cells at [llength $ends] ends" eco
+}
+
+close_electrical $slew_limit 2
+report_partition_branches $partitions
+report_design_area
+save_stage eco

@@ -1,0 +1,46 @@
+# Partition clock tree
+
+source $::env(FLOW_DIR)/lib/setup.tcl
+source $::env(FLOW_DIR)/lib/clock.tcl
+
+read_db $out_dir/place.odb
+read_all_modes
+load_wire_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The kit's clock wire estimate is a thin layer's; the tree is routed on M4 and M5, so its wires
+# are estimated as M5 (about 19 ohm/um against 51)
+set_wire_rc -clock -layer M5
+
+# Memory clock pins off the tree
+# The tree builder would give the memories a macro tree of their own, clocked well apart from the
+# flops that launch into them, and every memory input then needs a row of hold buffers.
+set memories [hold_off_tree [memory_insts] {clk rclk wclk}]
+puts "Memory clock pins held off the tree: [llength [concat {*}[dict values $memories]]]"
+
+# Register tree
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 25
+memories_onto_tree $memories
+detailed_placement
+
+# Constraints again, against the built tree
+estimate_parasitics -placement
+set clock_tree_built 1
+read_all_modes
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+
+# Repair after the tree: setup at the slow corner and hold at both, every mode, with 10 ps of hold
+# to spare for the top's flat timing. The memories' inputs need about 50 ps of hold, which the
+# repair meets with delay cells near their pins.
+repair_timing -setup -setup_margin $setup_margin
+repair_hold 10
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+save_stage cts
