@@ -135,4 +135,5 @@ foreach partition $partitions index {0 1 2 3} {
 set_io_pin_constraint -pin_names [port_names cx_*] -region left:*
 set_io_pin_constraint -pin_names [port_names {reg_* clk_reg rst_reg_n tck tms tdi tdo trst_n scan_*}] -region right:*
 set_io_pin_constraint -pin_names [port_names {clk_core rst_core_n}] -region bottom:$mid_x-[expr {$mid_x + $mid_width}]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0
+# Pins stand at least five tracks apart, as the partitions' do
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 -min_distance 5 -min_distance_in_tracks

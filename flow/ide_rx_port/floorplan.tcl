@@ -8,15 +8,18 @@ proc master_area {master} {
 
 # Outline
 # In the partition's own orientation west is the outer edge and east the inner edge, which faces the
-# mid-strip (u_port2 and u_port3 are placed mirrored). The partition's area is its cells, taps and macros at 54% utilization, counting each flop at the
-# size of the scan flop that replaces it. Its height makes the top a strip six times as long as it
-# is high: four partitions side by side plus about 90 um of columns, channels and mid-strip, against
-# six times the partition's height plus 5.4 um of corridors (4 A / h + 90 = 6 (h + 5.4)). The core
-# is at least tall enough for the outer column, the release-buffer pair (84 um) over the stream
-# configuration macro (11.2 um) with a 3.6 um gap whose rows carry the rails.
+# mid-strip (u_port2 and u_port3 are placed mirrored). The partition's area is its routed cells, taps
+# and macros at 54% utilization. The routed standard cells are the synthesized ones, each flop at the
+# size of the scan flop that replaces it, grown by the clock tree, hold cells, port buffers and
+# repairs that layout adds (12.6% in run 10). Its height makes the top a strip six times as long as
+# it is high: four partitions side by side plus about 90 um of columns, channels and mid-strip,
+# against six times the partition's height plus 5.4 um of corridors (4 A / h + 90 = 6 (h + 5.4)).
+# The core is at least tall enough for the outer column, the release-buffer pair (84 um) over the
+# stream configuration macro (11.2 um) with a 3.6 um gap whose rows carry the rails.
 set utilization 0.54
 set row_height 0.27
 set margin 0.54
+set layout_growth 1.126
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -24,7 +27,11 @@ foreach inst [$block getInsts] {
   if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> drive threshold]} {
     set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$threshold]
   }
-  set cell_area [expr {$cell_area + [master_area $master]}]
+  if {[$master isBlock]} {
+    set cell_area [expr {$cell_area + [master_area $master]}]
+  } else {
+    set cell_area [expr {$cell_area + $layout_growth * [master_area $master]}]
+  }
 }
 set area [expr {$cell_area / $utilization}]
 set height [expr {(57.6 + sqrt(57.6 ** 2 + 96.0 * $area)) / 12.0}]
@@ -97,4 +104,7 @@ foreach port [get_ports *] {
 set_io_pin_constraint -pin_names $receive_pins -region bottom:*
 set_io_pin_constraint -pin_names $switch_pins -region top:*
 set_io_pin_constraint -pin_names $inner_pins -region right:*
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0
+# Pins stand at least five tracks apart, so that the parent's wires can jog beside each one. Packed
+# at two tracks, the top's port buffers over a partition's north pins left 39 end-of-line faults on
+# M4 after routing (run 11).
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 -min_distance 5 -min_distance_in_tracks
