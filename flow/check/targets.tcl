@@ -2,8 +2,9 @@
 
 # Targets of the specification (Floorplan and Scan)
 # Utilization is cells, taps and macros over the core area, held to 50-58% around the 54% target.
-# At the top the same band holds the top's own cells and macros over the core area that the
-# partitions leave free, since the mid-strip is sized at the partitions' density.
+# At the top the same band holds the mid-strip, the core between the two inner partitions, which is
+# sized for the top's own cells and macros at the partitions' density. The columns, channels and
+# corridors are sized for pins and wires rather than for cells, and are reported beside it.
 set utilization_target 54.0
 set utilization_band {50.0 58.0}
 set channel_limit 10.0
@@ -225,14 +226,39 @@ proc placed_or_error {} {
 # Utilization
 
 check utilization {
-  set core_area [expr {[microns [expr {$core_x1 - $core_x0}]] * [microns [expr {$core_y1 - $core_y0}]]}]
-  set used [expr {[area_of $cells] + [area_of $macros]}]
-  set free [expr {$core_area - [area_of $partitions]}]
-  set percent [expr {100.0 * $used / $free}]
   lassign $utilization_band low high
-  set where [expr {$top_level ? " of the core outside the partitions" : ""}]
-  set figure [format "%.1f%%%s (%.0f um2 of cells, taps and macros over %.0f um2 of core;" \
-    $percent $where $used $free]
+  if {!$top_level} {
+    set used [expr {[area_of $cells] + [area_of $macros]}]
+    set core_area [expr {[microns [expr {$core_x1 - $core_x0}]] * [microns [expr {$core_y1 - $core_y0}]]}]
+    set figure [format "%.1f%% (%.0f um2 of cells, taps and macros over %.0f um2 of core;" \
+      [expr {100.0 * $used / $core_area}] $used $core_area]
+  } else {
+    if {[llength $partitions] != 4} {
+      error "expected four partitions, found [llength $partitions]"
+    }
+    set mid_x0 [[[lindex $partitions 1] getBBox] xMax]
+    set mid_x1 [[[lindex $partitions 2] getBBox] xMin]
+    set mid_insts {}
+    set outside_insts {}
+    foreach inst [concat $cells $macros] {
+      set box [$inst getBBox]
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$centre > $mid_x0 && $centre < $mid_x1} {
+        lappend mid_insts $inst
+      } else {
+        lappend outside_insts $inst
+      }
+    }
+    set used [area_of $mid_insts]
+    set core_area [expr {[microns [expr {$mid_x1 - $mid_x0}]] * [microns [expr {$core_y1 - $core_y0}]]}]
+    set free [expr {[microns [expr {$core_x1 - $core_x0}]] * [microns [expr {$core_y1 - $core_y0}]]
+      - [area_of $partitions] - $core_area}]
+    set figure [format "%.1f%% of the mid-strip (%.0f um2 of cells, taps and macros over %.0f um2 between the inner partitions;" \
+      [expr {100.0 * $used / $core_area}] $used $core_area]
+    append figure [format " columns, channels and corridors %.1f%%, %.0f um2 over %.0f um2;" \
+      [expr {100.0 * [area_of $outside_insts] / $free}] [area_of $outside_insts] $free]
+  }
+  set percent [expr {100.0 * $used / $core_area}]
   append figure [format " target %.0f%%, band %.0f-%.0f%%)" $utilization_target $low $high]
   result utilization [expr {$percent >= $low && $percent <= $high}] $figure \
     [list "outside the band of [format %.0f-%.0f%% $low $high]"]
