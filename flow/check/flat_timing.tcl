@@ -59,8 +59,8 @@ proc read_constraints {} {
   if {$::mode eq "tap"} {
     # test_mode changes only as the TAP leaves Update, and a test starts its core cycles at least
     # one TCK cycle later (specification, crossings), so its paths into the core domain get one
-    # TCK cycle. The top's own constraints can't state it: with the partitions as views these
-    # paths end at pins that carry no check.
+    # TCK cycle. The bench's port checks hold every run to it. The top's own constraints can't
+    # state it: with the partitions as views these paths end at pins that carry no check.
     set_max_delay [get_property [get_clocks tck] period] -ignore_clock_latency -from [get_clocks tck] \
       -through [get_pins u_test_mode_buf.u_buf/Y]
   }

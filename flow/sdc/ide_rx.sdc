@@ -151,6 +151,14 @@ foreach pair $crossings {
   set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }
 
+# BIST entry
+# In tap mode bist_mode rises while the core runs. The partitions' constraints hold it constant, so
+# their views carry no check at its pin, and its path inside a partition (about 650 ps to the
+# ingress counters in run 10) is timed only flat. The top keeps its own part to 200 ps.
+if {$mode eq "tap"} {
+  set_max_delay 200 -ignore_clock_latency -through [get_pins u_bist_mode_buf.u_buf/Y] -to [get_pins u_port*/bist_mode]
+}
+
 # Variation
 # 5% on every cell and net, early and late
 set_timing_derate -early 0.95
