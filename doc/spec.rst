@@ -858,17 +858,23 @@ cells and a strip of about 610 um by 102 um, were estimates made before the
 first synthesis. The figures below replace them and follow from the synthesis
 estimates in section Levels and data flow.
 
-A partition holds 2,871 um2 of macros. Its 62,000 cells, with each flop counted
-at the size of the scan flop that replaces it, and its taps come to about
-12,300 um2, so the partition takes about 15,100 um2 of cells, taps and
-macros. Its height is chosen so that the whole strip comes out about six
-times as long as it is high, and at least tall enough for the release-buffer
-pair (84 um) over the stream configuration macro. That gives a partition of
-199 um by 141 um, sized at 54% utilization and at about 55% once placed.
+A partition holds 2,871 um2 of macros and 101 um2 of taps. Its standard
+cells grow between synthesis and the routed layout: the clock tree, hold
+cells, port buffers and repairs added 12.6% to the synthesized cells in run 10
+(12,334 um2, each flop counted at the size of the scan flop that replaces it,
+became 13,888 um2). A core sized from the synthesized cells alone came out
+59.5% full once routed. The floorplan therefore counts the synthesized cells
+at 1.126 times their area, so the partition is sized for about 16,900 um2 of
+routed cells, taps and macros at 54% utilization. Its height is chosen so
+that the whole strip comes out about six times as long as it is high, and at
+least tall enough for the release-buffer pair (84 um) over the stream
+configuration macro. That gives a partition of 211.9 um by 149.6 um (31,700
+um2), 53% full before fill in run 11.
 
 The strip is a partition's height plus a corridor of 8 rows (2.2 um) along the
-north and south edges, 147 um, and 913 um long, a ratio of 6.2 to 1. The four
-partitions take 796 um of the length, and the rest is shared as follows:
+north and south edges, 155 um, and 963 um long, a ratio of 6.2 to 1, or
+0.149 mm2. The four partitions take 848 um of the length, and the rest is
+shared as follows:
 
 ===========  ==================  =======================================================
 Region       Width (um)          Holds
@@ -882,17 +888,27 @@ corridors    2.2, north and      repeaters and pipeline flops for top nets, at m
              south               um each
 ===========  ==================  =======================================================
 
-The mid-strip is sized for the top's own cells and macros, about 5,100 um2, at
-the partitions' utilization, less what the columns, channels and corridors
-hold. The strip's area is about 0.134 mm2.
-
+The mid-strip holds most of the top: the four key-table register files in two
+stacks at its west and east sides with their pins facing its centre, the
+event log memory between them, and about 23,000 of the top's cells (mask
+arbiter, key fetch, BIST controller, register core and the scan entry
+segments). Its width is set by what it holds. The two register-file stacks
+(8.4 um each) and the event log (16.7 um) take 33 um of it, and the logic
+between them needs the rest at the partitions' density. In run 10 it was
+56% full (5,832 um2 in 10,429 um2 between the inner partitions, channels
+included). The columns, channels and corridors are sized by their pins and
+wires instead. Together they hold 13% cells, mostly the crypto interface
+registers and repeaters, so the top's own cells over all the core that the
+partitions leave free come to only 35%. The floorplan script keeps the
+mid-strip at least 60 um wide and widens it if the top's own cells, at 54%,
+need more.
 Inside a partition, the release-buffer pair stands at the outer edge and the
 replay-state macro in a column beside the parser, with the GHASH and link
 logic between it and the inner edge. The macros' pins are all on one long edge
 in M4, and each macro is oriented so that its pins face the logic it serves.
 The ``rx_`` pins are on the partition's south edge below it, the ``sw_`` pins
 on its north edge, and all link, test and clock pins on its inner edge. The
-inner edge holds about 530 pins over 141 um. Top nets cross the partitions on
+inner edge holds about 530 pins over 149 um. Top nets cross the partitions on
 M6 and M7. Macro placement, pin order and this arrangement are confirmed at
 the first placement from the congestion map.
 
@@ -908,6 +924,26 @@ The core clock enters mid-strip on the south edge. Its tree reaches the four
 partition clock pins and the top's sinks with a flat skew of at most 100 ps.
 The register clock and TCK enter on the east edge and serve only the east
 column and the register crossing.
+
+The top builds the core clock in two parts. The tree builder clocks the top's
+own registers and memories, and each partition clock pin gets a branch of its
+own from a buffer at the clock port: along the south corridor and up the
+channel beside the partition's inner edge, with a low-threshold buffer every
+120 um. A partition's registers are clocked its view's insertion delay after
+its pin (363 to 413 ps at SS for a sharp edge), so each pin's target is the
+middle of the top's own register and memory arrivals less the middle of that
+insertion. This centres every partition's registers on the top's. The
+branches are built short and fast, and the one with the longest wire sets the
+pace. If a branch arrives after its target, delay buffers at the root of the
+register tree hold the top's registers back, and the other branches are then
+brought to their targets by delay buffers beside their pins. On the extracted
+routes the ECO stage measures the pins again and adds delay buffers where the
+routed wires left a pin early.
+
+When the tree builder balanced the partition pins itself (run 10), it did so
+on its wire estimate, and once routed the branches to ``u_port0`` and
+``u_port3``, 200 to 270 um further from the clock entry than the inner two,
+arrived 40 to 70 ps late. The flat skew was then 137 ps.
 
 Macro clock pins are balanced to within about 20 ps of the flops that launch
 into them, and those flops stand beside the macro pins. At the top about 650
@@ -972,6 +1008,69 @@ netlists with their parasitics and times every mode at SS and FF. Scan shift
 through all 32 chains and BIST through the TAP are simulated on both routed
 netlists together. ``make signoff`` runs them all, each with a bad input that
 it must fail.
+
+
+Verification
+============
+
+The self-checking testbench drives and reads only the top's ports, and it is
+also the partition's bench, which meets each partition through the top. Its
+twelve runs each have a seed of their own:
+
+===========================  ==================================================================
+Run                          What it checks
+===========================  ==================================================================
+workload                     back-to-back minimum one-TLP groups on all four ports, and the
+                             rate in section Line-rate argument
+mixed                        mix B at line rate with no credit withheld (finding R1), then
+                             masks returned in bursts that fill the hash queue past the credit
+                             stop
+replay                       the window example, sub-streams overtaking one another, a random
+                             walk of the window and the group consistency rule (case C1)
+tags                         MAC failures (finding R2), a re-key during traffic (finding R4)
+                             and the re-key deferral (case C4)
+bounds                       group bounds (findings R8 and R12), malformed TLPs, a disabled
+                             stream and a long switch-core stall (case C2)
+resets                       each reset alone and all three together at their minimum
+                             lengths in mid-traffic, an access in the first cycle after each,
+                             and a reset in each cycle of a register crossing
+bist                         BIST requested with traffic arriving (finding R7). A second
+                             request comes while each port's parser holds part of a TLP, cut
+                             after its header, after its counter, inside a later TLP and
+                             before its last MAC beat. The request then stays set through a
+                             core reset in the middle of the run, so BIST starts again in the
+                             first cycles after it, and TAP and register resets during that
+                             run must let it finish. All three resets together leave BIST
+regs                         the register map, a subkey rewritten during lookups (finding R9)
+                             and the event log's overflow and read order
+tap                          the TAP's instructions and registers, then a scan capture: with
+                             groups waiting in the release buffer and the core clock held,
+                             ``test_mode`` is set through the TAP with ``scan_en`` low, one
+                             capture pulse follows, and the queued groups must not all leave
+                             as they were sent. A core reset ends the test
+bist, macro_fault            a stuck bit in each macro model
+bist, read_fault             a read fault that March C- meets only at its last read
+bist, bist_dense             BIST requested while minimum groups arrive back to back
+===========================  ==================================================================
+
+The bench holds ``test_mode`` as section Clocks and modes asks of a test. It
+stops the core clock before the TAP changes ``test_mode``, and starts it again
+two TCK cycles after the change.
+
+A checks build of the bench binds a set of checks into every partition, at its
+``bist_mode``, ``bist_start``, ``test_mode``, ``rst_n`` and configuration
+pins. ``bist_start`` must come at least 7 cycles after ``bist_mode`` rises and
+only while ``bist_mode`` is set, ``bist_mode`` must fall only with the
+partition's reset, each configuration request must get exactly one response,
+and no core clock edge may come within one TCK cycle after ``test_mode``
+changes. The checks hold in all twelve runs, and each fails on a bad input in
+a run that is not one of the twelve. They stay out of the bench's own runs,
+because those reach the design only at its ports and also run on the
+netlists. ``make bench BENCH_CHECKS=1`` runs the twelve runs with the checks,
+and ``make bench-checks-bad BENCH_CHECKS=1`` the bad inputs.
+
+``make bist-faulty`` runs BIST on the faulty macro models once in the
+two-state simulator and once in the four-state simulator.
 
 
 RTL freeze
