@@ -869,7 +869,7 @@ routed cells, taps and macros at 54% utilization. Its height is chosen so
 that the whole strip comes out about six times as long as it is high, and at
 least tall enough for the release-buffer pair (84 um) over the stream
 configuration macro. That gives a partition of 211.9 um by 149.6 um (31,700
-um2), 53% full before fill in run 11.
+um2), 53.2% full once routed in run 11.
 
 The strip is a partition's height plus a corridor of 8 rows (2.2 um) along the
 north and south edges, 155 um, and 963 um long, a ratio of 6.2 to 1, or

@@ -86,7 +86,18 @@ proc route_changes {guide} {
   filler_placement $::filler_cells
   check_placement -verbose
   global_connect
-  detailed_route -output_drc $::out_dir/reports/${guide}_drc.rpt -droute_end_iter 64 -verbose 1
+
+  # The router stops when its fault count no longer falls, and a further call goes on from its
+  # wires, so it is called again while faults are left
+  set report $::out_dir/reports/${guide}_drc.rpt
+  for {set call 1} {1} {incr call} {
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+    set channel [open $report]
+    set faults [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    if {$faults == 0 || $call == 3} break
+    puts "ECO route $guide: $faults faults after call $call"
+  }
 }
 
 # Ends that hold repair left under the floor get one delay cell at their pin, where setup has
