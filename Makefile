@@ -46,6 +46,9 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 FLOW_COMMON := flow/lib/setup.tcl tools/flow.mk
 FLOW_SETTINGS := $(THREADS) $(SLOW_LIBS) $(MACRO_LIBS) $(TOOL_VERSIONS)
 
+# A level's own routing script, where it has one
+route_script = $(if $(wildcard flow/$(1)/route.tcl),flow/$(1)/route.tcl,flow/lib/route.tcl)
+
 # Stage signatures
 # A stage is redone when the content of its inputs or its settings changes: each stage's output
 # depends on a signature file that is rewritten only when the hash of those inputs differs.
@@ -103,11 +106,11 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sig
 
 # Global and detailed route
 $(BUILD)/$(1)/route.sig: $(BUILD)/$(1)/cts.odb FORCE
-	$$(call signature,$(BUILD)/$(1)/cts.odb $(FLOW_COMMON) flow/$(1)/settings.tcl flow/lib/route.tcl flow/sdc/$(1).sdc,$(FLOW_SETTINGS) $(FAST_LIBS))
+	$$(call signature,$(BUILD)/$(1)/cts.odb $(FLOW_COMMON) flow/$(1)/settings.tcl $(call route_script,$(1)) flow/sdc/$(1).sdc,$(FLOW_SETTINGS) $(FAST_LIBS))
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sig
 	@mkdir -p $(BUILD)/$(1)/reports
-	$$(call layout,flow/lib/route.tcl,$(BUILD)/$(1)/logs/route.log,$$($(1)_ENV) $$($(1)_FAST_ENV))
+	$$(call layout,$(call route_script,$(1)),$(BUILD)/$(1)/logs/route.log,$$($(1)_ENV) $$($(1)_FAST_ENV))
 
 # Hold repair on the extracted routes
 $(BUILD)/$(1)/eco.sig: $(BUILD)/$(1)/route.odb FORCE

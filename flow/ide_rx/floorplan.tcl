@@ -126,11 +126,43 @@ puts "Crypto interface column: $west_count cells"
 proc port_names {patterns} {
   lmap port [get_ports $patterns] { get_name $port }
 }
+
+# Receive and switch pins
+# Each partition's rx pins (south) and sw pins (north) are spread evenly over its width, in the order
+# of the partition pins that they meet. Left to cluster over those pins, their port buffers and hold
+# cells filled the 2.2 um corridor above one partition and left faults that the router could not
+# clear (run 12).
+set track_offset 0.012
+set track_pitch 0.048
 foreach partition $partitions index {0 1 2 3} {
+  set inst [$block findInst $partition]
   set left [dict get $partition_x $partition]
   set right [expr {$left + $partition_width}]
-  set_io_pin_constraint -pin_names [port_names rx${index}_*] -region bottom:$left-$right
-  set_io_pin_constraint -pin_names [port_names sw${index}_*] -region top:$left-$right
+  foreach {prefix y} [list rx 0.042 sw [expr {$die_height - 0.042}]] {
+    set ports {}
+    foreach bterm [$block getBTerms] {
+      if {![string match ${prefix}${index}_* [$bterm getName]]} continue
+      set meets ""
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm getInst] eq $inst} {
+          set box [$iterm getBBox]
+          set meets [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDefUnits]}]
+        }
+      }
+      if {$meets eq ""} {
+        error "[$bterm getName] meets no pin of $partition"
+      }
+      lappend ports [list $meets [$bterm getName]]
+    }
+    set ports [lsort -real -index 0 $ports]
+    set pitch [expr {($partition_width - 2.0) / [llength $ports]}]
+    foreach port $ports position [lsearch -all $ports *] {
+      set x [expr {$left + 1.0 + ($position + 0.5) * $pitch}]
+      set x [expr {$track_offset + round(($x - $track_offset) / $track_pitch) * $track_pitch}]
+      place_pin -pin_name [lindex $port 1] -layer M5 -location [list $x $y] -pin_size {0.024 0.084}
+    }
+    puts [format "Pins %s%d_*: %d over %.1f um, %.2f um apart" $prefix $index [llength $ports] $partition_width $pitch]
+  }
 }
 set_io_pin_constraint -pin_names [port_names cx_*] -region left:*
 set_io_pin_constraint -pin_names [port_names {reg_* clk_reg rst_reg_n tck tms tdi tdo trst_n scan_*}] -region right:*
