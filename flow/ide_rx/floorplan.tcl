@@ -30,14 +30,16 @@ set partition_height [microns [$partition_master getHeight]]
 # A strip between the die-to-die adapters (south) and the switch core (north). West to east: the
 # crypto interface column, u_port0 and u_port1 (R0), the mid-strip with the key table and the event
 # log, u_port2 and u_port3 (MY, so that every partition's inner edge faces the mid-strip), and the
-# east column with the register port, TAP and scan pins. Corridors of 8 rows along the north and south edges and channels of 5.4 um between neighbours
-# carry the port wires and leave rows for repeaters and pipeline flops of top nets. The mid-strip
-# takes the top's own cells and macros at the partitions' 54% utilization, less what the columns,
-# channels and corridors hold.
+# east column with the register port, TAP and scan pins. Corridors along the north and south edges
+# and channels of 5.4 um between neighbours carry the port wires and leave rows for repeaters and
+# pipeline flops of top nets. The corridors have 14 rows (3.8 um): with 8, the repeaters of the top
+# nets that leave the mid-strip westwards filled both corridors over u_port1, about 100 um from the
+# mid-strip, and left routing faults there (run 13). The mid-strip takes the top's own cells and
+# macros at the partitions' 54% utilization, less what the columns, channels and corridors hold.
 set row_height 0.27
 set site_width 0.054
 set margin 0.54
-set corridor [expr {8 * $row_height}]
+set corridor [expr {14 * $row_height}]
 set channel 5.4
 set column 10.8
 set utilization 0.54
@@ -127,42 +129,15 @@ proc port_names {patterns} {
   lmap port [get_ports $patterns] { get_name $port }
 }
 
-# Receive and switch pins
-# Each partition's rx pins (south) and sw pins (north) are spread evenly over its width, in the order
-# of the partition pins that they meet. Left to cluster over those pins, their port buffers and hold
-# cells filled the 2.2 um corridor above one partition and left faults that the router could not
-# clear (run 12).
-set track_offset 0.012
-set track_pitch 0.048
+# Receive and switch pins over their partitions
+# Spread evenly over each partition's width, the pins' wires had to converge on the partition pins'
+# cluster in the corridor and left shorts against the partition's edge (run 14), so they stand over
+# their partition and the pin placer keeps them near the pins they meet.
 foreach partition $partitions index {0 1 2 3} {
-  set inst [$block findInst $partition]
   set left [dict get $partition_x $partition]
   set right [expr {$left + $partition_width}]
-  foreach {prefix y} [list rx 0.042 sw [expr {$die_height - 0.042}]] {
-    set ports {}
-    foreach bterm [$block getBTerms] {
-      if {![string match ${prefix}${index}_* [$bterm getName]]} continue
-      set meets ""
-      foreach iterm [[$bterm getNet] getITerms] {
-        if {[$iterm getInst] eq $inst} {
-          set box [$iterm getBBox]
-          set meets [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDefUnits]}]
-        }
-      }
-      if {$meets eq ""} {
-        error "[$bterm getName] meets no pin of $partition"
-      }
-      lappend ports [list $meets [$bterm getName]]
-    }
-    set ports [lsort -real -index 0 $ports]
-    set pitch [expr {($partition_width - 2.0) / [llength $ports]}]
-    foreach port $ports position [lsearch -all $ports *] {
-      set x [expr {$left + 1.0 + ($position + 0.5) * $pitch}]
-      set x [expr {$track_offset + round(($x - $track_offset) / $track_pitch) * $track_pitch}]
-      place_pin -pin_name [lindex $port 1] -layer M5 -location [list $x $y] -pin_size {0.024 0.084}
-    }
-    puts [format "Pins %s%d_*: %d over %.1f um, %.2f um apart" $prefix $index [llength $ports] $partition_width $pitch]
-  }
+  set_io_pin_constraint -pin_names [port_names rx${index}_*] -region bottom:$left-$right
+  set_io_pin_constraint -pin_names [port_names sw${index}_*] -region top:$left-$right
 }
 set_io_pin_constraint -pin_names [port_names cx_*] -region left:*
 set_io_pin_constraint -pin_names [port_names {reg_* clk_reg rst_reg_n tck tms tdi tdo trst_n scan_*}] -region right:*
