@@ -32,14 +32,17 @@ set partition_height [microns [$partition_master getHeight]]
 # log, u_port2 and u_port3 (MY, so that every partition's inner edge faces the mid-strip), and the
 # east column with the register port, TAP and scan pins. Corridors along the north and south edges
 # and channels of 5.4 um between neighbours carry the port wires and leave rows for repeaters and
-# pipeline flops of top nets. The corridors have 14 rows (3.8 um): with 8, the repeaters of the top
+# pipeline flops of top nets. The corridors have 16 rows (4.3 um): with 8, the repeaters of the top
 # nets that leave the mid-strip westwards filled both corridors over u_port1, about 100 um from the
-# mid-strip, and left routing faults there (run 13). The mid-strip takes the top's own cells and
-# macros at the partitions' 54% utilization, less what the columns, channels and corridors hold.
+# mid-strip, and left routing faults there (run 13). A corridor of a multiple of 8 rows puts the
+# partitions' south edges on the M4 track grid; with 14 rows they stood 12 nm off it, and the wires
+# into their south pins left shorts against the partitions (run 15). The mid-strip takes the top's
+# own cells and macros at the partitions' 54% utilization, less what the columns, channels and
+# corridors hold.
 set row_height 0.27
 set site_width 0.054
 set margin 0.54
-set corridor [expr {14 * $row_height}]
+set corridor [expr {16 * $row_height}]
 set channel 5.4
 set column 10.8
 set utilization 0.54
