@@ -156,9 +156,12 @@ and the flow runs named. A row that says "passes" passed in the bench of
        stand beside the macro pins.
      - memory clock offsets and hold-buffer area of each routed level
        (``make measures``)
-     - partition: +14 to +22 ps, hold cells 4.67%. Top: the log memory +32
-       ps, the key table's register files +49 to +66 ps (open), hold cells
-       7.92% with hold repaired by delay cells (run 10)
+     - partition: +14 to +22 ps, hold cells 4.67% (run 10), 4.06% (run 12).
+       Top: the key table's register files were +49 to +66 ps in run 10, their
+       clock pins loading 25 fF each; each memory's clock twin is now the
+       largest clock buffer, and the top's register and memory arrivals span
+       71 ps instead of 91 (run 11). Hold cells 6.59% (run 16). The offsets
+       themselves were not measured again
    * - R14
      - With the exit lockup latch inside the partition, the 520 um leg to
        ``scan_out`` had about 30 ps of slack before skew.
@@ -167,10 +170,9 @@ and the flow runs named. A row that says "passes" passed in the bench of
        ``scan_out``.
      - shift-mode timing at both corners on the routed top, flat timing in
        shift mode, ``make scan-shift`` through all 32 chains
-     - passes: shift setup +92.2 ps SS at the top and +137.1 ps flat, all
-       chains shift (run 10); the top's hold at FF is +0.9 ps by the flow's
-       extraction, and flat hold misses by 7.9 ps at FF only at the
-       cx_req_counter output ports, on no scan path
+     - passes: shift setup +120.9 ps SS at the top and +105.3 ps flat, flat
+       hold +26.3 ps SS and +8.8 ps FF (run 16). In the other modes the exit
+       latches borrow up to 149 ps, so the top's setup reads 0.0 ps there
    * - C1
      - Only the first counter of a group is authenticated, so a replayed
        group with a fresh second counter passes.

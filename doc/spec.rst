@@ -871,9 +871,13 @@ least tall enough for the release-buffer pair (84 um) over the stream
 configuration macro. That gives a partition of 211.9 um by 149.6 um (31,700
 um2), 53.2% full once routed in run 11.
 
-The strip is a partition's height plus a corridor of 8 rows (2.2 um) along the
-north and south edges, 155 um, and 963 um long, a ratio of 6.2 to 1, or
-0.149 mm2. The four partitions take 848 um of the length, and the rest is
+The strip is a partition's height plus a corridor of 16 rows (4.3 um) along
+the north and south edges, 159.6 um, and 962.7 um long, a ratio of 6.0 to 1,
+or 0.154 mm2. The corridors hold the repeaters of every top net that crosses a
+partition, since nothing can be placed over the partitions, and with 8 rows
+those of the nets leaving the mid-strip westwards filled them over ``u_port1``
+(run 13). A multiple of 8 rows keeps the partitions' south edges on the M4
+track grid. The four partitions take 848 um of the length, and the rest is
 shared as follows:
 
 ===========  ==================  =======================================================
@@ -884,7 +888,7 @@ mid-strip    60                  key table, event log, mask arbiter, BIST contro
                                  clock entry
 east column  10.8                register port, TAP, scan exit latches, 156 pins
 channels     6 x 5.4             between neighbours, at most 10 um each
-corridors    2.2, north and      repeaters and pipeline flops for top nets, at most 10
+corridors    4.3, north and      repeaters and pipeline flops for top nets, at most 10
              south               um each
 ===========  ==================  =======================================================
 
@@ -943,7 +947,10 @@ routed wires left a pin early.
 When the tree builder balanced the partition pins itself (run 10), it did so
 on its wire estimate, and once routed the branches to ``u_port0`` and
 ``u_port3``, 200 to 270 um further from the clock entry than the inner two,
-arrived 40 to 70 ps late. The flat skew was then 137 ps.
+arrived 40 to 70 ps late. The flat skew was then 137 ps. With the branches it
+is 67.2 ps at SS and 45.5 ps at FF (run 16). Three partition pins end within
+4 ps of their targets at SS, and ``u_port1``'s, whose delay buffers from the
+clock tree stage turned out 12.5 ps too many once routed, arrives that late.
 
 Macro clock pins are balanced to within about 20 ps of the flops that launch
 into them, and those flops stand beside the macro pins. At the top about 650

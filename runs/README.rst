@@ -28,6 +28,14 @@ Run  Level      Stage         WNS (ps)  TNS (ps)  Hold (ps)          Overflow  D
 10   partition  sign-off      +40.3     0         +31.1 SS, +8.7 FF  0         0    82,260        13,888
 10   top        routed (ECO)  0.0       0         +27.0 SS, +0.9 FF  0         0    32,803        5,112
 10   top        sign-off      0.0       0         +26.9 SS, +3.5 FF  0         0    32,803        5,112
+11   partition  routed (ECO)  +39.6     0         +30.8 SS           0         0    ..            13,693
+11   top        routed        -39.9     ..        -1.5 SS            0         114  ..            ..
+12   partition  sign-off      +36.7     0         +33.5 SS, +8.8 FF  0         0    79,413        13,620
+12   top        routed        -96.5     ..        -63.9 SS           0         93   ..            ..
+13   top        routed        -77.9     ..        -37.7 SS           0         87   ..            ..
+14   top        routed        -97.0     ..        -16.8 SS           0         69   ..            ..
+15   top        routed        -72.2     ..        -28.1 SS           0         61   ..            ..
+16   top        routed (ECO)  0.0       0         +26.3 SS, +8.8 FF  0         0    32,333        5,092
 ===  =========  ============  ========  ========  =================  ========  ===  ============  ============
 
 Records
@@ -45,8 +53,15 @@ Records
 * ``09-top-signoff.rst``: the top's first whole sign-off run, on a layout with more hold margin.
 * ``10-delay-cells.rst``: both levels with hold repaired by delay cells, the whole sign-off runs
   of the partition and the top, and flat timing.
+* ``11-clock-branches.rst``: the partition sized from its routed content, and the top's partition
+  clock branches, stopped by routing faults over the partitions' north pins.
+* ``12-pin-pitch.rst``: pins five tracks apart; the partition closed, the top's corridor over
+  u_port1 filled with hold buffers.
+* ``13-top-corridors.rst``: runs 13 to 15 of the top, on its corridors and rx and sw pins.
+* ``16-signoff.rst``: both levels closed, the partition's whole sign-off run, the top's, and flat
+  timing.
 
 ``ide_rx_port_layout.png`` and ``ide_rx_layout.png`` are the routed partition
-and top of run 10, drawn by ``flow/lib/picture.tcl`` and scaled with
+of run 12 and top of run 16, drawn by ``flow/lib/picture.tcl`` and scaled with
 ImageMagick (``convert -resize 640x -colors 48 -strip``, 1280 pixels wide for
 the top).

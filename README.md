@@ -9,65 +9,58 @@ logs it. The block is four hardened `ide_rx_port` partitions and a top with the
 key table, mask arbiter, event log, register port, memory BIST and an IEEE
 1149.1 TAP, with 21 SRAM macros and 32 scan chains.
 
-![Routed top: four partitions and the mid-strip (run 10)](runs/ide_rx_layout.png)
+![Routed top: four partitions and the mid-strip (run 16)](runs/ide_rx_layout.png)
 
-![Routed port partition (run 10)](runs/ide_rx_port_layout.png)
+![Routed port partition (run 12)](runs/ide_rx_port_layout.png)
 
-The design is **not signed off**. Both levels are routed to GDS and have been
-through whole runs of the sign-off command on the layouts of run 10: the
-partition is SIGNOFF OPEN (mutants), and the top failed on four pins' slew,
-since listed. Every miss is in `signoff/pending` and below. The RTL is frozen
-at commit 4e0964f (see *RTL freeze* in the specification).
+The design is **not signed off** as a whole. The port partition is SIGNOFF PASS
+in a whole run of the sign-off command on the layout of run 12. The top of
+run 16 is routed and closed by the flow's own reports; its whole run is
+recorded below. Flat timing across both levels misses setup in tap mode only,
+inside the partitions, and that miss is listed in `signoff/pending`. The RTL
+is frozen at commit 4e0964f (see *RTL freeze* in the specification).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Line rate, lowest port | at least 8.0 bytes per cycle | 8.000 | bench run workload, sign-off bench of both levels |
-| Bench runs | all pass | 12 of 12 at the top and through the partition | `make bench`, sign-off bench |
-| Coverage | 90% of lines and branches | top 98.6% / 98.2%, partition 98.3% / 98.1% | sign-off coverage (`--only`, bench of this landing) |
-| Mutants caught | at least 85% (control 70%) | top 28 of 30, partition 25 of 30 (pending) | sign-off mutants (`--only`, bench of this landing) |
-| Setup at SS, routed | WNS >= 0 | partition +40.3 ps, top 0.0 ps | sign-off slack, run 10 |
-| Hold at SS and FF, routed | >= 0 | partition +31.1 / +8.7 ps, top +26.9 / +3.5 ps | sign-off slack, run 10 |
-| Flat timing, both levels linked | setup and hold in every mode | setup -50.8 ps SS at a top input port, -336.7 ps in tap mode on bist_mode; hold -7.9 ps FF at top output ports (pending) | run 10, `make flat-timing` |
-| Clock skew across the hierarchy | 100 ps | 137.3 ps SS, 99.2 ps FF (pending); 37.5 ps inside the partition | run 10, `make flat-timing` |
-| Utilization, partition | 54% | 54% at the floorplan, 59.5% routed (pending) | run 10, `make targets` |
-| SLVT share | at most 35% of cells | 3.2% partition, 10.6% top | run 10, `make measures` |
-| Hold-buffer area | under 10% of cell area | 4.67% partition, 7.92% top | run 10, `make measures` |
-| Static drop at the workload's power | 0.3% partition, 2.1% top | 0.16% partition, 1.70% top (at 229 mW with the partitions' power) | sign-off ir, run 10 |
-| Scan | 32 chains within 2% | 2,813 to 2,815 flops (0.07%), all shift | `make targets`, `make scan-shift` |
-| Scan wire | under 4% of routed signal wire | 3.50% partition, 3.24% top | run 10, `make scan-wire` |
-| BIST | every macro, faulty model caught within 50,000 cycles | RTL: 21 of 21 at 13,360 cycles; routed netlists: done within 4,400 cycles, six faulty macros flagged | `make bist-faulty`, `make bist-netlist-faulty` |
+| Bench runs | all pass | 12 of 12 at the top and through the partition; the port checks hold in all 12 | sign-off bench, `make bench BENCH_CHECKS=1` |
+| Coverage | 90% of lines and branches | partition 98.3% / 98.1% | sign-off coverage, run 12 |
+| Mutants caught | at least 85% (control 70%) | partition 26 of 30 (86.7%), control 19 of 20 | sign-off mutants, run 12 |
+| Setup at SS, routed | WNS >= 0 | partition +36.7 ps; top 0.0 ps, its exit lockup latches borrowing | sign-off slack run 12; flow reports run 16 |
+| Hold at SS and FF, routed | >= 0 | partition +33.5 / +8.8 ps; top +26.3 / +8.8 ps | sign-off slack run 12; flow reports run 16 |
+| Flat timing, both levels linked | setup and hold in every mode | all pass except setup in tap mode, -317.5 ps SS inside the partitions on bist_mode (pending) | run 16, `make flat-timing` |
+| Clock skew across the hierarchy | 100 ps | 67.2 ps SS, 45.5 ps FF | run 16, `make flat-timing` |
+| Utilization | 54% (band 50-58%) | partition 53.0%, top mid-strip 51.7% | run 16, `make targets` |
+| Outline | partition 30,400 to 33,000 um2, top at most 154,000 um2 | partition 211.9 x 149.6 um (31,695 um2), top 962.7 x 159.6 um (153,620 um2) | sign-off goals run 12; run 16 |
+| SLVT share | at most 35% of cells | 4.1% partition, 11.4% top | run 16, `make measures` |
+| Hold-buffer area | under 10% of cell area | 4.06% partition, 6.59% top | run 16, `make measures` |
+| Static drop at the workload's power | 0.3% partition, 2.1% top | 0.16% partition at 45.6 mW | sign-off ir, run 12 |
+| Scan | 32 chains within 2% | 2,813 to 2,815 flops (0.07%) | run 16, `make targets` |
+| Scan wire | under 4% of routed signal wire | 3.76% partition, 2.93% top | run 16, `make scan-wire` |
+| BIST | every macro, faulty model caught within 50,000 cycles | RTL: 21 of 21 at 13,360 cycles in both simulators | `make bist-faulty` |
 | Reset | no control output unknown | passes with TCK stopped and running | `make reset-x` |
-| Equivalence | routed netlist equal to RTL | both levels proved | sign-off equiv, rtl, runs 09 and 10 |
-| Outline | | partition 201.1 x 142.8 um, top 919.5 x 148.2 um | run 10 |
+| Equivalence | routed netlist equal to RTL | partition proved | sign-off equiv, rtl, run 12 |
 
 ## Sign-off status
 
 The machine's `signoff` command is the project's sign-off; only SIGNOFF PASS
-is signed off. Whole runs on the layouts of run 10 (`runs/10-delay-cells.rst`):
+is signed off. Whole runs were made from clean copies of the repository, the
+partition on the layout of run 12 and the top on that of run 16
+(`runs/16-signoff.rst`):
 
-- Partition: SIGNOFF OPEN. 26 checks pass; mutants is open at 24 of 30 with
-  the bench of that run (26 needed), 25 of 30 with the bench of this landing.
-  The five left change no pin under legal stimulus (see `signoff/pending`).
-- Top: SIGNOFF FAIL on electrical, four pins up to 17 ps over the 320 ps slew
-  limit at SS on nets that the ECO stage rerouted with detours after its slew
-  repair, now listed in `signoff/pending`; levels
-  stays open while the partition is open. The other 27 checks pass, among
-  them slack (setup 0.0 ps SS, hold +3.5 ps FF), DRC (0 in 276 windows), IR
-  (1.70%), equivalence with the partitions' scan-in pins held at the RTL's 0,
-  mutants 28 of 30 and coverage.
-- The first whole top run (run 09) failed on a tap-mode bound that matched no
-  path at the top alone (moved to the flat timing script) and on levels, run
-  from a copy without the partition's report.
+- Partition: SIGNOFF PASS, 28 checks pass (commit 1397739).
+- Top: see `runs/16-signoff.rst`.
 
 The project's own checks cover what the command does not measure across the
 levels, and each is seen to fail on a bad input (`make signoff` runs both):
 floorplan and scan targets, scan wire, flat timing and skew, utilization, SLVT
 share and hold-buffer area, scan shift, BIST through the TAP on the routed
-netlists, and the four-state reset simulation. Their misses (utilization,
-flat skew, flat setup and flat hold) are the rows of `signoff/pending`
-without a colon.
+netlists, the bench's port checks and the four-state reset simulation. Their
+one miss (flat setup in tap mode) is the row of `signoff/pending` without a
+colon. `make signoff` has not been run end to end from a clean checkout; its
+parts were run one by one on the layouts above.
 
 ## Using it
 
@@ -84,6 +77,7 @@ ASAP7 platform files are used where they lie.
 | `make ide_rx_port-place`, `make ide_rx-groute` | a level through a stage |
 | `make final`, `make gds`, `make handoff` | routed databases, GDS and the hand-off views |
 | `make signoff` | both levels to GDS, the sign-off command on the partition and then the top, and the project's own checks with their bad cases |
+| `make port-checks port-checks-bad` | the bench with its port checks bound into every partition, and their bad inputs |
 | `make targets scan-wire measures flat-timing` | floorplan and scan targets, scan wire, utilization, SLVT and hold buffers, flat timing and skew |
 | `make scan-shift bist-netlist` | scan shift through every chain and BIST through the TAP on both routed netlists |
 | `make model` | the Murphi models (needs rumur) |
