@@ -15,6 +15,18 @@ read_all_modes
 load_wire_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
+
+# Nets named after an instance
+# The clock tree stage named each partition branch's nets after the buffers that drive them, and
+# sign-off's parasitics reader, whose name map cannot tell the two apart, found those nets without
+# parasitics (run 16). They are renamed here.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    puts "Net $name renamed ${name}_net"
+  }
+}
 slack_line "Routed" eco_routed
 set partitions {}
 foreach inst [$block getInsts] {
