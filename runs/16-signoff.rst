@@ -56,3 +56,35 @@ ports, which borrow time by design (finding R14): their data from the
 partitions arrives up to 149 ps into the transparent phase
 (``scan_lockup_exit_17``), and the borrowed time is given to the path to the
 port.
+
+Sign-off runs
+=============
+
+The partition's whole run (``signoff run --record``, from a clean copy of the
+repository at commit 1397739, 75 minutes at -j 6) gave SIGNOFF PASS with 28
+checks passing::
+
+    slack setup/func/SS pass 0.036736 ns, hold/func/FF pass 0.00877 ns
+    mutants all pass 86.667 % (at least 85), 26 of 30 caught
+    coverage lines pass 98.277 %, branches pass 98.134 %
+    ir drop/VDD pass 0.14557 % (at most 0.3), drop/VSS pass 0.16129 %
+    goals die_area_um2 31695 within 30400 to 33000
+    SIGNOFF PASS ide_rx_port: 28 passed
+
+The top's first whole run on the layout of run 16 (commit 0b9ad4f) was stopped
+once it had failed on parasitics, electrical and slack::
+
+    fail SS: 8 of 34382 loaded nets have no or partial parasitics (unrouted or open?):
+         partition_clock_root, u_port0_clock_0, u_port0_clock_1, u_port1_clock_0, ...
+    fail setup/func/SS: -0.016946 ns, sw0_ready to u_port0/sw_ready
+    fail hold/func/FF: -0.001649 ns, u_port3/bist_fail_addr[23] to u_bist_ctrl.results[149]
+    fail pending/slew/*/SS: nothing fails under the pending row: remove the row
+
+The eight nets are the partition clock branches' nets, which the clock tree
+stage named after the buffers driving them. Their extracted parasitics are
+whole in the command's SPEF, but a net and an instance of the same name can't
+be told apart when it is read back, so the partitions' clock pins were timed
+without their branch wires, and both slack misses are paths into or out of a
+partition. The ECO stage now renames such nets; run 17 is the same layout
+with the ECO stage run again (the same 4,323 new cells, and a GDS that differs
+only in its dates). The slew row was removed.

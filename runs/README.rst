@@ -36,6 +36,8 @@ Run  Level      Stage         WNS (ps)  TNS (ps)  Hold (ps)          Overflow  D
 14   top        routed        -97.0     ..        -16.8 SS           0         69   ..            ..
 15   top        routed        -72.2     ..        -28.1 SS           0         61   ..            ..
 16   top        routed (ECO)  0.0       0         +26.3 SS, +8.8 FF  0         0    32,333        5,092
+16   top        sign-off      -17.0     -26.4     -1.6 FF            0         ..   32,333        5,092
+17   top        routed (ECO)  0.0       0         +26.3 SS, +8.8 FF  0         0    32,333        5,092
 ===  =========  ============  ========  ========  =================  ========  ===  ============  ============
 
 Records
@@ -58,10 +60,10 @@ Records
 * ``12-pin-pitch.rst``: pins five tracks apart; the partition closed, the top's corridor over
   u_port1 filled with hold buffers.
 * ``13-top-corridors.rst``: runs 13 to 15 of the top, on its corridors and rx and sw pins.
-* ``16-signoff.rst``: both levels closed, the partition's whole sign-off run, the top's, and flat
-  timing.
+* ``16-signoff.rst``: both levels closed, the partition's whole sign-off run, the top's (runs 16
+  and 17), and flat timing.
 
 ``ide_rx_port_layout.png`` and ``ide_rx_layout.png`` are the routed partition
-of run 12 and top of run 16, drawn by ``flow/lib/picture.tcl`` and scaled with
+of run 12 and top of run 17, drawn by ``flow/lib/picture.tcl`` and scaled with
 ImageMagick (``convert -resize 640x -colors 48 -strip``, 1280 pixels wide for
 the top).
