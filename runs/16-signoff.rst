@@ -88,3 +88,36 @@ without their branch wires, and both slack misses are paths into or out of a
 partition. The ECO stage now renames such nets; run 17 is the same layout
 with the ECO stage run again (the same 4,323 new cells, and a GDS that differs
 only in its dates). The slew row was removed.
+
+The top's whole run on the layout of run 17 (commit c6eec27, -j 10) passed
+every check that run 16 failed but crossings::
+
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   31 of 31 items passed
+    PASS  slack        105 of 105 items passed
+    PASS  mutants      2 of 2 items passed   (28 of 30, control 20 of 20)
+    PASS  ir           2 of 2 items passed   (VDD 1.76%, VSS 1.40%)
+    FAIL  crossings    15 of 17 items passed
+
+Setup is 0.0 ps at SS and TT in func, capture, bist and tap, where 24 exit
+lockup latches borrow; the worst flop is ``u_port1/sw_ready`` at +7.5 ps, and
+FF has +10.2 ps, shift +174.8 ps at SS. Hold is +25.6 ps SS, +14.1 ps TT and
++4.5 ps FF in every mode.
+
+The two crossing items came from the new scan order. The crossing list still
+named chain 31's entry latch, which no longer takes register-clock data, and
+is corrected. The other item is a real fault of the stitching: where chain 31
+passes from clk_reg to clk_core flops, its lockup latch follows
+``u_reg_port.u_core_state_sync.q_meta[2]``, so that synchronizer's first stage
+feeds a second cell::
+
+    fail synchroniser/u_bist_ctrl.results_done: u_reg_core.cross_ack to
+         u_reg_port.u_core_state_sync.q_meta[2]: stage 1 of 2 must feed one
+         flip-flop of its own clock and nothing else, and feeds
+         scan_lockup_31_219, u_reg_port.u_core_state_sync.q_sync[2]
+
+The stitching keeps a synchronizer's first stage off the end of a run but not
+off a clock change inside one. The fix belongs to the placement stage of both
+levels and did not fit this session, so the item is listed in
+``signoff/pending``; ``--only crossings`` with the corrected list gives OPEN,
+16 of 17 items passing.

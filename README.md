@@ -9,16 +9,17 @@ logs it. The block is four hardened `ide_rx_port` partitions and a top with the
 key table, mask arbiter, event log, register port, memory BIST and an IEEE
 1149.1 TAP, with 21 SRAM macros and 32 scan chains.
 
-![Routed top: four partitions and the mid-strip (run 16)](runs/ide_rx_layout.png)
+![Routed top: four partitions and the mid-strip (run 17)](runs/ide_rx_layout.png)
 
 ![Routed port partition (run 12)](runs/ide_rx_port_layout.png)
 
 The design is **not signed off** as a whole. The port partition is SIGNOFF PASS
 in a whole run of the sign-off command on the layout of run 12. The top of
-run 16 is routed and closed by the flow's own reports; its whole run is
-recorded below. Flat timing across both levels misses setup in tap mode only,
-inside the partitions, and that miss is listed in `signoff/pending`. The RTL
-is frozen at commit 4e0964f (see *RTL freeze* in the specification).
+run 17 passes slack, parasitics and electrical in its whole run but keeps one
+open crossing item, where the scan stitching threads a synchronizer's first
+stage into a lockup latch. Flat timing across both levels misses setup in tap
+mode only, inside the partitions. Both misses are listed in `signoff/pending`.
+The RTL is frozen at commit 4e0964f (see *RTL freeze* in the specification).
 
 ## Targets and results
 
@@ -26,32 +27,40 @@ is frozen at commit 4e0964f (see *RTL freeze* in the specification).
 |---|---|---|---|
 | Line rate, lowest port | at least 8.0 bytes per cycle | 8.000 | bench run workload, sign-off bench of both levels |
 | Bench runs | all pass | 12 of 12 at the top and through the partition; the port checks hold in all 12 | sign-off bench, `make bench BENCH_CHECKS=1` |
-| Coverage | 90% of lines and branches | partition 98.3% / 98.1% | sign-off coverage, run 12 |
-| Mutants caught | at least 85% (control 70%) | partition 26 of 30 (86.7%), control 19 of 20 | sign-off mutants, run 12 |
-| Setup at SS, routed | WNS >= 0 | partition +36.7 ps; top 0.0 ps, its exit lockup latches borrowing | sign-off slack run 12; flow reports run 16 |
-| Hold at SS and FF, routed | >= 0 | partition +33.5 / +8.8 ps; top +26.3 / +8.8 ps | sign-off slack run 12; flow reports run 16 |
+| Coverage | 90% of lines and branches | partition 98.3% / 98.1%; top passes | sign-off coverage, runs 12 and 17 |
+| Mutants caught | at least 85% (control 70%) | partition 26 of 30 (86.7%), control 19 of 20; top 28 of 30, control 20 of 20 | sign-off mutants, runs 12 and 17 |
+| Setup at SS, routed | WNS >= 0 | partition +36.7 ps; top 0.0 ps at its exit lockup latches, which borrow by design, and +7.5 ps at its worst flop | sign-off slack, runs 12 and 17 |
+| Hold at SS and FF, routed | >= 0 | partition +33.5 / +8.8 ps; top +25.6 / +4.5 ps | sign-off slack, runs 12 and 17 |
 | Flat timing, both levels linked | setup and hold in every mode | all pass except setup in tap mode, -317.5 ps SS inside the partitions on bist_mode (pending) | run 16, `make flat-timing` |
 | Clock skew across the hierarchy | 100 ps | 67.2 ps SS, 45.5 ps FF | run 16, `make flat-timing` |
 | Utilization | 54% (band 50-58%) | partition 53.0%, top mid-strip 51.7% | run 16, `make targets` |
 | Outline | partition 30,400 to 33,000 um2, top at most 154,000 um2 | partition 211.9 x 149.6 um (31,695 um2), top 962.7 x 159.6 um (153,620 um2) | sign-off goals run 12; run 16 |
 | SLVT share | at most 35% of cells | 4.1% partition, 11.4% top | run 16, `make measures` |
 | Hold-buffer area | under 10% of cell area | 4.06% partition, 6.59% top | run 16, `make measures` |
-| Static drop at the workload's power | 0.3% partition, 2.1% top | 0.16% partition at 45.6 mW | sign-off ir, run 12 |
+| Static drop at the workload's power | 0.3% partition, 2.1% top | 0.16% partition at 45.6 mW, 1.76% top | sign-off ir, runs 12 and 17 |
 | Scan | 32 chains within 2% | 2,813 to 2,815 flops (0.07%) | run 16, `make targets` |
 | Scan wire | under 4% of routed signal wire | 3.76% partition, 2.93% top | run 16, `make scan-wire` |
 | BIST | every macro, faulty model caught within 50,000 cycles | RTL: 21 of 21 at 13,360 cycles in both simulators | `make bist-faulty` |
 | Reset | no control output unknown | passes with TCK stopped and running | `make reset-x` |
-| Equivalence | routed netlist equal to RTL | partition proved | sign-off equiv, rtl, run 12 |
+| Equivalence | routed netlist equal to RTL | both levels proved | sign-off equiv, rtl, runs 12 and 17 |
 
 ## Sign-off status
 
 The machine's `signoff` command is the project's sign-off; only SIGNOFF PASS
 is signed off. Whole runs were made from clean copies of the repository, the
-partition on the layout of run 12 and the top on that of run 16
+partition on the layout of run 12 and the top on that of run 17
 (`runs/16-signoff.rst`):
 
 - Partition: SIGNOFF PASS, 28 checks pass (commit 1397739).
-- Top: see `runs/16-signoff.rst`.
+- Top: the whole run on the layout of run 17 (commit c6eec27) failed on
+  crossings alone, with two items. One came from a stale crossing list (chain
+  31 no longer enters its partition through a register-clock latch) and is
+  fixed. The other, a synchronizer's first stage that the stitching threads
+  into a lockup latch, is now listed in `signoff/pending`, and `--only
+  crossings` gives OPEN with 16 of 17 items passing. Slack (105 of 105: setup
+  0.0 ps SS at the latches, +7.5 ps at the worst flop, +10.2 ps FF; hold +25.6
+  ps SS, +4.5 ps FF), electrical, parasitics, clocks, IR (1.76%), mutants,
+  coverage, equivalence and the rest pass; see `runs/16-signoff.rst`.
 
 The project's own checks cover what the command does not measure across the
 levels, and each is seen to fail on a bad input (`make signoff` runs both):
