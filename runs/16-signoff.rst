@@ -97,7 +97,10 @@ every check that run 16 failed but crossings::
     PASS  slack        105 of 105 items passed
     PASS  mutants      2 of 2 items passed   (28 of 30, control 20 of 20)
     PASS  ir           2 of 2 items passed   (VDD 1.76%, VSS 1.40%)
+    PASS  drc          3 of 3 items passed   (311 of 1,552 windows)
+    PASS  levels       1 of 1 items passed
     FAIL  crossings    15 of 17 items passed
+    SIGNOFF FAIL ide_rx (not signed off): 28 passed; failed: crossings
 
 Setup is 0.0 ps at SS and TT in func, capture, bist and tap, where 24 exit
 lockup latches borrow; the worst flop is ``u_port1/sw_ready`` at +7.5 ps, and

@@ -38,6 +38,7 @@ Run  Level      Stage         WNS (ps)  TNS (ps)  Hold (ps)          Overflow  D
 16   top        routed (ECO)  0.0       0         +26.3 SS, +8.8 FF  0         0    32,333        5,092
 16   top        sign-off      -17.0     -26.4     -1.6 FF            0         ..   32,333        5,092
 17   top        routed (ECO)  0.0       0         +26.3 SS, +8.8 FF  0         0    32,333        5,092
+17   top        sign-off      0.0       0         +25.6 SS, +4.5 FF  0         0    32,333        5,092
 ===  =========  ============  ========  ========  =================  ========  ===  ============  ============
 
 Records

@@ -60,7 +60,8 @@ partition on the layout of run 12 and the top on that of run 17
   crossings` gives OPEN with 16 of 17 items passing. Slack (105 of 105: setup
   0.0 ps SS at the latches, +7.5 ps at the worst flop, +10.2 ps FF; hold +25.6
   ps SS, +4.5 ps FF), electrical, parasitics, clocks, IR (1.76%), mutants,
-  coverage, equivalence and the rest pass; see `runs/16-signoff.rst`.
+  coverage, equivalence, DRC on 311 sampled windows, levels, the outline goal
+  and the rest pass, 28 checks in all; see `runs/16-signoff.rst`.
 
 The project's own checks cover what the command does not measure across the
 levels, and each is seen to fail on a bad input (`make signoff` runs both):
