@@ -1,7 +1,8 @@
 # Port partition layout settings
 
-# timing modes of the constraints, the main one first
-set modes {func shift capture bist}
+# timing modes of the constraints, the main one first; bist_entry is for layout only (see the
+# constraints) and is no sign-off mode
+set modes {func shift capture bist bist_entry}
 
 # routing
 set signal_layers M2-M5

@@ -157,11 +157,27 @@ proc thread {run data chain} {
   list $data $clock_net
 }
 
-# Puts a flop that ends a run on a synchronizer's first stage one place earlier
-proc off_synchronizer_end {run} {
-  set last [lindex $run end]
-  if {[string match *q_meta* [[lindex $last 0] getName]] && [llength $run] > 1} {
-    set run [lreplace $run end-1 end $last [lindex $run end-1]]
+# A synchronizer's first stage may drive only its second stage and the next scan input, so it neither
+# ends a run nor stands before a lockup latch: it changes places with the nearest flop before it that
+# has the same clock and is no first stage
+proc is_first_stage {member} {
+  string match *q_meta* [[lindex $member 0] getName]
+}
+
+proc off_synchronizer_ends {run} {
+  set count [llength $run]
+  for {set i 1} {$i < $count} {incr i} {
+    set member [lindex $run $i]
+    set clock [lindex $member 3]
+    set at_end [expr {$i == $count - 1 || [lindex $run [expr {$i + 1}] 3] ne $clock}]
+    if {!$at_end || ![is_first_stage $member]} continue
+    for {set j [expr {$i - 1}]} {$j >= 0 && [lindex $run $j 3] eq $clock} {incr j -1} {
+      if {![is_first_stage [lindex $run $j]]} {
+        set run [lreplace $run $i $i [lindex $run $j]]
+        set run [lreplace $run $j $j $member]
+        break
+      }
+    }
   }
   return $run
 }
@@ -192,7 +208,7 @@ if {[llength $scan_blocks] == 0} {
   set band_index 0
   foreach pin [lsort -integer -index 1 $pins] {
     set chain [lindex $pin 0]
-    set run [off_synchronizer_end [serpentine [lindex $bands $band_index]]]
+    set run [off_synchronizer_ends [serpentine [lindex $bands $band_index]]]
     lassign [thread $run [port_net scan_in\[$chain\]] $chain] data clock_net
     drive_port scan_out\[$chain\] $data
     puts "Scan chain $chain: [llength $run] flops"
@@ -218,7 +234,7 @@ if {[llength $scan_blocks] == 0} {
       foreach clock [lsort -unique [lmap member $run { lindex $member 3 }]] {
         lappend ordered_run {*}[serpentine [lsearch -all -inline -index 3 -exact $run $clock]]
       }
-      set run [off_synchronizer_end $ordered_run]
+      set run [off_synchronizer_ends $ordered_run]
       lassign [thread $run [port_net scan_in\[$chain\]] $chain] data clock_net
 
       # entry lockup latch beside the partition's scan_in pin

@@ -7,7 +7,7 @@ if {[info exists ::SIGNOFF_MODE]} {
 } else {
   set mode func
 }
-if {$mode ni {func shift capture bist}} {
+if {$mode ni {func shift capture bist bist_entry}} {
   error "ide_rx_port.sdc: unknown mode $mode"
 }
 
@@ -24,13 +24,15 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 # Test controls by mode
 # test_mode and bist_mode reach the logic only through their named buffers, and scan_en is held at the
 # port, so each mode times one fixed configuration of the scan, reset bypass and BIST muxes.
-set test_mode_value [dict get {func 0 shift 1 capture 1 bist 0} $mode]
-set scan_en_value [dict get {func 0 shift 1 capture 0 bist 0} $mode]
-set bist_mode_value [dict get {func 0 shift 0 capture 0 bist 1} $mode]
+set test_mode_value [dict get {func 0 shift 1 capture 1 bist 0 bist_entry 0} $mode]
+set scan_en_value [dict get {func 0 shift 1 capture 0 bist 0 bist_entry 0} $mode]
 # test_mode is static within a mode (set through the TAP before the mode starts)
 set_case_analysis $test_mode_value [get_pins u_test_mode_buf.u_buf/Y]
 # bist_mode is static within a mode (set before BIST starts, left only by a core reset)
-set_case_analysis $bist_mode_value [get_pins u_bist_mode_buf.u_buf/Y]
+if {$mode ne "bist_entry"} {
+  set bist_mode_value [dict get {func 0 shift 0 capture 0 bist 1} $mode]
+  set_case_analysis $bist_mode_value [get_pins u_bist_mode_buf.u_buf/Y]
+}
 # scan_en is static within a mode (the tester holds it through shift and through capture)
 set_case_analysis $scan_en_value [get_ports scan_en]
 
@@ -94,6 +96,18 @@ if {$mode ne "shift"} {
   set_max_delay 5000 -from [get_ports scan_in*]
   # scan_out and the scan data inputs carry shift data only, see above
   set_max_delay 5000 -to $scan_ends
+}
+
+# Layout only: the core cycle in which bist_mode rises. The partition acts on it in the next cycle,
+# which only the top's tap mode times, through this partition's netlist; the four modes above hold
+# bist_mode and so never bound its paths here. Only paths from the pin are timed. The top gets
+# 400 ps: its bound of 300 ps after its bist_mode buffer, the register and that buffer (about 85 ps)
+# and some of the top's clock skew to the partition.
+if {$mode eq "bist_entry"} {
+  set_input_delay {*}$outside -max 400 [get_ports bist_mode]
+  set_false_path -from [all_registers]
+  set_false_path -from [get_cells -filter "ref_name =~ fake*" *]
+  set_false_path -from [lsearch -all -inline -not -exact [all_inputs -no_clocks] [get_ports bist_mode]]
 }
 
 # Variation
