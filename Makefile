@@ -214,23 +214,39 @@ endef
 $(eval $(call view_rules,$(PARTITION),$(VIEW_STAGE),))
 $(eval $(call view_rules,$(TOP),final,$(BUILD)/$(PARTITION)/views/$(PARTITION)_SS.lib))
 
-# Hand-off to chip integration: both levels' layouts, netlists and parasitics, the top's views and
-# its constraints
+# Hand-off to chip integration, for each level: the routed database, GDS, LEF, Liberty at each
+# corner, netlist, parasitics and the constraints of each sign-off mode, with a manifest
 HANDOFF := $(BUILD)/handoff
-HANDOFF_FILES := $(TOP).gds $(TOP).lef $(foreach corner,SS TT FF,$(TOP)_$(corner).lib) \
-  $(TOP).v $(PARTITION).v $(TOP).spef $(PARTITION).spef $(TOP).sdc
+HANDOFF_LEVEL_FILES = $(1).odb $(1).gds $(1).lef $(foreach corner,SS TT FF,$(1)_$(corner).lib) $(1).v $(1).spef \
+  $(foreach mode,$(MODES_$(1)),$(1)_$(mode).sdc)
+HANDOFF_FILES := $(foreach level,$(TOP) $(PARTITION),$(call HANDOFF_LEVEL_FILES,$(level)))
 
 define copy_rule
 $(HANDOFF)/$(1): $(2)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
-$(eval $(call copy_rule,$(TOP).gds,$(BUILD)/$(TOP)/final.gds))
-$(eval $(call copy_rule,$(TOP).lef,$(BUILD)/$(TOP)/views/$(TOP).lef))
-$(foreach corner,SS TT FF,$(eval $(call copy_rule,$(TOP)_$(corner).lib,$(BUILD)/$(TOP)/views/$(TOP)_$(corner).lib)))
-$(foreach level,$(TOP) $(PARTITION),$(eval $(call copy_rule,$(level).v,$(BUILD)/$(level)/final.v)))
-$(foreach level,$(TOP) $(PARTITION),$(eval $(call copy_rule,$(level).spef,$(BUILD)/$(level)/final.spef)))
-$(eval $(call copy_rule,$(TOP).sdc,flow/sdc/$(TOP).sdc))
+$(foreach level,$(TOP) $(PARTITION),\
+  $(eval $(call copy_rule,$(level).odb,$(BUILD)/$(level)/final.odb))\
+  $(eval $(call copy_rule,$(level).gds,$(BUILD)/$(level)/final.gds))\
+  $(eval $(call copy_rule,$(level).lef,$(BUILD)/$(level)/views/$(level).lef))\
+  $(foreach corner,SS TT FF,$(eval $(call copy_rule,$(level)_$(corner).lib,$(BUILD)/$(level)/views/$(level)_$(corner).lib)))\
+  $(eval $(call copy_rule,$(level).v,$(BUILD)/$(level)/final.v))\
+  $(eval $(call copy_rule,$(level).spef,$(BUILD)/$(level)/final.spef)))
+
+# $(call handoff_sdc_rule,level,mode,hardened blocks' slow Liberty)
+define handoff_sdc_rule
+$(HANDOFF)/$(1)_$(2).sdc: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/sdc/$(1).sdc flow/lib/handoff_sdc.tcl
+	@mkdir -p $$(@D)
+	$$(call layout,flow/lib/handoff_sdc.tcl,$(BUILD)/$(1)/logs/handoff_$(2).log,$$($(1)_ENV) MODE=$(2) SDC_OUT=$(CURDIR)/$$@)
+endef
+$(foreach mode,$(MODES_$(TOP)),$(eval $(call handoff_sdc_rule,$(TOP),$(mode))))
+$(foreach mode,$(MODES_$(PARTITION)),$(eval $(call handoff_sdc_rule,$(PARTITION),$(mode))))
+
+$(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+	@cd $(HANDOFF) && { echo "# ide_rx hand-off: file, bytes, SHA-256"; \
+	  for file in $(HANDOFF_FILES); do echo "$$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1)"; done; } > MANIFEST
+	@echo "Hand-off: $(words $(HANDOFF_FILES)) files in $(HANDOFF), listed in $(HANDOFF)/MANIFEST"
 
 .PHONY: views synth floorplan place groute cts route eco final gds handoff irdrop ci-flow FORCE
 views: $(PARTITION_VIEWS)
@@ -243,18 +259,21 @@ route: $(PARTITION)-route $(TOP)-route
 eco: $(PARTITION)-eco $(TOP)-eco
 final: $(PARTITION)-final $(TOP)-final
 gds: $(BUILD)/$(PARTITION)/final.gds $(BUILD)/$(TOP)/final.gds
-handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+handoff: $(HANDOFF)/MANIFEST
 irdrop: $(PARTITION)-irdrop $(TOP)-irdrop
 
 # CI: the partition through global placement, with the placement checks in every mode
 ci-flow: $(PARTITION)-place $(PARTITION)-check
 
 # Sign-off: both levels to GDS with the hand-off views, the sign-off command on the partition and
-# then on the top (one whole run at a time), and the project's own checks of what the command does
-# not measure, each with the bad case that it must fail. Every step runs and is reported; the
-# target fails if any step fails. SIGNOFF OPEN (all misses pending) exits 0 and is reported as
+# then on the top (one whole run at a time, each writing its figures to runs/signoff.csv), and the
+# project's own checks of what the command does not measure, each with the bad case that it must
+# fail. Every step runs and is reported; the target fails if any step fails. SIGNOFF OPEN (all misses pending) exits 0 and is reported as
 # such, not as signed off.
 SIGNOFF_DIR := $(BUILD)/signoff
+# Cores for each level's sign-off run; the partition's runs take more memory per core
+SIGNOFF_JOBS_PARTITION ?= 6
+SIGNOFF_JOBS_TOP ?= 10
 SIGNOFF_CHECKS := targets check-targets-bad scan-wire scan-wire-bad flat-timing flat-timing-bad measures measures-bad \
   scan-shift scan-shift-bad bist-netlist bist-netlist-faulty reset-x reset-x-bad port-checks port-checks-bad
 
@@ -273,7 +292,8 @@ signoff:
 	  || { echo "FAIL layout, see $(SIGNOFF_DIR)/layout.log"; tail -20 $(SIGNOFF_DIR)/layout.log; exit 1; }; \
 	echo "PASS layout: both levels to GDS, hand-off views in $(HANDOFF)"; \
 	for level in $(PARTITION) $(TOP); do \
-	  signoff run -j $(THREADS) signoff/$$level.toml --out $(SIGNOFF_DIR)/$$level > $(SIGNOFF_DIR)/$$level.log 2>&1; \
+	  if [ $$level = $(PARTITION) ]; then jobs=$(SIGNOFF_JOBS_PARTITION); else jobs=$(SIGNOFF_JOBS_TOP); fi; \
+	  signoff run -j $$jobs --record signoff/$$level.toml --out $(SIGNOFF_DIR)/$$level > $(SIGNOFF_DIR)/$$level.log 2>&1; \
 	  code=$$?; \
 	  verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/$$level.log | tail -1); \
 	  echo "$${verdict:-SIGNOFF ERROR $$level: no verdict} (exit $$code, log $(SIGNOFF_DIR)/$$level.log)"; \

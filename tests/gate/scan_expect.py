@@ -1,0 +1,711 @@
+#!/usr/bin/env python3
+"""Scan patterns and their expected capture response, evaluated on the routed netlists from the
+kit's Liberty cell functions."""
+
+import argparse
+import fnmatch
+import os
+import random
+import re
+import sys
+from collections import deque
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import liberty_cells  # noqa: E402
+
+PARTITION_MODULE = "ide_rx_port"
+CHAINS = 32
+
+# Top inputs during capture, as the bench holds them: idle traffic, resets released, the TAP
+# resting with TCK stopped. The clocks and scan_in carry no data in capture.
+INPUT_VALUES = {
+    "rx*_valid": 0, "rx*_sop": 0, "rx*_eop": 0, "rx*_data": 0,
+    "sw*_ready": 1,
+    "cx_req_ready": 1, "cx_rsp_valid": 0, "cx_rsp_tag": 0, "cx_rsp_mask": 0,
+    "reg_req": 0, "reg_we": 0, "reg_addr": 0, "reg_wdata": 0,
+    "rst_core_n": 1, "rst_reg_n": 1, "trst_n": 1, "tms": 0, "tdi": 0,
+    "scan_en": 0, "scan_in": None, "clk_core": None, "clk_reg": None, "tck": None,
+}
+
+# The TAP's test-mode register holds 1 through the whole test. It is on no chain, so we give its
+# buffered output the value that the mode's constraints give it.
+MODE_NETS = {"u_test_mode_buf.u_buf/Y": 1}
+
+# Capture pulses, in the order the bench gives them
+CAPTURE_CLOCKS = ("clk_core", "clk_reg")
+
+TOKEN = re.compile(r"\s*(?:([A-Za-z_][A-Za-z0-9_]*)|([01])|(.))")
+NET = re.compile(r"\s*(\\\S+|[A-Za-z_][\w$]*)\s*(?:\[\s*(\d+)\s*(?::\s*(\d+)\s*)?\])?\s*$")
+INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
+DECLARATION = re.compile(r"^\s*(input|output|wire)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|[A-Za-z_][\w$]*)\s*;", re.M)
+ASSIGN = re.compile(r"^\s*assign\s+(.+?)\s*=\s*(.+?)\s*;", re.M)
+
+
+def fail(message):
+    sys.exit(f"scan_expect: {message}")
+
+
+# Liberty functions as bit-parallel code. Each value is a pair of masks over the patterns, the
+# patterns where it is 1 and those where it is 0; a pattern in neither is unknown. The operators
+# follow Verilog's handling of unknowns.
+
+def parse_function(text):
+    tokens = [t for t in TOKEN.findall(text) if any(t)]
+    tokens = [name or constant or symbol for name, constant, symbol in tokens if (name or constant or symbol.strip())]
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            return ("not", primary())
+        if token == "(":
+            node = disjunction()
+            if take() != ")":
+                raise ValueError(f"unbalanced {text!r}")
+            return node
+        if token in ("0", "1"):
+            return ("const", int(token))
+        if token is None or not re.match(r"[A-Za-z_]", token):
+            raise ValueError(f"unexpected {token!r} in {text!r}")
+        node = ("var", token)
+        while peek() == "'":
+            take()
+            node = ("not", node)
+        return node
+
+    def exclusive():
+        node = primary()
+        while peek() == "^":
+            take()
+            node = ("xor", node, primary())
+        return node
+
+    def conjunction():
+        node = exclusive()
+        while peek() in ("*", "&"):
+            take()
+            node = ("and", node, exclusive())
+        return node
+
+    def disjunction():
+        node = conjunction()
+        while peek() in ("+", "|"):
+            take()
+            node = ("or", node, conjunction())
+        return node
+
+    tree = disjunction()
+    if peek() is not None:
+        raise ValueError(f"trailing {peek()!r} in {text!r}")
+    return tree
+
+
+def planes(node, variables):
+    """Python expressions for the 1-mask and the 0-mask of a function tree."""
+    kind = node[0]
+    if kind == "var":
+        index = variables.index(node[1])
+        return f"v[{2 * index}]", f"v[{2 * index + 1}]"
+    if kind == "const":
+        return ("M", "0") if node[1] else ("0", "M")
+    if kind == "not":
+        one, zero = planes(node[1], variables)
+        return zero, one
+    a1, a0 = planes(node[1], variables)
+    b1, b0 = planes(node[2], variables)
+    if kind == "and":
+        return f"({a1} & {b1})", f"({a0} | {b0})"
+    if kind == "or":
+        return f"({a1} | {b1})", f"({a0} & {b0})"
+    return f"(({a1} & {b0}) | ({a0} & {b1}))", f"(({a1} & {b1}) | ({a0} & {b0}))"
+
+
+def compile_function(text, variables):
+    one, zero = planes(parse_function(text), variables)
+    return eval(f"lambda M, v: ({one}, {zero})")
+
+
+def support(text):
+    return sorted({token for token in re.findall(r"[A-Za-z_][A-Za-z0-9_]*", text)})
+
+
+class Cell:
+    """What the evaluator needs of one Liberty cell."""
+
+    def __init__(self, name, body):
+        self.name = name
+        attributes = liberty_cells.cell_attributes(body)
+        groups = liberty_cells.top_groups(body)
+        pins = [(group_name, group_attributes) for kind, group_name, group_attributes, _ in groups if kind == "pin"]
+        self.inputs = [pin for pin, pin_attributes in pins if pin_attributes.get("direction") == "input"]
+        self.outputs = [pin for pin, pin_attributes in pins if pin_attributes.get("direction") == "output"]
+        functions = {pin: pin_attributes.get("function") or pin_attributes.get("state_function")
+                     for pin, pin_attributes in pins if pin_attributes.get("direction") == "output"}
+        registers = [group for group in groups if group[0] in ("ff", "latch")]
+        self.kind = "logic"
+        self.state = None
+        if attributes.get("clock_gating_integrated_cell"):
+            self.kind = "gate"
+        elif registers:
+            kind, variables, register_attributes, _ = registers[0]
+            self.state, inverse = [variable.strip() for variable in variables.split(",")]
+            if kind == "latch":
+                self.kind = "latch"
+            else:
+                self.kind = "flop"
+                clock = register_attributes["clocked_on"].strip()
+                if clock.startswith("!"):
+                    fail(f"{name}: falling-edge flop")
+                self.clock = clock
+                self.asynchronous = bool(register_attributes.get("clear") or register_attributes.get("preset"))
+                next_state = register_attributes["next_state"]
+                self.data_pins = support(next_state)
+                self.next_state = compile_function(next_state, self.data_pins)
+                self.output_functions = {}
+                for pin in self.outputs:
+                    text = functions[pin]
+                    if support(text) not in ([self.state], [inverse]):
+                        fail(f"{name}: output {pin} is {text}")
+                    text = text.replace(inverse, f"!{self.state}")
+                    self.output_functions[pin] = compile_function(text, [self.state])
+        if self.kind == "logic":
+            self.functions = {}
+            self.function_text = {}
+            for pin in self.outputs:
+                if functions.get(pin) is None:
+                    fail(f"{name}: output {pin} has no function")
+                self.function_text[pin] = functions[pin].strip().strip('"')
+                self.functions[pin] = compile_function(functions[pin], self.inputs)
+
+    def path_step(self):
+        """0 for a buffer, 1 for an inverter, None for anything else."""
+        if self.kind != "logic" or len(self.inputs) != 1 or len(self.outputs) != 1:
+            return None
+        text = self.function_text[self.outputs[0]].replace(" ", "")
+        pin = self.inputs[0]
+        if text in (pin, f"({pin})"):
+            return 0
+        if text in (f"!{pin}", f"(!{pin})", f"!({pin})"):
+            return 1
+        return None
+
+
+def read_cells(paths, wanted):
+    bodies = {}
+    for path in paths:
+        text = liberty_cells.read_text(path)
+        for match in liberty_cells.CELL.finditer(text):
+            if match.group(1) in wanted and match.group(1) not in bodies:
+                bodies[match.group(1)] = liberty_cells.group_body(text, match.end() - 1)
+    return {name: Cell(name, body) for name, body in bodies.items()}
+
+
+# Netlists
+
+def plain(name):
+    name = name.strip()
+    return name[1:] if name.startswith("\\") else name
+
+
+class Module:
+    def __init__(self, text):
+        self.ports = {}
+        self.widths = {}
+        for kind, msb, lsb, name in DECLARATION.findall(text):
+            name = plain(name)
+            if msb:
+                self.widths[name] = (int(msb), int(lsb))
+            if kind != "wire":
+                self.ports[name] = kind
+        self.instances = []
+        for match in INSTANCE.finditer(text):
+            cell = match.group(1)
+            if cell in ("module", "input", "output", "wire", "assign"):
+                continue
+            pins = {pin: self.bits(expression) for pin, expression in CONNECTION.findall(match.group(3))}
+            self.instances.append((cell, plain(match.group(2)), pins))
+        self.assigns = [(self.bits(left), self.bits(right)) for left, right in ASSIGN.findall(text)]
+
+    def bits(self, expression):
+        """Bit nets of a connection, most significant first; None for a constant or nothing."""
+        expression = expression.strip()
+        if not expression:
+            return []
+        if expression.startswith("{"):
+            return [bit for part in split_concatenation(expression[1:-1]) for bit in self.bits(part)]
+        constant = re.match(r"(\d+)'[bB]([01]+)$", expression)
+        if constant:
+            return [("const", int(bit)) for bit in constant.group(2).zfill(int(constant.group(1)))]
+        match = NET.match(expression)
+        if not match:
+            fail(f"connection {expression!r}")
+        name = plain(match.group(1))
+        if match.group(2) is not None:
+            msb = int(match.group(2))
+            lsb = int(match.group(3)) if match.group(3) is not None else msb
+            step = -1 if msb >= lsb else 1
+            return [f"{name}[{bit}]" for bit in range(msb, lsb + step, step)]
+        if name in self.widths:
+            msb, lsb = self.widths[name]
+            step = -1 if msb >= lsb else 1
+            return [f"{name}[{bit}]" for bit in range(msb, lsb + step, step)]
+        return [name]
+
+    def port_bits(self, name):
+        if name in self.widths:
+            msb, lsb = self.widths[name]
+            step = -1 if msb >= lsb else 1
+            return [f"{name}[{bit}]" for bit in range(msb, lsb + step, step)]
+        return [name]
+
+
+def split_concatenation(text):
+    parts = []
+    depth = 0
+    current = ""
+    for character in text:
+        if character == "{":
+            depth += 1
+        elif character == "}":
+            depth -= 1
+        if character == "," and depth == 0:
+            parts.append(current)
+            current = ""
+        else:
+            current += character
+    parts.append(current)
+    return parts
+
+
+class Design:
+    """Both levels flattened into one set of nets; a partition copy's names start with its
+    instance name and a slash."""
+
+    def __init__(self, top, partition, cells):
+        self.cells = cells
+        self.top = top
+        self.parent = {}
+        self.instances = []
+        self.constants = {}
+
+        copies = [(name, pins) for cell, name, pins in top.instances if cell == PARTITION_MODULE]
+        if not copies:
+            fail("no partition instance in the top")
+        self.copies = [name for name, _ in copies]
+        self.add_level(top, "")
+        for name, pins in copies:
+            prefix = f"{name}/"
+            self.add_level(partition, prefix)
+            for port, nets in pins.items():
+                inside = partition.port_bits(port)
+                if len(inside) != len(nets):
+                    fail(f"{name}.{port}: {len(nets)} bits on a port of {len(inside)}")
+                for inner, outer in zip(inside, nets):
+                    if isinstance(outer, tuple):
+                        self.constant(prefix + inner, outer[1])
+                    else:
+                        self.join(prefix + inner, outer)
+
+        self.index = {}
+        self.names = []
+
+    def find(self, net):
+        root = net
+        while self.parent.get(root, root) != root:
+            root = self.parent[root]
+        while self.parent.get(net, net) != root:
+            self.parent[net], net = root, self.parent[net]
+        return root
+
+    def join(self, first, second):
+        first, second = self.find(first), self.find(second)
+        if first != second:
+            # the top's own name wins, so that reports name top nets
+            if "/" in first and "/" not in second:
+                first, second = second, first
+            self.parent[second] = first
+
+    def constant(self, net, value):
+        self.constants[net] = value
+
+    def add_level(self, module, prefix):
+        for left, right in module.assigns:
+            for outer, inner in zip(left, right):
+                if isinstance(inner, tuple):
+                    self.constant(prefix + outer, inner[1])
+                else:
+                    self.join(prefix + outer, prefix + inner)
+        for cell, name, pins in module.instances:
+            if cell == PARTITION_MODULE:
+                continue
+            flat = {}
+            for pin, nets in pins.items():
+                if len(nets) == 1 and not isinstance(nets[0], tuple):
+                    flat[pin] = prefix + nets[0]
+                elif nets:
+                    flat[pin] = [net if isinstance(net, tuple) else prefix + net for net in nets]
+            self.instances.append((cell, prefix + name, flat))
+
+    def number(self):
+        """Net numbers, drivers and loads of every instance pin."""
+        def net_id(name):
+            root = self.find(name)
+            if root not in self.index:
+                self.index[root] = len(self.names)
+                self.names.append(root)
+            return self.index[root]
+
+        self.driver = {}
+        self.loads = {}
+        self.elements = []
+        for cell, name, pins in self.instances:
+            model = self.cells.get(cell)
+            connections = {}
+            for pin, net in pins.items():
+                if isinstance(net, list):
+                    continue
+                connections[pin] = net_id(net)
+            element = (cell, name, model, connections)
+            self.elements.append(element)
+            if model is None:
+                continue
+            for pin, net in connections.items():
+                if pin in model.outputs:
+                    if net in self.driver:
+                        fail(f"net {self.names[net]} has two drivers")
+                    self.driver[net] = (len(self.elements) - 1, pin)
+                else:
+                    self.loads.setdefault(net, []).append((len(self.elements) - 1, pin))
+        self.constant_ids = {net_id(name): value for name, value in self.constants.items()}
+        self.port_ids = {}
+        for port, kind in self.top.ports.items():
+            for bit in self.top.port_bits(port):
+                self.port_ids[bit] = net_id(bit)
+        self.net_id = net_id
+
+
+def load_design(arguments):
+    with open(arguments.top) as handle:
+        top = Module(handle.read())
+    with open(arguments.partition) as handle:
+        partition = Module(handle.read())
+    wanted = {cell for cell, _, _ in top.instances + partition.instances}
+    cells = read_cells(arguments.lib, wanted)
+    design = Design(top, partition, cells)
+    design.number()
+    return design
+
+
+# Scan chains
+
+def trace_chains(design):
+    """Each chain's scan flops from scan_in to scan_out, each with the inversions from the chain's
+    input to its state and from its state to the chain's output. Buffers, inverters and the lockup
+    latches, which pass data in the shift sense, lie between them."""
+    scan_outputs = {design.port_ids[f"scan_out[{chain}]"]: chain for chain in range(CHAINS)}
+    chains = []
+    for chain in range(CHAINS):
+        net = design.port_ids[f"scan_in[{chain}]"]
+        parity = 0
+        flops = []
+        while True:
+            found = []
+            frontier = deque([(net, parity)])
+            seen = set()
+            while frontier:
+                current, current_parity = frontier.popleft()
+                if current in seen:
+                    continue
+                seen.add(current)
+                if current in scan_outputs:
+                    found.append((None, current, current_parity))
+                for element, pin in design.loads.get(current, []):
+                    _, name, model, connections = design.elements[element]
+                    step = model.path_step()
+                    if model.kind == "flop" and pin == "SI":
+                        found.append((element, current, current_parity))
+                    elif model.kind == "latch" and pin == "D" and "scan_lockup" in name:
+                        frontier.append((connections[model.outputs[0]], current_parity))
+                    elif step is not None:
+                        frontier.append((connections[model.outputs[0]], current_parity ^ step))
+            if len(found) != 1:
+                fail(f"chain {chain}: {len(found)} scan elements follow net {design.names[net]} after {len(flops)} flops")
+            element, end_net, parity = found[0]
+            if element is None:
+                if scan_outputs[end_net] != chain:
+                    fail(f"chain {chain} ends at scan_out[{scan_outputs[end_net]}]")
+                break
+            _, _, model, connections = design.elements[element]
+            parity ^= scan_inversion(model)
+            flops.append((element, parity))
+            output = [pin for pin in model.outputs if pin in connections][0]
+            parity ^= output_inversion(model, output)
+            net = connections[output]
+        chains.append([(element, to_state, to_state ^ parity) for element, to_state in flops])
+    return chains
+
+
+def scan_inversion(model):
+    """Whether a scan flop stores its scan input inverted, with SE high and D unknown."""
+    results = []
+    for scan_input in (0, 1):
+        values = []
+        for pin in model.data_pins:
+            values += {"SE": [1, 0], "SI": [scan_input, 1 - scan_input]}.get(pin, [0, 0])
+        one, zero = model.next_state(1, values)
+        if one == zero:
+            fail(f"{model.name}: the scan input does not decide the state")
+        results.append(one)
+    return 1 - results[1]
+
+
+def output_inversion(model, pin):
+    one, _ = model.output_functions[pin](1, [0, 1])
+    return one
+
+
+# Capture
+
+class Capture:
+    """The logic between the registers, in evaluation order, and each register's clock."""
+
+    def __init__(self, design):
+        self.design = design
+        elements = design.elements
+        self.pinned = {}
+        for place, value in MODE_NETS.items():
+            instance, pin = place.split("/")
+            for cell, name, model, connections in elements:
+                if name == instance:
+                    self.pinned[connections[pin]] = value
+                    break
+            else:
+                fail(f"no instance {instance}")
+
+        # evaluation order of the logic cells
+        logic = [index for index, element in enumerate(elements)
+                 if element[2] is not None and element[2].kind == "logic"]
+        waiting = {}
+        users = {}
+        for index in logic:
+            _, _, model, connections = elements[index]
+            if any(connections[pin] in self.pinned for pin in model.outputs if pin in connections):
+                continue
+            count = 0
+            for pin in model.inputs:
+                driver = design.driver.get(connections.get(pin))
+                if driver is not None and elements[driver[0]][2].kind == "logic":
+                    count += 1
+                    users.setdefault(driver[0], []).append(index)
+            waiting[index] = count
+        ready = deque(index for index, count in waiting.items() if count == 0)
+        order = []
+        while ready:
+            index = ready.popleft()
+            order.append(index)
+            for user in users.get(index, []):
+                waiting[user] -= 1
+                if waiting[user] == 0:
+                    ready.append(user)
+        if len(order) != len(waiting):
+            fail(f"{len(waiting) - len(order)} cells on combinational loops")
+        self.program = []
+        for index in order:
+            _, _, model, connections = elements[index]
+            inputs = [connections[pin] for pin in model.inputs]
+            outputs = [(model.functions[pin], connections[pin]) for pin in model.outputs if pin in connections]
+            self.program.append((inputs, outputs))
+
+        # registers and their clocks
+        self.flops = [index for index, element in enumerate(elements)
+                      if element[2] is not None and element[2].kind == "flop"]
+        self.clock_of = {}
+        for index in self.flops:
+            self.clock_of[index] = self.clock_root(index)
+
+    def clock_root(self, index):
+        """The clock port that clocks a register, and the clock gates on the way."""
+        design = self.design
+        _, name, model, connections = design.elements[index]
+        net = connections[model.clock]
+        gates = []
+        parity = 0
+        while True:
+            for port in ("clk_core", "clk_reg", "tck"):
+                if net == design.port_ids[port]:
+                    if parity:
+                        fail(f"{name} is clocked by inverted {port}")
+                    return port, gates
+            driver = design.driver.get(net)
+            if driver is None:
+                fail(f"the clock of {name} stops at net {design.names[net]}")
+            _, driver_name, driver_model, driver_connections = design.elements[driver[0]]
+            step = driver_model.path_step()
+            if driver_model.kind == "gate":
+                gates.append(driver[0])
+                net = driver_connections["CLK"]
+            elif step is not None:
+                parity ^= step
+                net = driver_connections[driver_model.inputs[0]]
+            else:
+                fail(f"the clock of {name} passes {driver_name} ({driver_model.name})")
+
+    def evaluate(self, state, width):
+        """Every net from the register states, for all patterns at once."""
+        design = self.design
+        mask = (1 << width) - 1
+        count = len(design.names)
+        ones = [0] * count
+        zeros = [0] * count
+        for net, value in design.constant_ids.items():
+            (ones if value else zeros)[net] = mask
+        for port, value in INPUT_VALUES.items():
+            bits = [bit for bit, net in design.port_ids.items()
+                    if fnmatch.fnmatchcase(re.sub(r"\[\d+\]$", "", bit), port)]
+            if not bits:
+                fail(f"no top port {port}")
+            if value is not None:
+                for bit in bits:
+                    (ones if value else zeros)[design.port_ids[bit]] = mask
+        for index, (one, zero) in state.items():
+            _, _, model, connections = design.elements[index]
+            for pin, function in model.output_functions.items():
+                if pin in connections:
+                    ones[connections[pin]], zeros[connections[pin]] = function(mask, [one, zero])
+        for net, value in self.pinned.items():
+            (ones if value else zeros)[net] = mask
+        for inputs, outputs in self.program:
+            values = []
+            for net in inputs:
+                values.append(ones[net])
+                values.append(zeros[net])
+            for function, net in outputs:
+                ones[net], zeros[net] = function(mask, values)
+        return ones, zeros
+
+    def capture(self, loaded, width):
+        """Register states after one pulse of each capture clock."""
+        design = self.design
+        mask = (1 << width) - 1
+        state = {index: loaded.get(index, (0, 0)) for index in self.flops}
+        for clock in CAPTURE_CLOCKS:
+            ones, zeros = self.evaluate(state, width)
+            updated = {}
+            for index in self.flops:
+                root, gates = self.clock_of[index]
+                if root != clock:
+                    continue
+                _, name, model, connections = design.elements[index]
+                if model.asynchronous:
+                    fail(f"{name}: a register with asynchronous set or clear on {clock}")
+                if "SE" in connections and zeros[connections["SE"]] != mask:
+                    fail(f"{name}: scan enable not low in capture")
+                enable_one, enable_zero = mask, 0
+                for gate in gates:
+                    gate_connections = design.elements[gate][3]
+                    gate_one = ones[gate_connections["ENA"]] | ones[gate_connections["SE"]]
+                    gate_zero = zeros[gate_connections["ENA"]] & zeros[gate_connections["SE"]]
+                    enable_one, enable_zero = enable_one & gate_one, enable_zero | gate_zero
+                values = []
+                for pin in model.data_pins:
+                    values += [ones[connections[pin]], zeros[connections[pin]]]
+                next_one, next_zero = model.next_state(mask, values)
+                old_one, old_zero = state[index]
+                updated[index] = ((enable_one & next_one) | (enable_zero & old_one) | (next_one & old_one),
+                                  (enable_one & next_zero) | (enable_zero & old_zero) | (next_zero & old_zero))
+            state.update(updated)
+        return state
+
+
+# Patterns and vectors
+
+def write_vectors(path, chains, loads, captured, width):
+    """One line per shift cycle: scan_in, expected scan_out, the compared bits, and the scan_out
+    of a pure shift. Block b loads pattern b and unloads pattern b - 1."""
+    cycles = max(len(chain) for chain in chains)
+    lines = []
+    for block in range(width + 1):
+        for cycle in range(cycles):
+            scan_in = expected = compared = shifted = 0
+            for chain, flops in enumerate(chains):
+                length = len(flops)
+                if block < width and cycle >= cycles - length:
+                    element, to_state, _ = flops[cycles - cycle - 1]
+                    scan_in |= (((loads[element][0] >> block) & 1) ^ to_state) << chain
+                if block > 0 and cycle < length:
+                    element, _, to_output = flops[length - cycle - 1]
+                    one, zero = captured[element]
+                    pattern = block - 1
+                    if ((one | zero) >> pattern) & 1:
+                        expected |= (((one >> pattern) & 1) ^ to_output) << chain
+                        compared |= 1 << chain
+                    shifted |= (((loads[element][0] >> pattern) & 1) ^ to_output) << chain
+            lines.append(f"{scan_in:08x}{expected:08x}{compared:08x}{shifted:08x}")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return cycles
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--partition", required=True)
+    parser.add_argument("--patterns", type=int, default=3)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--vectors", required=True, help="the bench's vector file")
+    parser.add_argument("--options", required=True, help="the bench's plusargs, as a file of options")
+    arguments = parser.parse_args()
+
+    design = load_design(arguments)
+    chains = trace_chains(design)
+    lengths = [len(flops) for flops in chains]
+    print(f"scan_expect: chains of {min(lengths)} to {max(lengths)} scan flops, {sum(lengths)} in all")
+
+    # random loads
+    width = arguments.patterns
+    mask = (1 << width) - 1
+    generator = random.Random(arguments.seed)
+    loads = {}
+    for flops in chains:
+        for element, _, _ in flops:
+            value = generator.getrandbits(width)
+            loads[element] = (value, mask & ~value)
+
+    capture = Capture(design)
+    on_chain = set(loads)
+    off_chain = [index for index in capture.flops if index not in on_chain]
+    print(f"scan_expect: {len(capture.program)} logic cells evaluated, {len(off_chain)} registers on no chain")
+    captured = capture.capture(loads, width)
+
+    # figures per chain
+    total_compared = total_masked = 0
+    for chain, flops in enumerate(chains):
+        compared = masked = differs = 0
+        for element, _, _ in flops:
+            one, zero = captured[element]
+            known = one | zero
+            compared += bin(known).count("1")
+            masked += width - bin(known).count("1")
+            differs += bin((one & loads[element][1]) | (zero & loads[element][0])).count("1")
+        total_compared += compared
+        total_masked += masked
+        print(f"EXPECT chain {chain} length {len(flops)} compared {compared} masked {masked} differs {differs}")
+    print(f"EXPECT {width} patterns, {total_compared} bits compared, {total_masked} masked")
+
+    cycles = write_vectors(arguments.vectors, chains, loads, captured, width)
+    with open(arguments.options, "w") as handle:
+        handle.write(f"+scan_vectors={os.path.abspath(arguments.vectors)}\n+scan_cycles={cycles}\n+scan_patterns={width}\n")
+
+
+if __name__ == "__main__":
+    main()
