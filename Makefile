@@ -268,8 +268,8 @@ ci-flow: $(PARTITION)-place $(PARTITION)-check
 # Sign-off: both levels to GDS with the hand-off views, the sign-off command on the partition and
 # then on the top (one whole run at a time, each writing its figures to runs/signoff.csv), and the
 # project's own checks of what the command does not measure, each with the bad case that it must
-# fail. Every step runs and is reported; the target fails if any step fails. SIGNOFF OPEN (all misses pending) exits 0 and is reported as
-# such, not as signed off.
+# fail. Every step runs and is reported; the target fails if any step fails. SIGNOFF OPEN (all
+# misses pending) exits 0 and is reported as such, not as signed off.
 SIGNOFF_DIR := $(BUILD)/signoff
 # Cores for each level's sign-off run; the partition's runs take more memory per core
 SIGNOFF_JOBS_PARTITION ?= 6

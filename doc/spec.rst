@@ -119,6 +119,15 @@ buffer by case analysis. ``scan_en`` is a top port and is held the same way.
 In tap mode ``test_mode`` and ``bist_mode`` are left free, because the TAP is
 changing them. The partitions have the first four modes.
 
+The partitions act on ``bist_mode`` in the core cycle after it rises, and only
+the top's tap mode times that cycle, through the partition's netlist in flat
+timing. The partition's four modes hold ``bist_mode`` and leave its paths
+untimed, so the partition's layout adds a fifth mode, ``bist_entry``, that
+times only the paths from its ``bist_mode`` pin, with 400 ps of the cycle left
+to the top: the top's own bound of 300 ps after its ``bist_mode`` buffer, the
+register and that buffer (about 85 ps), and some clock skew between the levels.
+``bist_entry`` is a layout mode and not a sign-off mode.
+
 Signals cross between the domains only at these places:
 
 ======================================  ================  ==================================================
@@ -815,7 +824,10 @@ and not inside the partition, so that the leg of about 700 um back from
 ``u_port0`` gets a full shift cycle instead of half a cycle (finding R14). A change from
 register-clock to core-clock flops inside a top segment gets another lockup
 latch. The top segments have equal lengths, so the chains are within 2% of one
-length, and they are ordered from placement.
+length, and they are ordered from placement. A synchronizer's first stage
+drives only its second stage and the next flop's scan input, so it neither
+ends a segment nor stands before a lockup latch: the stitching exchanges it
+with the nearest earlier flop of its own clock that is no first stage.
 
 No TCK-domain flop and no reset-synchronizer flop is on a chain. The macros
 are not scanned, and BIST covers them. Clock gates pass the clock in shift.
@@ -979,8 +991,9 @@ the macros alone draw 90 mW, about 0.67 W/mm2 over the strip. Logic power
 comes from the workload run's activity on the routed design.
 
 Supply comes from bumps on a 50 um grid, VDD and VSS in a checkerboard, so the
-strip has about 53 bump sites, 26 for each rail, one per 5,000 um2 of each
-rail. The macros alone put about 5 mA on each VDD bump at 1.25 times full load
+strip of 962.7 x 159.6 um has 57 bump sites, 29 for VDD and 28 for VSS, one
+per 5,400 um2 of each rail. The sign-off configuration lists them from the
+drop analysis of the current outline. The macros alone put about 5 mA on each VDD bump at 1.25 times full load
 and 0.7 V (estimate). M8 and M9 carry supply only.
 
 The static drop limit is 3% of each rail at 1.25 times full-load power, which

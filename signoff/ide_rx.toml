@@ -38,8 +38,8 @@ load_ff = 5.0
 # every M9 strap of its net along the length that it covers, so each gets a row of abutting feed
 # points there (the drop analysis's listing, flow/lib/irdrop.tcl)
 [power]
-sources.VDD = [["M9", 25.140, 17.800], ["M9", 25.140, 19.400], ["M9", 25.140, 21.000], ["M9", 25.140, 22.600], ["M9", 25.140, 24.200], ["M9", 25.140, 25.800], ["M9", 25.140, 27.400], ["M9", 25.140, 29.000], ["M9", 25.140, 30.600], ["M9", 25.140, 32.200], ["M9", 25.140, 117.800], ["M9", 25.140, 119.400], ["M9", 25.140, 121.000], ["M9", 25.140, 122.600], ["M9", 25.140, 124.200], ["M9", 25.140, 125.800], ["M9", 25.140, 127.400], ["M9", 25.140, 129.000], ["M9", 25.140, 130.600], ["M9", 25.140, 132.200], ["M9", 75.140, 67.800], ["M9", 75.140, 69.400], ["M9", 75.140, 71.000], ["M9", 75.140, 72.600], ["M9", 75.140, 74.200], ["M9", 75.140, 75.800], ["M9", 75.140, 77.400], ["M9", 75.140, 79.000], ["M9", 75.140, 80.600], ["M9", 75.140, 82.200], ["M9", 125.140, 17.800], ["M9", 125.140, 19.400], ["M9", 125.140, 21.000], ["M9", 125.140, 22.600], ["M9", 125.140, 24.200], ["M9", 125.140, 25.800], ["M9", 125.140, 27.400], ["M9", 125.140, 29.000], ["M9", 125.140, 30.600], ["M9", 125.140, 32.200], ["M9", 125.140, 117.800], ["M9", 125.140, 119.400], ["M9", 125.140, 121.000], ["M9", 125.140, 122.600], ["M9", 125.140, 124.200], ["M9", 125.140, 125.800], ["M9", 125.140, 127.400], ["M9", 125.140, 129.000], ["M9", 125.140, 130.600], ["M9", 125.140, 132.200], ["M9", 175.140, 67.800], ["M9", 175.140, 69.400], ["M9", 175.140, 71.000], ["M9", 175.140, 72.600], ["M9", 175.140, 74.200], ["M9", 175.140, 75.800], ["M9", 175.140, 77.400], ["M9", 175.140, 79.000], ["M9", 175.140, 80.600], ["M9", 175.140, 82.200], ["M9", 225.140, 17.800], ["M9", 225.140, 19.400], ["M9", 225.140, 21.000], ["M9", 225.140, 22.600], ["M9", 225.140, 24.200], ["M9", 225.140, 25.800], ["M9", 225.140, 27.400], ["M9", 225.140, 29.000], ["M9", 225.140, 30.600], ["M9", 225.140, 32.200], ["M9", 225.140, 117.800], ["M9", 225.140, 119.400], ["M9", 225.140, 121.000], ["M9", 225.140, 122.600], ["M9", 225.140, 124.200], ["M9", 225.140, 125.800], ["M9", 225.140, 127.400], ["M9", 225.140, 129.000], ["M9", 225.140, 130.600], ["M9", 225.140, 132.200], ["M9", 275.140, 67.800], ["M9", 275.140, 69.400], ["M9", 275.140, 71.000], ["M9", 275.140, 72.600], ["M9", 275.140, 74.200], ["M9", 275.140, 75.800], ["M9", 275.140, 77.400], ["M9", 275.140, 79.000], ["M9", 275.140, 80.600], ["M9", 275.140, 82.200], ["M9", 325.140, 17.800], ["M9", 325.140, 19.400], ["M9", 325.140, 21.000], ["M9", 325.140, 22.600], ["M9", 325.140, 24.200], ["M9", 325.140, 25.800], ["M9", 325.140, 27.400], ["M9", 325.140, 29.000], ["M9", 325.140, 30.600], ["M9", 325.140, 32.200], ["M9", 325.140, 117.800], ["M9", 325.140, 119.400], ["M9", 325.140, 121.000], ["M9", 325.140, 122.600], ["M9", 325.140, 124.200], ["M9", 325.140, 125.800], ["M9", 325.140, 127.400], ["M9", 325.140, 129.000], ["M9", 325.140, 130.600], ["M9", 325.140, 132.200], ["M9", 375.140, 67.800], ["M9", 375.140, 69.400], ["M9", 375.140, 71.000], ["M9", 375.140, 72.600], ["M9", 375.140, 74.200], ["M9", 375.140, 75.800], ["M9", 375.140, 77.400], ["M9", 375.140, 79.000], ["M9", 375.140, 80.600], ["M9", 375.140, 82.200], ["M9", 425.140, 17.800], ["M9", 425.140, 19.400], ["M9", 425.140, 21.000], ["M9", 425.140, 22.600], ["M9", 425.140, 24.200], ["M9", 425.140, 25.800], ["M9", 425.140, 27.400], ["M9", 425.140, 29.000], ["M9", 425.140, 30.600], ["M9", 425.140, 32.200], ["M9", 425.140, 117.800], ["M9", 425.140, 119.400], ["M9", 425.140, 121.000], ["M9", 425.140, 122.600], ["M9", 425.140, 124.200], ["M9", 425.140, 125.800], ["M9", 425.140, 127.400], ["M9", 425.140, 129.000], ["M9", 425.140, 130.600], ["M9", 425.140, 132.200], ["M9", 475.140, 67.800], ["M9", 475.140, 69.400], ["M9", 475.140, 71.000], ["M9", 475.140, 72.600], ["M9", 475.140, 74.200], ["M9", 475.140, 75.800], ["M9", 475.140, 77.400], ["M9", 475.140, 79.000], ["M9", 475.140, 80.600], ["M9", 475.140, 82.200], ["M9", 525.140, 17.800], ["M9", 525.140, 19.400], ["M9", 525.140, 21.000], ["M9", 525.140, 22.600], ["M9", 525.140, 24.200], ["M9", 525.140, 25.800], ["M9", 525.140, 27.400], ["M9", 525.140, 29.000], ["M9", 525.140, 30.600], ["M9", 525.140, 32.200], ["M9", 525.140, 117.800], ["M9", 525.140, 119.400], ["M9", 525.140, 121.000], ["M9", 525.140, 122.600], ["M9", 525.140, 124.200], ["M9", 525.140, 125.800], ["M9", 525.140, 127.400], ["M9", 525.140, 129.000], ["M9", 525.140, 130.600], ["M9", 525.140, 132.200], ["M9", 575.140, 67.800], ["M9", 575.140, 69.400], ["M9", 575.140, 71.000], ["M9", 575.140, 72.600], ["M9", 575.140, 74.200], ["M9", 575.140, 75.800], ["M9", 575.140, 77.400], ["M9", 575.140, 79.000], ["M9", 575.140, 80.600], ["M9", 575.140, 82.200], ["M9", 625.140, 17.800], ["M9", 625.140, 19.400], ["M9", 625.140, 21.000], ["M9", 625.140, 22.600], ["M9", 625.140, 24.200], ["M9", 625.140, 25.800], ["M9", 625.140, 27.400], ["M9", 625.140, 29.000], ["M9", 625.140, 30.600], ["M9", 625.140, 32.200], ["M9", 625.140, 117.800], ["M9", 625.140, 119.400], ["M9", 625.140, 121.000], ["M9", 625.140, 122.600], ["M9", 625.140, 124.200], ["M9", 625.140, 125.800], ["M9", 625.140, 127.400], ["M9", 625.140, 129.000], ["M9", 625.140, 130.600], ["M9", 625.140, 132.200], ["M9", 675.140, 67.800], ["M9", 675.140, 69.400], ["M9", 675.140, 71.000], ["M9", 675.140, 72.600], ["M9", 675.140, 74.200], ["M9", 675.140, 75.800], ["M9", 675.140, 77.400], ["M9", 675.140, 79.000], ["M9", 675.140, 80.600], ["M9", 675.140, 82.200], ["M9", 725.140, 17.800], ["M9", 725.140, 19.400], ["M9", 725.140, 21.000], ["M9", 725.140, 22.600], ["M9", 725.140, 24.200], ["M9", 725.140, 25.800], ["M9", 725.140, 27.400], ["M9", 725.140, 29.000], ["M9", 725.140, 30.600], ["M9", 725.140, 32.200], ["M9", 725.140, 117.800], ["M9", 725.140, 119.400], ["M9", 725.140, 121.000], ["M9", 725.140, 122.600], ["M9", 725.140, 124.200], ["M9", 725.140, 125.800], ["M9", 725.140, 127.400], ["M9", 725.140, 129.000], ["M9", 725.140, 130.600], ["M9", 725.140, 132.200], ["M9", 775.140, 67.800], ["M9", 775.140, 69.400], ["M9", 775.140, 71.000], ["M9", 775.140, 72.600], ["M9", 775.140, 74.200], ["M9", 775.140, 75.800], ["M9", 775.140, 77.400], ["M9", 775.140, 79.000], ["M9", 775.140, 80.600], ["M9", 775.140, 82.200], ["M9", 825.140, 17.800], ["M9", 825.140, 19.400], ["M9", 825.140, 21.000], ["M9", 825.140, 22.600], ["M9", 825.140, 24.200], ["M9", 825.140, 25.800], ["M9", 825.140, 27.400], ["M9", 825.140, 29.000], ["M9", 825.140, 30.600], ["M9", 825.140, 32.200], ["M9", 825.140, 117.800], ["M9", 825.140, 119.400], ["M9", 825.140, 121.000], ["M9", 825.140, 122.600], ["M9", 825.140, 124.200], ["M9", 825.140, 125.800], ["M9", 825.140, 127.400], ["M9", 825.140, 129.000], ["M9", 825.140, 130.600], ["M9", 825.140, 132.200], ["M9", 875.140, 67.800], ["M9", 875.140, 69.400], ["M9", 875.140, 71.000], ["M9", 875.140, 72.600], ["M9", 875.140, 74.200], ["M9", 875.140, 75.800], ["M9", 875.140, 77.400], ["M9", 875.140, 79.000], ["M9", 875.140, 80.600], ["M9", 875.140, 82.200]]
-sources.VSS = [["M9", 32.370, 67.800], ["M9", 32.370, 69.400], ["M9", 32.370, 71.000], ["M9", 32.370, 72.600], ["M9", 32.370, 74.200], ["M9", 32.370, 75.800], ["M9", 32.370, 77.400], ["M9", 32.370, 79.000], ["M9", 32.370, 80.600], ["M9", 32.370, 82.200], ["M9", 22.540, 67.800], ["M9", 22.540, 69.400], ["M9", 22.540, 71.000], ["M9", 22.540, 72.600], ["M9", 22.540, 74.200], ["M9", 22.540, 75.800], ["M9", 22.540, 77.400], ["M9", 22.540, 79.000], ["M9", 22.540, 80.600], ["M9", 22.540, 82.200], ["M9", 82.370, 17.800], ["M9", 82.370, 19.400], ["M9", 82.370, 21.000], ["M9", 82.370, 22.600], ["M9", 82.370, 24.200], ["M9", 82.370, 25.800], ["M9", 82.370, 27.400], ["M9", 82.370, 29.000], ["M9", 82.370, 30.600], ["M9", 82.370, 32.200], ["M9", 72.540, 17.800], ["M9", 72.540, 19.400], ["M9", 72.540, 21.000], ["M9", 72.540, 22.600], ["M9", 72.540, 24.200], ["M9", 72.540, 25.800], ["M9", 72.540, 27.400], ["M9", 72.540, 29.000], ["M9", 72.540, 30.600], ["M9", 72.540, 32.200], ["M9", 82.370, 117.800], ["M9", 82.370, 119.400], ["M9", 82.370, 121.000], ["M9", 82.370, 122.600], ["M9", 82.370, 124.200], ["M9", 82.370, 125.800], ["M9", 82.370, 127.400], ["M9", 82.370, 129.000], ["M9", 82.370, 130.600], ["M9", 82.370, 132.200], ["M9", 72.540, 117.800], ["M9", 72.540, 119.400], ["M9", 72.540, 121.000], ["M9", 72.540, 122.600], ["M9", 72.540, 124.200], ["M9", 72.540, 125.800], ["M9", 72.540, 127.400], ["M9", 72.540, 129.000], ["M9", 72.540, 130.600], ["M9", 72.540, 132.200], ["M9", 132.370, 67.800], ["M9", 132.370, 69.400], ["M9", 132.370, 71.000], ["M9", 132.370, 72.600], ["M9", 132.370, 74.200], ["M9", 132.370, 75.800], ["M9", 132.370, 77.400], ["M9", 132.370, 79.000], ["M9", 132.370, 80.600], ["M9", 132.370, 82.200], ["M9", 122.540, 67.800], ["M9", 122.540, 69.400], ["M9", 122.540, 71.000], ["M9", 122.540, 72.600], ["M9", 122.540, 74.200], ["M9", 122.540, 75.800], ["M9", 122.540, 77.400], ["M9", 122.540, 79.000], ["M9", 122.540, 80.600], ["M9", 122.540, 82.200], ["M9", 182.370, 17.800], ["M9", 182.370, 19.400], ["M9", 182.370, 21.000], ["M9", 182.370, 22.600], ["M9", 182.370, 24.200], ["M9", 182.370, 25.800], ["M9", 182.370, 27.400], ["M9", 182.370, 29.000], ["M9", 182.370, 30.600], ["M9", 182.370, 32.200], ["M9", 172.540, 17.800], ["M9", 172.540, 19.400], ["M9", 172.540, 21.000], ["M9", 172.540, 22.600], ["M9", 172.540, 24.200], ["M9", 172.540, 25.800], ["M9", 172.540, 27.400], ["M9", 172.540, 29.000], ["M9", 172.540, 30.600], ["M9", 172.540, 32.200], ["M9", 182.370, 117.800], ["M9", 182.370, 119.400], ["M9", 182.370, 121.000], ["M9", 182.370, 122.600], ["M9", 182.370, 124.200], ["M9", 182.370, 125.800], ["M9", 182.370, 127.400], ["M9", 182.370, 129.000], ["M9", 182.370, 130.600], ["M9", 182.370, 132.200], ["M9", 172.540, 117.800], ["M9", 172.540, 119.400], ["M9", 172.540, 121.000], ["M9", 172.540, 122.600], ["M9", 172.540, 124.200], ["M9", 172.540, 125.800], ["M9", 172.540, 127.400], ["M9", 172.540, 129.000], ["M9", 172.540, 130.600], ["M9", 172.540, 132.200], ["M9", 232.370, 67.800], ["M9", 232.370, 69.400], ["M9", 232.370, 71.000], ["M9", 232.370, 72.600], ["M9", 232.370, 74.200], ["M9", 232.370, 75.800], ["M9", 232.370, 77.400], ["M9", 232.370, 79.000], ["M9", 232.370, 80.600], ["M9", 232.370, 82.200], ["M9", 222.540, 67.800], ["M9", 222.540, 69.400], ["M9", 222.540, 71.000], ["M9", 222.540, 72.600], ["M9", 222.540, 74.200], ["M9", 222.540, 75.800], ["M9", 222.540, 77.400], ["M9", 222.540, 79.000], ["M9", 222.540, 80.600], ["M9", 222.540, 82.200], ["M9", 282.370, 17.800], ["M9", 282.370, 19.400], ["M9", 282.370, 21.000], ["M9", 282.370, 22.600], ["M9", 282.370, 24.200], ["M9", 282.370, 25.800], ["M9", 282.370, 27.400], ["M9", 282.370, 29.000], ["M9", 282.370, 30.600], ["M9", 282.370, 32.200], ["M9", 272.540, 17.800], ["M9", 272.540, 19.400], ["M9", 272.540, 21.000], ["M9", 272.540, 22.600], ["M9", 272.540, 24.200], ["M9", 272.540, 25.800], ["M9", 272.540, 27.400], ["M9", 272.540, 29.000], ["M9", 272.540, 30.600], ["M9", 272.540, 32.200], ["M9", 282.370, 117.800], ["M9", 282.370, 119.400], ["M9", 282.370, 121.000], ["M9", 282.370, 122.600], ["M9", 282.370, 124.200], ["M9", 282.370, 125.800], ["M9", 282.370, 127.400], ["M9", 282.370, 129.000], ["M9", 282.370, 130.600], ["M9", 282.370, 132.200], ["M9", 272.540, 117.800], ["M9", 272.540, 119.400], ["M9", 272.540, 121.000], ["M9", 272.540, 122.600], ["M9", 272.540, 124.200], ["M9", 272.540, 125.800], ["M9", 272.540, 127.400], ["M9", 272.540, 129.000], ["M9", 272.540, 130.600], ["M9", 272.540, 132.200], ["M9", 332.370, 67.800], ["M9", 332.370, 69.400], ["M9", 332.370, 71.000], ["M9", 332.370, 72.600], ["M9", 332.370, 74.200], ["M9", 332.370, 75.800], ["M9", 332.370, 77.400], ["M9", 332.370, 79.000], ["M9", 332.370, 80.600], ["M9", 332.370, 82.200], ["M9", 322.540, 67.800], ["M9", 322.540, 69.400], ["M9", 322.540, 71.000], ["M9", 322.540, 72.600], ["M9", 322.540, 74.200], ["M9", 322.540, 75.800], ["M9", 322.540, 77.400], ["M9", 322.540, 79.000], ["M9", 322.540, 80.600], ["M9", 322.540, 82.200], ["M9", 382.370, 17.800], ["M9", 382.370, 19.400], ["M9", 382.370, 21.000], ["M9", 382.370, 22.600], ["M9", 382.370, 24.200], ["M9", 382.370, 25.800], ["M9", 382.370, 27.400], ["M9", 382.370, 29.000], ["M9", 382.370, 30.600], ["M9", 382.370, 32.200], ["M9", 372.540, 17.800], ["M9", 372.540, 19.400], ["M9", 372.540, 21.000], ["M9", 372.540, 22.600], ["M9", 372.540, 24.200], ["M9", 372.540, 25.800], ["M9", 372.540, 27.400], ["M9", 372.540, 29.000], ["M9", 372.540, 30.600], ["M9", 372.540, 32.200], ["M9", 382.370, 117.800], ["M9", 382.370, 119.400], ["M9", 382.370, 121.000], ["M9", 382.370, 122.600], ["M9", 382.370, 124.200], ["M9", 382.370, 125.800], ["M9", 382.370, 127.400], ["M9", 382.370, 129.000], ["M9", 382.370, 130.600], ["M9", 382.370, 132.200], ["M9", 372.540, 117.800], ["M9", 372.540, 119.400], ["M9", 372.540, 121.000], ["M9", 372.540, 122.600], ["M9", 372.540, 124.200], ["M9", 372.540, 125.800], ["M9", 372.540, 127.400], ["M9", 372.540, 129.000], ["M9", 372.540, 130.600], ["M9", 372.540, 132.200], ["M9", 432.370, 67.800], ["M9", 432.370, 69.400], ["M9", 432.370, 71.000], ["M9", 432.370, 72.600], ["M9", 432.370, 74.200], ["M9", 432.370, 75.800], ["M9", 432.370, 77.400], ["M9", 432.370, 79.000], ["M9", 432.370, 80.600], ["M9", 432.370, 82.200], ["M9", 422.540, 67.800], ["M9", 422.540, 69.400], ["M9", 422.540, 71.000], ["M9", 422.540, 72.600], ["M9", 422.540, 74.200], ["M9", 422.540, 75.800], ["M9", 422.540, 77.400], ["M9", 422.540, 79.000], ["M9", 422.540, 80.600], ["M9", 422.540, 82.200], ["M9", 482.370, 17.800], ["M9", 482.370, 19.400], ["M9", 482.370, 21.000], ["M9", 482.370, 22.600], ["M9", 482.370, 24.200], ["M9", 482.370, 25.800], ["M9", 482.370, 27.400], ["M9", 482.370, 29.000], ["M9", 482.370, 30.600], ["M9", 482.370, 32.200], ["M9", 472.540, 17.800], ["M9", 472.540, 19.400], ["M9", 472.540, 21.000], ["M9", 472.540, 22.600], ["M9", 472.540, 24.200], ["M9", 472.540, 25.800], ["M9", 472.540, 27.400], ["M9", 472.540, 29.000], ["M9", 472.540, 30.600], ["M9", 472.540, 32.200], ["M9", 482.370, 117.800], ["M9", 482.370, 119.400], ["M9", 482.370, 121.000], ["M9", 482.370, 122.600], ["M9", 482.370, 124.200], ["M9", 482.370, 125.800], ["M9", 482.370, 127.400], ["M9", 482.370, 129.000], ["M9", 482.370, 130.600], ["M9", 482.370, 132.200], ["M9", 472.540, 117.800], ["M9", 472.540, 119.400], ["M9", 472.540, 121.000], ["M9", 472.540, 122.600], ["M9", 472.540, 124.200], ["M9", 472.540, 125.800], ["M9", 472.540, 127.400], ["M9", 472.540, 129.000], ["M9", 472.540, 130.600], ["M9", 472.540, 132.200], ["M9", 532.370, 67.800], ["M9", 532.370, 69.400], ["M9", 532.370, 71.000], ["M9", 532.370, 72.600], ["M9", 532.370, 74.200], ["M9", 532.370, 75.800], ["M9", 532.370, 77.400], ["M9", 532.370, 79.000], ["M9", 532.370, 80.600], ["M9", 532.370, 82.200], ["M9", 522.540, 67.800], ["M9", 522.540, 69.400], ["M9", 522.540, 71.000], ["M9", 522.540, 72.600], ["M9", 522.540, 74.200], ["M9", 522.540, 75.800], ["M9", 522.540, 77.400], ["M9", 522.540, 79.000], ["M9", 522.540, 80.600], ["M9", 522.540, 82.200], ["M9", 582.370, 17.800], ["M9", 582.370, 19.400], ["M9", 582.370, 21.000], ["M9", 582.370, 22.600], ["M9", 582.370, 24.200], ["M9", 582.370, 25.800], ["M9", 582.370, 27.400], ["M9", 582.370, 29.000], ["M9", 582.370, 30.600], ["M9", 582.370, 32.200], ["M9", 572.540, 17.800], ["M9", 572.540, 19.400], ["M9", 572.540, 21.000], ["M9", 572.540, 22.600], ["M9", 572.540, 24.200], ["M9", 572.540, 25.800], ["M9", 572.540, 27.400], ["M9", 572.540, 29.000], ["M9", 572.540, 30.600], ["M9", 572.540, 32.200], ["M9", 582.370, 117.800], ["M9", 582.370, 119.400], ["M9", 582.370, 121.000], ["M9", 582.370, 122.600], ["M9", 582.370, 124.200], ["M9", 582.370, 125.800], ["M9", 582.370, 127.400], ["M9", 582.370, 129.000], ["M9", 582.370, 130.600], ["M9", 582.370, 132.200], ["M9", 572.540, 117.800], ["M9", 572.540, 119.400], ["M9", 572.540, 121.000], ["M9", 572.540, 122.600], ["M9", 572.540, 124.200], ["M9", 572.540, 125.800], ["M9", 572.540, 127.400], ["M9", 572.540, 129.000], ["M9", 572.540, 130.600], ["M9", 572.540, 132.200], ["M9", 632.370, 67.800], ["M9", 632.370, 69.400], ["M9", 632.370, 71.000], ["M9", 632.370, 72.600], ["M9", 632.370, 74.200], ["M9", 632.370, 75.800], ["M9", 632.370, 77.400], ["M9", 632.370, 79.000], ["M9", 632.370, 80.600], ["M9", 632.370, 82.200], ["M9", 622.540, 67.800], ["M9", 622.540, 69.400], ["M9", 622.540, 71.000], ["M9", 622.540, 72.600], ["M9", 622.540, 74.200], ["M9", 622.540, 75.800], ["M9", 622.540, 77.400], ["M9", 622.540, 79.000], ["M9", 622.540, 80.600], ["M9", 622.540, 82.200], ["M9", 682.370, 17.800], ["M9", 682.370, 19.400], ["M9", 682.370, 21.000], ["M9", 682.370, 22.600], ["M9", 682.370, 24.200], ["M9", 682.370, 25.800], ["M9", 682.370, 27.400], ["M9", 682.370, 29.000], ["M9", 682.370, 30.600], ["M9", 682.370, 32.200], ["M9", 672.540, 17.800], ["M9", 672.540, 19.400], ["M9", 672.540, 21.000], ["M9", 672.540, 22.600], ["M9", 672.540, 24.200], ["M9", 672.540, 25.800], ["M9", 672.540, 27.400], ["M9", 672.540, 29.000], ["M9", 672.540, 30.600], ["M9", 672.540, 32.200], ["M9", 682.370, 117.800], ["M9", 682.370, 119.400], ["M9", 682.370, 121.000], ["M9", 682.370, 122.600], ["M9", 682.370, 124.200], ["M9", 682.370, 125.800], ["M9", 682.370, 127.400], ["M9", 682.370, 129.000], ["M9", 682.370, 130.600], ["M9", 682.370, 132.200], ["M9", 672.540, 117.800], ["M9", 672.540, 119.400], ["M9", 672.540, 121.000], ["M9", 672.540, 122.600], ["M9", 672.540, 124.200], ["M9", 672.540, 125.800], ["M9", 672.540, 127.400], ["M9", 672.540, 129.000], ["M9", 672.540, 130.600], ["M9", 672.540, 132.200], ["M9", 732.370, 67.800], ["M9", 732.370, 69.400], ["M9", 732.370, 71.000], ["M9", 732.370, 72.600], ["M9", 732.370, 74.200], ["M9", 732.370, 75.800], ["M9", 732.370, 77.400], ["M9", 732.370, 79.000], ["M9", 732.370, 80.600], ["M9", 732.370, 82.200], ["M9", 722.540, 67.800], ["M9", 722.540, 69.400], ["M9", 722.540, 71.000], ["M9", 722.540, 72.600], ["M9", 722.540, 74.200], ["M9", 722.540, 75.800], ["M9", 722.540, 77.400], ["M9", 722.540, 79.000], ["M9", 722.540, 80.600], ["M9", 722.540, 82.200], ["M9", 782.370, 17.800], ["M9", 782.370, 19.400], ["M9", 782.370, 21.000], ["M9", 782.370, 22.600], ["M9", 782.370, 24.200], ["M9", 782.370, 25.800], ["M9", 782.370, 27.400], ["M9", 782.370, 29.000], ["M9", 782.370, 30.600], ["M9", 782.370, 32.200], ["M9", 772.540, 17.800], ["M9", 772.540, 19.400], ["M9", 772.540, 21.000], ["M9", 772.540, 22.600], ["M9", 772.540, 24.200], ["M9", 772.540, 25.800], ["M9", 772.540, 27.400], ["M9", 772.540, 29.000], ["M9", 772.540, 30.600], ["M9", 772.540, 32.200], ["M9", 782.370, 117.800], ["M9", 782.370, 119.400], ["M9", 782.370, 121.000], ["M9", 782.370, 122.600], ["M9", 782.370, 124.200], ["M9", 782.370, 125.800], ["M9", 782.370, 127.400], ["M9", 782.370, 129.000], ["M9", 782.370, 130.600], ["M9", 782.370, 132.200], ["M9", 772.540, 117.800], ["M9", 772.540, 119.400], ["M9", 772.540, 121.000], ["M9", 772.540, 122.600], ["M9", 772.540, 124.200], ["M9", 772.540, 125.800], ["M9", 772.540, 127.400], ["M9", 772.540, 129.000], ["M9", 772.540, 130.600], ["M9", 772.540, 132.200], ["M9", 832.370, 67.800], ["M9", 832.370, 69.400], ["M9", 832.370, 71.000], ["M9", 832.370, 72.600], ["M9", 832.370, 74.200], ["M9", 832.370, 75.800], ["M9", 832.370, 77.400], ["M9", 832.370, 79.000], ["M9", 832.370, 80.600], ["M9", 832.370, 82.200], ["M9", 822.540, 67.800], ["M9", 822.540, 69.400], ["M9", 822.540, 71.000], ["M9", 822.540, 72.600], ["M9", 822.540, 74.200], ["M9", 822.540, 75.800], ["M9", 822.540, 77.400], ["M9", 822.540, 79.000], ["M9", 822.540, 80.600], ["M9", 822.540, 82.200], ["M9", 882.370, 17.800], ["M9", 882.370, 19.400], ["M9", 882.370, 21.000], ["M9", 882.370, 22.600], ["M9", 882.370, 24.200], ["M9", 882.370, 25.800], ["M9", 882.370, 27.400], ["M9", 882.370, 29.000], ["M9", 882.370, 30.600], ["M9", 882.370, 32.200], ["M9", 872.540, 17.800], ["M9", 872.540, 19.400], ["M9", 872.540, 21.000], ["M9", 872.540, 22.600], ["M9", 872.540, 24.200], ["M9", 872.540, 25.800], ["M9", 872.540, 27.400], ["M9", 872.540, 29.000], ["M9", 872.540, 30.600], ["M9", 872.540, 32.200], ["M9", 882.370, 117.800], ["M9", 882.370, 119.400], ["M9", 882.370, 121.000], ["M9", 882.370, 122.600], ["M9", 882.370, 124.200], ["M9", 882.370, 125.800], ["M9", 882.370, 127.400], ["M9", 882.370, 129.000], ["M9", 882.370, 130.600], ["M9", 882.370, 132.200], ["M9", 872.540, 117.800], ["M9", 872.540, 119.400], ["M9", 872.540, 121.000], ["M9", 872.540, 122.600], ["M9", 872.540, 124.200], ["M9", 872.540, 125.800], ["M9", 872.540, 127.400], ["M9", 872.540, 129.000], ["M9", 872.540, 130.600], ["M9", 872.540, 132.200]]
+sources.VDD = [["M9", 25.140, 17.800], ["M9", 25.140, 19.400], ["M9", 25.140, 21.000], ["M9", 25.140, 22.600], ["M9", 25.140, 24.200], ["M9", 25.140, 25.800], ["M9", 25.140, 27.400], ["M9", 25.140, 29.000], ["M9", 25.140, 30.600], ["M9", 25.140, 32.200], ["M9", 25.140, 117.800], ["M9", 25.140, 119.400], ["M9", 25.140, 121.000], ["M9", 25.140, 122.600], ["M9", 25.140, 124.200], ["M9", 25.140, 125.800], ["M9", 25.140, 127.400], ["M9", 25.140, 129.000], ["M9", 25.140, 130.600], ["M9", 25.140, 132.200], ["M9", 75.140, 67.800], ["M9", 75.140, 69.400], ["M9", 75.140, 71.000], ["M9", 75.140, 72.600], ["M9", 75.140, 74.200], ["M9", 75.140, 75.800], ["M9", 75.140, 77.400], ["M9", 75.140, 79.000], ["M9", 75.140, 80.600], ["M9", 75.140, 82.200], ["M9", 125.140, 17.800], ["M9", 125.140, 19.400], ["M9", 125.140, 21.000], ["M9", 125.140, 22.600], ["M9", 125.140, 24.200], ["M9", 125.140, 25.800], ["M9", 125.140, 27.400], ["M9", 125.140, 29.000], ["M9", 125.140, 30.600], ["M9", 125.140, 32.200], ["M9", 125.140, 117.800], ["M9", 125.140, 119.400], ["M9", 125.140, 121.000], ["M9", 125.140, 122.600], ["M9", 125.140, 124.200], ["M9", 125.140, 125.800], ["M9", 125.140, 127.400], ["M9", 125.140, 129.000], ["M9", 125.140, 130.600], ["M9", 125.140, 132.200], ["M9", 175.140, 67.800], ["M9", 175.140, 69.400], ["M9", 175.140, 71.000], ["M9", 175.140, 72.600], ["M9", 175.140, 74.200], ["M9", 175.140, 75.800], ["M9", 175.140, 77.400], ["M9", 175.140, 79.000], ["M9", 175.140, 80.600], ["M9", 175.140, 82.200], ["M9", 225.140, 17.800], ["M9", 225.140, 19.400], ["M9", 225.140, 21.000], ["M9", 225.140, 22.600], ["M9", 225.140, 24.200], ["M9", 225.140, 25.800], ["M9", 225.140, 27.400], ["M9", 225.140, 29.000], ["M9", 225.140, 30.600], ["M9", 225.140, 32.200], ["M9", 225.140, 117.800], ["M9", 225.140, 119.400], ["M9", 225.140, 121.000], ["M9", 225.140, 122.600], ["M9", 225.140, 124.200], ["M9", 225.140, 125.800], ["M9", 225.140, 127.400], ["M9", 225.140, 129.000], ["M9", 225.140, 130.600], ["M9", 225.140, 132.200], ["M9", 275.140, 67.800], ["M9", 275.140, 69.400], ["M9", 275.140, 71.000], ["M9", 275.140, 72.600], ["M9", 275.140, 74.200], ["M9", 275.140, 75.800], ["M9", 275.140, 77.400], ["M9", 275.140, 79.000], ["M9", 275.140, 80.600], ["M9", 275.140, 82.200], ["M9", 325.140, 17.800], ["M9", 325.140, 19.400], ["M9", 325.140, 21.000], ["M9", 325.140, 22.600], ["M9", 325.140, 24.200], ["M9", 325.140, 25.800], ["M9", 325.140, 27.400], ["M9", 325.140, 29.000], ["M9", 325.140, 30.600], ["M9", 325.140, 32.200], ["M9", 325.140, 117.800], ["M9", 325.140, 119.400], ["M9", 325.140, 121.000], ["M9", 325.140, 122.600], ["M9", 325.140, 124.200], ["M9", 325.140, 125.800], ["M9", 325.140, 127.400], ["M9", 325.140, 129.000], ["M9", 325.140, 130.600], ["M9", 325.140, 132.200], ["M9", 375.140, 67.800], ["M9", 375.140, 69.400], ["M9", 375.140, 71.000], ["M9", 375.140, 72.600], ["M9", 375.140, 74.200], ["M9", 375.140, 75.800], ["M9", 375.140, 77.400], ["M9", 375.140, 79.000], ["M9", 375.140, 80.600], ["M9", 375.140, 82.200], ["M9", 425.140, 17.800], ["M9", 425.140, 19.400], ["M9", 425.140, 21.000], ["M9", 425.140, 22.600], ["M9", 425.140, 24.200], ["M9", 425.140, 25.800], ["M9", 425.140, 27.400], ["M9", 425.140, 29.000], ["M9", 425.140, 30.600], ["M9", 425.140, 32.200], ["M9", 425.140, 117.800], ["M9", 425.140, 119.400], ["M9", 425.140, 121.000], ["M9", 425.140, 122.600], ["M9", 425.140, 124.200], ["M9", 425.140, 125.800], ["M9", 425.140, 127.400], ["M9", 425.140, 129.000], ["M9", 425.140, 130.600], ["M9", 425.140, 132.200], ["M9", 475.140, 67.800], ["M9", 475.140, 69.400], ["M9", 475.140, 71.000], ["M9", 475.140, 72.600], ["M9", 475.140, 74.200], ["M9", 475.140, 75.800], ["M9", 475.140, 77.400], ["M9", 475.140, 79.000], ["M9", 475.140, 80.600], ["M9", 475.140, 82.200], ["M9", 525.140, 17.800], ["M9", 525.140, 19.400], ["M9", 525.140, 21.000], ["M9", 525.140, 22.600], ["M9", 525.140, 24.200], ["M9", 525.140, 25.800], ["M9", 525.140, 27.400], ["M9", 525.140, 29.000], ["M9", 525.140, 30.600], ["M9", 525.140, 32.200], ["M9", 525.140, 117.800], ["M9", 525.140, 119.400], ["M9", 525.140, 121.000], ["M9", 525.140, 122.600], ["M9", 525.140, 124.200], ["M9", 525.140, 125.800], ["M9", 525.140, 127.400], ["M9", 525.140, 129.000], ["M9", 525.140, 130.600], ["M9", 525.140, 132.200], ["M9", 575.140, 67.800], ["M9", 575.140, 69.400], ["M9", 575.140, 71.000], ["M9", 575.140, 72.600], ["M9", 575.140, 74.200], ["M9", 575.140, 75.800], ["M9", 575.140, 77.400], ["M9", 575.140, 79.000], ["M9", 575.140, 80.600], ["M9", 575.140, 82.200], ["M9", 625.140, 17.800], ["M9", 625.140, 19.400], ["M9", 625.140, 21.000], ["M9", 625.140, 22.600], ["M9", 625.140, 24.200], ["M9", 625.140, 25.800], ["M9", 625.140, 27.400], ["M9", 625.140, 29.000], ["M9", 625.140, 30.600], ["M9", 625.140, 32.200], ["M9", 625.140, 117.800], ["M9", 625.140, 119.400], ["M9", 625.140, 121.000], ["M9", 625.140, 122.600], ["M9", 625.140, 124.200], ["M9", 625.140, 125.800], ["M9", 625.140, 127.400], ["M9", 625.140, 129.000], ["M9", 625.140, 130.600], ["M9", 625.140, 132.200], ["M9", 675.140, 67.800], ["M9", 675.140, 69.400], ["M9", 675.140, 71.000], ["M9", 675.140, 72.600], ["M9", 675.140, 74.200], ["M9", 675.140, 75.800], ["M9", 675.140, 77.400], ["M9", 675.140, 79.000], ["M9", 675.140, 80.600], ["M9", 675.140, 82.200], ["M9", 725.140, 17.800], ["M9", 725.140, 19.400], ["M9", 725.140, 21.000], ["M9", 725.140, 22.600], ["M9", 725.140, 24.200], ["M9", 725.140, 25.800], ["M9", 725.140, 27.400], ["M9", 725.140, 29.000], ["M9", 725.140, 30.600], ["M9", 725.140, 32.200], ["M9", 725.140, 117.800], ["M9", 725.140, 119.400], ["M9", 725.140, 121.000], ["M9", 725.140, 122.600], ["M9", 725.140, 124.200], ["M9", 725.140, 125.800], ["M9", 725.140, 127.400], ["M9", 725.140, 129.000], ["M9", 725.140, 130.600], ["M9", 725.140, 132.200], ["M9", 775.140, 67.800], ["M9", 775.140, 69.400], ["M9", 775.140, 71.000], ["M9", 775.140, 72.600], ["M9", 775.140, 74.200], ["M9", 775.140, 75.800], ["M9", 775.140, 77.400], ["M9", 775.140, 79.000], ["M9", 775.140, 80.600], ["M9", 775.140, 82.200], ["M9", 825.140, 17.800], ["M9", 825.140, 19.400], ["M9", 825.140, 21.000], ["M9", 825.140, 22.600], ["M9", 825.140, 24.200], ["M9", 825.140, 25.800], ["M9", 825.140, 27.400], ["M9", 825.140, 29.000], ["M9", 825.140, 30.600], ["M9", 825.140, 32.200], ["M9", 825.140, 117.800], ["M9", 825.140, 119.400], ["M9", 825.140, 121.000], ["M9", 825.140, 122.600], ["M9", 825.140, 124.200], ["M9", 825.140, 125.800], ["M9", 825.140, 127.400], ["M9", 825.140, 129.000], ["M9", 825.140, 130.600], ["M9", 825.140, 132.200], ["M9", 875.140, 67.800], ["M9", 875.140, 69.400], ["M9", 875.140, 71.000], ["M9", 875.140, 72.600], ["M9", 875.140, 74.200], ["M9", 875.140, 75.800], ["M9", 875.140, 77.400], ["M9", 875.140, 79.000], ["M9", 875.140, 80.600], ["M9", 875.140, 82.200], ["M9", 925.140, 17.800], ["M9", 925.140, 19.400], ["M9", 925.140, 21.000], ["M9", 925.140, 22.600], ["M9", 925.140, 24.200], ["M9", 925.140, 25.800], ["M9", 925.140, 27.400], ["M9", 925.140, 29.000], ["M9", 925.140, 30.600], ["M9", 925.140, 32.200], ["M9", 925.140, 117.800], ["M9", 925.140, 119.400], ["M9", 925.140, 121.000], ["M9", 925.140, 122.600], ["M9", 925.140, 124.200], ["M9", 925.140, 125.800], ["M9", 925.140, 127.400], ["M9", 925.140, 129.000], ["M9", 925.140, 130.600], ["M9", 925.140, 132.200]]
+sources.VSS = [["M9", 32.370, 67.800], ["M9", 32.370, 69.400], ["M9", 32.370, 71.000], ["M9", 32.370, 72.600], ["M9", 32.370, 74.200], ["M9", 32.370, 75.800], ["M9", 32.370, 77.400], ["M9", 32.370, 79.000], ["M9", 32.370, 80.600], ["M9", 32.370, 82.200], ["M9", 22.540, 67.800], ["M9", 22.540, 69.400], ["M9", 22.540, 71.000], ["M9", 22.540, 72.600], ["M9", 22.540, 74.200], ["M9", 22.540, 75.800], ["M9", 22.540, 77.400], ["M9", 22.540, 79.000], ["M9", 22.540, 80.600], ["M9", 22.540, 82.200], ["M9", 82.370, 17.800], ["M9", 82.370, 19.400], ["M9", 82.370, 21.000], ["M9", 82.370, 22.600], ["M9", 82.370, 24.200], ["M9", 82.370, 25.800], ["M9", 82.370, 27.400], ["M9", 82.370, 29.000], ["M9", 82.370, 30.600], ["M9", 82.370, 32.200], ["M9", 72.540, 17.800], ["M9", 72.540, 19.400], ["M9", 72.540, 21.000], ["M9", 72.540, 22.600], ["M9", 72.540, 24.200], ["M9", 72.540, 25.800], ["M9", 72.540, 27.400], ["M9", 72.540, 29.000], ["M9", 72.540, 30.600], ["M9", 72.540, 32.200], ["M9", 82.370, 117.800], ["M9", 82.370, 119.400], ["M9", 82.370, 121.000], ["M9", 82.370, 122.600], ["M9", 82.370, 124.200], ["M9", 82.370, 125.800], ["M9", 82.370, 127.400], ["M9", 82.370, 129.000], ["M9", 82.370, 130.600], ["M9", 82.370, 132.200], ["M9", 72.540, 117.800], ["M9", 72.540, 119.400], ["M9", 72.540, 121.000], ["M9", 72.540, 122.600], ["M9", 72.540, 124.200], ["M9", 72.540, 125.800], ["M9", 72.540, 127.400], ["M9", 72.540, 129.000], ["M9", 72.540, 130.600], ["M9", 72.540, 132.200], ["M9", 132.370, 67.800], ["M9", 132.370, 69.400], ["M9", 132.370, 71.000], ["M9", 132.370, 72.600], ["M9", 132.370, 74.200], ["M9", 132.370, 75.800], ["M9", 132.370, 77.400], ["M9", 132.370, 79.000], ["M9", 132.370, 80.600], ["M9", 132.370, 82.200], ["M9", 122.540, 67.800], ["M9", 122.540, 69.400], ["M9", 122.540, 71.000], ["M9", 122.540, 72.600], ["M9", 122.540, 74.200], ["M9", 122.540, 75.800], ["M9", 122.540, 77.400], ["M9", 122.540, 79.000], ["M9", 122.540, 80.600], ["M9", 122.540, 82.200], ["M9", 182.370, 17.800], ["M9", 182.370, 19.400], ["M9", 182.370, 21.000], ["M9", 182.370, 22.600], ["M9", 182.370, 24.200], ["M9", 182.370, 25.800], ["M9", 182.370, 27.400], ["M9", 182.370, 29.000], ["M9", 182.370, 30.600], ["M9", 182.370, 32.200], ["M9", 172.540, 17.800], ["M9", 172.540, 19.400], ["M9", 172.540, 21.000], ["M9", 172.540, 22.600], ["M9", 172.540, 24.200], ["M9", 172.540, 25.800], ["M9", 172.540, 27.400], ["M9", 172.540, 29.000], ["M9", 172.540, 30.600], ["M9", 172.540, 32.200], ["M9", 182.370, 117.800], ["M9", 182.370, 119.400], ["M9", 182.370, 121.000], ["M9", 182.370, 122.600], ["M9", 182.370, 124.200], ["M9", 182.370, 125.800], ["M9", 182.370, 127.400], ["M9", 182.370, 129.000], ["M9", 182.370, 130.600], ["M9", 182.370, 132.200], ["M9", 172.540, 117.800], ["M9", 172.540, 119.400], ["M9", 172.540, 121.000], ["M9", 172.540, 122.600], ["M9", 172.540, 124.200], ["M9", 172.540, 125.800], ["M9", 172.540, 127.400], ["M9", 172.540, 129.000], ["M9", 172.540, 130.600], ["M9", 172.540, 132.200], ["M9", 232.370, 67.800], ["M9", 232.370, 69.400], ["M9", 232.370, 71.000], ["M9", 232.370, 72.600], ["M9", 232.370, 74.200], ["M9", 232.370, 75.800], ["M9", 232.370, 77.400], ["M9", 232.370, 79.000], ["M9", 232.370, 80.600], ["M9", 232.370, 82.200], ["M9", 222.540, 67.800], ["M9", 222.540, 69.400], ["M9", 222.540, 71.000], ["M9", 222.540, 72.600], ["M9", 222.540, 74.200], ["M9", 222.540, 75.800], ["M9", 222.540, 77.400], ["M9", 222.540, 79.000], ["M9", 222.540, 80.600], ["M9", 222.540, 82.200], ["M9", 282.370, 17.800], ["M9", 282.370, 19.400], ["M9", 282.370, 21.000], ["M9", 282.370, 22.600], ["M9", 282.370, 24.200], ["M9", 282.370, 25.800], ["M9", 282.370, 27.400], ["M9", 282.370, 29.000], ["M9", 282.370, 30.600], ["M9", 282.370, 32.200], ["M9", 272.540, 17.800], ["M9", 272.540, 19.400], ["M9", 272.540, 21.000], ["M9", 272.540, 22.600], ["M9", 272.540, 24.200], ["M9", 272.540, 25.800], ["M9", 272.540, 27.400], ["M9", 272.540, 29.000], ["M9", 272.540, 30.600], ["M9", 272.540, 32.200], ["M9", 282.370, 117.800], ["M9", 282.370, 119.400], ["M9", 282.370, 121.000], ["M9", 282.370, 122.600], ["M9", 282.370, 124.200], ["M9", 282.370, 125.800], ["M9", 282.370, 127.400], ["M9", 282.370, 129.000], ["M9", 282.370, 130.600], ["M9", 282.370, 132.200], ["M9", 272.540, 117.800], ["M9", 272.540, 119.400], ["M9", 272.540, 121.000], ["M9", 272.540, 122.600], ["M9", 272.540, 124.200], ["M9", 272.540, 125.800], ["M9", 272.540, 127.400], ["M9", 272.540, 129.000], ["M9", 272.540, 130.600], ["M9", 272.540, 132.200], ["M9", 332.370, 67.800], ["M9", 332.370, 69.400], ["M9", 332.370, 71.000], ["M9", 332.370, 72.600], ["M9", 332.370, 74.200], ["M9", 332.370, 75.800], ["M9", 332.370, 77.400], ["M9", 332.370, 79.000], ["M9", 332.370, 80.600], ["M9", 332.370, 82.200], ["M9", 322.540, 67.800], ["M9", 322.540, 69.400], ["M9", 322.540, 71.000], ["M9", 322.540, 72.600], ["M9", 322.540, 74.200], ["M9", 322.540, 75.800], ["M9", 322.540, 77.400], ["M9", 322.540, 79.000], ["M9", 322.540, 80.600], ["M9", 322.540, 82.200], ["M9", 382.370, 17.800], ["M9", 382.370, 19.400], ["M9", 382.370, 21.000], ["M9", 382.370, 22.600], ["M9", 382.370, 24.200], ["M9", 382.370, 25.800], ["M9", 382.370, 27.400], ["M9", 382.370, 29.000], ["M9", 382.370, 30.600], ["M9", 382.370, 32.200], ["M9", 372.540, 17.800], ["M9", 372.540, 19.400], ["M9", 372.540, 21.000], ["M9", 372.540, 22.600], ["M9", 372.540, 24.200], ["M9", 372.540, 25.800], ["M9", 372.540, 27.400], ["M9", 372.540, 29.000], ["M9", 372.540, 30.600], ["M9", 372.540, 32.200], ["M9", 382.370, 117.800], ["M9", 382.370, 119.400], ["M9", 382.370, 121.000], ["M9", 382.370, 122.600], ["M9", 382.370, 124.200], ["M9", 382.370, 125.800], ["M9", 382.370, 127.400], ["M9", 382.370, 129.000], ["M9", 382.370, 130.600], ["M9", 382.370, 132.200], ["M9", 372.540, 117.800], ["M9", 372.540, 119.400], ["M9", 372.540, 121.000], ["M9", 372.540, 122.600], ["M9", 372.540, 124.200], ["M9", 372.540, 125.800], ["M9", 372.540, 127.400], ["M9", 372.540, 129.000], ["M9", 372.540, 130.600], ["M9", 372.540, 132.200], ["M9", 432.370, 67.800], ["M9", 432.370, 69.400], ["M9", 432.370, 71.000], ["M9", 432.370, 72.600], ["M9", 432.370, 74.200], ["M9", 432.370, 75.800], ["M9", 432.370, 77.400], ["M9", 432.370, 79.000], ["M9", 432.370, 80.600], ["M9", 432.370, 82.200], ["M9", 422.540, 67.800], ["M9", 422.540, 69.400], ["M9", 422.540, 71.000], ["M9", 422.540, 72.600], ["M9", 422.540, 74.200], ["M9", 422.540, 75.800], ["M9", 422.540, 77.400], ["M9", 422.540, 79.000], ["M9", 422.540, 80.600], ["M9", 422.540, 82.200], ["M9", 482.370, 17.800], ["M9", 482.370, 19.400], ["M9", 482.370, 21.000], ["M9", 482.370, 22.600], ["M9", 482.370, 24.200], ["M9", 482.370, 25.800], ["M9", 482.370, 27.400], ["M9", 482.370, 29.000], ["M9", 482.370, 30.600], ["M9", 482.370, 32.200], ["M9", 472.540, 17.800], ["M9", 472.540, 19.400], ["M9", 472.540, 21.000], ["M9", 472.540, 22.600], ["M9", 472.540, 24.200], ["M9", 472.540, 25.800], ["M9", 472.540, 27.400], ["M9", 472.540, 29.000], ["M9", 472.540, 30.600], ["M9", 472.540, 32.200], ["M9", 482.370, 117.800], ["M9", 482.370, 119.400], ["M9", 482.370, 121.000], ["M9", 482.370, 122.600], ["M9", 482.370, 124.200], ["M9", 482.370, 125.800], ["M9", 482.370, 127.400], ["M9", 482.370, 129.000], ["M9", 482.370, 130.600], ["M9", 482.370, 132.200], ["M9", 472.540, 117.800], ["M9", 472.540, 119.400], ["M9", 472.540, 121.000], ["M9", 472.540, 122.600], ["M9", 472.540, 124.200], ["M9", 472.540, 125.800], ["M9", 472.540, 127.400], ["M9", 472.540, 129.000], ["M9", 472.540, 130.600], ["M9", 472.540, 132.200], ["M9", 532.370, 67.800], ["M9", 532.370, 69.400], ["M9", 532.370, 71.000], ["M9", 532.370, 72.600], ["M9", 532.370, 74.200], ["M9", 532.370, 75.800], ["M9", 532.370, 77.400], ["M9", 532.370, 79.000], ["M9", 532.370, 80.600], ["M9", 532.370, 82.200], ["M9", 522.540, 67.800], ["M9", 522.540, 69.400], ["M9", 522.540, 71.000], ["M9", 522.540, 72.600], ["M9", 522.540, 74.200], ["M9", 522.540, 75.800], ["M9", 522.540, 77.400], ["M9", 522.540, 79.000], ["M9", 522.540, 80.600], ["M9", 522.540, 82.200], ["M9", 582.370, 17.800], ["M9", 582.370, 19.400], ["M9", 582.370, 21.000], ["M9", 582.370, 22.600], ["M9", 582.370, 24.200], ["M9", 582.370, 25.800], ["M9", 582.370, 27.400], ["M9", 582.370, 29.000], ["M9", 582.370, 30.600], ["M9", 582.370, 32.200], ["M9", 572.540, 17.800], ["M9", 572.540, 19.400], ["M9", 572.540, 21.000], ["M9", 572.540, 22.600], ["M9", 572.540, 24.200], ["M9", 572.540, 25.800], ["M9", 572.540, 27.400], ["M9", 572.540, 29.000], ["M9", 572.540, 30.600], ["M9", 572.540, 32.200], ["M9", 582.370, 117.800], ["M9", 582.370, 119.400], ["M9", 582.370, 121.000], ["M9", 582.370, 122.600], ["M9", 582.370, 124.200], ["M9", 582.370, 125.800], ["M9", 582.370, 127.400], ["M9", 582.370, 129.000], ["M9", 582.370, 130.600], ["M9", 582.370, 132.200], ["M9", 572.540, 117.800], ["M9", 572.540, 119.400], ["M9", 572.540, 121.000], ["M9", 572.540, 122.600], ["M9", 572.540, 124.200], ["M9", 572.540, 125.800], ["M9", 572.540, 127.400], ["M9", 572.540, 129.000], ["M9", 572.540, 130.600], ["M9", 572.540, 132.200], ["M9", 632.370, 67.800], ["M9", 632.370, 69.400], ["M9", 632.370, 71.000], ["M9", 632.370, 72.600], ["M9", 632.370, 74.200], ["M9", 632.370, 75.800], ["M9", 632.370, 77.400], ["M9", 632.370, 79.000], ["M9", 632.370, 80.600], ["M9", 632.370, 82.200], ["M9", 622.540, 67.800], ["M9", 622.540, 69.400], ["M9", 622.540, 71.000], ["M9", 622.540, 72.600], ["M9", 622.540, 74.200], ["M9", 622.540, 75.800], ["M9", 622.540, 77.400], ["M9", 622.540, 79.000], ["M9", 622.540, 80.600], ["M9", 622.540, 82.200], ["M9", 682.370, 17.800], ["M9", 682.370, 19.400], ["M9", 682.370, 21.000], ["M9", 682.370, 22.600], ["M9", 682.370, 24.200], ["M9", 682.370, 25.800], ["M9", 682.370, 27.400], ["M9", 682.370, 29.000], ["M9", 682.370, 30.600], ["M9", 682.370, 32.200], ["M9", 672.540, 17.800], ["M9", 672.540, 19.400], ["M9", 672.540, 21.000], ["M9", 672.540, 22.600], ["M9", 672.540, 24.200], ["M9", 672.540, 25.800], ["M9", 672.540, 27.400], ["M9", 672.540, 29.000], ["M9", 672.540, 30.600], ["M9", 672.540, 32.200], ["M9", 682.370, 117.800], ["M9", 682.370, 119.400], ["M9", 682.370, 121.000], ["M9", 682.370, 122.600], ["M9", 682.370, 124.200], ["M9", 682.370, 125.800], ["M9", 682.370, 127.400], ["M9", 682.370, 129.000], ["M9", 682.370, 130.600], ["M9", 682.370, 132.200], ["M9", 672.540, 117.800], ["M9", 672.540, 119.400], ["M9", 672.540, 121.000], ["M9", 672.540, 122.600], ["M9", 672.540, 124.200], ["M9", 672.540, 125.800], ["M9", 672.540, 127.400], ["M9", 672.540, 129.000], ["M9", 672.540, 130.600], ["M9", 672.540, 132.200], ["M9", 732.370, 67.800], ["M9", 732.370, 69.400], ["M9", 732.370, 71.000], ["M9", 732.370, 72.600], ["M9", 732.370, 74.200], ["M9", 732.370, 75.800], ["M9", 732.370, 77.400], ["M9", 732.370, 79.000], ["M9", 732.370, 80.600], ["M9", 732.370, 82.200], ["M9", 722.540, 67.800], ["M9", 722.540, 69.400], ["M9", 722.540, 71.000], ["M9", 722.540, 72.600], ["M9", 722.540, 74.200], ["M9", 722.540, 75.800], ["M9", 722.540, 77.400], ["M9", 722.540, 79.000], ["M9", 722.540, 80.600], ["M9", 722.540, 82.200], ["M9", 782.370, 17.800], ["M9", 782.370, 19.400], ["M9", 782.370, 21.000], ["M9", 782.370, 22.600], ["M9", 782.370, 24.200], ["M9", 782.370, 25.800], ["M9", 782.370, 27.400], ["M9", 782.370, 29.000], ["M9", 782.370, 30.600], ["M9", 782.370, 32.200], ["M9", 772.540, 17.800], ["M9", 772.540, 19.400], ["M9", 772.540, 21.000], ["M9", 772.540, 22.600], ["M9", 772.540, 24.200], ["M9", 772.540, 25.800], ["M9", 772.540, 27.400], ["M9", 772.540, 29.000], ["M9", 772.540, 30.600], ["M9", 772.540, 32.200], ["M9", 782.370, 117.800], ["M9", 782.370, 119.400], ["M9", 782.370, 121.000], ["M9", 782.370, 122.600], ["M9", 782.370, 124.200], ["M9", 782.370, 125.800], ["M9", 782.370, 127.400], ["M9", 782.370, 129.000], ["M9", 782.370, 130.600], ["M9", 782.370, 132.200], ["M9", 772.540, 117.800], ["M9", 772.540, 119.400], ["M9", 772.540, 121.000], ["M9", 772.540, 122.600], ["M9", 772.540, 124.200], ["M9", 772.540, 125.800], ["M9", 772.540, 127.400], ["M9", 772.540, 129.000], ["M9", 772.540, 130.600], ["M9", 772.540, 132.200], ["M9", 832.370, 67.800], ["M9", 832.370, 69.400], ["M9", 832.370, 71.000], ["M9", 832.370, 72.600], ["M9", 832.370, 74.200], ["M9", 832.370, 75.800], ["M9", 832.370, 77.400], ["M9", 832.370, 79.000], ["M9", 832.370, 80.600], ["M9", 832.370, 82.200], ["M9", 822.540, 67.800], ["M9", 822.540, 69.400], ["M9", 822.540, 71.000], ["M9", 822.540, 72.600], ["M9", 822.540, 74.200], ["M9", 822.540, 75.800], ["M9", 822.540, 77.400], ["M9", 822.540, 79.000], ["M9", 822.540, 80.600], ["M9", 822.540, 82.200], ["M9", 882.370, 17.800], ["M9", 882.370, 19.400], ["M9", 882.370, 21.000], ["M9", 882.370, 22.600], ["M9", 882.370, 24.200], ["M9", 882.370, 25.800], ["M9", 882.370, 27.400], ["M9", 882.370, 29.000], ["M9", 882.370, 30.600], ["M9", 882.370, 32.200], ["M9", 872.540, 17.800], ["M9", 872.540, 19.400], ["M9", 872.540, 21.000], ["M9", 872.540, 22.600], ["M9", 872.540, 24.200], ["M9", 872.540, 25.800], ["M9", 872.540, 27.400], ["M9", 872.540, 29.000], ["M9", 872.540, 30.600], ["M9", 872.540, 32.200], ["M9", 882.370, 117.800], ["M9", 882.370, 119.400], ["M9", 882.370, 121.000], ["M9", 882.370, 122.600], ["M9", 882.370, 124.200], ["M9", 882.370, 125.800], ["M9", 882.370, 127.400], ["M9", 882.370, 129.000], ["M9", 882.370, 130.600], ["M9", 882.370, 132.200], ["M9", 872.540, 117.800], ["M9", 872.540, 119.400], ["M9", 872.540, 121.000], ["M9", 872.540, 122.600], ["M9", 872.540, 124.200], ["M9", 872.540, 125.800], ["M9", 872.540, 127.400], ["M9", 872.540, 129.000], ["M9", 872.540, 130.600], ["M9", 872.540, 132.200], ["M9", 932.370, 67.800], ["M9", 932.370, 69.400], ["M9", 932.370, 71.000], ["M9", 932.370, 72.600], ["M9", 932.370, 74.200], ["M9", 932.370, 75.800], ["M9", 932.370, 77.400], ["M9", 932.370, 79.000], ["M9", 932.370, 80.600], ["M9", 932.370, 82.200], ["M9", 922.540, 67.800], ["M9", 922.540, 69.400], ["M9", 922.540, 71.000], ["M9", 922.540, 72.600], ["M9", 922.540, 74.200], ["M9", 922.540, 75.800], ["M9", 922.540, 77.400], ["M9", 922.540, 79.000], ["M9", 922.540, 80.600], ["M9", 922.540, 82.200]]
 
 # hardened partition
 [[macro]]
