@@ -3,9 +3,9 @@ ide_rx integration notes
 ==========================
 
 ide_rx is a hard block for the I/O chiplet of a CXL switch, which carries four
-of them. Each block checks four x4 ports at 16 GT/s. It is a strip of about
-913 um by 147 um (6.2 to 1) that sits between the die-to-die adapters on the
-south and the switch core on the north. Its receive ports are on the south
+of them. Each block checks four x4 ports at 16 GT/s. It is a strip of
+962.7 um by 159.6 um (6.0 to 1) that sits between the die-to-die adapters on
+the south and the switch core on the north. Its receive ports are on the south
 edge below their partitions, its switch-core ports on the north edge above
 them, the crypto-cluster port on the west edge, and the register port, TAP and
 scan ports on the east edge. The core clock and reset enter mid-strip on the
@@ -13,7 +13,149 @@ south edge. The block routes M1 to M7 and takes its supply on M8 and M9 from
 bumps on a 50 um grid, VDD and VSS in a checkerboard.
 
 Port widths, budgets and formats are in *ide_rx interface*, and the behaviour
-behind them in *ide_rx specification*.
+behind them in *ide_rx specification*. Layout figures below come from the
+routed partition of run 12 and the routed top of run 17, and each names its
+run.
+
+
+Outline
+=======
+
+The top holds four copies of the hardened partition ``ide_rx_port`` in a row,
+``u_port0`` and ``u_port1`` placed R0 west of the mid-strip and ``u_port2``
+and ``u_port3`` placed MY east of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Area (um2)
+     - Signal routing
+     - Supply grid
+     - Signal pins
+   * - top, ``ide_rx``
+     - 962.712 x 159.570
+     - 153,620 (run 17)
+     - M1 to M7
+     - M1 and M2 rails, M5 to M9 straps
+     - 933
+   * - partition, ``ide_rx_port``
+     - 211.896 x 149.580
+     - 31,695 (run 12)
+     - M1 to M5
+     - M1 and M2 rails, M5 straps
+     - 670
+
+The top's abstract blocks every layer from M1 to M9 over its whole outline, so
+the chip routes nothing over the block. A partition's abstract blocks M1 to M5
+only, and the top routes over the partitions on M6 and M7.
+
+
+Pins
+====
+
+The floorplan holds each port group to its edge, and the receive and
+switch-core ports of port P to the width of partition P. Within that the pin
+placer sets the order, at least five tracks apart, so the positions below can
+move between runs. Pins on the north and south edges are on M5, those on the
+east and west edges on M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Position in run 17 (um)
+   * - south
+     - ``rxP_valid``, ``rxP_sop``, ``rxP_eop``, ``rxP_data``,
+       ``rxP_credit``, ``rxP_active``
+     - 4 x 69
+     - x from 86.5 to 102.8 (P = 0), 303.7 to 320.0 (1), 642.8 to 659.1 (2),
+       860.0 to 876.3 (3)
+   * - south
+     - ``clk_core``, ``rst_core_n``
+     - 2
+     - x = 451.5 and 500.2, mid-strip
+   * - north
+     - ``swP_valid``, ``swP_sop``, ``swP_eop``, ``swP_data``, ``swP_ready``
+     - 4 x 68
+     - x from 31.0 to 66.1 (P = 0), 248.2 to 283.3 (1), 679.5 to 714.5 (2),
+       896.7 to 931.7 (3)
+   * - west
+     - ``cx_req_*``, ``cx_rsp_*``
+     - 227
+     - y from 1.0 to 158.5
+   * - east
+     - ``reg_*``, ``clk_reg``, ``rst_reg_n``, ``tck``, ``tms``, ``tdi``,
+       ``tdo``, ``trst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 156
+     - y from 1.0 to 158.5
+
+A partition has its 69 ``rx_`` pins on its south edge and its 68 ``sw_`` pins
+on its north edge, on M5, and its other 533 pins on its inner edge, on M4. The
+inner edge is east in the partition's own orientation and faces the
+mid-strip.
+
+
+Supply
+======
+
+The chip places bumps on a 50 um grid over the strip, VDD and VSS in a
+checkerboard, each a 16 um pad on the top's M9 straps. In the block's
+coordinates the bump centres are at x = 25 + 50i and y = 25 + 50j um, and a
+bump is VDD where i + j is even. Over the present outline that is 19 columns
+of 3 bumps, 29 for VDD and 28 for VSS. A pad feeds every M9 strap of its net
+along the length that it covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rails
+     - Straps (pitch)
+     - Fed from
+   * - top
+     - M1, M2 (0.54 um)
+     - M5 (1.08 um), M6 (2.7 um), M7 (5.4 um), M8 and M9 (10 um, 1.6 um
+       wide)
+     - the bumps, on M9
+   * - partition
+     - M1, M2 (0.54 um)
+     - M5 (1.08 um), which are its supply pins
+     - the top's M6 straps, which land on its M5 pins
+
+The static drop limit is 3% of each rail at 1.25 times full-load power, which
+is 2.4% at the power of the workload run (four ports at line rate with
+minimum-size packets). The drops of the two levels add, so the limit is shared
+between them. The sign-off command measured these drops at the typical corner
+and 0.7 V, with the workload run's activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - Limit
+     - VDD drop
+     - VSS drop
+   * - top (run 17)
+     - 229.8 mW, the four partitions included
+     - 2.1% (14.7 mV)
+     - 1.76% (12.3 mV), at a key-table register file
+     - 1.40% (9.8 mV), at the event log
+   * - partition (run 12)
+     - 45.6 mW
+     - 0.3% (2.1 mV)
+     - 0.15% (1.0 mV), at the stream configuration macro
+     - 0.16% (1.1 mV), at the stream configuration macro
+
+Added rail by rail, the two levels come to 1.90% on VDD and 1.56% on VSS,
+within the 2.4%. The top's
+figure of run 17 was computed with the feed points listed in its sign-off
+configuration, 27 VDD and 27 VSS bumps in the 18 columns up to x = 875 um.
+The column at x = 925 um was not fed, so the figure is on the safe side.
 
 
 Clocks and resets
@@ -39,7 +181,29 @@ Clocks and resets
      - low for at least 10 ns, with or without TCK
 
 The block is timed with 30 ps of setup and 10 ps of hold uncertainty on every
-clock. The resets are asserted asynchronously and synchronized inside, and
+clock and 5% of on-chip variation. Each clock reaches the block's registers
+after the insertion delay of its own tree, and the port budgets below count
+from the mean of those arrivals. The Liberty views carry these latencies. The
+chip balances its own clock to them at the registers that meet the block's
+ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Enters on
+     - Mean arrival at the registers, SS / TT / FF (run 17)
+   * - ``clk_core``
+     - south edge, mid-strip
+     - 611 / 452 / 362 ps
+   * - ``clk_reg``
+     - east edge
+     - 612 / 454 / 361 ps
+   * - ``tck``
+     - east edge
+     - 491 / 383 / 319 ps
+
+The resets are asserted asynchronously and synchronized inside, and
 they may be asserted and released in any order. ``trst_n`` must be driven,
 from a power-on reset if the board has no TRST, because the TAP also holds
 ``test_mode``. In test mode the block's reset synchronizers pass the reset
@@ -51,6 +215,102 @@ every stored packet and every outstanding mask request, and keeps
 ``rxP_active`` low for 160 cycles after the reset ends. The key table, stream
 configuration and replay state keep their contents, but all streams are
 insecure until their configuration is written again.
+
+
+Port budgets
+============
+
+The top's constraints give every port a budget outside the block, as an input
+or output delay against its clock with a minimum of 0. The chip meets them as
+follows:
+
+* An input arrives at its pin at most the budget after the clock edge, as
+  that edge reaches the block's registers on average, and does not change
+  before that edge.
+* For an output, the chip's path from the pin to its register, with that
+  register's setup time, fits in the budget, and its shortest path covers the
+  register's hold time.
+* Each input, the clocks included, is driven at least as strongly as a
+  ``BUFx2_ASAP7_75t_R``, and each output drives at most 5 fF.
+
+In every row the input and the output budget are the same. Figures are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - func
+     - shift
+     - capture
+     - bist
+     - tap
+   * - (``clk_core`` period)
+     -
+     - 1,000
+     - 5,000
+     - 1,000
+     - 1,000
+     - 1,000
+   * - ``rxP_*``, receive
+     - ``clk_core``
+     - 400
+     - 2,000
+     - 400
+     - 400
+     - 400
+   * - ``swP_*``, switch core
+     - ``clk_core``
+     - 500
+     - 2,000
+     - 500
+     - 500
+     - 500
+   * - ``cx_*``, crypto cluster
+     - ``clk_core``
+     - 550
+     - 2,000
+     - 550
+     - 550
+     - 550
+   * - ``reg_*``, register port
+     - ``clk_reg``
+     - 2,000
+     - 2,000
+     - 2,000
+     - 2,000
+     - 2,000
+   * - ``scan_in``, ``scan_out``
+     - ``clk_core``
+     - unused
+     - 2,000
+     - unused
+     - unused
+     - unused
+   * - ``scan_en``
+     -
+     - held 0
+     - held 1
+     - held 0
+     - held 0
+     - held 0
+   * - ``tms``, ``tdi``, ``tdo``
+     - ``tck``
+     - 8,000
+     - 8,000
+     - 8,000
+     - 8,000
+     - 8,000
+
+``scan_in`` and ``scan_out`` carry shift data only. Outside shift the
+constraints still give them 2,000 ps and hold every scan path to the 5 ns
+shift cycle, because the scan flops check their scan inputs whatever
+``scan_en`` is, but the tester reads nothing there. ``scan_en`` is held
+constant in each mode, so it has no budget and must be settled before the
+mode's first clock edge. ``tdo`` changes on the falling edge of TCK, and the
+board samples it on the next rising edge, with 8 ns of that half cycle outside
+the block. The three resets are asynchronous and have no budget. Inside the
+block each reaches its synchronizers within one cycle of its own clock.
 
 
 Receive link layer
@@ -178,27 +438,44 @@ TDO pin adds its own enable. To chain several TAPs, connect this block's
 for this block.
 
 
-Scan
-====
+Test modes
+==========
 
-The block has 32 chains, each from ``scan_in[i]`` to ``scan_out[i]``, of equal
-length within 2%. Each chain holds top flops, one partition segment and two
-lockup latches. Shift runs at 200 MHz with ``clk_core`` and ``clk_reg`` from
-one source, and capture at the functional rates.
+The block has five timing modes, and the tester enters each as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
      - Set up
+   * - func
+     - TEST_MODE register 0, its value after ``trst_n``, ``scan_en`` 0 and
+       the BIST request bit 0
    * - shift
      - TEST_MODE register 1 through the TAP, ``scan_en`` 1, both clocks at
        200 MHz from one source
    * - capture
      - TEST_MODE register 1, ``scan_en`` 0, ``clk_core`` at 1.0 GHz and
        ``clk_reg`` at 200 MHz
-   * - functional, BIST
-     - TEST_MODE register 0, ``scan_en`` 0
+   * - bist
+     - TEST_MODE register 0, ``scan_en`` 0, the BIST instruction with the
+       request bit written 1, and ``swP_ready`` high. The block sets
+       ``bist_mode`` once the core domain is out of reset, and leaves it only
+       through a core reset with the request bit at 0.
+   * - tap
+     - the TAP in use while the core clock runs, loading an instruction,
+       TEST_MODE or the BIST request bit. ``test_mode`` and ``bist_mode``
+       change in this mode.
+
+TEST_MODE changes only as the TAP leaves Update-DR, and ``test_mode`` is not
+synchronized into the core domain, so the tester starts core cycles at least
+one TCK cycle after such a change. The TEST_MODE and BIST registers are given
+bit by bit in *ide_rx TAP register map*.
+
+The block has 32 chains, each from ``scan_in[i]`` to ``scan_out[i]``, of equal
+length within 2%. Each chain holds top flops, one partition segment and two
+lockup latches. Shift runs at 200 MHz with ``clk_core`` and ``clk_reg`` from
+one source, and capture at the functional rates.
 
 The TAP and the reset synchronizers are on no chain, so the TAP keeps
 ``test_mode`` through shift, and ``trst_n`` must stay high. In capture the
@@ -212,45 +489,87 @@ A production test runs in this order:
 
 #. Reset the TAP and read IDCODE.
 #. Load TEST_MODE with 1 and run the scan patterns.
-#. Load TEST_MODE with 0 and reset the core domain.
+#. Load TEST_MODE with 0 and reset the core and register domains, since
+   shift leaves pattern data in both.
 #. Load the BIST instruction and write the request bit with 1, with
    ``swP_ready`` high.
 #. Capture the BIST register until its all-done bit reads 1, and read each
    macro's done, fail and first failing address.
 #. Write the request bit with 0 and reset the core domain.
 
-The BIST steps take about 12,700 core cycles with TCK at 50 MHz (estimate).
-In the bench's BIST run on the faulty macro models, every macro's first
-failing address could be read 13,358 core cycles after the request.
+With TCK at 50 MHz the BIST steps took 662 TCK cycles (13,240 core cycles)
+from Test-Logic-Reset in the netlist BIST run, which polls at once; the
+second poll read all 21 macros done 4,400 core cycles after the request.
+*ide_rx TAP register map* gives the register fields and this sequence cycle
+by cycle.
 
 
-Hand-off views
-==============
+Estimates
+=========
 
-The Makefile builds these from the signed-off layout:
+The kit's SRAM macros and register files have a typical timing view only and
+no drawn layout. These figures rest on them and are estimates:
+
+* Slack on every path through a macro. In place of slow and fast views the
+  constraints derate the macros' delays by 10% each way at every corner,
+  where the other cells and the nets get 5%.
+* Power, 229.8 mW for the top (run 17) and 45.6 mW for a partition (run 12),
+  since a macro draws only what its typical Liberty and the specification's
+  6, 4, 2 and 1 mW for each 256x128, 256x64, 128x64 and 64x21 macro give.
+* The static drops of section Supply, which follow from that power.
+
+DRC and LVS take the macros as their LEF pins and do not look inside them.
+
+
+Hand-off
+========
+
+``make handoff`` writes the views of both levels into ``build/handoff``, from
+each level's routed database after the ECO stage. The chip uses the top's.
+The partition's come with them, because the top's netlist instantiates
+``ide_rx_port`` four times. It writes these files for each level, ``ide_rx``
+and ``ide_rx_port``, 25 in all, and one MANIFEST:
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - the full layout, partitions and macros merged
-   * - LEF
-     - the block's abstract, with its pins and routing blockages on M1 to M7
-       and its supply pins
-   * - Liberty
-     - one view each for the slow corner (SS, 0.63 V, 100 C) and the fast
-       corner (FF), written one corner at a time from constraints without
-       driving cells
-   * - netlist
+   * - ``LEVEL.odb``
+     - the routed database
+   * - ``LEVEL.gds``
+     - the layout with the kit's cells, and at the top the partitions'
+       layout merged in. The SRAM macros and register files stay empty cells,
+       because the kit has no layout for them.
+   * - ``LEVEL.lef``
+     - the abstract, with the signal pins, VDD and VSS pins on the grid and
+       obstructions over the outline on every layer that the level uses
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing models of func mode, with the routed clock tree and extracted
+       parasitics. Each corner is written in a session of its own, from the
+       constraints without ``set_driving_cell``, because the model would
+       otherwise count the clock port's driver into every arc.
+   * - ``LEVEL.v``
      - the final netlist, with scan stitched
-   * - SPEF
-     - parasitics of each corner
-   * - SDC
-     - the constraints of each mode (func, shift, capture, bist and tap)
+   * - ``LEVEL.spef``
+     - parasitics of one extraction. The kit has a single set of RC rules,
+       which serves every corner.
+   * - ``LEVEL_MODE.sdc``
+     - the constraints of each sign-off mode, written out whole from the
+       routed layout with the budgets' reference pins resolved, in ps and fF.
+       The top has func, shift, capture, bist and tap, and the partition the
+       first four.
+   * - ``MANIFEST``
+     - each file with its size in bytes and its SHA-256
 
-The scan chains' order and lengths come with the scan views, and the final
-netlist's scan and BIST simulations with the release. Timing and power that
-involve the SRAM macros rest on their abstract views, so those figures are
-estimates.
+Scan shift through all 32 chains, and BIST through the TAP on good and on
+faulty macro models, are simulated on both routed netlists together by ``make
+scan-shift bist-netlist bist-netlist-faulty``, outside the hand-off.
+
+The partition of run 12 passed its whole sign-off run, but the block as a
+whole is not signed off. The top's sign-off run on run 17 failed one crossing
+item, where the scan stitching put a synchronizer's first stage before a
+lockup latch, and flat timing of both levels missed setup in tap mode by
+317.5 ps inside the partitions, on the paths from ``bist_mode`` (run 16). The
+scan stitching and the partition's layout constraints have since been changed
+for these two, and neither change is in these layouts yet.

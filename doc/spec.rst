@@ -782,13 +782,17 @@ fail and the address of its first failing read (8 bits, zero-extended for
 shallower macros), and the TAP's BIST register shows them all.
 
 The run length is well inside the 50,000 cycles of the requirement. With TCK at
-50 MHz a TCK cycle is 20 core cycles, so loading the instruction takes about
-300 core cycles and each pass through the 212-bit BIST register about 4,400.
-The drain takes at most about 1,000 cycles with the switch core ready
-(estimate) and the March run 2,560. Request, run and read-back together come
-to about 12,700 core cycles. In the bench's BIST run on the faulty macro
-models, which polls the result from 9,000 cycles on, all 21 macros report
-their faulty first address 13,360 cycles after the request.
+50 MHz a TCK cycle is 20 core cycles, so loading the instruction takes 10 TCK
+cycles (200 core cycles) and each pass through the 212-bit BIST register 217
+TCK cycles (4,340 core cycles). The drain takes at most about 1,000 cycles
+with the switch core ready (estimate) and the March run 2,560. In the netlist
+BIST run on the routed netlists, which polls at once, the second poll reads
+all 21 macros done, 4,400 core cycles after the request took effect, and the
+whole sequence from Test-Logic-Reset takes 662 TCK cycles (13,240 core
+cycles); *ide_rx TAP register map* counts it step by step. The bench's BIST
+run on the faulty macro models polls only from 9,000 cycles on, and its one
+poll, with all 21 faulty first addresses, ends 13,360 cycles after the
+request scan began.
 
 BIST leaves the memories' contents undefined and is left only through a core
 reset. The request bit must be 0 before that reset ends, or BIST starts again.

@@ -103,5 +103,6 @@ The test command is `make ci`.
 
 `doc/spec.rst` is the specification, `doc/interface.rst` what is seen at the
 ports and registers, `doc/design_review.rst` the review findings and what covers
-them, `doc/model.rst` the protocol models, and `doc/integration.rst` the notes
-for chip integration. `runs/` keeps the run table and records.
+them, `doc/model.rst` the protocol models, `doc/integration.rst` the notes
+for chip integration, and `doc/tap.rst` the TAP register map for test
+engineers. `runs/` keeps the run table and records.
