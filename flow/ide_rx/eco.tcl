@@ -66,20 +66,63 @@ repair_hold 8
 route_changes eco
 slack_line "After the ECO" eco
 
-# Ends that the hold repair left under 8 ps get a delay cell each, where setup has 60 ps of room
+# Ends that the hold repair left under 8 ps get a delay cell each, where setup has 60 ps of room:
+# at the end's own pin, or, where the end's setup path has no such room, at the first input pin up
+# the hold path whose worst setup path has it. There the cell delays the short path alone (run 18:
+# cx_req_ready into u_mask_arb.buffer_count[2], whose long path joins the short one at the last
+# full adder, 9 ps of setup at the end and 102 ps at that adder's other input).
+proc hold_branch_pins {floor setup_room} {
+  set scenes {}
+  foreach mode $::modes {
+    lappend scenes $mode ${mode}_fast
+  }
+  set seen {}
+  set pins {}
+  foreach path [find_timing_paths -scenes $scenes -path_delay min -slack_max $floor -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set end [get_full_name [get_property $path endpoint]]
+    if {[llength [get_pins -quiet $end]] == 0 || $end in $seen} continue
+    lappend seen $end
+    set setup [find_timing_paths -scenes $scenes -path_delay max -to [get_pins $end] -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $setup] && [get_property [lindex $setup 0] slack] >= $setup_room} continue
+    set found ""
+    foreach point [lrange [lreverse [get_property $path points]] 1 end-1] {
+      set name [get_full_name [get_property $point pin]]
+      if {[llength [get_pins -quiet $name]] == 0 || [get_property [get_pins $name] direction] ne "input"} continue
+      set through [find_timing_paths -scenes $scenes -path_delay max -through [get_pins $name] -endpoint_path_count 1 -sort_by_slack]
+      if {[llength $through] == 0 || [get_property [lindex $through 0] slack] >= $setup_room} {
+        set found $name
+        break
+      }
+    }
+    if {$found eq ""} {
+      puts "Hold end $end: no pin on its hold path with setup room"
+    } else {
+      puts "Hold end $end: delay cell at $found"
+      if {$found ni $pins} {
+        lappend pins $found
+      }
+    }
+  }
+  return $pins
+}
+
 set ends [short_hold_ends 8 60]
-puts "Ends under 8 ps of hold after the repair: [llength $ends] [lrange $ends 0 9]"
-if {[llength $ends]} {
+set branch_pins [hold_branch_pins 8 60]
+puts "Ends under 8 ps of hold after the repair: [llength $ends] get a delay cell at the end, [llength $branch_pins] up the path"
+if {[llength $ends] + [llength $branch_pins]} {
   remove_fillers
   snapshot_cells
   global_route -start_incremental
   unset_dont_use $hold_delay_cells
   foreach name $ends {
-    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins [get_pins $name] -buffer_name hold_end -net_name hold_end
+    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins [get_pins $name] -buffer_name hold_end -net_name hold_end_net
+  }
+  foreach name $branch_pins {
+    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins [get_pins $name] -buffer_name hold_branch -net_name hold_branch_net
   }
   set_dont_use $hold_delay_cells
   route_changes eco_end
-  slack_line "After delay cells at [llength $ends] ends" eco
+  slack_line "After delay cells at [llength $ends] ends and [llength $branch_pins] pins" eco
 }
 
 close_electrical $slew_limit 2
