@@ -132,5 +132,5 @@ reason = "test_mode is written at Update-DR of the TAP's test register before a 
 
 [[crossing]]
 scheme = "other"
-from = ["scan_lockup_entry_31"]
-reason = "shift data only: this chain passes from register-clock flops into a partition through a lockup latch, and only shift mode, which times both clocks together, moves data on it"
+from = ["scan_lockup_entry_30", "scan_lockup_entry_31"]
+reason = "shift data only: these two chains pass from register-clock flops into a partition through a lockup latch, and only shift mode, which times both clocks together, moves data on them"
