@@ -1,7 +1,9 @@
-// Netlist bench of ide_rx for the scan shift through every chain and for memory BIST through
-// the TAP. Both runs reach the test logic only through the top's ports. The scan run sets test mode in
-// the TAP, shifts a pattern into all 32 chains and measures each chain from the first bit that
-// leaves it. The BIST run starts March C- with the TAP's BIST register and reads the result back.
+// Netlist bench of ide_rx for the scan shift through every chain, scan capture, and memory BIST
+// through the TAP. Every run reaches the test logic only through the top's ports. The scan run sets
+// test mode in the TAP, shifts a pattern into all 32 chains and measures each chain from the first bit
+// that leaves it. The capture run loads the chains from a vector file, pulses each capture clock once
+// and compares what it unloads. The BIST run starts March C- with the TAP's BIST register and reads the
+// result back.
 `timescale 1ns/1ps
 
 module ide_rx_gate_tb;
@@ -19,15 +21,17 @@ module ide_rx_gate_tb;
   localparam bit [3:0] IR_TEST_MODE = 4'b0010;
   localparam bit [3:0] IR_BIST = 4'b0011;
 
-  // clocks; in shift the register clock is the core clock
+  // clocks; in shift the register clock is the core clock, and in capture the bench pulses it
   logic core_clock = 1'b0;
   logic reg_clock = 1'b0;
+  logic reg_capture_clock = 1'b0;
   logic tck = 1'b0;
   bit shift_clocks = 1'b0;
+  bit capture_clocks = 1'b0;
   bit core_running = 1'b0;
   bit tck_running = 1'b1;
   wire clk_core = core_clock;
-  wire clk_reg = shift_clocks ? core_clock : reg_clock;
+  wire clk_reg = capture_clocks ? reg_capture_clock : (shift_clocks ? core_clock : reg_clock);
 
   logic rst_core_n = 1'b1;
   logic rst_reg_n = 1'b1;
@@ -225,6 +229,25 @@ module ide_rx_gate_tb;
     end
   endtask
 
+  // Test mode through the TAP, with the core and register clocks stopped. The TAP then rests in
+  // Run-Test/Idle and holds test mode with TCK stopped.
+  task automatic set_test_mode();
+    logic [255:0] tap_out;
+    trst_n = 1'b0;
+    #(TCK_PERIOD);
+    trst_n = 1'b1;
+    tap_reset();
+    tap_instruction(IR_TEST_MODE);
+    tap_shift(1'b0, 1, 256'd1, tap_out);
+    tap_shift(1'b0, 1, 256'd1, tap_out);
+    if (tap_out[0] !== 1'b1) begin
+      fail($sformatf("test-mode register reads %b after it was set", tap_out[0]));
+    end
+    $display("SCAN test mode set through the TAP at %0t", $time);
+    @(negedge tck);
+    tck_running = 1'b0;
+  endtask
+
   // --------------------------------------------------------------------------
   // Scan shift
 
@@ -257,7 +280,6 @@ module ide_rx_gate_tb;
     int lengths [CHAINS];
     bit [CHAINS-1:0] polarity;
     logic [CHAINS-1:0] observed [];
-    logic [255:0] tap_out;
     int shortest;
     int longest;
 
@@ -268,22 +290,7 @@ module ide_rx_gate_tb;
     cycles = 2 * flush + PATTERN_LENGTH;
     observed = new[cycles];
 
-    // test mode through the TAP, with the core and register clocks stopped
-    trst_n = 1'b0;
-    #(TCK_PERIOD);
-    trst_n = 1'b1;
-    tap_reset();
-    tap_instruction(IR_TEST_MODE);
-    tap_shift(1'b0, 1, 256'd1, tap_out);
-    tap_shift(1'b0, 1, 256'd1, tap_out);
-    if (tap_out[0] !== 1'b1) begin
-      fail($sformatf("test-mode register reads %b after it was set", tap_out[0]));
-    end
-    $display("SCAN test mode set through the TAP at %0t", $time);
-
-    // The TAP rests in Run-Test/Idle and holds test mode with TCK stopped
-    @(negedge tck);
-    tck_running = 1'b0;
+    set_test_mode();
     scan_en = 1'b1;
     shift_clocks = 1'b1;
     #(SHIFT_PERIOD);
@@ -375,6 +382,132 @@ module ide_rx_gate_tb;
       $display("SCAN lengths from %0d to %0d, spread %.2f%% of the longest", shortest, longest,
                100.0 * (longest - shortest) / longest);
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Scan load, capture and unload
+
+  // Each line of the vector file holds one shift cycle: scan_in, the expected scan_out, the bits
+  // to compare, and the scan_out that a pure shift would give. Block b of the file loads pattern b
+  // and unloads pattern b - 1.
+  localparam int VECTOR_LIMIT = 32768;
+  localparam real SCAN_EN_SETTLE = 5.0;
+
+  logic [127:0] scan_vectors [VECTOR_LIMIT];
+
+  // Core first, then register, each clock low while the other pulses
+  task automatic pulse_capture_clocks();
+    scan_en = 1'b0;
+    capture_clocks = 1'b1;
+    #(SCAN_EN_SETTLE);
+    core_clock = 1'b1;
+    #(CORE_PERIOD / 2.0);
+    core_clock = 1'b0;
+    #(REG_PERIOD / 2.0);
+    reg_capture_clock = 1'b1;
+    #(REG_PERIOD / 2.0);
+    reg_capture_clock = 1'b0;
+    #(REG_PERIOD / 2.0);
+    capture_clocks = 1'b0;
+    scan_en = 1'b1;
+    #(SCAN_EN_SETTLE);
+  endtask
+
+  task automatic run_scan_capture();
+    string file;
+    int cycles;
+    int patterns;
+    int compared [CHAINS];
+    int mismatches [CHAINS];
+    int differs [CHAINS];
+    int total_compared;
+    int total_differs;
+    longint start_cycle;
+
+    if (!$value$plusargs("scan_vectors=%s", file) || !$value$plusargs("scan_cycles=%d", cycles) ||
+        !$value$plusargs("scan_patterns=%d", patterns)) begin
+      fail("scan_capture needs +scan_vectors, +scan_cycles and +scan_patterns");
+      return;
+    end
+    if ((patterns + 1) * cycles > VECTOR_LIMIT) begin
+      fail($sformatf("%0d patterns of %0d cycles exceed the bench's %0d vectors", patterns, cycles, VECTOR_LIMIT));
+      return;
+    end
+    for (int i = 0; i < VECTOR_LIMIT; i++) begin
+      scan_vectors[i] = 'x;
+    end
+    $readmemh(file, scan_vectors);
+    if ($isunknown(scan_vectors[(patterns + 1) * cycles - 1])) begin
+      fail($sformatf("vector file %s holds fewer than %0d lines", file, (patterns + 1) * cycles));
+      return;
+    end
+    compared = '{default: 0};
+    mismatches = '{default: 0};
+    differs = '{default: 0};
+
+    set_test_mode();
+    scan_en = 1'b1;
+    shift_clocks = 1'b1;
+    #(SHIFT_PERIOD);
+    start_cycle = core_cycles;
+
+    // New data at the start of each cycle with the clock low, scan_out read just ahead of the rising edge
+    for (int block = 0; block <= patterns; block++) begin
+      for (int cycle = 0; cycle < cycles; cycle++) begin
+        logic [127:0] vector;
+        logic [CHAINS-1:0] expected;
+        logic [CHAINS-1:0] compare;
+        logic [CHAINS-1:0] shifted;
+        vector = scan_vectors[block * cycles + cycle];
+        scan_in = vector[127:96];
+        expected = vector[95:64];
+        compare = vector[63:32];
+        shifted = vector[31:0];
+        #(SHIFT_PERIOD / 2.0 - 0.1);
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          if (compare[chain]) begin
+            compared[chain]++;
+            if (scan_out[chain] !== expected[chain]) begin
+              mismatches[chain]++;
+              if (mismatches[chain] <= 3) begin
+                $display("CAPTURE chain %0d pattern %0d unload cycle %0d: scan_out %b, expected %b", chain, block - 1,
+                         cycle, scan_out[chain], expected[chain]);
+              end
+            end
+            if (scan_out[chain] !== shifted[chain]) begin
+              differs[chain]++;
+            end
+          end
+        end
+        #0.1;
+        core_clock = 1'b1;
+        #(SHIFT_PERIOD / 2.0);
+        core_clock = 1'b0;
+      end
+      $display("CAPTURE block %0d of %0d shifted at %0t", block, patterns, $time);
+      if (block < patterns) begin
+        pulse_capture_clocks();
+      end
+    end
+    $display("CAPTURE %0d patterns, %0d shift cycles per load, %0d core cycles in all", patterns, cycles,
+             core_cycles - start_cycle);
+
+    // Each chain must match, and must show a capture through the logic in some bit
+    total_compared = 0;
+    total_differs = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      $display("CAPTURE chain %0d compared %0d mismatches %0d captured-differs %0d", chain, compared[chain],
+               mismatches[chain], differs[chain]);
+      total_compared += compared[chain];
+      total_differs += differs[chain];
+      if (mismatches[chain] > 0) begin
+        fail($sformatf("chain %0d: %0d of %0d unloaded bits differ from the expected response", chain,
+                       mismatches[chain], compared[chain]));
+      end else if (differs[chain] == 0) begin
+        fail($sformatf("chain %0d: no unloaded bit differs from a pure shift", chain));
+      end
+    end
+    $display("CAPTURE %0d bits compared, %0d of them differ from a pure shift", total_compared, total_differs);
   endtask
 
   // --------------------------------------------------------------------------
@@ -474,6 +607,8 @@ module ide_rx_gate_tb;
     end
     if (test == "scan_shift") begin
       run_scan_shift();
+    end else if (test == "scan_capture") begin
+      run_scan_capture();
     end else if (test == "bist") begin
       run_bist();
     end else begin

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Netlist copies for the failing cases: broken scan chains, and macros on their faulty models."""
+"""Netlist copies for the failing cases: broken scan chains, a changed gate in a scan flop's
+capture cone, and macros on their faulty models."""
 
 import argparse
 import os
@@ -24,6 +25,7 @@ TOP_MACROS = {
     "u_event_log.u_log_ram.u_macro": 4,
 }
 PARTITIONS = 4
+PARTITION_MODULE = "ide_rx_port"
 
 
 def plain(name):
@@ -56,12 +58,14 @@ def scan_successors(text):
     return steps
 
 
-def trace(text, start, depth):
+def trace(text, start, depth, following=0):
     """The scan flop that is depth flops down the chain from the net start, through buffers, the
-    delay cells of hold repair and the inverter pairs that repair puts on long nets."""
+    delay cells of hold repair and the inverter pairs that repair puts on long nets; with following,
+    a list of that flop and the next ones."""
     steps = scan_successors(text)
     net = start
     count = 0
+    flops = []
     while True:
         frontier = [net]
         found = None
@@ -75,12 +79,18 @@ def trace(text, start, depth):
                 else:
                     frontier.append(output)
         if found is None:
+            if flops:
+                return flops
             sys.exit(f"netlist_variant: the chain from {start} ends after {count} flops")
         name, cell, net = found
         if cell.startswith("SDFH"):
             count += 1
-            if count == depth:
+            if count == depth and not following:
                 return name
+            if count >= depth:
+                flops.append(name)
+                if len(flops) > following:
+                    return flops
 
 
 def reconnect(text, instance_name, pin, new_net):
@@ -122,6 +132,111 @@ def break_chains(arguments):
               f"{second} (chain {second_chain}, flop {second_depth}) swapped")
     with open(arguments.out, "w") as handle:
         handle.write(text)
+
+
+# Gates whose function the capture case changes, each to a cell with the same pins
+GATE_SWAPS = {
+    "AND2": "OR2", "OR2": "AND2", "AND3": "OR3", "OR3": "AND3", "NAND2": "NOR2", "NOR2": "NAND2",
+    "XOR2": "XNOR2", "XNOR2": "XOR2", "AO21": "OA21", "OA21": "AO21", "AOI21": "OAI21", "OAI21": "AOI21",
+    "AO22": "OA22", "OA22": "AO22", "AOI22": "OAI22", "OAI22": "AOI22",
+}
+
+
+# Flops after the named one that the capture case may take when the named one has no gate to change
+SEARCH_FLOPS = 200
+
+
+def cell_pins(path):
+    """Inputs and outputs of each cell model."""
+    with open(path) as handle:
+        text = handle.read()
+    pins = {}
+    for match in re.finditer(r"^module (\w+)\b(.*?)^endmodule", text, re.M | re.S):
+        body = match.group(2)
+        pins[match.group(1)] = (re.findall(r"^\s*input (\w+);", body, re.M), re.findall(r"^\s*output (\w+);", body, re.M))
+    return pins
+
+
+def swapped_cell(cell, pins):
+    match = re.match(r"^([A-Z]+\d+)(x\w+?)(_ASAP7_75t_\w+)$", cell)
+    if not match or match.group(1) not in GATE_SWAPS:
+        return None
+    partner = GATE_SWAPS[match.group(1)]
+    choices = sorted(name for name in pins if re.match(rf"^{partner}x", name) and
+                     sorted(pins[name][0]) == sorted(pins[cell][0]) and pins[name][1] == pins[cell][1])
+    same_threshold = [name for name in choices if name.endswith(match.group(3))]
+    return (same_threshold or choices or [None])[0]
+
+
+def change_gate(text, flops, pins):
+    """The text with one gate changed to another function: the nearest gate in the D cone of the
+    first of the flops that has one whose output reaches that D input alone, so that no other flop
+    sees the change."""
+    drivers = {}
+    fanout = {}
+    found = {}
+    for match, cell, name, connections in instances(text):
+        found[name] = (match, cell, connections)
+        inputs, outputs = pins.get(cell, ([], []))
+        for pin, net in connections.items():
+            if pin in outputs:
+                drivers[net] = name
+            elif pin in inputs or cell not in pins:
+                fanout[net] = fanout.get(net, 0) + 1
+    for place, flop in enumerate(flops):
+        frontier = [found[flop][2]["D"]]
+        for _ in range(8):
+            following = []
+            for net in frontier:
+                gate = drivers.get(net)
+                if gate is None or fanout.get(net, 0) != 1:
+                    continue
+                match, cell, connections = found[gate]
+                replacement = swapped_cell(cell, pins)
+                if replacement:
+                    start, end = match.span(2)
+                    return text[:start] + replacement + text[end:], gate, cell, replacement, flop, place
+                following += [connections[pin] for pin in pins[cell][0] if pin in connections]
+            frontier = following
+    sys.exit(f"netlist_variant: no gate to change in the D cones of {len(flops)} flops from {flops[0]}")
+
+
+def capture_fault(arguments):
+    """Copies of both netlists with one gate changed in the capture cone of one scan flop, in one
+    partition copy or in the top."""
+    with open(arguments.partition) as handle:
+        partition_text = handle.read()
+    with open(arguments.top) as handle:
+        top_text = handle.read()
+    pins = cell_pins(arguments.cells)
+    os.makedirs(arguments.out_dir, exist_ok=True)
+    scope, chain, depth = arguments.site.split(":")
+    partition_file = arguments.partition
+    if scope == "top":
+        flops = trace(top_text, f"scan_in[{chain}]", int(depth), SEARCH_FLOPS)
+        top_text, gate, cell, replacement, flop, place = change_gate(top_text, flops, pins)
+    else:
+        port = re.fullmatch(r"u_port(\d)", scope)
+        if not port:
+            sys.exit(f"netlist_variant: scope {scope} is neither top nor u_portP")
+        flops = trace(partition_text, f"scan_in[{chain}]", int(depth), SEARCH_FLOPS)
+        module = f"{PARTITION_MODULE}_capture{port.group(1)}"
+        text = re.sub(rf"^module {PARTITION_MODULE}\b", f"module {module}", partition_text, count=1, flags=re.M)
+        text, gate, cell, replacement, flop, place = change_gate(text, flops, pins)
+        top_text, count = re.subn(rf"^(\s*){PARTITION_MODULE}(\s+\\?{scope}\b)", rf"\1{module}\2", top_text, flags=re.M)
+        if count != 1:
+            sys.exit(f"netlist_variant: no partition instance {scope} in the top")
+        partition_file = os.path.join(arguments.out_dir, "partition.v")
+        with open(partition_file, "w") as handle:
+            handle.write(text)
+    with open(os.path.join(arguments.out_dir, "top.v"), "w") as handle:
+        handle.write(top_text)
+    with open(os.path.join(arguments.out_dir, "sources.f"), "w") as handle:
+        if scope != "top":
+            handle.write(partition_file + "\n")
+        handle.write(os.path.join(arguments.out_dir, "top.v") + "\n")
+    print(f"netlist_variant: {scope} gate {gate} changed from {cell} to {replacement}, in the D cone of "
+          f"{flop} (chain {chain}, flop {int(depth) + place})")
 
 
 def faulty_macros(arguments):
@@ -211,6 +326,13 @@ def main():
     chains.add_argument("--second", type=chain_place, help="CHAIN:FLOP for a swap")
     chains.add_argument("--out", required=True)
 
+    capture = commands.add_parser("capture", help=capture_fault.__doc__)
+    capture.add_argument("--partition", required=True)
+    capture.add_argument("--top", required=True)
+    capture.add_argument("--site", required=True, help="u_portP:CHAIN:FLOP or top:CHAIN:FLOP, counted from scan_in")
+    capture.add_argument("--cells", required=True, help="the cell models, for their pins")
+    capture.add_argument("--out-dir", required=True)
+
     macros = commands.add_parser("faulty", help=faulty_macros.__doc__)
     macros.add_argument("--partition", required=True)
     macros.add_argument("--top", required=True)
@@ -223,6 +345,8 @@ def main():
         if arguments.mode == "swap" and arguments.second is None:
             parser.error("a swap needs --second")
         break_chains(arguments)
+    elif arguments.command == "capture":
+        capture_fault(arguments)
     else:
         faulty_macros(arguments)
 

@@ -31,6 +31,11 @@ INPUT_VALUES = {
 # buffered output the value that the mode's constraints give it.
 MODE_NETS = {"u_test_mode_buf.u_buf/Y": 1}
 
+# Loads that keep the capture mode of the specification (bist_mode low), and keep the partitions
+# out of reset so that their logic captures more than its reset values. Each place is the output of
+# buffers and inverters after one scan flop.
+LOAD_NETS = {"u_bist_mode_buf.u_buf/Y": 0, "u_port*/rst_n": 1}
+
 # Capture pulses, in the order the bench gives them
 CAPTURE_CLOCKS = ("clk_core", "clk_reg")
 
@@ -51,8 +56,8 @@ def fail(message):
 # follow Verilog's handling of unknowns.
 
 def parse_function(text):
-    tokens = [t for t in TOKEN.findall(text) if any(t)]
-    tokens = [name or constant or symbol for name, constant, symbol in tokens if (name or constant or symbol.strip())]
+    tokens = [name or constant or symbol for name, constant, symbol in TOKEN.findall(text)
+              if name or constant or symbol.strip()]
     position = 0
 
     def peek():
@@ -61,7 +66,7 @@ def parse_function(text):
     def take():
         nonlocal position
         position += 1
-        return tokens[position - 1]
+        return tokens[position - 1] if position <= len(tokens) else None
 
     def primary():
         token = take()
@@ -166,7 +171,11 @@ class Cell:
                 if clock.startswith("!"):
                     fail(f"{name}: falling-edge flop")
                 self.clock = clock
-                self.asynchronous = bool(register_attributes.get("clear") or register_attributes.get("preset"))
+                self.asynchronous = []
+                for action in ("clear", "preset"):
+                    if register_attributes.get(action):
+                        sources = support(register_attributes[action])
+                        self.asynchronous.append((sources, compile_function(register_attributes[action], sources)))
                 next_state = register_attributes["next_state"]
                 self.data_pins = support(next_state)
                 self.next_state = compile_function(next_state, self.data_pins)
@@ -390,7 +399,6 @@ class Design:
         for port, kind in self.top.ports.items():
             for bit in self.top.port_bits(port):
                 self.port_ids[bit] = net_id(bit)
-        self.net_id = net_id
 
 
 def load_design(arguments):
@@ -473,6 +481,46 @@ def output_inversion(model, pin):
     return one
 
 
+def place_nets(design, place):
+    """Nets of INSTANCE/PIN, or of a flat net name; INSTANCE may be a glob over the partition copies."""
+    instance, pin = place.rsplit("/", 1)
+    nets = []
+    for copy in [instance] if "*" not in instance else fnmatch.filter(design.copies, instance):
+        for _, name, _, connections in design.elements:
+            if name == copy and pin in connections:
+                nets.append(connections[pin])
+                break
+        else:
+            name = design.find(f"{copy}/{pin}")
+            if name not in design.index:
+                fail(f"no net or pin {copy}/{pin}")
+            nets.append(design.index[name])
+    return nets
+
+
+def held_loads(design, on_chain):
+    """The scan flop and its state that give each place in LOAD_NETS its value."""
+    held = {}
+    for place, value in LOAD_NETS.items():
+        for net in place_nets(design, place):
+            parity = 0
+            while True:
+                driver = design.driver.get(net)
+                if driver is None:
+                    fail(f"{place} has no driver")
+                _, name, model, connections = design.elements[driver[0]]
+                if model.kind == "flop":
+                    break
+                if model.path_step() is None:
+                    fail(f"{place} passes {name} ({model.name}) before a register")
+                parity ^= model.path_step()
+                net = connections[model.inputs[0]]
+            if driver[0] not in on_chain:
+                fail(f"{place} comes from {name}, which is on no chain")
+            held[driver[0]] = value ^ parity ^ output_inversion(model, driver[1])
+    return held
+
+
 # Capture
 
 class Capture:
@@ -494,16 +542,17 @@ class Capture:
         # evaluation order of the logic cells
         logic = [index for index, element in enumerate(elements)
                  if element[2] is not None and element[2].kind == "logic"]
+        logic = [index for index in logic
+                 if not any(elements[index][3].get(pin) in self.pinned for pin in elements[index][2].outputs)]
+        placed = set(logic)
         waiting = {}
         users = {}
         for index in logic:
             _, _, model, connections = elements[index]
-            if any(connections[pin] in self.pinned for pin in model.outputs if pin in connections):
-                continue
             count = 0
             for pin in model.inputs:
                 driver = design.driver.get(connections.get(pin))
-                if driver is not None and elements[driver[0]][2].kind == "logic":
+                if driver is not None and driver[0] in placed:
                     count += 1
                     users.setdefault(driver[0], []).append(index)
             waiting[index] = count
@@ -542,7 +591,7 @@ class Capture:
         while True:
             for port in ("clk_core", "clk_reg", "tck"):
                 if net == design.port_ids[port]:
-                    if parity:
+                    if parity and port in CAPTURE_CLOCKS:
                         fail(f"{name} is clocked by inverted {port}")
                     return port, gates
             driver = design.driver.get(net)
@@ -605,8 +654,13 @@ class Capture:
                 if root != clock:
                     continue
                 _, name, model, connections = design.elements[index]
-                if model.asynchronous:
-                    fail(f"{name}: a register with asynchronous set or clear on {clock}")
+                # a set or clear that is not held inactive leaves the register unknown
+                inactive = mask
+                for pins, function in model.asynchronous:
+                    values = []
+                    for pin in pins:
+                        values += [ones[connections[pin]], zeros[connections[pin]]]
+                    inactive &= function(mask, values)[1]
                 if "SE" in connections and zeros[connections["SE"]] != mask:
                     fail(f"{name}: scan enable not low in capture")
                 enable_one, enable_zero = mask, 0
@@ -620,8 +674,8 @@ class Capture:
                     values += [ones[connections[pin]], zeros[connections[pin]]]
                 next_one, next_zero = model.next_state(mask, values)
                 old_one, old_zero = state[index]
-                updated[index] = ((enable_one & next_one) | (enable_zero & old_one) | (next_one & old_one),
-                                  (enable_one & next_zero) | (enable_zero & old_zero) | (next_zero & old_zero))
+                updated[index] = (inactive & ((enable_one & next_one) | (enable_zero & old_one) | (next_one & old_one)),
+                                  inactive & ((enable_one & next_zero) | (enable_zero & old_zero) | (next_zero & old_zero)))
             state.update(updated)
         return state
 
@@ -667,6 +721,9 @@ def main():
     arguments = parser.parse_args()
 
     design = load_design(arguments)
+    for port, kind in design.top.ports.items():
+        if kind == "input" and not any(fnmatch.fnmatchcase(port, pattern) for pattern in INPUT_VALUES):
+            fail(f"no capture value for the input {port}")
     chains = trace_chains(design)
     lengths = [len(flops) for flops in chains]
     print(f"scan_expect: chains of {min(lengths)} to {max(lengths)} scan flops, {sum(lengths)} in all")
@@ -680,11 +737,15 @@ def main():
         for element, _, _ in flops:
             value = generator.getrandbits(width)
             loads[element] = (value, mask & ~value)
+    for element, state in held_loads(design, loads).items():
+        loads[element] = (mask, 0) if state else (0, mask)
 
     capture = Capture(design)
-    on_chain = set(loads)
-    off_chain = [index for index in capture.flops if index not in on_chain]
-    print(f"scan_expect: {len(capture.program)} logic cells evaluated, {len(off_chain)} registers on no chain")
+    off_chain = [index for index in capture.flops if index not in loads]
+    sources = set(design.port_ids.values()) | set(design.constant_ids) | set(capture.pinned)
+    undriven = [net for net in design.loads if net not in design.driver and net not in sources]
+    print(f"scan_expect: {len(capture.program)} logic cells evaluated, {len(off_chain)} registers on no chain "
+          f"and {len(undriven)} nets driven by macros or nothing, all unknown")
     captured = capture.capture(loads, width)
 
     # figures per chain
