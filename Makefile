@@ -275,7 +275,8 @@ SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_JOBS_PARTITION ?= 6
 SIGNOFF_JOBS_TOP ?= 10
 SIGNOFF_CHECKS := targets check-targets-bad scan-wire scan-wire-bad flat-timing flat-timing-bad measures measures-bad \
-  scan-shift scan-shift-bad bist-netlist bist-netlist-faulty reset-x reset-x-bad port-checks port-checks-bad
+  scan-shift scan-shift-bad scan-capture scan-capture-bad bist-netlist bist-netlist-faulty reset-x reset-x-bad \
+  port-checks port-checks-bad
 
 # The bench's twelve runs with the port checks bound into every partition, and their bad inputs
 .PHONY: port-checks port-checks-bad

@@ -485,6 +485,40 @@ enables in capture, because their test enable is ``scan_en``. The macros are
 not scanned and are tested by BIST, so pattern generation treats them as black
 boxes.
 
+The netlist scan tests on the routed netlists of run 18 give these figures for
+the tester:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - scan flops
+     - 90,052 in 32 chains of 2,813 to 2,815
+   * - shift cycles per load
+     - 2,815 at 200 MHz, each unload overlapping the next load
+   * - a test of P patterns
+     - (P + 1) x 2,815 shift cycles, and one ``clk_core`` and one
+       ``clk_reg`` capture pulse per pattern
+   * - ``scan_en`` before the capture edge
+     - settled at least 3.45 ns at SS (1.70 ns at FF)
+   * - ``scan_en`` after the capture edge
+     - held at least 0.23 ns at SS (0.15 ns at FF)
+
+The constraints hold ``scan_en`` by case analysis in shift and in capture, so
+its changes between them are not timed by the sign-off modes. Its buffer tree
+reaches its farthest pin 3.91 ns after the port at SS, so the tester changes it
+well apart from the clock edges. The ``scan_en`` figures come from one flat
+timing session of both routed levels of runs 12 and 17 with their parasitics
+(SS and FF, 5% derate), not from a project check, and the layout of run 18 may
+move them by a few tens of picoseconds. ``make scan-capture`` loads two
+pseudo-random patterns, pulses each capture clock once and compares 178,156
+unloaded bits with the response that the netlists' cell functions give; 1,948
+bits that depend on the macros' outputs are masked. It runs with zero delay,
+since the simulator did not finish a load with the SDF of both levels in 44
+minutes, and its single capture pulse tests the capture logic but not the 1 ns
+paths at speed.
+
 A production test runs in this order:
 
 #. Reset the TAP and read IDCODE.

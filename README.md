@@ -89,7 +89,7 @@ ASAP7 platform files are used where they lie.
 | `make signoff` | both levels to GDS, the sign-off command on the partition and then the top, and the project's own checks with their bad cases |
 | `make port-checks port-checks-bad` | the bench with its port checks bound into every partition, and their bad inputs |
 | `make targets scan-wire measures flat-timing` | floorplan and scan targets, scan wire, utilization, SLVT and hold buffers, flat timing and skew |
-| `make scan-shift bist-netlist` | scan shift through every chain and BIST through the TAP on both routed netlists |
+| `make scan-shift scan-capture bist-netlist` | scan shift through every chain, a load, capture and unload of every chain, and BIST through the TAP on both routed netlists |
 | `make model` | the Murphi models (needs rumur) |
 | `make reset-x`, `make bist-faulty` | four-state reset simulation, BIST on faulty macro models |
 
