@@ -45,6 +45,40 @@ remove_fillers
 snapshot_cells
 global_route -start_incremental
 
+# Ports that meet logic directly
+# The placement stage gives such a port a buffer of its own, but a port whose first load was then a
+# repair buffer got none, and a later repair took that buffer out: cx_rsp_valid and rst_core_n met
+# logic directly in run 18, which sign-off's electrical check failed. Each such port gets its
+# buffer here, beside its pin.
+proc is_buffer {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_name $source]
+  }
+}
+set dbu [$block getDefUnits]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![is_buffer [$iterm getInst]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
+  lassign [$bterm getFirstPinLocation] found x y
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name port_buffer_eco_$port_buffers \
+    -net_name port_net_eco_$port_buffers -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set_dont_touch [get_cells port_buffer_eco_$port_buffers]
+  puts "Port [$bterm getName]: buffer added"
+  incr port_buffers
+}
+
 # Partition branches on the extracted routes
 # The clock tree stage left each partition pin about 10 ps ahead of its target; delay buffers beside
 # the pin now make up what the routed wires leave
