@@ -64,9 +64,10 @@ set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+  # an input's loads, and an output's driver
   set bare 0
   foreach iterm [$net getITerms] {
-    if {![is_buffer [$iterm getInst]]} {
+    if {([$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]) && ![is_buffer [$iterm getInst]]} {
       set bare 1
     }
   }
