@@ -45,41 +45,6 @@ remove_fillers
 snapshot_cells
 global_route -start_incremental
 
-# Ports that meet logic directly
-# The placement stage gives such a port a buffer of its own, but a port whose first load was then a
-# repair buffer got none, and a later repair took that buffer out: cx_rsp_valid and rst_core_n met
-# logic directly in run 18, which sign-off's electrical check failed. Each such port gets its
-# buffer here, beside its pin.
-proc is_buffer {inst} {
-  regexp {^(BUF|HB)} [[$inst getMaster] getName]
-}
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_name $source]
-  }
-}
-set dbu [$block getDefUnits]
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
-  # an input's loads, and an output's driver
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {([$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]) && ![is_buffer [$iterm getInst]]} {
-      set bare 1
-    }
-  }
-  if {!$bare} continue
-  lassign [$bterm getFirstPinLocation] found x y
-  insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name port_buffer_eco_$port_buffers \
-    -net_name port_net_eco_$port_buffers -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  set_dont_touch [get_cells port_buffer_eco_$port_buffers]
-  puts "Port [$bterm getName]: buffer added"
-  incr port_buffers
-}
-
 # Partition branches on the extracted routes
 # The clock tree stage left each partition pin about 10 ps ahead of its target; delay buffers beside
 # the pin now make up what the routed wires leave
@@ -158,6 +123,57 @@ if {[llength $ends] + [llength $branch_pins]} {
   set_dont_use $hold_delay_cells
   route_changes eco_end
   slack_line "After delay cells at [llength $ends] ends and [llength $branch_pins] pins" eco
+}
+
+# Ports that meet logic directly
+# The placement stage gives such a port a buffer of its own, but a port whose first load was then a
+# repair buffer got none, and a later repair took that buffer out: cx_rsp_valid and rst_core_n met
+# logic directly in run 18, which sign-off's electrical check failed. Each such port gets its
+# buffer here, beside its pin, once the repairs are done: added ahead of them, the two buffers
+# changed what the hold repair did at the crypto-cluster inputs and left setup at -4.9 ps SS.
+proc is_buffer {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_name $source]
+  }
+}
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+  # an input's loads, and an output's driver
+  foreach iterm [$net getITerms] {
+    if {([$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]) && ![is_buffer [$iterm getInst]]} {
+      lappend bare_ports $bterm
+      break
+    }
+  }
+}
+if {[llength $bare_ports]} {
+  remove_fillers
+  snapshot_cells
+  global_route -start_incremental
+  set dbu [$block getDefUnits]
+  set index 0
+  foreach bterm $bare_ports {
+    lassign [$bterm getFirstPinLocation] found x y
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer_cell -buffer_name port_buffer_eco_$index \
+      -net_name port_net_eco_$index -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    # the tool appends a number to the name given
+    foreach iterm [[$bterm getNet] getITerms] {
+      set name [[$iterm getInst] getName]
+      if {[string match port_buffer_eco_* $name]} {
+        set_dont_touch [get_cells $name]
+        puts "Port [$bterm getName]: buffer $name added"
+      }
+    }
+    incr index
+  }
+  route_changes eco_ports
+  slack_line "After [llength $bare_ports] port buffers" eco
 }
 
 close_electrical $slew_limit 2
