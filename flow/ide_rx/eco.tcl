@@ -131,6 +131,9 @@ if {[llength $ends] + [llength $branch_pins]} {
 # logic directly in run 18, which sign-off's electrical check failed. Each such port gets its
 # buffer here, beside its pin, once the repairs are done: added ahead of them, the two buffers
 # changed what the hold repair did at the crypto-cluster inputs and left setup at -4.9 ps SS.
+# These paths were repaired without a buffer, so theirs is a fast one: with the placement stage's
+# cell, cx_rsp_valid into u_mask_arb.response_valid missed setup by 1.5 ps SS.
+set eco_port_buffer_cell BUFx4f_ASAP7_75t_SL
 proc is_buffer {inst} {
   regexp {^(BUF|HB)} [[$inst getMaster] getName]
 }
@@ -160,7 +163,7 @@ if {[llength $bare_ports]} {
   set index 0
   foreach bterm $bare_ports {
     lassign [$bterm getFirstPinLocation] found x y
-    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer_cell -buffer_name port_buffer_eco_$index \
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $eco_port_buffer_cell -buffer_name port_buffer_eco_$index \
       -net_name port_net_eco_$index -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     # the tool appends a number to the name given
     foreach iterm [[$bterm getNet] getITerms] {
