@@ -139,7 +139,7 @@ and the flow runs named. A row that says "passes" passed in the bench of
      - Scan wire is defined, chains are ordered from placement, and the
        ratio is measured at the first global route.
      - ``make scan-wire`` on both routed levels, and ``scan-wire-bad``
-     - passes: 3.50% in the partition and 3.24% at the top (run 10), with
+     - passes: 3.83% in the partition and 2.69% at the top (run 18), with
        chains ordered as serpentines of strips sized to the flop density
    * - R12
      - A 2 KB group of header-only TLPs is 340 beats and 170 descriptors, so
@@ -160,8 +160,9 @@ and the flow runs named. A row that says "passes" passed in the bench of
        Top: the key table's register files were +49 to +66 ps in run 10, their
        clock pins loading 25 fF each; each memory's clock twin is now the
        largest clock buffer, and the top's register and memory arrivals span
-       71 ps instead of 91 (run 11). Hold cells 6.59% (run 16). The offsets
-       themselves were not measured again
+       71 ps instead of 91 (run 11). Hold cells 4.35% in the partition and
+       8.94% at the top (run 18). The offsets themselves were not measured
+       again
    * - R14
      - With the exit lockup latch inside the partition, the 520 um leg to
        ``scan_out`` had about 30 ps of slack before skew.
@@ -170,9 +171,10 @@ and the flow runs named. A row that says "passes" passed in the bench of
        ``scan_out``.
      - shift-mode timing at both corners on the routed top, flat timing in
        shift mode, ``make scan-shift`` through all 32 chains
-     - passes: shift setup +120.9 ps SS at the top and +105.3 ps flat, flat
-       hold +26.3 ps SS and +8.8 ps FF (run 16). In the other modes the exit
-       latches borrow up to 149 ps, so the top's setup reads 0.0 ps there
+     - passes: flat shift setup +20.9 ps SS, from ``scan_lockup_exit_0`` to
+       ``scan_out[0]``, and flat hold +26.2 ps SS and +9.2 ps FF (run 18). In
+       the other modes the exit latches borrow, so the top's setup reads 0.0 ps
+       there
    * - C1
      - Only the first counter of a group is authenticated, so a replayed
        group with a fresh second counter passes.

@@ -13,9 +13,8 @@ south edge. The block routes M1 to M7 and takes its supply on M8 and M9 from
 bumps on a 50 um grid, VDD and VSS in a checkerboard.
 
 Port widths, budgets and formats are in *ide_rx interface*, and the behaviour
-behind them in *ide_rx specification*. Layout figures below come from the
-routed partition of run 12 and the routed top of run 17, and each names its
-run.
+behind them in *ide_rx specification*. Each layout figure below names the run
+that gave it.
 
 
 Outline
@@ -140,22 +139,21 @@ and 0.7 V, with the workload run's activity:
      - Limit
      - VDD drop
      - VSS drop
-   * - top (run 17)
-     - 229.8 mW, the four partitions included
+   * - top (run 18)
+     - 230.7 mW, the four partitions included
      - 2.1% (14.7 mV)
-     - 1.76% (12.3 mV), at a key-table register file
+     - 1.75% (12.3 mV), at a key-table register file
      - 1.40% (9.8 mV), at the event log
-   * - partition (run 12)
-     - 45.6 mW
+   * - partition (run 18)
+     - 45.9 mW
      - 0.3% (2.1 mV)
      - 0.15% (1.0 mV), at the stream configuration macro
      - 0.16% (1.1 mV), at the stream configuration macro
 
 Added rail by rail, the two levels come to 1.90% on VDD and 1.56% on VSS,
-within the 2.4%. The top's
-figure of run 17 was computed with the feed points listed in its sign-off
-configuration, 27 VDD and 27 VSS bumps in the 18 columns up to x = 875 um.
-The column at x = 925 um was not fed, so the figure is on the safe side.
+within the 2.4%. The top's figure was computed with all 57 bump sites of the
+outline as feed points, 290 points on the VDD straps and 560 on the VSS
+straps.
 
 
 Clocks and resets
@@ -547,7 +545,7 @@ no drawn layout. These figures rest on them and are estimates:
 * Slack on every path through a macro. In place of slow and fast views the
   constraints derate the macros' delays by 10% each way at every corner,
   where the other cells and the nets get 5%.
-* Power, 229.8 mW for the top (run 17) and 45.6 mW for a partition (run 12),
+* Power, 230.7 mW for the top and 45.9 mW for a partition (run 18),
   since a macro draws only what its typical Liberty and the specification's
   6, 4, 2 and 1 mW for each 256x128, 256x64, 128x64 and 64x21 macro give.
 * The static drops of section Supply, which follow from that power.
@@ -600,10 +598,7 @@ Scan shift through all 32 chains, and BIST through the TAP on good and on
 faulty macro models, are simulated on both routed netlists together by ``make
 scan-shift bist-netlist bist-netlist-faulty``, outside the hand-off.
 
-The partition of run 12 passed its whole sign-off run, but the block as a
-whole is not signed off. The top's sign-off run on run 17 failed one crossing
-item, where the scan stitching put a synchronizer's first stage before a
-lockup latch, and flat timing of both levels missed setup in tap mode by
-317.5 ps inside the partitions, on the paths from ``bist_mode`` (run 16). The
-scan stitching and the partition's layout constraints have since been changed
-for these two, and neither change is in these layouts yet.
+Both levels of run 18 passed their whole sign-off runs (SIGNOFF PASS), and
+flat timing of both levels meets setup and hold in every mode with 69.5 ps of
+skew at SS (the record of run 18). The hand-off of that run is the one
+these notes describe.

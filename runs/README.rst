@@ -39,6 +39,9 @@ Run  Level      Stage         WNS (ps)  TNS (ps)  Hold (ps)          Overflow  D
 16   top        sign-off      -17.0     -26.4     -1.6 FF            0         ..   32,333        5,092
 17   top        routed (ECO)  0.0       0         +26.3 SS, +8.8 FF  0         0    32,333        5,092
 17   top        sign-off      0.0       0         +25.6 SS, +4.5 FF  0         0    32,333        5,092
+18   partition  sign-off      +42.6     0         +31.9 SS, +7.2 FF  0         0    79,937        13,680
+18   top        routed (ECO)  0.0       0         +26.2 SS, +9.2 FF  0         0    33,848        5,138
+18   top        sign-off      0.0       0         +26.2 SS, +2.5 FF  0         0    33,848        5,138
 ===  =========  ============  ========  ========  =================  ========  ===  ============  ============
 
 Records
@@ -63,8 +66,10 @@ Records
 * ``13-top-corridors.rst``: runs 13 to 15 of the top, on its corridors and rx and sw pins.
 * ``16-signoff.rst``: both levels closed, the partition's whole sign-off run, the top's (runs 16
   and 17), and flat timing.
+* ``18-signoff.rst``: ``make signoff`` from a clean clone, and the whole sign-off runs of both
+  levels.
 
 ``ide_rx_port_layout.png`` and ``ide_rx_layout.png`` are the routed partition
-of run 12 and top of run 17, drawn by ``flow/lib/picture.tcl`` and scaled with
+and top of run 18, drawn by ``flow/lib/picture.tcl`` and scaled with
 ImageMagick (``convert -resize 640x -colors 48 -strip``, 1280 pixels wide for
 the top).

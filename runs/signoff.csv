@@ -1,29 +1,29 @@
 name,figure,value
 ide_rx,bench_port_bytes_per_cycle,8
-ide_rx,cell_area_um2,5092.3
+ide_rx,cell_area_um2,5138.3
 ide_rx,core_area_um2,152409
 ide_rx,die_area_um2,153620
 ide_rx,excepted_endpoints,44774
 ide_rx,exceptions,14
-ide_rx,hold_slack_ns,0.004469
+ide_rx,hold_slack_ns,0.002513
 ide_rx,max_delays_ns,26.3
 ide_rx,period_ns,1
-ide_rx,power_mw,229.756
+ide_rx,power_mw,230.686
 ide_rx,setup_slack_ns,0
 ide_rx,synth_cells,17418
-ide_rx,timed_endpoints,83487
-ide_rx,wire_length_um,664489
+ide_rx,timed_endpoints,83482
+ide_rx,wire_length_um,657462
 ide_rx_port,bench_port_bytes_per_cycle,8
-ide_rx_port,cell_area_um2,13619.8
+ide_rx_port,cell_area_um2,13680.3
 ide_rx_port,core_area_um2,31306.2
 ide_rx_port,die_area_um2,31695.4
 ide_rx_port,excepted_endpoints,62310
 ide_rx_port,exceptions,5
-ide_rx_port,hold_slack_ns,0.00877
+ide_rx_port,hold_slack_ns,0.007211
 ide_rx_port,max_delays_ns,5
 ide_rx_port,period_ns,1
-ide_rx_port,power_mw,45.5977
-ide_rx_port,setup_slack_ns,0.036736
+ide_rx_port,power_mw,45.8774
+ide_rx_port,setup_slack_ns,0.042591
 ide_rx_port,synth_cells,63223
-ide_rx_port,timed_endpoints,169931
-ide_rx_port,wire_length_um,527336
+ide_rx_port,timed_endpoints,169938
+ide_rx_port,wire_length_um,534754
