@@ -266,11 +266,16 @@ irdrop: $(PARTITION)-irdrop $(TOP)-irdrop
 ci-flow: $(PARTITION)-place $(PARTITION)-check
 
 # Sign-off: both levels to GDS with the hand-off views, the sign-off command on the partition and
-# then on the top (one whole run at a time, each writing its figures to runs/signoff.csv), and the
-# project's own checks of what the command does not measure, each with the bad case that it must
-# fail. Every step runs and is reported; the target fails if any step fails. SIGNOFF OPEN (all
-# misses pending) exits 0 and is reported as such, not as signed off.
+# then on the top (one whole run at a time), and the project's own checks of what the command does
+# not measure, each with the bad case that it must fail. The partition's run starts as soon as its
+# layout is final and goes on while the top is laid out and the own checks run; the top's run starts
+# once the partition's has ended, since its levels check reads the partition's report. Every step
+# runs and is reported; the target fails if any step fails. SIGNOFF OPEN (all misses pending) exits
+# 0 and is reported as such, not as signed off.
+# SIGNOFF_FLAGS: --record writes each level's figures to runs/signoff.csv; the release run
+# (make release) gives --release instead, whose bars compare the figures with that file.
 SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_FLAGS ?= --record
 # Cores for each level's sign-off run; the partition's runs take more memory per core
 SIGNOFF_JOBS_PARTITION ?= 6
 SIGNOFF_JOBS_TOP ?= 10
@@ -285,30 +290,47 @@ port-checks:
 port-checks-bad:
 	$(MAKE) --no-print-directory bench-checks-bad BENCH_CHECKS=1
 
-.PHONY: signoff
+# One level's sign-off run, its verdict line, and a status of 0 only for SIGNOFF PASS
+define SIGNOFF_LEVEL
+signoff run -j $(2) $(SIGNOFF_FLAGS) signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) > $(SIGNOFF_DIR)/$(1).log 2>&1; \
+code=$$?; \
+verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/$(1).log | tail -1); \
+echo "$${verdict:-SIGNOFF ERROR $(1): no verdict} (exit $$code, log $(SIGNOFF_DIR)/$(1).log)"; \
+case "$$verdict" in "SIGNOFF PASS"*) exit 0 ;; *) exit 1 ;; esac
+endef
+
+.PHONY: signoff release
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)
 	@status=0; \
-	$(MAKE) --no-print-directory final handoff > $(SIGNOFF_DIR)/layout.log 2>&1 \
-	  || { echo "FAIL layout, see $(SIGNOFF_DIR)/layout.log"; tail -20 $(SIGNOFF_DIR)/layout.log; exit 1; }; \
-	echo "PASS layout: both levels to GDS, hand-off views in $(HANDOFF)"; \
-	for level in $(PARTITION) $(TOP); do \
-	  if [ $$level = $(PARTITION) ]; then jobs=$(SIGNOFF_JOBS_PARTITION); else jobs=$(SIGNOFF_JOBS_TOP); fi; \
-	  signoff run -j $$jobs --record signoff/$$level.toml --out $(SIGNOFF_DIR)/$$level > $(SIGNOFF_DIR)/$$level.log 2>&1; \
-	  code=$$?; \
-	  verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/$$level.log | tail -1); \
-	  echo "$${verdict:-SIGNOFF ERROR $$level: no verdict} (exit $$code, log $(SIGNOFF_DIR)/$$level.log)"; \
-	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
-	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1 < /dev/null; then \
-	    echo "PASS $$check"; \
-	  else \
-	    echo "FAIL $$check, see $(SIGNOFF_DIR)/$$check.log"; \
-	    status=1; \
-	  fi; \
-	done; \
+	$(MAKE) --no-print-directory $(PARTITION)-final > $(SIGNOFF_DIR)/layout-$(PARTITION).log 2>&1 \
+	  || { echo "FAIL layout of $(PARTITION), see $(SIGNOFF_DIR)/layout-$(PARTITION).log"; \
+	       tail -20 $(SIGNOFF_DIR)/layout-$(PARTITION).log; exit 1; }; \
+	echo "PASS layout of $(PARTITION): final GDS"; \
+	( $(call SIGNOFF_LEVEL,$(PARTITION),$(SIGNOFF_JOBS_PARTITION)) ) > $(SIGNOFF_DIR)/verdict-$(PARTITION).txt & \
+	partition_run=$$!; \
+	if $(MAKE) --no-print-directory final handoff > $(SIGNOFF_DIR)/layout.log 2>&1 < /dev/null; then \
+	  echo "PASS layout: both levels to GDS, hand-off views in $(HANDOFF)"; \
+	  for check in $(SIGNOFF_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1 < /dev/null; then \
+	      echo "PASS $$check"; \
+	    else \
+	      echo "FAIL $$check, see $(SIGNOFF_DIR)/$$check.log"; \
+	      status=1; \
+	    fi; \
+	  done; \
+	else \
+	  echo "FAIL layout, see $(SIGNOFF_DIR)/layout.log"; tail -20 $(SIGNOFF_DIR)/layout.log; \
+	  wait $$partition_run; cat $(SIGNOFF_DIR)/verdict-$(PARTITION).txt; exit 1; \
+	fi; \
+	wait $$partition_run || status=1; \
+	cat $(SIGNOFF_DIR)/verdict-$(PARTITION).txt; \
+	( $(call SIGNOFF_LEVEL,$(TOP),$(SIGNOFF_JOBS_TOP)) ) || status=1; \
 	exit $$status
+
+# Release: the same run with the release bars (nothing may be open, figures as recorded)
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 FORCE:
 

@@ -85,7 +85,8 @@ ASAP7 platform files are used where they lie.
 | `make bench` | every bench run in the simulator |
 | `make ide_rx_port-place`, `make ide_rx-groute` | a level through a stage |
 | `make final`, `make gds`, `make handoff` | routed databases, GDS and the hand-off views |
-| `make signoff` | both levels to GDS, the sign-off command on the partition and then the top, and the project's own checks with their bad cases |
+| `make signoff` | both levels to GDS, the sign-off command on the partition (while the top is laid out and the own checks run) and then on the top, recording the figures in `runs/signoff.csv`, and the project's own checks with their bad cases |
+| `make release` | the same run with the release bars (`signoff run --release` on each level: nothing open, figures within 2% of `runs/signoff.csv`) |
 | `make port-checks port-checks-bad` | the bench with its port checks bound into every partition, and their bad inputs |
 | `make targets scan-wire measures flat-timing` | floorplan and scan targets, scan wire, utilization, SLVT and hold buffers, flat timing and skew |
 | `make scan-shift scan-capture bist-netlist` | scan shift through every chain, a load, capture and unload of every chain, and BIST through the TAP on both routed netlists |
