@@ -128,3 +128,45 @@ measures-bad: $(FINAL_DIR_$(PARTITION))/final.odb tests/cases/measures_excess.tc
 	  echo "$@: the measures passed a planted excess or did not finish (not failed:$${missed:- none})"; \
 	  exit 1; \
 	fi
+
+# Pin positions and clock arrivals of the routed top at each corner, for the integration notes.
+# The layout is named in the recipe and not as a prerequisite, so that no layout is rebuilt here.
+INTERFACE_LIBS_SS = $(SLOW_LIBS)
+INTERFACE_LIBS_TT = $(TYPICAL_LIBS)
+INTERFACE_LIBS_FF = $(FAST_LIBS)
+
+.PHONY: interface
+interface:
+	@mkdir -p $(BUILD)/interface
+	@for input in $(FINAL_DIR_$(TOP))/final.odb $(FINAL_DIR_$(TOP))/final.spef; do \
+	  test -f $$input || { echo "FAIL interface: no $$input"; exit 1; }; \
+	done
+	@for corner in SS TT FF; do \
+	  libs="$(INTERFACE_LIBS_SS) $(MACRO_LIBS) $(FINAL_DIR_$(PARTITION))/views/$(PARTITION)_SS.lib"; \
+	  [ $$corner = TT ] && libs="$(INTERFACE_LIBS_TT) $(MACRO_LIBS) $(FINAL_DIR_$(PARTITION))/views/$(PARTITION)_TT.lib"; \
+	  [ $$corner = FF ] && libs="$(INTERFACE_LIBS_FF) $(MACRO_LIBS) $(FINAL_DIR_$(PARTITION))/views/$(PARTITION)_FF.lib"; \
+	  LIBS="$$libs" CORNER=$$corner DATABASE=$(FINAL_DIR_$(TOP))/final.odb SPEF=$(FINAL_DIR_$(TOP))/final.spef \
+	    SDC=flow/sdc/$(TOP).sdc THREADS=$(THREADS) REPORT=$(BUILD)/interface/$$corner.rpt \
+	    $(LAYOUT) -exit flow/check/interface.tcl > $(BUILD)/interface/$$corner.log 2>&1 < /dev/null \
+	    || { echo "FAIL interface at $$corner: $$(tail -1 $(BUILD)/interface/$$corner.log)"; exit 1; }; \
+	  cat $(BUILD)/interface/$$corner.rpt; \
+	done
+
+# The scan_en window that the tester must keep around each capture edge, at SS and FF, both levels
+# linked cell by cell (no layout is rebuilt here)
+.PHONY: scan-enable
+scan-enable:
+	@mkdir -p $(BUILD)/interface
+	@for input in $(FLAT_INPUTS); do \
+	  test -f $$input || { echo "FAIL scan-enable: no $$input"; exit 1; }; \
+	done
+	@for corner in SS FF; do \
+	  libs="$(FLAT_LIBS_SS)"; [ $$corner = FF ] && libs="$(FLAT_LIBS_FF)"; \
+	  LIBS="$$libs" CORNER=$$corner TOP=$(TOP) PARTITION=$(PARTITION) SDC=flow/sdc/$(TOP).sdc \
+	    TOP_NETLIST=$(FINAL_DIR_$(TOP))/final.v TOP_SPEF=$(FINAL_DIR_$(TOP))/final.spef \
+	    PARTITION_NETLIST=$(FINAL_DIR_$(PARTITION))/final.v PARTITION_SPEF=$(FINAL_DIR_$(PARTITION))/final.spef \
+	    THREADS=$(THREADS) REPORT=$(BUILD)/interface/scan_enable_$$corner.rpt \
+	    $(LAYOUT) -exit flow/check/scan_enable.tcl > $(BUILD)/interface/scan_enable_$$corner.log 2>&1 < /dev/null \
+	    || { echo "FAIL scan-enable at $$corner: $$(grep -m1 -i error $(BUILD)/interface/scan_enable_$$corner.log || tail -1 $(BUILD)/interface/scan_enable_$$corner.log)"; exit 1; }; \
+	  cat $(BUILD)/interface/scan_enable_$$corner.rpt; \
+	done
