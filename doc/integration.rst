@@ -35,13 +35,13 @@ and ``u_port3`` placed MY east of it.
      - Signal pins
    * - top, ``ide_rx``
      - 962.712 x 159.570
-     - 153,620 (run 17)
+     - 153,620 (run 19)
      - M1 to M7
      - M1 and M2 rails, M5 to M9 straps
      - 933
    * - partition, ``ide_rx_port``
      - 211.896 x 149.580
-     - 31,695 (run 12)
+     - 31,695 (run 19)
      - M1 to M5
      - M1 and M2 rails, M5 straps
      - 670
@@ -66,7 +66,7 @@ east and west edges on M4.
    * - Edge
      - Ports
      - Pins
-     - Position in run 17 (um)
+     - Position in run 19 (um)
    * - south
      - ``rxP_valid``, ``rxP_sop``, ``rxP_eop``, ``rxP_data``,
        ``rxP_credit``, ``rxP_active``
@@ -139,12 +139,12 @@ and 0.7 V, with the workload run's activity:
      - Limit
      - VDD drop
      - VSS drop
-   * - top (run 18)
+   * - top (run 19)
      - 230.7 mW, the four partitions included
      - 2.1% (14.7 mV)
      - 1.75% (12.3 mV), at a key-table register file
      - 1.40% (9.8 mV), at the event log
-   * - partition (run 18)
+   * - partition (run 19)
      - 45.9 mW
      - 0.3% (2.1 mV)
      - 0.15% (1.0 mV), at the stream configuration macro
@@ -183,23 +183,25 @@ clock and 5% of on-chip variation. Each clock reaches the block's registers
 after the insertion delay of its own tree, and the port budgets below count
 from the mean of those arrivals. The Liberty views carry these latencies. The
 chip balances its own clock to them at the registers that meet the block's
-ports.
+ports. The table gives each clock's mean arrival at the top's own flops and
+latches, midway between its early and late arrival, from ``make interface``
+on the layout of run 19.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Enters on
-     - Mean arrival at the registers, SS / TT / FF (run 17)
+     - Mean arrival at the top's registers, SS / TT / FF (run 19)
    * - ``clk_core``
      - south edge, mid-strip
-     - 611 / 452 / 362 ps
+     - 655.5 / 485.8 / 388.2 ps, at 6,880 pins
    * - ``clk_reg``
      - east edge
-     - 612 / 454 / 361 ps
+     - 649.4 / 475.5 / 374.4 ps, at 227 pins
    * - ``tck``
      - east edge
-     - 491 / 383 / 319 ps
+     - 547.3 / 424.9 / 352.8 ps, at 229 pins
 
 The resets are asserted asynchronously and synchronized inside, and
 they may be asserted and released in any order. ``trst_n`` must be driven,
@@ -483,8 +485,8 @@ enables in capture, because their test enable is ``scan_en``. The macros are
 not scanned and are tested by BIST, so pattern generation treats them as black
 boxes.
 
-The netlist scan tests on the routed netlists of run 18 give these figures for
-the tester:
+The netlist scan tests on the routed netlists of run 19 and ``make
+scan-enable`` on its layouts give these figures for the tester:
 
 .. list-table::
    :header-rows: 1
@@ -498,19 +500,24 @@ the tester:
    * - a test of P patterns
      - (P + 1) x 2,815 shift cycles, and one ``clk_core`` and one
        ``clk_reg`` capture pulse per pattern
-   * - ``scan_en`` before the capture edge
-     - settled at least 3.45 ns at SS (1.70 ns at FF)
-   * - ``scan_en`` after the capture edge
-     - held at least 0.23 ns at SS (0.15 ns at FF)
+   * - ``scan_en`` before a ``clk_core`` capture edge
+     - settled at least 3.02 ns at SS (1.49 ns at FF)
+   * - ``scan_en`` after a ``clk_core`` capture edge
+     - held at least 0.40 ns at SS (0.23 ns at FF)
+   * - ``scan_en`` before a ``clk_reg`` capture edge
+     - settled at least 0.84 ns at SS (0.39 ns at FF)
+   * - ``scan_en`` after a ``clk_reg`` capture edge
+     - held at least 0.32 ns at SS (0.18 ns at FF)
 
 The constraints hold ``scan_en`` by case analysis in shift and in capture, so
-its changes between them are not timed by the sign-off modes. Its buffer tree
-reaches its farthest pin 3.91 ns after the port at SS, so the tester changes it
-well apart from the clock edges. The ``scan_en`` figures come from one flat
-timing session of both routed levels of runs 12 and 17 with their parasitics
-(SS and FF, 5% derate), not from a project check, and the layout of run 18 may
-move them by a few tens of picoseconds. ``make scan-capture`` loads two
-pseudo-random patterns, pulses each capture clock once and compares 178,156
+its changes between them are not timed by the sign-off modes. ``make
+scan-enable`` frees it in capture mode, with both routed levels linked cell by
+cell and their parasitics, and times it from the port against each capture
+clock with the constraints' uncertainty and 5% derate. The times count from
+the clock's edge at its port. Its buffer tree reaches every scan flop of both
+levels, so the tester changes it well apart from the clock edges.
+
+``make scan-capture`` loads two pseudo-random patterns, pulses each capture clock once and compares 178,156
 unloaded bits with the response that the netlists' cell functions give; 1,948
 bits that depend on the macros' outputs are masked. It runs with zero delay,
 since the simulator did not finish a load with the SDF of both levels in 44
@@ -545,7 +552,7 @@ no drawn layout. These figures rest on them and are estimates:
 * Slack on every path through a macro. In place of slow and fast views the
   constraints derate the macros' delays by 10% each way at every corner,
   where the other cells and the nets get 5%.
-* Power, 230.7 mW for the top and 45.9 mW for a partition (run 18),
+* Power, 230.7 mW for the top and 45.9 mW for a partition (run 19),
   since a macro draws only what its typical Liberty and the specification's
   6, 4, 2 and 1 mW for each 256x128, 256x64, 128x64 and 64x21 macro give.
 * The static drops of section Supply, which follow from that power.
@@ -598,7 +605,7 @@ Scan shift through all 32 chains, and BIST through the TAP on good and on
 faulty macro models, are simulated on both routed netlists together by ``make
 scan-shift bist-netlist bist-netlist-faulty``, outside the hand-off.
 
-Both levels of run 18 passed their whole sign-off runs (SIGNOFF PASS), and
-flat timing of both levels meets setup and hold in every mode with 69.5 ps of
-skew at SS (the record of run 18). The hand-off of that run is the one
-these notes describe.
+Both levels of run 19, release 1.0, passed their whole sign-off runs with
+the release bars (SIGNOFF PASS), and flat timing of both levels meets setup
+and hold in every mode with 69.5 ps of skew at SS (the record of run 19). The
+hand-off of that run is the one these notes describe.

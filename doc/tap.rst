@@ -222,9 +222,9 @@ Worked example
 --------------
 
 The figures come from the netlist BIST run (``make bist-netlist``) on the
-routed netlists of both levels (the partition of run 12 and the top of run
-17) with good macro models. Its tester polls at
-once after the request. TMS and TDI change on the falling edge of TCK, and
+routed netlists of both levels of run 19, the release run, with good macro
+models; the netlists of runs 12 and 17 gave the same counts. Its tester polls
+at once after the request. TMS and TDI change on the falling edge of TCK, and
 each row starts and ends in Run-Test/Idle, except the first, which starts in
 Test-Logic-Reset.
 

@@ -42,6 +42,8 @@ Run  Level      Stage         WNS (ps)  TNS (ps)  Hold (ps)          Overflow  D
 18   partition  sign-off      +42.6     0         +31.9 SS, +7.2 FF  0         0    79,937        13,680
 18   top        routed (ECO)  0.0       0         +26.2 SS, +9.2 FF  0         0    33,848        5,138
 18   top        sign-off      0.0       0         +26.2 SS, +2.5 FF  0         0    33,848        5,138
+19   partition  release       +42.6     0         +31.9 SS, +7.2 FF  0         0    79,937        13,680
+19   top        release       0.0       0         +26.2 SS, +2.5 FF  0         0    33,848        5,138
 ===  =========  ============  ========  ========  =================  ========  ===  ============  ============
 
 Records
@@ -68,8 +70,10 @@ Records
   and 17), and flat timing.
 * ``18-signoff.rst``: ``make signoff`` from a clean clone, and the whole sign-off runs of both
   levels.
+* ``19-release.rst``: release 1.0, ``make release`` from a clean clone in one uninterrupted call,
+  with the release bars at both levels.
 
 ``ide_rx_port_layout.png`` and ``ide_rx_layout.png`` are the routed partition
-and top of run 18, drawn by ``flow/lib/picture.tcl`` and scaled with
+and top of run 19, drawn by ``flow/lib/picture.tcl`` and scaled with
 ImageMagick (``convert -resize 640x -colors 48 -strip``, 1280 pixels wide for
 the top).

@@ -9,67 +9,83 @@ logs it. The block is four hardened `ide_rx_port` partitions and a top with the
 key table, mask arbiter, event log, register port, memory BIST and an IEEE
 1149.1 TAP, with 21 SRAM macros and 32 scan chains.
 
-![Routed top: four partitions and the mid-strip (run 18)](runs/ide_rx_layout.png)
+![Routed top: four partitions and the mid-strip (run 19)](runs/ide_rx_layout.png)
 
-![Routed port partition (run 18)](runs/ide_rx_port_layout.png)
+![Routed port partition (run 19)](runs/ide_rx_port_layout.png)
 
-Both levels are SIGNOFF PASS in whole runs of the sign-off command on the
-layouts of run 18, built from a clean clone with `make signoff`, and every
-check of the project's own passes on them (see *Sign-off status*). The RTL is
-frozen at commit 4e0964f (see *RTL freeze* in the specification).
+This is release 1.0, made at commit 121f557. Both levels are SIGNOFF PASS
+with the release bars in run 19, `make release THREADS=8` from a clean clone
+of the repository with an empty build folder, which laid out both levels,
+wrote the hand-off views, ran `signoff run --release` on the partition and
+then on the top, and ran every check of the project's own (see *Release 1.0*
+and `runs/19-release.rst`). The RTL is frozen at commit 4e0964f (see *RTL
+freeze* in the specification).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Line rate, lowest port | at least 8.0 bytes per cycle | 8.000 | bench run workload, sign-off bench of both levels, run 18 |
-| Bench runs | all pass | 12 of 12 at the top and through the partition; the port checks hold in all 12 | sign-off bench, `make port-checks`, run 18 |
-| Coverage | 90% of lines and branches | partition 98.3% / 98.1%; top 98.6% / 98.2% | sign-off coverage, run 18 |
-| Mutants caught | at least 85% (control 70%) | partition 26 of 30 (86.7%), control 19 of 20; top 28 of 30 (93.3%), control 20 of 20 | sign-off mutants, run 18 |
-| Setup at SS, routed | WNS >= 0 | partition +42.6 ps; top 0.0 ps at its exit lockup latches, which borrow by design | sign-off slack, run 18 |
-| Hold at SS and FF, routed | >= 0 | partition +31.9 / +7.2 ps; top +26.2 / +2.5 ps (+14.8 ps TT) | sign-off slack, run 18 |
-| Flat timing, both levels linked | setup and hold in every mode | met in all five modes at SS and FF, tap mode included (setup 0.0 ps at the latches, hold +26.2 ps SS, +9.2 ps FF) | run 18, `make flat-timing` |
-| Clock skew across the hierarchy | 100 ps | 69.5 ps SS, 53.2 ps FF | run 18, `make flat-timing` |
-| Utilization | 54% (band 50-58%) | partition 53.2%, top mid-strip 52.3% | run 18, `make targets` |
-| Outline | partition 30,400 to 33,000 um2, top at most 154,000 um2 | partition 211.9 x 149.6 um (31,695 um2), top 962.7 x 159.6 um (153,620 um2) | sign-off goals, run 18 |
-| SLVT share | at most 35% of cells | 3.1% partition, 10.7% top | run 18, `make measures` |
-| Hold-buffer area | under 10% of cell area | 4.35% partition, 8.94% top | run 18, `make measures` |
-| Static drop at the workload's power | 0.3% partition, 2.1% top | 0.146% / 0.161% partition at 45.9 mW; top 1.75% / 1.40% at 230.7 mW, fed from all 57 bump sites | sign-off ir, run 18 |
-| Scan | 32 chains within 2% | 2,813 to 2,815 flops (0.07%) | run 18, `make targets` |
-| Scan wire | under 4% of routed signal wire | 3.83% partition, 2.69% top | run 18, `make scan-wire` |
-| Scan capture, routed netlists | every chain captures through the logic | 2 patterns, 178,156 bits compared, 1,948 masked; the bad gate fails its chain alone (zero delay) | run 18, `make scan-capture scan-capture-bad` |
-| BIST | every macro, faulty model caught within 50,000 cycles | routed netlists: all 21 done 4,400 core cycles after the request; RTL: 21 of 21 faulty addresses in both simulators | run 18, `make bist-netlist bist-netlist-faulty bist-faulty` |
-| Reset | no control output unknown | passes with TCK stopped and running | `make reset-x` |
-| Equivalence | routed netlist equal to RTL | both levels proved | sign-off equiv, rtl, run 18 |
+| Line rate, lowest port | at least 8.0 bytes per cycle | 8.000 | bench run workload, sign-off bench of both levels, run 19 |
+| Bench runs | all pass | 12 of 12 at the top and through the partition; the port checks hold in all 12 | sign-off bench, `make port-checks`, run 19 |
+| Coverage | 90% of lines and branches | partition 98.3% / 98.1%; top 98.6% / 98.2% | sign-off coverage, run 19 |
+| Mutants caught | at least 85% (control 70%) | partition 26 of 30 (86.7%), control 19 of 20; top 28 of 30 (93.3%), control 20 of 20 | sign-off mutants, run 19 |
+| Setup at SS, routed | WNS >= 0 | partition +42.6 ps; top 0.0 ps at its exit lockup latches, which borrow by design | sign-off slack, run 19 |
+| Hold at SS and FF, routed | >= 0 | partition +31.9 / +7.2 ps; top +26.2 / +2.5 ps (+14.8 ps TT) | sign-off slack, run 19 |
+| Flat timing, both levels linked | setup and hold in every mode | met in all five modes at SS and FF, tap mode included (setup 0.0 ps at the latches, hold +26.2 ps SS, +9.2 ps FF) | run 19, `make flat-timing` |
+| Clock skew across the hierarchy | 100 ps | 69.5 ps SS, 53.2 ps FF | run 19, `make flat-timing` |
+| Utilization | 54% (band 50-58%) | partition 53.2%, top mid-strip 52.3% | run 19, `make targets` |
+| Outline | partition 30,400 to 33,000 um2, top at most 154,000 um2 | partition 211.9 x 149.6 um (31,695 um2), top 962.7 x 159.6 um (153,620 um2) | sign-off goals, run 19 |
+| SLVT share | at most 35% of cells | 3.1% partition, 10.7% top | run 19, `make measures` |
+| Hold-buffer area | under 10% of cell area | 4.35% partition, 8.94% top | run 19, `make measures` |
+| Static drop at the workload's power | 0.3% partition, 2.1% top | 0.146% / 0.161% partition at 45.9 mW; top 1.75% / 1.40% at 230.7 mW, fed from all 57 bump sites | sign-off ir, run 19 |
+| Scan | 32 chains within 2% | 2,813 to 2,815 flops (0.07%) | run 19, `make targets` |
+| Scan wire | under 4% of routed signal wire | 3.83% partition, 2.69% top | run 19, `make scan-wire` |
+| Scan capture, routed netlists | every chain captures through the logic | 2 patterns, 178,156 bits compared, 1,948 masked; the bad gate fails its chain alone (zero delay) | run 19, `make scan-capture scan-capture-bad` |
+| BIST | every macro, faulty model caught within 50,000 cycles | routed netlists: all 21 done 4,400 core cycles after the request; RTL: 21 of 21 faulty addresses in both simulators | run 19, `make bist-netlist bist-netlist-faulty`; `make bist-faulty` (RTL) run 19 |
+| Reset | no control output unknown | passes with TCK stopped and running | run 19, `make reset-x` |
+| Equivalence | routed netlist equal to RTL | both levels proved | sign-off equiv, rtl, run 19 |
 
-## Sign-off status
+## Release 1.0
 
 The machine's `signoff` command is the project's sign-off; only SIGNOFF PASS
-is signed off. Run 18 (`runs/18-signoff.rst`) was built from a clean clone of
-the repository beside the project with `make signoff THREADS=8`:
+is signed off. Release 1.0 is commit 121f557. Run 19 (`runs/19-release.rst`)
+was one uninterrupted `make release THREADS=8` from a clean clone with an
+empty build folder (3 hours 12 minutes). `make release` is `make signoff`
+with `signoff run --release` in place of `--record` at each level:
 
-- Partition: SIGNOFF PASS, 28 checks pass, in the whole run inside that make
-  call (started at commit 8ecd2ce; the later commits changed only top files
-  and documents), 93 minutes at -j 6.
-- Top: SIGNOFF PASS, 29 checks pass (DRC on 311 of 1,552 windows), in a whole run made alone at
-  commit 68d9ee1, 83 minutes at -j 8. The top's run inside the make call was stopped when
-  it had found one unlisted crossing (the list named one of the two chains
-  that enter a partition through a register-clock latch), and a later run
-  failed electrical on two input ports that met logic without a buffer. The
-  ECO stage was mended and run again in the same build, and the project's
-  own checks were repeated on the final top.
+- Partition: SIGNOFF PASS with the release bars, 29 checks pass, 88 minutes
+  at -j 6.
+- Top: SIGNOFF PASS with the release bars, 30 checks pass (DRC on 311 of
+  1,552 windows, levels on the partition's report of the same call), 81
+  minutes at -j 10.
+- Record: the main figures of both levels equal those of `runs/signoff.csv`,
+  16 of 16 at each level. The layouts of run 19 are byte for byte those of
+  run 18.
+- The project's own checks, each with its bad case, all pass in the same
+  call: floorplan and scan targets, scan wire, flat timing and skew,
+  utilization, SLVT share and hold-buffer area, scan shift, scan capture and
+  BIST through the TAP on the routed netlists, the bench's port checks and
+  the four-state reset simulation. `signoff/pending` does not exist: nothing
+  is open at either level.
 
-The project's own checks cover what the command does not measure across the
-levels, and each is seen to fail on a bad input (`make signoff` runs them
-all): floorplan and scan targets, scan wire, flat timing and skew,
-utilization, SLVT share and hold-buffer area, scan shift and scan capture
-through every chain and BIST through the TAP on the routed netlists, the
-bench's port checks and the four-state reset simulation. All pass on run 18,
-and `signoff/pending` is empty and removed.
+Handed over: `make handoff` builds, for the partition and the top, the
+routed database, GDS, LEF, Liberty at SS, TT and FF, the Verilog netlist,
+the SPEF and the SDC of every mode, with a MANIFEST of the 25 files (see
+*Hand-off* in `doc/integration.rst`). Chip integration reads
+`doc/integration.rst`, and test engineers `doc/tap.rst`.
 
-Hand-off views for chip integration come from `make handoff` (see
-*Hand-off* in `doc/integration.rst`). The release run (`signoff run
---release` on each level) has not been made.
+Open items and weaknesses, none of which fails a check:
+
+| Item | Figure | Cause |
+|---|---|---|
+| Top hold at FF | +2.5 ps, `cx_req_ready` into `u_mask_arb.buffer_count[2]` | the mask arbiter's flops are clocked about 75 ps before the budgets' reference at SS, so the `cx_` input paths sit between hold at FF and setup at SS; a skid stage beside the pins would widen it, an RTL change after the freeze |
+| Top setup | 0.0 ps at SS, TT and FF | the exit lockup latches borrow, by design (finding R14); not a missed path |
+| Scan entry latches | chains 30 and 31 enter `u_port3` through register-clock lockup latches, listed as crossings with their reason | the two top segments ahead of them end on register-clock flops; ordering each segment with the partition's clock last would remove both |
+| Port buffers | every signal port meets a buffer (electrical 31 of 31, 25 of 25) | the placement stage skips a port whose first load is a repair buffer; the top's ECO stage mends it after its repairs |
+| Partition mutants | 26 of 30 (86.7%, bar 85%) | survivors 6, 16, 17 and 24 change no pin under legal stimulus (*Verification* in the specification) |
+| Netlist simulations with delays | see *Timed netlist simulations* below | the sign-off call runs them with zero delay; the annotated runs came after the release commit |
+| SRAM timing | every macro figure is an estimate | the macros have typical views only, derated 10% each way (*Estimates* in `doc/integration.rst`) |
+| Top DRC | 311 of 1,552 windows | the sign-off command samples windows at this size; `--seed` draws others |
 
 ## Using it
 
