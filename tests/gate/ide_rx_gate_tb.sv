@@ -1,9 +1,11 @@
 // Netlist bench of ide_rx for the scan shift through every chain, scan capture, and memory BIST
-// through the TAP. Every run reaches the test logic only through the top's ports. The scan run sets
+// through the TAP. Every run reaches the test logic only through the top's ports, except that the
+// parallel capture run also writes and reads the scan flops' states. The scan run sets
 // test mode in the TAP, shifts a pattern into all 32 chains and measures each chain from the first bit
 // that leaves it. The capture run loads the chains from a vector file, pulses each capture clock once
-// and compares what it unloads. The BIST run starts March C- with the TAP's BIST register and reads the
-// result back.
+// and compares what it unloads. The parallel capture run writes each scan flop's state, shifts a few
+// cycles on each side of the capture and compares the states and scan_out. The BIST run starts
+// March C- with the TAP's BIST register and reads the result back.
 `timescale 1ns/1ps
 
 module ide_rx_gate_tb;
@@ -173,6 +175,17 @@ module ide_rx_gate_tb;
   longint core_cycles = 0;
   always @(posedge clk_core) begin
     core_cycles++;
+  end
+
+  // Progress of long runs, with +progress_ns
+  initial begin
+    real interval;
+    if ($value$plusargs("progress_ns=%f", interval)) begin
+      forever begin
+        #(interval);
+        $display("PROGRESS %0t ps, %0d core cycles", $time, core_cycles);
+      end
+    end
   end
 
   int errors = 0;
@@ -511,6 +524,221 @@ module ide_rx_gate_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Scan capture with a parallel load
+
+  // The bench writes every scan flop's state a few shift cycles before the end of the load, shifts
+  // those cycles, captures, reads every state, and unloads a few cycles. The names of the states
+  // come from a file that the pattern script writes, which the build includes with SCAN_STATES.
+`ifdef SCAN_STATES
+  `include "scan_states.svh"
+
+  localparam int SCAN_SERIAL_CYCLES = SCAN_LOAD_SHIFT + SCAN_UNLOAD_SHIFT;
+
+  logic [7:0] scan_flop_data [SCAN_PATTERNS * SCAN_FLOPS];
+  logic [127:0] scan_serial [SCAN_PATTERNS * SCAN_SERIAL_CYCLES];
+
+  function automatic int chain_of(int flop);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (flop < SCAN_CHAIN_FIRST[chain + 1]) begin
+        return chain;
+      end
+    end
+    return CHAINS;
+  endfunction
+
+  // Shift cycles from one line each of the serial file, scan_out read just ahead of the rising edge
+  task automatic shift_serial(input int pattern, input int first, input int count, input string stage,
+                              inout int compared [CHAINS], inout int mismatches [CHAINS]);
+    for (int cycle = first; cycle < first + count; cycle++) begin
+      logic [127:0] vector;
+      logic [CHAINS-1:0] expected;
+      logic [CHAINS-1:0] compare;
+      vector = scan_serial[pattern * SCAN_SERIAL_CYCLES + cycle];
+      scan_in = vector[127:96];
+      expected = vector[95:64];
+      compare = vector[63:32];
+      #(SHIFT_PERIOD / 2.0 - 0.1);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (compare[chain]) begin
+          compared[chain]++;
+          if (scan_out[chain] !== expected[chain]) begin
+            mismatches[chain]++;
+            if (mismatches[chain] <= 3) begin
+              $display("TIMED chain %0d pattern %0d %s cycle %0d: scan_out %b, expected %b", chain, pattern, stage,
+                       cycle - first, scan_out[chain], expected[chain]);
+            end
+          end
+        end
+      end
+      #0.1;
+      core_clock = 1'b1;
+      #(SHIFT_PERIOD / 2.0);
+      core_clock = 1'b0;
+    end
+  endtask
+
+  // Every state against one field of the data file; bit value and bit known
+  task automatic compare_states(input int pattern, input int value_bit, input int known_bit, input string stage,
+                                inout int compared [CHAINS], inout int mismatches [CHAINS],
+                                inout int differs [CHAINS]);
+    scan_states_read();
+    for (int flop = 0; flop < SCAN_FLOPS; flop++) begin
+      logic [7:0] data;
+      int chain;
+      data = scan_flop_data[pattern * SCAN_FLOPS + flop];
+      if (known_bit >= 0 && !data[known_bit]) begin
+        continue;
+      end
+      chain = chain_of(flop);
+      compared[chain]++;
+      if (scan_state[flop] !== data[value_bit]) begin
+        mismatches[chain]++;
+        if (mismatches[chain] <= 3) begin
+          $display("TIMED chain %0d pattern %0d %s flop %0d: state %b, expected %b", chain, pattern, stage,
+                   flop - SCAN_CHAIN_FIRST[chain], scan_state[flop], data[value_bit]);
+        end
+      end
+      if (scan_state[flop] !== data[1]) begin
+        differs[chain]++;
+      end
+    end
+  endtask
+
+  // As pulse_capture_clocks, with the core clock pulsed one or more times at its period, so that
+  // the last core pulse captures what the one before launched
+  task automatic pulse_capture_clocks_at_speed(input int core_pulses);
+    scan_en = 1'b0;
+    capture_clocks = 1'b1;
+    #(SCAN_EN_SETTLE);
+    for (int pulse = 0; pulse < core_pulses; pulse++) begin
+      if (pulse > 0) begin
+        #(CORE_PERIOD / 2.0);
+      end
+      core_clock = 1'b1;
+      #(CORE_PERIOD / 2.0);
+      core_clock = 1'b0;
+    end
+    #(REG_PERIOD / 2.0);
+    reg_capture_clock = 1'b1;
+    #(REG_PERIOD / 2.0);
+    reg_capture_clock = 1'b0;
+    #(REG_PERIOD / 2.0);
+    capture_clocks = 1'b0;
+    scan_en = 1'b1;
+    #(SCAN_EN_SETTLE);
+  endtask
+
+  task automatic run_scan_capture_parallel();
+    string states_file;
+    string serial_file;
+    int core_pulses;
+    int load_out [CHAINS];
+    int load_out_mismatches [CHAINS];
+    int loaded [CHAINS];
+    int load_mismatches [CHAINS];
+    int captured [CHAINS];
+    int capture_mismatches [CHAINS];
+    int differs [CHAINS];
+    int unloaded [CHAINS];
+    int unload_mismatches [CHAINS];
+    int shifted [CHAINS];
+    int shift_mismatches [CHAINS];
+    int unused [CHAINS];
+    int masked [CHAINS];
+    int total [6];
+
+    if (!$value$plusargs("scan_states=%s", states_file) || !$value$plusargs("scan_serial=%s", serial_file) ||
+        !$value$plusargs("core_pulses=%d", core_pulses)) begin
+      fail("scan_capture_parallel needs +scan_states, +scan_serial and +core_pulses");
+      return;
+    end
+    for (int i = 0; i < SCAN_PATTERNS * SCAN_FLOPS; i++) begin
+      scan_flop_data[i] = 'x;
+    end
+    for (int i = 0; i < SCAN_PATTERNS * SCAN_SERIAL_CYCLES; i++) begin
+      scan_serial[i] = 'x;
+    end
+    $readmemh(states_file, scan_flop_data);
+    $readmemh(serial_file, scan_serial);
+    if ($isunknown(scan_flop_data[SCAN_PATTERNS * SCAN_FLOPS - 1]) ||
+        $isunknown(scan_serial[SCAN_PATTERNS * SCAN_SERIAL_CYCLES - 1])) begin
+      fail($sformatf("%s or %s holds fewer lines than %0d patterns need", states_file, serial_file, SCAN_PATTERNS));
+      return;
+    end
+    foreach (load_out[chain]) begin
+      load_out[chain] = 0;
+      load_out_mismatches[chain] = 0;
+      loaded[chain] = 0;
+      load_mismatches[chain] = 0;
+      captured[chain] = 0;
+      capture_mismatches[chain] = 0;
+      differs[chain] = 0;
+      unloaded[chain] = 0;
+      unload_mismatches[chain] = 0;
+      shifted[chain] = 0;
+      shift_mismatches[chain] = 0;
+      unused[chain] = 0;
+      masked[chain] = 0;
+    end
+
+    set_test_mode();
+    scan_en = 1'b1;
+    shift_clocks = 1'b1;
+    #(SHIFT_PERIOD);
+
+    for (int pattern = 0; pattern < SCAN_PATTERNS; pattern++) begin
+      // the states of the load, less its last shift cycles, with the clocks low
+      for (int flop = 0; flop < SCAN_FLOPS; flop++) begin
+        scan_state[flop] = scan_flop_data[pattern * SCAN_FLOPS + flop][0];
+      end
+      scan_states_write();
+      $display("TIMED pattern %0d states written at %0t", pattern, $time);
+      #(2 * SHIFT_PERIOD);
+
+      shift_serial(pattern, 0, SCAN_LOAD_SHIFT, "load", load_out, load_out_mismatches);
+      compare_states(pattern, 1, -1, "load", loaded, load_mismatches, unused);
+      pulse_capture_clocks_at_speed(core_pulses);
+      compare_states(pattern, 2, 3, "capture", captured, capture_mismatches, differs);
+      shift_serial(pattern, SCAN_LOAD_SHIFT, SCAN_UNLOAD_SHIFT, "unload", unloaded, unload_mismatches);
+      #(SHIFT_PERIOD);
+      compare_states(pattern, 4, 5, "unload", shifted, shift_mismatches, unused);
+      $display("TIMED pattern %0d done at %0t", pattern, $time);
+    end
+
+    // Each chain must match at every step, and must show a capture through the logic
+    total = '{default: 0};
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      masked[chain] = SCAN_PATTERNS * (SCAN_CHAIN_FIRST[chain + 1] - SCAN_CHAIN_FIRST[chain]) - captured[chain];
+      $display("TIMED chain %0d captured compared %0d masked %0d mismatches %0d captured-differs %0d, unload at scan_out %0d mismatches %0d, load at scan_out %0d mismatches %0d, state after load %0d mismatches %0d, state after unload %0d mismatches %0d",
+               chain, captured[chain], masked[chain], capture_mismatches[chain], differs[chain], unloaded[chain],
+               unload_mismatches[chain], load_out[chain], load_out_mismatches[chain], loaded[chain],
+               load_mismatches[chain], shifted[chain], shift_mismatches[chain]);
+      total[0] += captured[chain];
+      total[1] += masked[chain];
+      total[2] += differs[chain];
+      total[3] += unloaded[chain] + load_out[chain];
+      total[4] += loaded[chain] + shifted[chain];
+      if (capture_mismatches[chain] > 0) begin
+        fail($sformatf("chain %0d: %0d of %0d captured states differ from the expected response", chain,
+                       capture_mismatches[chain], captured[chain]));
+      end else if (differs[chain] == 0) begin
+        fail($sformatf("chain %0d: no captured state differs from its load", chain));
+      end
+      if (unload_mismatches[chain] + load_out_mismatches[chain] > 0) begin
+        fail($sformatf("chain %0d: %0d of %0d bits at scan_out differ from the expected shift", chain,
+                       unload_mismatches[chain] + load_out_mismatches[chain], unloaded[chain] + load_out[chain]));
+      end
+      if (load_mismatches[chain] + shift_mismatches[chain] > 0) begin
+        fail($sformatf("chain %0d: %0d of %0d states after a shift differ from the expected ones", chain,
+                       load_mismatches[chain] + shift_mismatches[chain], loaded[chain] + shifted[chain]));
+      end
+    end
+    $display("TIMED %0d patterns, %0d clk_core capture pulses, %0d captured states compared, %0d masked, %0d differ from the load; %0d bits compared at scan_out, %0d states after the shifts",
+             SCAN_PATTERNS, core_pulses, total[0], total[1], total[2], total[3], total[4]);
+  endtask
+`endif
+
+  // --------------------------------------------------------------------------
   // Memory BIST through the TAP
 
   // First failing address of each macro type's faulty model, in the order of the BIST register
@@ -609,6 +837,12 @@ module ide_rx_gate_tb;
       run_scan_shift();
     end else if (test == "scan_capture") begin
       run_scan_capture();
+    end else if (test == "scan_capture_parallel") begin
+`ifdef SCAN_STATES
+      run_scan_capture_parallel();
+`else
+      fail("scan_capture_parallel needs the scan flop names, which the build includes with SCAN_STATES");
+`endif
     end else if (test == "bist") begin
       run_bist();
     end else begin

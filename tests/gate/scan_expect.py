@@ -641,12 +641,12 @@ class Capture:
                 ones[net], zeros[net] = function(mask, values)
         return ones, zeros
 
-    def capture(self, loaded, width):
-        """Register states after one pulse of each capture clock."""
+    def capture(self, loaded, width, clocks=CAPTURE_CLOCKS):
+        """Register states after one pulse of each capture clock, in the order given."""
         design = self.design
         mask = (1 << width) - 1
         state = {index: loaded.get(index, (0, 0)) for index in self.flops}
-        for clock in CAPTURE_CLOCKS:
+        for clock in clocks:
             ones, zeros = self.evaluate(state, width)
             updated = {}
             for index in self.flops:
@@ -709,6 +709,167 @@ def write_vectors(path, chains, loads, captured, width):
     return cycles
 
 
+def hierarchical_name(design, element):
+    """The bench's name of a register's state, below the top instance."""
+    _, name, model, _ = design.elements[element]
+    scope, _, instance = name.rpartition("/")
+    if not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", instance):
+        instance = f"\\{instance} "
+    return ".".join(([scope] if scope else []) + [instance, model.state])
+
+
+def write_parallel(directory, design, chains, loads, captured, width, load_shift, unload_shift, core_pulses):
+    """Files of the parallel-load capture run, whose bench writes and reads each scan flop's state
+    directly and shifts only load_shift cycles before the capture and unload_shift after it.
+
+    states.hex has one line per pattern and scan flop, in chain order from scan_in: bit 0 the state
+    written ahead of the load shift, bit 1 the state after it, bits 2 and 3 the expected capture and
+    whether it is known, bits 4 and 5 the expected state after the unload shift and whether it is
+    known. serial.hex has the load shift and then the unload shift of each pattern, in the vector
+    file's four fields. scan_states.svh names every scan flop's state for the bench."""
+    shortest = min(len(flops) for flops in chains)
+    if load_shift > shortest or unload_shift > shortest:
+        fail(f"shifts of {load_shift} and {unload_shift} cycles in a chain of {shortest} flops")
+    flops_total = sum(len(flops) for flops in chains)
+
+    def bit(mask, pattern):
+        return (mask >> pattern) & 1
+
+    states = []
+    serial = []
+    for pattern in range(width):
+        for flops in chains:
+            length = len(flops)
+            load = [bit(loads[element][0], pattern) for element, _, _ in flops]
+            to_state = [parity for _, parity, _ in flops]
+            for place, (element, _, _) in enumerate(flops):
+                # a bit keeps its value referred to scan_in while it shifts
+                if place + load_shift < length:
+                    ahead = load[place + load_shift] ^ to_state[place + load_shift] ^ to_state[place]
+                else:
+                    ahead = load[place]
+                one, zero = captured[element]
+                capture_known = bit(one | zero, pattern)
+                if place >= unload_shift:
+                    source = place - unload_shift
+                    source_one, source_zero = captured[flops[source][0]]
+                    after_known = bit(source_one | source_zero, pattern)
+                    after = (bit(source_one, pattern) ^ to_state[source] ^ to_state[place]) & after_known
+                else:
+                    after_known = 1
+                    after = load[place]
+                states.append(ahead | load[place] << 1 | bit(one, pattern) << 2 | capture_known << 3
+                              | after << 4 | after_known << 5)
+
+        # the load shift ends with each pattern's load in place; the unload shift brings each
+        # chain's first flops back to their loads
+        for cycle in range(load_shift + unload_shift):
+            scan_in = expected = compared = shifted = 0
+            for chain, flops in enumerate(chains):
+                length = len(flops)
+                if cycle < load_shift:
+                    element, to_state, _ = flops[load_shift - cycle - 1]
+                    scan_in |= (bit(loads[element][0], pattern) ^ to_state) << chain
+                    out_place = length - cycle - 1
+                    out_element, out_to_state, out_to_output = flops[out_place]
+                    if out_place + load_shift < length:
+                        ahead_state = bit(loads[flops[out_place + load_shift][0]][0], pattern) ^ \
+                            flops[out_place + load_shift][1] ^ out_to_state
+                    else:
+                        ahead_state = bit(loads[out_element][0], pattern)
+                    expected |= (ahead_state ^ out_to_output) << chain
+                    compared |= 1 << chain
+                    shifted |= (ahead_state ^ out_to_output) << chain
+                else:
+                    unload = cycle - load_shift
+                    element, to_state, _ = flops[unload_shift - unload - 1]
+                    scan_in |= (bit(loads[element][0], pattern) ^ to_state) << chain
+                    out_element, _, out_to_output = flops[length - unload - 1]
+                    one, zero = captured[out_element]
+                    if bit(one | zero, pattern):
+                        expected |= (bit(one, pattern) ^ out_to_output) << chain
+                        compared |= 1 << chain
+                    shifted |= (bit(loads[out_element][0], pattern) ^ out_to_output) << chain
+            serial.append(f"{scan_in:08x}{expected:08x}{compared:08x}{shifted:08x}")
+
+    os.makedirs(directory, exist_ok=True)
+    with open(os.path.join(directory, "states.hex"), "w") as handle:
+        handle.write("\n".join(f"{value:02x}" for value in states) + "\n")
+    with open(os.path.join(directory, "serial.hex"), "w") as handle:
+        handle.write("\n".join(serial) + "\n")
+
+    first = [0]
+    for flops in chains:
+        first.append(first[-1] + len(flops))
+    lines = [
+        "// Scan flops in chain order, written by the capture pattern script",
+        f"localparam int SCAN_FLOPS = {flops_total};",
+        f"localparam int SCAN_PATTERNS = {width};",
+        f"localparam int SCAN_LOAD_SHIFT = {load_shift};",
+        f"localparam int SCAN_UNLOAD_SHIFT = {unload_shift};",
+        f"localparam int SCAN_CHAIN_FIRST [{len(first)}] = '{{{', '.join(str(value) for value in first)}}};",
+        "",
+        "logic scan_state [SCAN_FLOPS];",
+        "",
+        "task automatic scan_states_write();",
+    ]
+    names = [hierarchical_name(design, element) for flops in chains for element, _, _ in flops]
+    lines += [f"  dut.{name} = scan_state[{index}];" for index, name in enumerate(names)]
+    lines += ["endtask", "", "task automatic scan_states_read();"]
+    lines += [f"  scan_state[{index}] = dut.{name};" for index, name in enumerate(names)]
+    lines += ["endtask", ""]
+    with open(os.path.join(directory, "scan_states.svh"), "w") as handle:
+        handle.write("\n".join(lines))
+    with open(os.path.join(directory, "options.f"), "w") as handle:
+        handle.write(f"+incdir+{os.path.abspath(directory)}\n+define+SCAN_STATES\n"
+                     f"+scan_states={os.path.abspath(os.path.join(directory, 'states.hex'))}\n"
+                     f"+scan_serial={os.path.abspath(os.path.join(directory, 'serial.hex'))}\n"
+                     f"+core_pulses={core_pulses}\n")
+    print(f"scan_expect: parallel load of {flops_total} scan flops, {load_shift} load and {unload_shift} unload "
+          f"shift cycles a pattern, written to {directory}")
+
+
+def slow_path(capture, chains, loads, captured, width, clocks, chain):
+    """The gate whose delay past the core period changes the at-speed capture on one chain: it alone
+    drives the D input of a core flop of the chain that captures its D input at the last core pulse,
+    where that input differs from its value at the pulse before. Held up past the period, the gate
+    keeps that earlier value. Returns the gate, its scope, and the flop's place in the chain."""
+    design = capture.design
+    mask = (1 << width) - 1
+    core_pulses = list(clocks).count("clk_core")
+    before = capture.capture(loads, width, ["clk_core"] * (core_pulses - 2)) if core_pulses > 2 else \
+        {index: loads.get(index, (0, 0)) for index in capture.flops}
+    last = capture.capture(loads, width, ["clk_core"] * (core_pulses - 1))
+    ones_before, zeros_before = capture.evaluate(before, width)
+    ones_last, zeros_last = capture.evaluate(last, width)
+    for place, (element, _, _) in enumerate(chains[chain]):
+        _, name, model, connections = design.elements[element]
+        if capture.clock_of[element][0] != "clk_core" or "D" not in connections:
+            continue
+        net = connections["D"]
+        driver = design.driver.get(net)
+        if driver is None or len(design.loads.get(net, [])) != 1:
+            continue
+        gate = design.elements[driver[0]]
+        if gate[2].kind != "logic":
+            continue
+        one, zero = captured[element]
+        if (one | zero) != mask or (ones_last[net] | zeros_last[net]) != mask or (ones_before[net] | zeros_before[net]) != mask:
+            continue
+        # a flop behind a clock gate that is shut at the last pulse keeps its state whatever its D
+        enable = mask
+        for clock_gate in capture.clock_of[element][1]:
+            gate_connections = design.elements[clock_gate][3]
+            enable &= ones_last[gate_connections["ENA"]] | ones_last[gate_connections["SE"]]
+        if enable != mask:
+            continue
+        if ones_last[net] == ones_before[net]:
+            continue
+        scope, _, instance = gate[1].rpartition("/")
+        return instance, scope or "top", place
+    fail(f"no gate on chain {chain} whose delay changes the at-speed capture")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lib", nargs="+", required=True)
@@ -718,7 +879,21 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--vectors", required=True, help="the bench's vector file")
     parser.add_argument("--options", required=True, help="the bench's plusargs, as a file of options")
+    parser.add_argument("--parallel", help="folder for the files of the parallel-load run")
+    parser.add_argument("--load-shift", type=int, default=8, help="shift cycles ahead of the capture, parallel run")
+    parser.add_argument("--unload-shift", type=int, default=16, help="shift cycles after the capture, parallel run")
+    parser.add_argument("--capture-clocks", nargs="+", default=list(CAPTURE_CLOCKS),
+                        help="capture pulses in order, clk_core pulses first")
+    parser.add_argument("--slow-chain", type=int, help="chain of the gate written to --slow-path")
+    parser.add_argument("--slow-path", help="file for the gate, its scope and its flop's place")
     arguments = parser.parse_args()
+    core_pulses = arguments.capture_clocks.count("clk_core")
+    if arguments.capture_clocks != ["clk_core"] * core_pulses + ["clk_reg"] or not core_pulses:
+        fail("the bench pulses clk_core one or more times, then clk_reg once")
+    if core_pulses > 1 and not arguments.parallel:
+        fail("only the parallel-load run pulses clk_core more than once")
+    if arguments.slow_path and (core_pulses < 2 or arguments.slow_chain is None):
+        fail("a slow path needs --slow-chain and two or more clk_core pulses")
 
     design = load_design(arguments)
     for port, kind in design.top.ports.items():
@@ -746,7 +921,7 @@ def main():
     undriven = [net for net in design.loads if net not in design.driver and net not in sources]
     print(f"scan_expect: {len(capture.program)} logic cells evaluated, {len(off_chain)} registers on no chain "
           f"and {len(undriven)} nets driven by macros or nothing, all unknown")
-    captured = capture.capture(loads, width)
+    captured = capture.capture(loads, width, arguments.capture_clocks)
 
     # figures per chain
     total_compared = total_masked = 0
@@ -766,6 +941,15 @@ def main():
     cycles = write_vectors(arguments.vectors, chains, loads, captured, width)
     with open(arguments.options, "w") as handle:
         handle.write(f"+scan_vectors={os.path.abspath(arguments.vectors)}\n+scan_cycles={cycles}\n+scan_patterns={width}\n")
+    if arguments.slow_path:
+        gate, scope, place = slow_path(capture, chains, loads, captured, width, arguments.capture_clocks,
+                                       arguments.slow_chain)
+        with open(arguments.slow_path, "w") as handle:
+            handle.write(f"{gate} {scope} {place}\n")
+        print(f"scan_expect: gate {gate} of {scope} alone drives flop {place} of chain {arguments.slow_chain}")
+    if arguments.parallel:
+        write_parallel(arguments.parallel, design, chains, loads, captured, width, arguments.load_shift,
+                       arguments.unload_shift, core_pulses)
 
 
 if __name__ == "__main__":
