@@ -1,5 +1,6 @@
 # Netlist simulations in Poppy: scan shift through every chain, scan capture, and memory BIST
-# through the TAP, on the top and partition netlists together
+# through the TAP, on the top and partition netlists together, at zero delay and with the delays of
+# the routed layouts
 
 NETLIST_TOP ?= $(BUILD)/ide_rx/final.v
 NETLIST_PARTITION ?= $(BUILD)/ide_rx_port/final.v
@@ -63,7 +64,8 @@ define gatesim_sources
 	@printf '%s\n' $(GATESIM_CELLS) $(GATESIM_GOOD_MODELS) $(2) $(GATESIM_BENCH) > $(1)
 endef
 
-.PHONY: scan-shift scan-shift-bad scan-capture scan-capture-bad scan-capture-sdf bist-netlist bist-netlist-faulty
+.PHONY: scan-shift scan-shift-bad scan-capture scan-capture-bad scan-capture-timed scan-capture-timed-bad scan-capture-timed-slow bist-netlist \
+  bist-netlist-faulty bist-netlist-timed bist-netlist-timed-faulty
 
 scan-shift: $(GATESIM_CELLS)
 	$(call gatesim_sources,$(GATESIM_DIR)/scan/sources.f,$(GATESIM_PARTITION) $(GATESIM_TOP))
@@ -186,24 +188,176 @@ $(GATESIM_SDF_PARTITION): flow/check/sdf.tcl FORCE
 $(GATESIM_SDF_TOP): flow/check/sdf.tcl FORCE
 	$(call gatesim_delays,$@,$(NETLIST_TOP),$(dir $(NETLIST_PARTITION))views/$(PARTITION)_SS.lib)
 
-gatesim_sdf = -sdf max:ide_rx_gate_tb.dut=$(GATESIM_SDF_TOP) \
-  $(foreach port,0 1 2 3,-sdf max:ide_rx_gate_tb.dut.u_port$(port)=$(GATESIM_SDF_PARTITION))
+# The top's file holds each partition copy as one cell of the partition's timing view, with zero
+# delays and the view's setup and hold at its pins. Those limits are negative by about the copy's
+# clock latency, and the simulator meets a negative limit by delaying the copy's clock inside it,
+# which moved the flops of a partition up to 0.24 ns later than its own file says (run 18). The
+# copies' flops check their own timing from the partition's file, so the top's file goes to the
+# simulator without the copies' timing checks.
+GATESIM_SDF_TOP_CELLS := $(GATESIM_DIR)/sdf/$(TOP)_sim.sdf
 
-# The capture test with the delays of both levels. Every cell of both files must be matched; timing
-# check violations are written to a report and counted, and do not stop the run.
-scan-capture-sdf: $(GATESIM_VECTORS) $(GATESIM_SDF_TOP) $(GATESIM_SDF_PARTITION)
-	$(call gatesim_sources,$(GATESIM_DIR)/capture-sdf/sources.f,$(GATESIM_PARTITION) $(GATESIM_TOP) -f $(GATESIM_VECTOR_OPTIONS))
-	@start=$$(date +%s); log=$(GATESIM_DIR)/capture-sdf/run.log; \
-	$(gatesim_poppy) -f $(GATESIM_DIR)/capture-sdf/sources.f --cache $(GATESIM_DIR)/capture-sdf/poppy \
-	  $(gatesim_sdf) -tchk_report $(GATESIM_DIR)/capture-sdf/timing_checks.rpt \
-	  +test=scan_capture > $$log 2>&1 < /dev/null; status=$$?; \
-	unmatched=$$(grep '^\[sdf\]' $$log | grep -v -c '(0 not found, 0 CELLTYPE mismatch)'); \
-	if [ $$status -eq 0 ] && grep -qx 'GATE PASS scan_capture' $$log && [ $$(grep -c '^\[sdf\]' $$log) -eq 5 ] && [ $$unmatched -eq 0 ]; then \
-	  annotated=$$(grep '^\[sdf\]' $$log | sed -E 's/.*IOPATH ([0-9]+) \(([0-9]+) applied\).*INTERCONNECT\/PORT ([0-9]+) \(([0-9]+) applied.*TIMINGCHECK ([0-9]+) \(([0-9]+) applied.*/\1 \2 \3 \4 \5 \6/' \
-	    | awk '{for (i = 1; i <= 6; i++) sum[i] += $$i} END {printf "IOPATH rows %d of %d, INTERCONNECT %d of %d, timing checks %d of %d applied", sum[2], sum[1], sum[4], sum[3], sum[6], sum[5]}'); \
-	  echo "PASS scan-capture-sdf: every cell matched, $$annotated; $$(grep -m1 'bits compared,' $$log | sed 's/^CAPTURE //'), $$(grep -m1 '^\[tchk\]' $$log | sed 's/.*): //') ($$(( $$(date +%s) - start )) s, log $$log)"; \
+$(GATESIM_SDF_TOP_CELLS): $(GATESIM_SDF_TOP) tests/gate/sdf_cells.py
+	@python3 tests/gate/sdf_cells.py $< $@.new --cells $(PARTITION) > $(basename $@).log && mv $@.new $@ \
+	  || { echo "FAIL delays: $$(tail -1 $(basename $@).log)"; rm -f $@.new; exit 1; }
+
+# $(call gatesim_sdf_of,top file,file of the partition copy SCOPE,SCOPE). -sdf_port_wires lets the
+# wire delays into a level's ports act at those ports.
+gatesim_sdf_of = -sdf_port_wires -sdf max:ide_rx_gate_tb.dut=$(1) \
+  $(foreach port,0 1 2 3,-sdf max:ide_rx_gate_tb.dut.u_port$(port)=$(if $(filter u_port$(port),$(3)),$(2),$(GATESIM_SDF_PARTITION)))
+gatesim_sdf = $(call gatesim_sdf_of,$(GATESIM_SDF_TOP_CELLS),,)
+
+# What a run annotated: each [sdf] line of the simulator names one file, its cells not found and of
+# another type, and the IOPATH, INTERCONNECT and timing-check rows that it read and applied
+define gatesim_annotation
+unmatched=$$(grep '^\[sdf\]' $$log | grep -v -c '(0 not found, 0 CELLTYPE mismatch)'); \
+annotated=$$(grep '^\[sdf\]' $$log | sed -E 's/.*IOPATH ([0-9]+) \(([0-9]+) applied\).*INTERCONNECT\/PORT ([0-9]+) \(([0-9]+) applied.*TIMINGCHECK ([0-9]+) \(([0-9]+) applied.*/\1 \2 \3 \4 \5 \6/' \
+  | awk '{for (i = 1; i <= 6; i++) sum[i] += $$i} END {printf "IOPATH rows %d of %d, INTERCONNECT %d of %d, timing checks %d of %d applied", sum[2], sum[1], sum[4], sum[3], sum[6], sum[5]}'); \
+violations=$$(grep -m1 '^\[tchk\]' $$log | sed 's/.*): //')
+endef
+
+# The macros' models take their delays and checks at their pins; the bench drives the inputs
+# without delay or slew
+GATESIM_ZERO_DELAY := the bench's inputs and the macro models inside their pins
+
+# Capture by parallel load with the delays of both levels. The bench writes every scan flop's state
+# SCAN_LOAD_SHIFT cycles before the end of a load and shifts those cycles at 200 MHz, so that the
+# first launch comes from a shift edge. With scan_en low it pulses clk_core as often as
+# SCAN_CAPTURE_CLOCKS names it, 1 ns apart, then clk_reg once. It reads every state, unloads
+# SCAN_UNLOAD_SHIFT cycles and reads every state again. The patterns are those of the vector file.
+SCAN_LOAD_SHIFT ?= 8
+SCAN_UNLOAD_SHIFT ?= 16
+SCAN_CAPTURE_CLOCKS ?= clk_core clk_core clk_reg
+GATESIM_PARALLEL := $(GATESIM_DIR)/capture-timed/patterns
+GATESIM_PARALLEL_OPTIONS := $(GATESIM_PARALLEL)/options.f
+
+$(GATESIM_PARALLEL_OPTIONS): tests/gate/scan_expect.py tests/gate/liberty_cells.py $(GATESIM_CELLS) FORCE
+	@mkdir -p $(dir $@)
+	@{ echo $(SCAN_PATTERNS) $(SCAN_SEED) $(SCAN_LOAD_SHIFT) $(SCAN_UNLOAD_SHIFT) $(SCAN_CAPTURE_CLOCKS); sha256sum $(GATESIM_TOP) $(GATESIM_PARTITION) tests/gate/scan_expect.py tests/gate/liberty_cells.py; } > $@.sig.new
+	@if [ -f $@ ] && cmp -s $@.sig.new $@.sig; then rm $@.sig.new; else \
+	  python3 tests/gate/scan_expect.py --lib $(SLOW_LIBS) --top $(GATESIM_TOP) --partition $(GATESIM_PARTITION) \
+	    --patterns $(SCAN_PATTERNS) --seed $(SCAN_SEED) --vectors $(dir $@)vectors.hex --options $(dir $@)vectors.f \
+	    --parallel $(dir $@) --load-shift $(SCAN_LOAD_SHIFT) --unload-shift $(SCAN_UNLOAD_SHIFT) \
+	    --capture-clocks $(SCAN_CAPTURE_CLOCKS) \
+	    > $(dir $@)expect.log && mv $@.sig.new $@.sig || { tail -1 $(dir $@)expect.log; rm -f $@; exit 1; }; fi
+
+# $(call gatesim_timed_run,folder,sources,test and plusargs[,delay options]): the simulator with both
+# levels' delays and a report of every timing check violation, which does not stop the run
+define gatesim_timed_run
+	$(call gatesim_sources,$(1)/sources.f,$(2))
+	@echo "$(1): annotating $(strip $(or $(4),$(gatesim_sdf)))"
+	@start=$$(date +%s); log=$(1)/run.log; \
+	$(gatesim_poppy) -f $(1)/sources.f --cache $(1)/poppy $(or $(4),$(gatesim_sdf)) -tchk_report $(1)/timing_checks.rpt \
+	  $(3) > $$log 2>&1 < /dev/null; echo $$? > $(1)/status; echo $$(( $$(date +%s) - start )) > $(1)/seconds
+endef
+
+scan-capture-timed: $(GATESIM_PARALLEL_OPTIONS) $(GATESIM_SDF_TOP_CELLS) $(GATESIM_SDF_PARTITION)
+	$(call gatesim_timed_run,$(GATESIM_DIR)/capture-timed,$(GATESIM_PARTITION) $(GATESIM_TOP) -f $(GATESIM_PARALLEL_OPTIONS),+test=scan_capture_parallel)
+	@log=$(GATESIM_DIR)/capture-timed/run.log; status=$$(cat $(GATESIM_DIR)/capture-timed/status); \
+	seconds=$$(cat $(GATESIM_DIR)/capture-timed/seconds); \
+	$(gatesim_annotation); \
+	if [ $$status -eq 0 ] && grep -qx 'GATE PASS scan_capture_parallel' $$log && [ $$(grep -c '^\[sdf\]' $$log) -eq 5 ] && [ $$unmatched -eq 0 ] && [ -n "$$violations" ]; then \
+	  echo "PASS scan-capture-timed: every cell matched, $$annotated; zero delay: $(GATESIM_ZERO_DELAY); $$(grep -m1 '^TIMED [0-9]* patterns' $$log | sed 's/^TIMED //'); timing checks: $$violations ($$seconds s, log $$log)"; \
 	else \
-	  echo "FAIL scan-capture-sdf (exit $$status, $$unmatched files not fully matched, $$(( $$(date +%s) - start )) s): $$(grep -m1 -e '^FAIL' -e 'rror' $$log || tail -1 $$log)"; \
+	  echo "FAIL scan-capture-timed (exit $$status, $$unmatched files not fully matched, $$seconds s): $$(grep -m1 -e '^FAIL' -e 'rror' $$log || tail -1 $$log)"; \
+	  exit 1; \
+	fi
+
+# The changed gate of scan-capture-bad under the same delays must fail its own chain alone. The
+# changed gate and its partition copy differ in type from their rows in the delay files, which
+# the simulator reports as one mismatch in each file that names them.
+scan-capture-timed-bad: $(GATESIM_PARALLEL_OPTIONS) $(GATESIM_SDF_TOP_CELLS) $(GATESIM_SDF_PARTITION)
+	@python3 tests/gate/netlist_variant.py capture --partition $(GATESIM_PARTITION) --top $(GATESIM_TOP) \
+	  --site $(SCAN_CAPTURE_SITE) --cells $(GATESIM_CELLS) --out-dir $(GATESIM_DIR)/capture-timed-bad/netlists
+	$(call gatesim_timed_run,$(GATESIM_DIR)/capture-timed-bad,$(GATESIM_PARTITION) -f $(GATESIM_DIR)/capture-timed-bad/netlists/sources.f -f $(GATESIM_PARALLEL_OPTIONS),+test=scan_capture_parallel)
+	@log=$(GATESIM_DIR)/capture-timed-bad/run.log; status=$$(cat $(GATESIM_DIR)/capture-timed-bad/status); \
+	seconds=$$(cat $(GATESIM_DIR)/capture-timed-bad/seconds); \
+	scope=$(word 1,$(subst :, ,$(SCAN_CAPTURE_SITE))); chain=$(word 2,$(subst :, ,$(SCAN_CAPTURE_SITE))); \
+	if [ $$scope != top ]; then expected="$$(( 8 * $${scope#u_port} + chain )) "; else expected="$$chain "; fi; \
+	chains=$$(grep -o '^FAIL chain [0-9]*' $$log | awk '{print $$3}' | sort -nu | tr '\n' ' '); \
+	$(gatesim_annotation); \
+	if [ $$scope != top ]; then changed="dut dut.$$scope"; else changed="dut"; fi; \
+	mismatched=$$(grep '^\[sdf\]' $$log | grep -v '(0 not found, 0 CELLTYPE mismatch)' | grep '(0 not found, 1 CELLTYPE mismatch)' \
+	  | sed -E 's/.*scope ide_rx_gate_tb\.([^)]*)\).*/\1/' | tr '\n' ' '); \
+	if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -q 'GATE FAIL scan_capture_parallel' $$log && [ "$$chains" = "$$expected" ] \
+	  && [ $$(grep -c '^\[sdf\]' $$log) -eq 5 ] && [ $$unmatched -eq $$(echo $$changed | wc -w) ] && [ "$$mismatched" = "$$changed " ]; then \
+	  echo "PASS scan-capture-timed-bad: the check failed on chain $$chains($$(grep -m1 '^FAIL chain' $$log | sed 's/^FAIL chain [0-9]*: //'); $$annotated, one cell of another type in $$mismatched; timing checks: $$violations; $$seconds s)"; \
+	else \
+	  echo "FAIL scan-capture-timed-bad: exit $$status, failing chains '$$chains', expected '$$expected' (log $$log)"; \
+	  exit 1; \
+	fi
+
+# A capture path slower than the core period must fail the at-speed capture on its own chain alone.
+# The pattern script names a gate that alone drives the D input of a flop of chain SCAN_SLOW_CHAIN
+# whose D input changes between the last two core pulses. Every IOPATH row of that gate is raised
+# to SCAN_SLOW_DELAY ps in the delays of its level or partition copy; the netlists stay as they are.
+SCAN_SLOW_CHAIN ?= 19
+SCAN_SLOW_DELAY ?= 2000
+GATESIM_SLOW := $(GATESIM_DIR)/capture-timed-slow
+
+scan-capture-timed-slow: $(GATESIM_PARALLEL_OPTIONS) $(GATESIM_SDF_TOP_CELLS) $(GATESIM_SDF_PARTITION)
+	@mkdir -p $(GATESIM_SLOW)
+	@python3 tests/gate/scan_expect.py --lib $(SLOW_LIBS) --top $(GATESIM_TOP) --partition $(GATESIM_PARTITION) \
+	  --patterns $(SCAN_PATTERNS) --seed $(SCAN_SEED) --vectors $(GATESIM_SLOW)/vectors.hex --options $(GATESIM_SLOW)/vectors.f \
+	  --parallel $(GATESIM_SLOW)/patterns --load-shift $(SCAN_LOAD_SHIFT) --unload-shift $(SCAN_UNLOAD_SHIFT) \
+	  --capture-clocks $(SCAN_CAPTURE_CLOCKS) --slow-chain $(SCAN_SLOW_CHAIN) --slow-path $(GATESIM_SLOW)/gate.txt \
+	  > $(GATESIM_SLOW)/expect.log || { echo "FAIL scan-capture-timed-slow: $$(tail -1 $(GATESIM_SLOW)/expect.log)"; exit 1; }
+	@read gate scope place < $(GATESIM_SLOW)/gate.txt; \
+	if [ $$scope = top ]; then source=$(GATESIM_SDF_TOP_CELLS); else source=$(GATESIM_SDF_PARTITION); fi; \
+	python3 tests/gate/sdf_cells.py $$source $(GATESIM_SLOW)/delays.sdf --raise $$gate $(SCAN_SLOW_DELAY) > $(GATESIM_SLOW)/delays.log \
+	  || { echo "FAIL scan-capture-timed-slow: $$(tail -1 $(GATESIM_SLOW)/delays.log)"; exit 1; }; \
+	if [ $$scope = top ]; then echo -sdf_port_wires -sdf max:ide_rx_gate_tb.dut=$(GATESIM_SLOW)/delays.sdf; \
+	else echo -sdf_port_wires -sdf max:ide_rx_gate_tb.dut=$(GATESIM_SDF_TOP_CELLS); fi > $(GATESIM_SLOW)/delays.f; \
+	for port in 0 1 2 3; do \
+	  if [ $$scope = u_port$$port ]; then file=$(GATESIM_SLOW)/delays.sdf; else file=$(GATESIM_SDF_PARTITION); fi; \
+	  echo -sdf max:ide_rx_gate_tb.dut.u_port$$port=$$file; \
+	done >> $(GATESIM_SLOW)/delays.f
+	$(call gatesim_timed_run,$(GATESIM_SLOW),$(GATESIM_PARTITION) $(GATESIM_TOP) -f $(GATESIM_PARALLEL_OPTIONS),+test=scan_capture_parallel,-f $(GATESIM_SLOW)/delays.f)
+	@log=$(GATESIM_SLOW)/run.log; status=$$(cat $(GATESIM_SLOW)/status); seconds=$$(cat $(GATESIM_SLOW)/seconds); \
+	read gate scope place < $(GATESIM_SLOW)/gate.txt; expected="$(SCAN_SLOW_CHAIN) "; \
+	chains=$$(grep -o '^FAIL chain [0-9]*' $$log | awk '{print $$3}' | sort -nu | tr '\n' ' '); \
+	$(gatesim_annotation); \
+	if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -q 'GATE FAIL scan_capture_parallel' $$log && [ "$$chains" = "$$expected" ] \
+	  && [ $$(grep -c '^\[sdf\]' $$log) -eq 5 ] && [ $$unmatched -eq 0 ]; then \
+	  echo "PASS scan-capture-timed-slow: the check failed on chain $$chains($$(grep -m1 '^FAIL chain' $$log | sed 's/^FAIL chain [0-9]*: //'); gate $$gate of $$scope before flop $$place, $$(sed -n 's/^sdf_cells: //p' $(GATESIM_SLOW)/delays.log); timing checks: $$violations; $$seconds s)"; \
+	else \
+	  echo "FAIL scan-capture-timed-slow: exit $$status, failing chains '$$chains', expected '$$expected', gate $$gate of $$scope before flop $$place (log $$log)"; \
+	  exit 1; \
+	fi
+
+# BIST through the TAP with the delays of both levels, the core clock at 1 GHz. On a time-out the
+# line reports how far the run came. With two threads it took 2,317 s on the netlists of run 18.
+bist-netlist-timed bist-netlist-timed-faulty: GATESIM_TIMEOUT = 5400
+
+bist-netlist-timed: $(GATESIM_CELLS) $(GATESIM_SDF_TOP_CELLS) $(GATESIM_SDF_PARTITION)
+	$(call gatesim_timed_run,$(GATESIM_DIR)/bist-timed,$(GATESIM_PARTITION) $(GATESIM_TOP),+test=bist +progress_ns=1000)
+	@log=$(GATESIM_DIR)/bist-timed/run.log; status=$$(cat $(GATESIM_DIR)/bist-timed/status); \
+	seconds=$$(cat $(GATESIM_DIR)/bist-timed/seconds); \
+	$(gatesim_annotation); \
+	if [ $$status -eq 0 ] && grep -qx 'GATE PASS bist' $$log && [ $$(grep -c '^\[sdf\]' $$log) -eq 5 ] && [ $$unmatched -eq 0 ] && [ -n "$$violations" ]; then \
+	  echo "PASS bist-netlist-timed: 21 macros pass, $$(grep -m1 '^BIST done' $$log | sed 's/^BIST //'); every cell matched, $$annotated; zero delay: $(GATESIM_ZERO_DELAY); timing checks: $$violations ($$seconds s, log $$log)"; \
+	else \
+	  echo "FAIL bist-netlist-timed (exit $$status, $$unmatched files not fully matched, $$seconds s, last $$(grep '^PROGRESS' $$log | tail -1 | sed 's/^PROGRESS //')): $$(grep -m1 -e '^FAIL' -e 'rror' $$log || grep -v -e '^\[' -e '^poppy' $$log | tail -1)"; \
+	  exit 1; \
+	fi
+
+# Macros of every type on their faulty models under the same delays. The faulty macros and the
+# partition copies that hold them differ in type from their rows in the delay files, and the
+# simulator leaves those rows out.
+BIST_TIMED_FAULTS ?= $(BIST_FAULTS)
+
+bist-netlist-timed-faulty: $(GATESIM_CELLS) $(GATESIM_SDF_TOP_CELLS) $(GATESIM_SDF_PARTITION)
+	@python3 tests/gate/netlist_variant.py faulty --partition $(GATESIM_PARTITION) --top $(GATESIM_TOP) \
+	  --faulty-models tests/models/faulty --faults $(BIST_TIMED_FAULTS) --out-dir $(GATESIM_DIR)/bist-timed-faulty/netlists
+	$(call gatesim_timed_run,$(GATESIM_DIR)/bist-timed-faulty,$(GATESIM_PARTITION) -f $(GATESIM_DIR)/bist-timed-faulty/netlists/sources.f,+test=bist +progress_ns=1000)
+	@log=$(GATESIM_DIR)/bist-timed-faulty/run.log; status=$$(cat $(GATESIM_DIR)/bist-timed-faulty/status); \
+	seconds=$$(cat $(GATESIM_DIR)/bist-timed-faulty/seconds); \
+	$(gatesim_annotation); \
+	mismatches=$$(grep '^\[sdf\]' $$log | sed -n 's/.*(0 not found, \([0-9]*\) CELLTYPE mismatch).*/\1/p' | awk '{sum += $$1} END {print sum + 0}'); \
+	if [ $$status -eq 0 ] && grep -qx 'GATE PASS bist' $$log && [ $$(grep -c '^\[sdf\]' $$log) -eq 5 ] \
+	  && [ $$(grep '^\[sdf\]' $$log | grep -c '(0 not found, ') -eq 5 ]; then \
+	  echo "PASS bist-netlist-timed-faulty: BIST flagged exactly the $(words $(BIST_TIMED_FAULTS)) faulty macros at their first faulty addresses, $$(grep -m1 '^BIST done' $$log | sed 's/^BIST //'); $$annotated, $$mismatches cells of another type; timing checks: $$violations ($$seconds s, log $$log)"; \
+	else \
+	  echo "FAIL bist-netlist-timed-faulty (exit $$status, $$seconds s, last $$(grep '^PROGRESS' $$log | tail -1 | sed 's/^PROGRESS //')): $$(grep -m1 -e '^FAIL' -e 'rror' $$log || grep -v -e '^\[' -e '^poppy' $$log | tail -1)"; \
 	  exit 1; \
 	fi
 
