@@ -517,12 +517,46 @@ clock with the constraints' uncertainty and 5% derate. The times count from
 the clock's edge at its port. Its buffer tree reaches every scan flop of both
 levels, so the tester changes it well apart from the clock edges.
 
-``make scan-capture`` loads two pseudo-random patterns, pulses each capture clock once and compares 178,156
-unloaded bits with the response that the netlists' cell functions give; 1,948
-bits that depend on the macros' outputs are masked. It runs with zero delay,
-since the simulator did not finish a load with the SDF of both levels in 44
-minutes, and its single capture pulse tests the capture logic but not the 1 ns
-paths at speed.
+``make scan-capture`` loads two pseudo-random patterns, pulses each capture
+clock once and compares 178,156 unloaded bits with the response that the
+netlists' cell functions give; 1,948 bits that depend on the macros' outputs
+are masked. It runs with zero delay, because a serial load with delays takes
+too long: with the delays of both levels the simulator had not finished one
+load after 44 minutes.
+
+The timed netlist simulations annotate the slow corner's delays of both
+routed levels, written as SDF from each routed database and its parasitics.
+They ran on the netlists of run 18, which run 19 rebuilt byte for byte.
+
+* ``make scan-capture-timed`` writes every scan flop's state directly eight
+  shift cycles before the end of each load, shifts those eight cycles at 200
+  MHz, then with ``scan_en`` low pulses ``clk_core`` twice 1 ns apart and
+  ``clk_reg`` once, reads every flop's state, and shifts 16 cycles out at 200
+  MHz. It compares 175,732 captured states with the response of the cell
+  functions (4,372 masked, 40,689 of them differing from the load) and 1,448
+  bits at ``scan_out``, with no timing-check violation.
+* ``make scan-capture-timed-bad`` and ``make scan-capture-timed-slow`` must
+  fail on chain 19 alone: the first with the changed gate of
+  ``scan-capture-bad``, the second with one gate in front of a chain-19 flop
+  slowed to 2 ns, so that the second core pulse catches its old output. Both
+  do.
+* ``make bist-netlist-timed`` runs BIST through the TAP with the core clock
+  at 1.0 GHz: all 21 macros pass and are done between 60 and 4,400 core
+  cycles after the request, as at zero delay. It reported 7,528 timing-check
+  violations, all in the first 3.1 ns while the resets are held, and none
+  after them (2,317 s).
+
+Every cell of both levels is matched. Every unconditional IOPATH row,
+1,086,103 of 1,087,622 interconnect rows and every unconditional timing check
+are applied. A conditional row gives way to the unconditional row of its arc.
+The rows not applied end at a level's output ports, up to 47 ps. The top's
+file keeps no timing check at the partitions' pins, because the views' limits
+there are negative by the copies' clock latency and the simulator would delay
+the copies' clocks to meet them; the flops inside check their own timing from
+the partition's file. What runs with zero delay: the bench's inputs, which
+have no slew, and the macro models inside their pins (their pins take the
+typical views' delays and checks). The SDF carries no derate or uncertainty,
+and no run was made at the fast corner.
 
 A production test runs in this order:
 

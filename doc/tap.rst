@@ -223,8 +223,10 @@ Worked example
 
 The figures come from the netlist BIST run (``make bist-netlist``) on the
 routed netlists of both levels of run 19, the release run, with good macro
-models; the netlists of runs 12 and 17 gave the same counts. Its tester polls
-at once after the request. TMS and TDI change on the falling edge of TCK, and
+models; the netlists of runs 12 and 17 gave the same counts, and so did the
+run with the slow corner's delays of both levels annotated (``make
+bist-netlist-timed``, core clock at 1.0 GHz). Its tester polls at once after
+the request. TMS and TDI change on the falling edge of TCK, and
 each row starts and ends in Run-Test/Idle, except the first, which starts in
 Test-Logic-Reset.
 
