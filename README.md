@@ -68,6 +68,13 @@ with `signoff run --release` in place of `--record` at each level:
   the four-state reset simulation. `signoff/pending` does not exist: nothing
   is open at either level.
 
+The commits after 121f557 add this record, documents, the timed netlist
+simulations and two scripts of figures for the integration notes. None
+changes an input of the layouts or of the sign-off command's runs. The
+netlist bench and its pattern script gained the timed tests; `make
+scan-capture` on them gives the same vector file and the same result as in
+run 19.
+
 Handed over: `make handoff` builds, for the partition and the top, the
 routed database, GDS, LEF, Liberty at SS, TT and FF, the Verilog netlist,
 the SPEF and the SDC of every mode, with a MANIFEST of the 25 files (see
