@@ -545,6 +545,14 @@ They ran on the netlists of run 18, which run 19 rebuilt byte for byte.
   cycles after the request, as at zero delay. It reported 7,528 timing-check
   violations, all in the first 3.1 ns while the resets are held, and none
   after them (2,317 s).
+* ``make bist-netlist-timed-faulty`` runs it with faulty models of six
+  macros, one of each type and place: BIST flags exactly those six at their
+  first faulty addresses through the TAP, with the same cycle counts (2,812
+  s). Besides those during reset it reported 12 hold violations of 1 to 5 ps
+  at key-table flops while BIST ran. The faulty models are of other types
+  than their rows in the SDF, so they run without the delays at their pins,
+  and the flops that they feed then see their outputs change at the clock
+  edge. The good-model run has no such violation.
 
 Every cell of both levels is matched. Every unconditional IOPATH row,
 1,086,103 of 1,087,622 interconnect rows and every unconditional timing check

@@ -90,7 +90,7 @@ Open items and weaknesses, none of which fails a check:
 | Scan entry latches | chains 30 and 31 enter `u_port3` through register-clock lockup latches, listed as crossings with their reason | the two top segments ahead of them end on register-clock flops; ordering each segment with the partition's clock last would remove both |
 | Port buffers | every signal port meets a buffer (electrical 31 of 31, 25 of 25) | the placement stage skips a port whose first load is a repair buffer; the top's ECO stage mends it after its repairs |
 | Partition mutants | 26 of 30 (86.7%, bar 85%) | survivors 6, 16, 17 and 24 change no pin under legal stimulus (*Verification* in the specification) |
-| Netlist simulations with delays | scan capture at 1 ns and BIST at 1.0 GHz pass with the slow corner's delays of both levels (`make scan-capture-timed bist-netlist-timed`, with bad cases), on the netlists of runs 18 and 19 | added after the release commit and not part of `make signoff`; with delays a pattern shifts only 24 cycles serially and the rest of its load is written into the flops, and no run was made at the fast corner (*Test modes* in `doc/integration.rst`) |
+| Netlist simulations with delays | scan capture at 1 ns and BIST at 1.0 GHz, on good and on faulty macro models, pass with the slow corner's delays of both levels (`make scan-capture-timed bist-netlist-timed bist-netlist-timed-faulty`, with bad cases), on the netlists of runs 18 and 19; the faulty-model run reports 12 hold violations of 1 to 5 ps behind a faulty register-file model, which takes no delays from the SDF | added after the release commit and not part of `make signoff`; with delays a pattern shifts only 24 cycles serially and the rest of its load is written into the flops, and no run was made at the fast corner (*Test modes* in `doc/integration.rst`) |
 | SRAM timing | every macro figure is an estimate | the macros have typical views only, derated 10% each way (*Estimates* in `doc/integration.rst`) |
 | Top DRC | 311 of 1,552 windows | the sign-off command samples windows at this size; `--seed` draws others |
 
