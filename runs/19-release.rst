@@ -23,15 +23,15 @@ found all 16 equal at each level.
 Timeline
 ========
 
-=================================================  ===========  ===========
-Step                                               Start        Length
-=================================================  ===========  ===========
-Partition: synthesis to final GDS                  00:16        22 min
-Partition: ``signoff run --release``, -j 6         00:38        88 min
-Top: synthesis to final GDS, then ``make handoff``  00:38        38 min
-Project checks (targets to port checks)            01:17        49 min
-Top: ``signoff run --release``, -j 10              02:07        81 min
-=================================================  ===========  ===========
+=============================================  =====  ======
+Step                                           Start  Length
+=============================================  =====  ======
+Partition: synthesis to final GDS              00:16  22 min
+Partition: ``signoff run --release``, -j 6     00:38  88 min
+Top: synthesis to final GDS, ``make handoff``  00:38  38 min
+Project checks (targets to port checks)        01:17  49 min
+Top: ``signoff run --release``, -j 10          02:07  81 min
+=============================================  =====  ======
 
 Verdicts
 ========
@@ -96,3 +96,28 @@ bist-netlist-faulty             the 6 faulty macros flagged at their first
 ``make handoff`` wrote its 25 files and their MANIFEST in the same call.
 Layout pictures of this run: ``ide_rx_layout.png`` and
 ``ide_rx_port_layout.png``.
+
+After the release
+=================
+
+On the netlists of this run (byte for byte those of run 18), with the slow
+corner's delays of both levels annotated, at commit 16b782b and later:
+
+=============================  ================================================
+Target                         Result
+=============================  ================================================
+scan-capture-timed             175,732 captured states and 1,448 ``scan_out``
+                               bits compared, 4,372 masked, no timing-check
+                               violation (224 s)
+scan-capture-timed-bad         fails chain 19 alone (262 s)
+scan-capture-timed-slow        a gate slowed to 2 ns fails chain 19 alone
+                               (210 s)
+bist-netlist-timed             21 macros pass, done between 60 and 4,400 core
+                               cycles after the request; 7,528 timing-check
+                               violations, all in the first 3.1 ns (2,317 s)
+bist-netlist-timed-faulty      the 6 faulty macros flagged at their first
+                               faulty addresses; 12 hold violations of 1 to 5
+                               ps behind the unannotated faulty register-file
+                               model (2,812 s)
+scan-capture at the new bench  the same vector file and result as above
+=============================  ================================================
