@@ -194,8 +194,10 @@ $(eval $(call level_rules,$(TOP),$(PARTITION),$(BUILD)/$(PARTITION)/views/$(PART
 
 $(BUILD)/$(PARTITION)/reports/place_power.txt: $(BUILD)/$(PARTITION)/reports/place_irdrop.rpt ;
 
-# ECO 1 of the top, for release 1.1
+# ECO 1 of the top, for release 1.1, and the own check of its update edge on RTL
 include eco/eco1.mk
+include eco/tap_edge.mk
+include tools/tap_edge.mk
 
 # Views of a level: constraints without set_driving_cell, then one session a corner
 define view_rules
@@ -289,9 +291,10 @@ SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS_PARTITION ?= 6
 SIGNOFF_JOBS_TOP ?= 5
 SIGNOFF_JOBS_TOP_ALONE ?= 10
-SIGNOFF_CHECKS := targets check-targets-bad scan-wire scan-wire-bad flat-timing flat-timing-bad measures measures-bad \
+SIGNOFF_CHECKS := $(ECO)-released-bad $(ECO)-paths targets check-targets-bad scan-wire scan-wire-bad flat-timing flat-timing-bad measures measures-bad \
   endpoint-slack endpoint-slack-bad scan-shift scan-shift-bad scan-capture scan-capture-bad bist-netlist bist-netlist-faulty \
-  reset-x reset-x-bad reset-x-netlist reset-x-netlist-bad tap-edge tap-edge-bad tap-edge-netlist tap-edge-netlist-bad \
+  reset-x reset-x-bad reset-x-netlist reset-x-netlist-bad tap-edge tap-edge-bad tap-edge-poppy tap-edge-bad-poppy \
+  tap-edge-netlist tap-edge-netlist-bad \
   port-checks port-checks-bad
 # The own checks judge the ECO'd top with the 1.0 partition
 SIGNOFF_CHECK_VARS := FINAL_DIR_$(TOP)=$(ECO_DIR) NETLIST_TOP=$(ECO_DIR)/final.v
@@ -489,7 +492,7 @@ ci_command.signoff-$(PARTITION) = signoff run -j $(THREADS) signoff/$(PARTITION)
   --out $(BUILD)/signoff/ci-$(PARTITION)
 ci_command.signoff-$(TOP) = signoff run -j $(THREADS) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-$(TOP)
 ci_command.signoff-$(ECO) = MAKEFLAGS= $(MAKE) $(ECO)-sources && signoff run -j $(THREADS) signoff/$(ECO).toml \
-  --only lock,design,bench --out $(BUILD)/signoff/ci-$(ECO)
+  --only lock,design,bench --out $(BUILD)/signoff/ci-$(ECO) && MAKEFLAGS= $(MAKE) tap-edge-poppy tap-edge-bad-poppy
 ci_command.flow = MAKEFLAGS= $(MAKE) ci-flow
 ci_command.equivalence = MAKEFLAGS= $(MAKE) $(CI_KEEP_LAYOUT) $(PARTITION)-equivalence
 ci_command.early-$(PARTITION) = MAKEFLAGS= $(MAKE) $(CI_KEEP_LAYOUT) early-$(PARTITION)

@@ -42,21 +42,43 @@ $(ECO)-synth: $(ECO_DIR)/synth.v
 # The stage first holds both levels' final DEF and netlist to the SHA-256 recorded with release
 # 1.0 (eco/release_1.0.sha256, from the release run at THREADS=8), and stops on any difference, so
 # that the ECO never starts from a 1.0 layout other than the signed-off one.
-ECO_START := $(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.spef
+ECO_START := $(BUILD)/$(TOP)/final.odb
 ECO_RELEASED := $(BUILD)/$(PARTITION)/final.def $(BUILD)/$(PARTITION)/final.v $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)/final.v
+
+# $(call released_check,folder with both levels' final files,log)
+released_check = (cd $(1) && sha256sum --check --strict $(CURDIR)/eco/release_1.0.sha256) > $(2) 2>&1
 
 $(ECO_DIR)/final.sig: $(ECO_START) $(ECO_RELEASED) FORCE
 	$(call signature,$(ECO_START) $(ECO_RELEASED) eco/release_1.0.sha256 eco/eco1.tcl $(FLOW_COMMON) flow/$(TOP)/settings.tcl flow/lib/eco.tcl flow/sdc/$(TOP).sdc,$(FLOW_SETTINGS) $(FAST_LIBS))
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/final.sig
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
-	@cd $(BUILD) && sha256sum --check --strict $(CURDIR)/eco/release_1.0.sha256 > $(CURDIR)/$(ECO_DIR)/logs/released.log 2>&1 \
+	@$(call released_check,$(BUILD),$(CURDIR)/$(ECO_DIR)/logs/released.log) \
 	  || { cat $(CURDIR)/$(ECO_DIR)/logs/released.log; echo "ECO stopped: the 1.0 layouts differ from the released ones"; exit 1; }
 	@echo "ECO start: both levels' final DEF and netlist are those of release 1.0"
 	$(call layout,eco/eco1.tcl,$(ECO_DIR)/logs/eco1.log,$($(TOP)_ENV) $($(TOP)_FAST_ENV) OUT_DIR=$(CURDIR)/$(ECO_DIR) \
-	  START_DB=$(CURDIR)/$(BUILD)/$(TOP)/final.odb START_SPEF=$(CURDIR)/$(BUILD)/$(TOP)/final.spef)
+	  START_DB=$(CURDIR)/$(BUILD)/$(TOP)/final.odb)
 
 $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb ;
+
+# The same comparison on a folder of links to the 1.0 files in which the top's netlist is a copy
+# with one comment line added passes only if the comparison fails on that file alone
+ECO_RELEASED_BAD := $(ECO_DIR)/released-bad
+.PHONY: $(ECO)-released-bad
+$(ECO)-released-bad:
+	@rm -rf $(ECO_RELEASED_BAD)
+	@mkdir -p $(ECO_RELEASED_BAD)/$(PARTITION) $(ECO_RELEASED_BAD)/$(TOP)
+	@for file in $(PARTITION)/final.def $(PARTITION)/final.v $(TOP)/final.def; do \
+	  ln -s $(CURDIR)/$(BUILD)/$$file $(ECO_RELEASED_BAD)/$$file; \
+	done
+	@{ cat $(BUILD)/$(TOP)/final.v; echo "// changed"; } > $(ECO_RELEASED_BAD)/$(TOP)/final.v
+	@if $(call released_check,$(ECO_RELEASED_BAD),$(CURDIR)/$(ECO_RELEASED_BAD)/check.log); then \
+	  echo "$@: the comparison passed a changed netlist"; exit 1; \
+	elif grep -qx '$(TOP)/final.v: FAILED' $(ECO_RELEASED_BAD)/check.log && [ $$(grep -c ': OK$$' $(ECO_RELEASED_BAD)/check.log) -eq 3 ]; then \
+	  echo "$@: the comparison fails the changed top netlist alone"; \
+	else \
+	  echo "$@: the comparison failed, but not on the changed file alone"; cat $(ECO_RELEASED_BAD)/check.log; exit 1; \
+	fi
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(BUILD)/$(PARTITION)/final.gds
 	$(PYTHON_EXE) flow/lib/gds.py --def $(ECO_DIR)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -86,3 +108,28 @@ $(ECO_DIR)/views/$(TOP).lef $(foreach corner,SS TT FF,$(ECO_DIR)/views/$(TOP)_$(
 	  LIBS="$(TYPICAL_LIBS) $(MACRO_LIBS)" BLOCK_LIBS="$(CURDIR)/$(BUILD)/$(PARTITION)/views/$(PARTITION)_TT.lib")
 	$(call layout,flow/lib/abstract.tcl,$(ECO_DIR)/logs/views_FF.log,$(ECO_VIEW_ENV) CORNER=FF \
 	  LIBS="$(FAST_LIBS) $(MACRO_LIBS)" BLOCK_LIBS="$(CURDIR)/$(BUILD)/$(PARTITION)/views/$(PARTITION)_FF.lib")
+
+# Slack of the touched paths on the 1.0 top and on the ECO'd top, one session a mode and corner.
+# It reads the final layouts as they stand and never rebuilds them.
+ECO_PATHS_MODES := func tap
+.PHONY: $(ECO)-paths
+$(ECO)-paths:
+	@for file in $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef $(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.spef; do \
+	  test -f $$file || { echo "$@: no $$file"; exit 1; }; \
+	done
+	@mkdir -p $(ECO_DIR)/reports
+	@for corner in SS FF; do \
+	  for mode in $(ECO_PATHS_MODES); do \
+	    for level in $(TOP) $(ECO); do \
+	      report=$(ECO_DIR)/reports/paths_$${level}_$${mode}_$$corner.rpt; \
+	      libs="$(SLOW_LIBS) $(MACRO_LIBS)"; views=$(CURDIR)/$(BUILD)/$(PARTITION)/views/$(PARTITION)_SS.lib; \
+	      if [ $$corner = FF ]; then libs="$(FAST_LIBS) $(MACRO_LIBS)"; views=$(CURDIR)/$(BUILD)/$(PARTITION)/views/$(PARTITION)_FF.lib; fi; \
+	      $($(TOP)_ENV) THREADS=4 LIBS="$$libs" BLOCK_LIBS="$$views" OUT_DIR=$(CURDIR)/$(ECO_DIR) DATABASE=$(BUILD)/$$level/final.odb \
+	        SPEF=$(BUILD)/$$level/final.spef MODE=$$mode CORNER=$$corner LABEL=$$level \
+	        $(LAYOUT) -exit eco/eco1_paths.tcl > $$report.log 2>&1 || { tail -5 $$report.log; exit 1; }; \
+	      grep -E '^(#|to |from )' $$report.log > $$report; \
+	      [ $$(grep -c -E '^(to|from) ' $$report) -eq 15 ] || { echo "$$report: not every path reported"; exit 1; }; \
+	      cat $$report; \
+	    done; \
+	  done; \
+	done

@@ -9,7 +9,6 @@ source $::env(FLOW_DIR)/lib/setup.tcl
 source $::env(FLOW_DIR)/lib/eco.tcl
 
 read_db $::env(START_DB)
-read_spef $::env(START_SPEF)
 set clock_tree_built 1
 read_all_modes
 load_wire_rc
@@ -43,43 +42,6 @@ proc inverted_output {name} {
 proc data_net {name} {
   [[register $name] findITerm D] getNet
 }
-
-# Touched endpoints, and their slack before the change
-set changed_registers {u_tap.instruction[0] u_tap.instruction[1] u_tap.instruction[2] u_tap.instruction[3]
-  u_tap.test_mode u_tap.bist_request u_tap.data_shift[28] u_tap.data_shift[29] u_reg_port.reg_rdata[0]}
-set touched_pins {}
-foreach name $changed_registers {
-  lappend touched_pins "[[register $name] getName]/D"
-}
-
-set update_clock_pins {}
-foreach name [lrange $changed_registers 0 5] {
-  lappend update_clock_pins "[[register $name] getName]/CLK"
-}
-
-proc worst_slack {scene delay args} {
-  set paths [find_timing_paths -scenes $scene -path_delay $delay {*}$args -endpoint_path_count 1 -sort_by_slack]
-  expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "untimed"}
-}
-
-# Paths into the touched registers, and those that the update registers launch, which now meet the
-# rising edge half a period later
-proc touched_slack {label} {
-  puts "$label: slack at the touched registers' data pins, and from the update registers"
-  foreach mode {func tap} {
-    foreach scene [list $mode ${mode}_fast] {
-      foreach pin $::touched_pins {
-        puts [format "  %-10s to   %-60s setup %8s ps  hold %8s ps" $scene $pin \
-          [worst_slack $scene max -to [get_pins $pin]] [worst_slack $scene min -to [get_pins $pin]]]
-      }
-      foreach pin $::update_clock_pins {
-        puts [format "  %-10s from %-60s setup %8s ps  hold %8s ps" $scene $pin \
-          [worst_slack $scene max -from [get_pins $pin]] [worst_slack $scene min -from [get_pins $pin]]]
-      }
-    }
-  }
-}
-touched_slack "Before the ECO"
 
 # Free sites
 # Fillers in each row, merged into runs of abutting cells of one threshold; a new cell takes the
@@ -369,7 +331,6 @@ for {set call 1} {1} {incr call} {
 
 # Extracted timing and electrical figures of the changed layout
 extracted final
-touched_slack "After the ECO"
 
 # The 1.0 layout holds every pin to 300 ps of slew against the limit of 320 ps
 tighten_slew 300

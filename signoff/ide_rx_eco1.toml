@@ -169,3 +169,23 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 75
+
+# The update edge moved back to the rising edge: the bench's port checks see TEST_MODE and the BIST
+# request bit; only the own check bound into the TAP sees the instruction register, whose edge no
+# port shows; the equivalence sees a netlist with one update flop left on the leaf
+[[fault]]
+patch = "tests/faults/tap_update_rising.patch"
+fails = "bench:run/test=tap,seed=9"
+
+# The copy need not keep file times, and make would then copy and patch the sources again over the
+# fault, so the build step marks the patched copy as current
+[[fault]]
+patch = "tests/faults/tap_instruction_rising.patch"
+build = "touch build/ide_rx_eco1/src/patched"
+command = "make tap-edge-poppy THREADS=4"
+says = "TAP EDGE FAIL instruction"
+
+[[fault]]
+name = "eco_flop_on_rising_edge"
+build = "python3 tests/faults/eco1_rising_edge_netlist.py build/ide_rx_eco1"
+fails = "equiv"
