@@ -9,7 +9,8 @@ budgets for area, timing, power and scan. Findings R1 to R14 came from that
 review. A second review of the changed plan worked through the protocol's own
 cases and found C1 to C5. The Murphi models of the replay path found M1 to
 M4 (see *Replay path models*). Every fix below is part of *ide_rx
-specification*.
+specification*. The plan for release 1.1 was reviewed in the same way, and
+its findings E1 to E5 are in section Release 1.1.
 
 The tests are the twelve runs of the top-level testbench (workload, mixed,
 replay, tags, bounds, resets, bist, regs and tap, a second bist run with one
@@ -277,3 +278,89 @@ One gap in the hashing is known and left as it is. A TLP cut short by a sop
 while its group goes on is not padded at the cut, so its last beat shares a
 block with the next TLP's first. Such a group is MALFORMED and fails whatever
 its tag, and the next group starts with a clean block.
+
+
+Release 1.1
+===========
+
+The plan for release 1.1 moves the TAP's instruction register, TEST_MODE
+register and BIST request bit to the falling edge of TCK and changes the two
+identifiers, as an ECO of the signed-off 1.0 top (*ide_rx specification*,
+section Release 1.1). It was reviewed against the requirements alone. The
+review worked TAP state sequences through it (Test-Logic-Reset by TMS and by
+``trst_n``, Update-IR into Run-Test/Idle and into Capture-DR of the BIST
+register, ``trst_n`` released near a TCK edge), the half-period budgets at
+20 ns with uncertainty and OCV, the five modes and the scan chains. It found
+no fault of high severity. The fixes of E2 and E5 lie in the ECO stage and in
+the ECO's sign-off configuration, and the others in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 31 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - The moved registers keep the next-state logic of release 1.0. An ECO
+       that leaves one of them on the rising edge therefore passes a bench
+       that samples after the rising edge leaving Update-IR or Update-DR, and
+       it passes STA.
+     - medium
+     - The edge itself is checked. Each updated register keeps its old value
+       until the falling edge in Update-IR or Update-DR and shows the new one
+       before the next rising edge. The sign-off equivalence compares each
+       register's clock source and edge with a resynthesis of the patched RTL.
+     - the ECO'd top's sign-off equivalence; the bench's edge checks at the
+       ports for TEST_MODE and the BIST request; the project's own edge check
+       bound into the TAP in the RTL bench, for all three registers; the edge
+       check of the netlist bench on the ECO'd netlists
+     - not run on the ECO'd top yet
+   * - E2
+     - With another thread count or tool build, make rebuilds a 1.0 top that
+       differs from the released one. The ECO and its frozen comparison both
+       start from it and pass, so release 1.1 can differ from the signed-off
+       1.0 outside the listed cells without a check that sees it.
+     - medium
+     - Before any edit the ECO stage compares the SHA-256 of both levels'
+       final DEF and netlist with those in the record of release 1.0 (run 19)
+       and stops on any difference. The thread count stays pinned at 8.
+     - the ECO stage's comparison, at the start of every ECO run
+     - not run on the ECO'd top yet
+   * - E3
+     - The plan put the first Capture-DR half a period after the
+       falling-edge update of the instruction register. It comes at least
+       two rising edges later. The paths that have only half a period run
+       from the instruction register into the rising-edge data-register and
+       TDO selection logic.
+     - low
+     - The plan is restated. Every falling-to-rising TAP path is timed at the
+       half period, 10 ns, with no exception.
+     - the ECO'd top's sign-off timing in every mode at SS and FF, and flat
+       timing with both levels linked
+     - not run on the ECO'd top yet
+   * - E4
+     - The plan's reset paragraph named the controller, the instruction
+       register and the test-mode register, so "keeps its clear" read as a
+       new function for the BIST request bit.
+     - low
+     - No design change. The RTL and the interface of release 1.0 already
+       clear the BIST request bit on ``trst_n``, and the plan's ECO section
+       now says so.
+     - bench run bist, in which ``trst_n`` at its minimum length, with the
+       other two resets, clears a held request and BIST is left
+     - passes on release 1.0, bench of 2026-12-26; not run on release 1.1
+       yet
+   * - E5
+     - The routed 1.0 top has filler in every empty site, so a new cell goes
+       only where fillers are removed, and the frozen placement comparison
+       reports every removed filler.
+     - low
+     - Fillers are removed only under the new cells and refilled around
+       them. The removed fillers are listed in the frozen table's exceptions
+       with their reason and count.
+     - the frozen comparison of the ECO'd top's sign-off run
+     - not run on the ECO'd top yet

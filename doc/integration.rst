@@ -424,18 +424,22 @@ TAP
 The TAP is an IEEE 1149.1 controller with a 4-bit instruction register that
 captures 0001, and the instructions IDCODE (0001, the reset value), TEST_MODE
 (0010), BIST (0011) and BYPASS (1111 and every unused code). The IDCODE is
-0x11DE_0001, with a manufacturer field of 0. There is no boundary-scan
-register, which the chip provides elsewhere if it needs one.
+0x21DE_0001 (version 2), with a manufacturer field of 0, and the ID register
+at address 0x0000 reads 0x1DE0_0101. There is no boundary-scan register,
+which the chip provides elsewhere if it needs one.
 
 TDI and TMS are sampled on the rising edge of TCK and ``tdo`` changes on the
 falling edge, with 8 ns of budget outside the block on each. A new
-instruction, TEST_MODE value or BIST request takes effect at the rising TCK
-edge that leaves Update-IR or Update-DR, half a TCK period after the falling
-edge that IEEE 1149.1 names. ``tdo`` is driven
-at all times and is low outside Shift-IR and Shift-DR, so a chip that shares a
-TDO pin adds its own enable. To chain several TAPs, connect this block's
-``tdo`` to the next TAP's TDI and count 4 instruction bits and 1 bypass bit
-for this block.
+instruction, TEST_MODE value or BIST request takes effect at the falling TCK
+edge in Update-IR or Update-DR, as IEEE 1149.1 has it, so a BSDL file or a
+chip-level TAP network can treat the block as a standard TAP. Release 1.0
+updated them half a TCK period later and had the IDCODE 0x11DE_0001, and a
+test program tells the two releases apart by the IDCODE's version field.
+
+``tdo`` is driven at all times and is low outside Shift-IR and Shift-DR, so a
+chip that shares a TDO pin adds its own enable. To chain several TAPs, connect
+this block's ``tdo`` to the next TAP's TDI and count 4 instruction bits and 1
+bypass bit for this block.
 
 
 Test modes
@@ -467,10 +471,11 @@ The block has five timing modes, and the tester enters each as follows.
        TEST_MODE or the BIST request bit. ``test_mode`` and ``bist_mode``
        change in this mode.
 
-TEST_MODE changes only as the TAP leaves Update-DR, and ``test_mode`` is not
-synchronized into the core domain, so the tester starts core cycles at least
-one TCK cycle after such a change. The TEST_MODE and BIST registers are given
-bit by bit in *ide_rx TAP register map*.
+TEST_MODE changes only at the falling TCK edge in Update-DR or
+Test-Logic-Reset, or on ``trst_n``, and ``test_mode`` is not synchronized into
+the core domain, so the tester starts core cycles at least one TCK cycle after
+such a change. The TEST_MODE and BIST registers are given bit by bit in
+*ide_rx TAP register map*.
 
 The block has 32 chains, each from ``scan_in[i]`` to ``scan_out[i]``, of equal
 length within 2%. Each chain holds top flops, one partition segment and two
@@ -578,9 +583,10 @@ A production test runs in this order:
    macro's done, fail and first failing address.
 #. Write the request bit with 0 and reset the core domain.
 
-With TCK at 50 MHz the BIST steps took 662 TCK cycles (13,240 core cycles)
-from Test-Logic-Reset in the netlist BIST run, which polls at once; the
-second poll read all 21 macros done 4,400 core cycles after the request.
+With TCK at 50 MHz the BIST steps take 662 TCK cycles (13,240 core cycles)
+from Test-Logic-Reset when the tester polls at once, and the second poll
+captures 4,410 core cycles after the request takes effect. In the netlist
+BIST run of release 1.0 (run 19) all 21 macros read done at that poll.
 *ide_rx TAP register map* gives the register fields and this sequence cycle
 by cycle.
 

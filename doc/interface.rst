@@ -7,7 +7,9 @@ edge and the switch core on the north, the crypto cluster on the west, and the
 host's register port and the tester on the east. Signals are active high
 unless the name ends in ``_n``. Every transfer happens on a rising edge of its
 clock, except that ``tdo`` changes on the falling edge of TCK. What a reset
-does at each port is given in *ide_rx specification*, section Resets.
+does at each port is given in *ide_rx specification*, section Resets. This is
+the interface of release 1.1, which differs from release 1.0 only in the TAP
+and the identifiers (section TAP).
 
 
 Top ports
@@ -168,8 +170,8 @@ Port p (0 to 3) has a window at 0x2000 * (p + 1), that is 0x2000, 0x4000,
      - ID
      - RO
      - register
-     - 0x1DE0_0100
-     - block identifier
+     - 0x1DE0_0101
+     - block identifier, with the revision in [7:0]
    * - 0x0004
      - STATUS
      - RO
@@ -318,23 +320,44 @@ BYPASS         1111 and all others     1 bit            captures 0
 =============  ======================  ===============  ==========================================
 
 Data registers shift from TDI toward TDO, bit 0 first out. The IDCODE is
-0x11DE_0001:
+0x21DE_0001:
 
 =========  ==============  ========
 Bits       Field           Value
 =========  ==============  ========
-[31:28]    version         0x1
+[31:28]    version         0x2
 [27:12]    part number     0x1DE0
 [11:1]     manufacturer    0x000
 [0]        fixed           1
 =========  ==============  ========
 
-A new instruction takes effect at the rising TCK edge that leaves Update-IR,
-and a new TEST_MODE value or BIST request bit at the rising edge that leaves
-Update-DR, half a TCK period after the falling edge that IEEE 1149.1 names.
-``tdo`` is 0 outside Shift-IR and Shift-DR. The TEST_MODE register and the
-BIST request bit are cleared asynchronously by ``trst_n``, and also in
-Test-Logic-Reset. The BIST register holds:
+The instruction register, the TEST_MODE register and the BIST request bit
+change on the falling edge of TCK, as IEEE 1149.1 has it:
+
+===================  ==========================  ===============================================
+Register             New value                   Takes effect
+===================  ==========================  ===============================================
+instruction          shifted in, or IDCODE       falling TCK edge in Update-IR, or in
+                                                 Test-Logic-Reset
+``test_mode``        bit 0 of TEST_MODE, or 0    falling TCK edge in Update-DR with TEST_MODE
+                                                 selected, or in Test-Logic-Reset
+BIST request bit     bit 0 of BIST, or 0         falling TCK edge in Update-DR with BIST
+                                                 selected, or in Test-Logic-Reset. A rise sets
+                                                 ``bist_mode`` at the third core edge after it
+all three            reset values                at once while ``trst_n`` is low
+===================  ==========================  ===============================================
+
+A new instruction selects its data register from the next Capture-DR on,
+which comes at least two rising edges after the update. ``tdo`` is 0 outside
+Shift-IR and Shift-DR. A register keeps its old value until its falling edge
+and shows the new one before the next rising edge.
+
+Release 1.0 differed in three points. These registers took effect half a TCK
+period later, at the rising edge that leaves Update-IR or Update-DR or the
+first rising edge in Test-Logic-Reset. Its IDCODE was 0x11DE_0001 (version
+0x1), and its ID register read 0x1DE0_0100.
+
+The BIST register holds:
 
 =====================  ================================================
 Bits                   Content

@@ -13,7 +13,9 @@ passes is released to the switch core, and anything else is dropped and logged.
 The block is built in ASAP7 as four identical hardened port partitions and a
 top level that holds the shared logic and all test access. Ports, register
 fields and TAP registers are listed in *ide_rx interface*, and the findings of
-the design review in *ide_rx design review*.
+the design review in *ide_rx design review*. This is the specification of
+release 1.1, which differs from release 1.0 only in the TAP's update edge and
+the identifiers (section Release 1.1).
 
 
 Levels and data flow
@@ -141,9 +143,10 @@ core reset seen by the register domain  core to register  a flag cleared asynchr
 BIST request                            test to core      two flops
 BIST all done                           core to test      two flops, and the result fields are static once
                                                           done is set
-``test_mode``                           test to core      held static. It changes only as the TAP leaves
-                                                          Update, and a test starts its core cycles at
-                                                          least one TCK cycle later
+``test_mode``                           test to core      held static. It changes only at a falling TCK
+                                                          edge in Update-DR or Test-Logic-Reset, or on
+                                                          ``trst_n``, and a test starts its core cycles
+                                                          at least one TCK cycle later
 ======================================  ================  ==================================================
 
 
@@ -785,11 +788,12 @@ The run length is well inside the 50,000 cycles of the requirement. With TCK at
 50 MHz a TCK cycle is 20 core cycles, so loading the instruction takes 10 TCK
 cycles (200 core cycles) and each pass through the 212-bit BIST register 217
 TCK cycles (4,340 core cycles). The drain takes at most about 1,000 cycles
-with the switch core ready (estimate) and the March run 2,560. In the netlist
-BIST run on the routed netlists, which polls at once, the second poll reads
-all 21 macros done, 4,400 core cycles after the request took effect, and the
-whole sequence from Test-Logic-Reset takes 662 TCK cycles (13,240 core
-cycles); *ide_rx TAP register map* counts it step by step. The bench's BIST
+with the switch core ready (estimate) and the March run 2,560. A tester that
+polls at once captures its second poll 4,410 core cycles after the request
+takes effect, and the whole sequence from Test-Logic-Reset takes 662 TCK
+cycles (13,240 core cycles); *ide_rx TAP register map* counts it step by
+step. In the netlist BIST run of release 1.0 (run 19), whose second poll
+came at the same TCK edge, all 21 macros read done there. The bench's BIST
 run on the faulty macro models polls only from 9,000 cycles on, and its one
 poll, with all 21 faulty first addresses, ends 13,360 cycles after the
 request scan began.
@@ -806,14 +810,15 @@ The TAP is an IEEE 1149.1 controller with a 4-bit instruction register and the
 instructions BYPASS, IDCODE, TEST_MODE and BIST. The instruction register
 resets to IDCODE and captures 0001. TDI and TMS are sampled on the rising edge
 of TCK, and ``tdo`` changes on the falling edge. Outside Shift-IR and Shift-DR
-``tdo`` is 0. A new instruction, a new TEST_MODE value and a new BIST request
-bit take effect at the rising TCK edge that leaves Update-IR or Update-DR.
-That is half a TCK period later than the falling edge in Update that IEEE
-1149.1 names, so that these registers stay on rising-edge flops.
-Test-Logic-Reset, reached by TMS or by ``trst_n``,
-also clears ``test_mode`` and the BIST request bit. The TAP is on no scan chain, so it holds ``test_mode`` through
-shift. There is no boundary-scan register. The data registers, IDCODE fields
-and the BIST register's layout are in *ide_rx interface*.
+``tdo`` is 0. A new instruction takes effect at the falling TCK edge in
+Update-IR, and a new TEST_MODE value or BIST request bit at the falling edge
+in Update-DR, as IEEE 1149.1 has it. Test-Logic-Reset also clears the
+instruction register to IDCODE and clears ``test_mode`` and the BIST request
+bit, at once when it comes from ``trst_n`` and at the falling edge in that
+state when it comes from TMS. The TAP is on no scan chain, so it holds
+``test_mode`` through shift. There is no boundary-scan register. The data
+registers, IDCODE fields and the BIST register's layout are in *ide_rx
+interface*.
 
 
 Scan
@@ -1079,7 +1084,7 @@ bist, bist_dense             BIST requested while minimum groups arrive back to 
 
 The bench holds ``test_mode`` as section Clocks and modes asks of a test. It
 stops the core clock before the TAP changes ``test_mode``, and starts it again
-two TCK cycles after the change.
+at least two TCK cycles after the change.
 
 A checks build of the bench binds a set of checks into every partition, at its
 ``bist_mode``, ``bist_start``, ``test_mode``, ``rst_n`` and configuration
@@ -1096,6 +1101,87 @@ and ``make bench-checks-bad BENCH_CHECKS=1`` the bad inputs.
 ``make bist-faulty`` runs BIST on the faulty macro models once in the
 two-state simulator and once in the four-state simulator.
 
+Surviving mutants
+-----------------
+
+In the sign-off's mutant check of release 1.0 (run 19, default draw), four of
+the partition's 30 mutants pass the bench. None of them can change a pin of
+the partition or of the top under the stimulus that this specification allows,
+so no test at the ports can catch them. The numbers are those of the mutants
+report.
+
+======  ===============================  ======================================================
+Mutant  Place                            Change
+======  ===============================  ======================================================
+6       ``march_engine``, line 163, in   ``final_pipe`` resets to 001 instead of 000
+        the 64x21 macro's engine
+16      ``ide_rx_port``, line 467        ``units_idle`` leaves out the parser's idle flag
+17      ``ram_256x128``, line 58, in     ``compare_pending`` is loaded with 1 instead of
+        the replay-state collar          ``bist_mode & bist_cmp``
+24      ``release_buf``, line 662        ``read_valid_1`` is not reset
+======  ===============================  ======================================================
+
+**Mutant 6.** After every reset the 64x21 engine's ``done`` rises on its own,
+three cycles after the reset ends, with no run. The partition reports only
+``bist_done``, which is the AND of both engines' ``done``. The 256-deep
+engine's ``done`` rises only at the end of a complete run, because its
+``final_pipe`` resets to 000 and is fed only by ``final_op``, which needs a
+run begun by ``bist_start``. Both engines take the same start and are cleared
+by the same start and reset, and the 64x21 run (640 cycles) ends long before
+the 256-deep one (2,560 cycles). So whenever the 256-deep ``done`` is set,
+the 64x21 ``done`` is set too, with or without the mutation, and ``bist_done``
+is the same in every cycle for any input sequence. The fail flags and
+addresses do not depend on ``final_pipe``.
+
+**Mutant 16.** ``rx_ingress`` reports the port drained once ``units_idle`` has
+held for two cycles while ``drain`` is set. The parser's flag adds nothing to
+that AND, because in every drain cycle in which the release buffer is idle
+the parser is idle too. Whatever keeps the parser busy belongs to a group
+that the release buffer has counted in ``groups_used`` since the parser began
+it, and the buffer retires that group only after the parser is done with it:
+
+* An open TLP or group is cut by ``drain`` in its first cycle, or in the
+  next one when a group record is still waiting in the parser's skid
+  register. The record reaches the buffer a cycle later, and the buffer's
+  idle flag rises two cycles after the parser's at the earliest, because the
+  record still has to pass the group queue and the head decision.
+* The event-queue entries of a group that has not yet opened toward the
+  crypto side are removed when the group ends.
+* A group that has opened toward the crypto side ends with an END entry.
+  The buffer retires it only once its tag is back, and the crypto side can
+  only compute the tag after that entry has left the parser's queue.
+
+The parser's idle flag is a register that lags its state by one cycle, and
+these margins cover it. ``units_idle``, ``drained``, ``bist_idle`` and
+everything behind them are therefore unchanged.
+
+**Mutant 17.** With ``compare_pending`` held at 1, the collar's mismatch flag
+follows every read word, also outside BIST. The flag reaches only the 256-deep
+engine, which reads it three cycles after each compare read that it issued
+itself (``compare_pipe``) and ignores it in all other cycles. In those cycles
+``compare_pending`` is 1 in the original too, as long as the collar is in BIST
+when the engine reads. The collar's ``bist_mode`` is the partition's
+``bist_select``, the registered AND of ``bist_mode`` and ``drained``. The
+engine starts only on ``bist_start``, which the top's controller sends only
+after all four partitions have raised ``bist_idle``, a register of
+``drained``. ``bist_select`` is therefore set before the engine's first
+operation, and the first compare read follows the 256 writes of the first
+element. ``bist_select`` stays set until the core reset that ends BIST,
+which also clears the engine. The fail flags and addresses are therefore
+unchanged. A test at the partition's own pins could show the mutation only
+by sending ``bist_start`` before ``bist_idle``, which the top never does.
+
+**Mutant 24.** ``read_valid_1`` is loaded in every cycle with ``read_now``,
+which is 0 whenever ``reading`` is 0, and ``reading`` is cleared at the first
+edge of a reset. From the second reset edge on, ``read_valid_1`` is 0 as in
+the original. Between the first and second edge it may hold a read that was
+under way when the reset came, but both of its readers are then in reset
+themselves. ``out_valid`` has its own reset, and the buffer's idle flag only
+reaches the drain flags of ``rx_ingress``, which are reset too. A core reset
+lasts at least eight cycles, and every partition flop sees at least eight
+edges of it (section Resets), so no pin can show the difference. Only a
+reset of a single edge could, and that is not allowed.
+
 
 RTL freeze
 ==========
@@ -1109,6 +1195,97 @@ ports (a bench run with dense traffic at BIST entry dropped complete groups).
 From the freeze on, an RTL change needs a reason from a report, a review
 finding or a failing test, and the coverage check (90% of lines and branches
 at both levels) runs in CI beside the bench and mutant checks.
+
+
+Release 1.1
+===========
+
+Release 1.0 updated the TAP's parallel outputs (the instruction register, the
+TEST_MODE register and the BIST request bit) at the rising TCK edge that
+leaves Update-IR or Update-DR. IEEE 1149.1 updates them on the falling edge of
+TCK in Update-IR and Update-DR, half a period earlier, and a chip-level TAP
+network or a test program written from the block's BSDL relies on that edge.
+Release 1.1 moves the three registers to the falling edge. Test-Logic-Reset
+entered by TMS now clears them at the falling edge in that state, where
+release 1.0 cleared them at its first rising edge. The identifiers mark the
+revision:
+
+==========================  ===========  ===========
+Identifier                  Release 1.0  Release 1.1
+==========================  ===========  ===========
+IDCODE, version [31:28]     0x11DE_0001  0x21DE_0001
+ID register, byte [7:0]     0x1DE0_0100  0x1DE0_0101
+==========================  ===========  ===========
+
+Nothing else in the function changes. The registers keep their names and
+their asynchronous clear on ``trst_n``, which the BIST request bit already had
+in release 1.0. ASAP7 has no falling-edge flop with an asynchronous clear, so
+they take an inverted TCK, as the ``tdo`` flop already does. The inverters
+stand beside the registers on their 1.0 clock leaves, so the rest of the TCK
+tree keeps its balance. The TAP's flops are on no scan chain, so no chain
+changes, and the partitions keep their 1.0 layouts and views.
+
+The new timing relations all lie in the TCK domain, and the crossings are
+those of release 1.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 12 20
+
+   * - From
+     - To
+     - Edges
+     - Time
+   * - controller state, instruction and data shift registers
+     - instruction register, TEST_MODE register, BIST request bit
+     - rising to falling
+     - 10 ns, new in 1.1
+   * - instruction register, TEST_MODE register, BIST request bit
+     - the data register's capture and shift selection, which sets the bit
+       that ``tdo`` shows
+     - falling to rising
+     - 10 ns, new in 1.1
+   * - controller state, instruction and data shift registers
+     - ``tdo`` flop
+     - rising to falling
+     - 10 ns, as in 1.0
+   * - ``tdo`` flop
+     - the board, at the next rising edge
+     - falling to rising
+     - 10 ns, 8 ns of it outside, as in 1.0
+
+Every one of these paths is timed at the half period with no exception, in
+the ECO'd top's sign-off timing and in flat timing. In operation the paths out
+of the instruction register have more room, because the first Capture-DR
+after an Update-IR comes at least two rising edges after the update, but the
+timing does not rely on that.
+
+``test_mode`` still changes only while the core and register logic that it
+reaches is idle or in reset. The tester holds the core clock and starts its
+core cycles at least one TCK cycle after the falling edge in Update-DR. The
+BIST request bit still enters the core domain through its two-flop
+synchronizer, and ``bist_mode`` rises at the third core edge after the update.
+``tdo`` still leaves on the falling edge. Every mode keeps its case analysis
+on ``test_mode`` and ``bist_mode``, and the constraints are those of release
+1.0. Each updated register must keep its old value until the falling edge in
+Update-IR, Update-DR or Test-Logic-Reset and show its new value before the
+next rising edge. Finding E1 of *ide_rx design review* names the checks that
+hold it to that.
+
+Release 1.1 is made as an ECO of the signed-off 1.0 top. The frozen RTL, the
+constraints and the layout scripts stay as they are, so make still rebuilds
+release 1.0, and the RTL and testbench changes are patches that make applies
+to a copy. The ECO stage starts from the 1.0 top's final database as make
+rebuilds it at 8 threads, and stops before any edit unless the SHA-256 of both
+levels' final DEF and netlist equals that recorded with release 1.0. It then
+changes the netlist, removes filler cells only where the new cells go, places
+them in the east column beside the TAP and the register port without moving a
+1.0 cell, refills around them, reroutes the nets it touched and repairs only
+what those nets need. The ECO'd top has a sign-off configuration of its own,
+with the limits of release 1.0 and a frozen table that holds its ports, pins,
+outline and placement to the 1.0 database, apart from the changed cells and
+the removed fillers, which it lists with their reason. The hand-off views of
+release 1.1 are built from the ECO'd top.
 
 
 Protocol models

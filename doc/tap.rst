@@ -33,23 +33,32 @@ the BIST request bit and ``tdo`` use flops with an asynchronous clear on
 ``trst_n``, and are on no scan chain. ``trst_n`` must stay low for at least
 10 ns. The IDCODE can be read in the first scan after it rises, because the
 instruction register already holds IDCODE. Test-Logic-Reset reached by TMS
-clears the same registers at the next rising edge in that state, one TCK
-cycle after entering it, so TCK must run for that edge.
+clears the instruction register, the TEST_MODE register and the BIST request
+bit at the falling edge in that state, half a TCK cycle after entering it, so
+TCK must run for that edge.
 
 ``tdo`` changes on the falling edge of TCK. In Shift-IR and Shift-DR it
 carries bit 0 of the shift register, so the tester reads the captured bit 0
 at the rising edge of the first shift cycle. In every other state ``tdo`` is
 driven low, so a chip that shares a TDO pin adds its own enable.
 
-A new instruction takes effect at the rising edge that leaves Update-IR, and a
-new TEST_MODE value or BIST request bit at the rising edge that leaves
-Update-DR. That is half a TCK period later than the falling edge in Update
-that IEEE 1149.1 names, because every TAP register is on rising-edge flops.
+A new instruction takes effect at the falling TCK edge in Update-IR, and a
+new TEST_MODE value or BIST request bit at the falling edge in Update-DR, as
+IEEE 1149.1 has it. These three registers are clocked by an inverted TCK,
+because the kit has no falling-edge flop with an asynchronous clear, and the
+``tdo`` flop is built the same way. Release 1.0 updated them half a period
+later, at the rising edge that leaves Update-IR or Update-DR.
 
 The constraints assume a TCK period of 20 ns (50 MHz) in every mode, with
 8 ns outside the block on ``tdi``, ``tms`` and ``tdo``. ``tdo`` is launched
 on the falling edge and sampled by the board on the next rising edge. The
 path from ``trst_n`` to the flops it clears is bounded to one TCK period.
+Inside the TAP the controller and the shift registers launch on the rising
+edge into the update registers on the falling edge, and the update registers
+launch into the data register's capture and shift selection on the rising
+edge. These paths have half a period, 10 ns, and are timed at that with no
+exception, although the first Capture-DR after an Update-IR comes at least
+two rising edges after the update.
 
 
 Instruction register
@@ -92,20 +101,20 @@ on ``tdo``.
    * - IDCODE
      - 32
      - none
-     - 0x11DE_0001
+     - 0x21DE_0001
      - nothing
      - TCK domain only
    * - TEST_MODE
      - 1
      - 0, on ``trst_n`` and in Test-Logic-Reset
      - the present ``test_mode``
-     - sets ``test_mode`` to bit 0
+     - sets ``test_mode`` to bit 0 at the falling edge
      - core and register domains, without a synchronizer
    * - BIST
      - 212
      - request 0, on ``trst_n`` and in Test-Logic-Reset
      - request bit, all done and, once all done is 1, the 21 results
-     - sets the request bit to bit 0
+     - sets the request bit to bit 0 at the falling edge
      - core domain, through two flops
    * - BYPASS
      - 1
@@ -123,12 +132,12 @@ value and changes nothing.
 IDCODE
 ------
 
-The IDCODE is 0x11DE_0001.
+The IDCODE is 0x21DE_0001. Its version field is 2 from release 1.1 on.
 
 =========  ===============  ========
 Bits       Field            Value
 =========  ===============  ========
-[31:28]    version          0x1
+[31:28]    version          0x2
 [27:12]    part number      0x1DE0
 [11:1]     manufacturer ID  0x000
 [0]        fixed            1
@@ -141,8 +150,9 @@ TEST_MODE
 logic through the buffer ``u_test_mode_buf`` in the top and in each
 partition, with no synchronizer, so it must be static whenever those clocks
 run. The tester holds the core clock while the register changes and starts
-its core cycles at least one TCK cycle after the edge that leaves Update-DR.
-The testbench waits two. With ``test_mode`` at 1 the reset synchronizers pass
+its core cycles at least one TCK cycle after the falling edge in Update-DR.
+The testbench waits two and a half, until the second rising edge after the
+TAP leaves Update-DR. With ``test_mode`` at 1 the reset synchronizers pass
 ``rst_core_n`` and ``rst_reg_n`` straight through, and the clock gates of the
 release buffer's descriptor queues stay open.
 
@@ -205,7 +215,7 @@ specification*, section BIST describes. A tester runs it in this order:
 
 #. Reset the TAP and load the BIST instruction.
 #. Scan the BIST register with bit 0 at 1 and every other bit at 0. The
-   request takes effect at the edge that leaves Update-DR.
+   request takes effect at the falling edge in Update-DR.
 #. The core sets ``bist_mode`` and each partition drops ``rxP_active`` and
    drains. The switch core must accept data (``swP_ready`` high) for the drain
    to finish. Once all four partitions are idle, all 21 macros start
@@ -221,32 +231,44 @@ all done.
 Worked example
 --------------
 
-The figures come from the netlist BIST run (``make bist-netlist``) on the
-routed netlists of both levels of run 19, the release run, with good macro
-models; the netlists of runs 12 and 17 gave the same counts, and so did the
-run with the slow corner's delays of both levels annotated (``make
-bist-netlist-timed``, core clock at 1.0 GHz). Its tester polls at once after
-the request. TMS and TDI change on the falling edge of TCK, and
-each row starts and ends in Run-Test/Idle, except the first, which starts in
-Test-Logic-Reset.
+The counts follow from the controller's state sequence in the RTL of release
+1.1, and they are those of release 1.0, because the update edge moves no TCK
+cycle. The tester polls at once after the request. TMS and TDI change on the
+falling edge of TCK, and each row starts and ends in Run-Test/Idle, except
+the first, which starts in Test-Logic-Reset. Cycles count from
+Test-Logic-Reset, and the last column gives the falling edge at which the
+row's update takes effect, half a cycle before the row ends.
 
-=======================  ===========================  ====================  ======  =====
-Step                     TMS, in order                TDI on shift cycles   Cycles  Total
-=======================  ===========================  ====================  ======  =====
-to Run-Test/Idle         0                            none                  1       1
-BIST instruction         1 1 0 0, 0 0 0 1, 1 0        1 1 0 0               10      11
-request                  1 0 0, 211 x 0 then 1, 1 0   1, then 211 x 0       217     228
-first poll               as the request               212 x 0               217     445
-second poll and result   as the request               212 x 0               217     662
-=======================  ===========================  ====================  ======  =====
+=======================  ===========================  ====================  ======  =====  ======
+Step                     TMS, in order                TDI on shift cycles   Cycles  Total  Update
+=======================  ===========================  ====================  ======  =====  ======
+to Run-Test/Idle         0                            none                  1       1      none
+BIST instruction         1 1 0 0, 0 0 0 1, 1 0        1 1 0 0               10      11     10.5
+request                  1 0 0, 211 x 0 then 1, 1 0   1, then 211 x 0       217     228    227.5
+first poll               as the request               212 x 0               217     445    444.5
+second poll and result   as the request               212 x 0               217     662    661.5
+=======================  ===========================  ====================  ======  =====  ======
 
-During the instruction scan ``tdo`` shows 1 0 0 0. The first poll captures
-3 TCK cycles (60 core cycles) after the request takes effect and reads all
-done at 0. The second captures 220 TCK cycles (4,400 core cycles) after it,
-reads all done at 1, and shifts out all 21 results, every one done and
-passing. From Test-Logic-Reset the sequence takes 662 TCK cycles, 13.24 us at
-50 MHz, or 13,240 core cycles. The run's tester, starting after ``trst_n``,
-first holds TMS at 1 for six cycles, which adds 6 cycles to its count.
+During the instruction scan ``tdo`` shows 1 0 0 0. The BIST instruction takes
+effect 10.5 TCK cycles after Test-Logic-Reset and the request 227.5 cycles
+after it, each at the falling edge in its Update state. Both are half a cycle
+earlier than in release 1.0, which updated at the rising edge that ends the
+row. The first poll captures 3.5 TCK cycles (70 core cycles) after the request
+takes effect and reads all done at 0. The second captures 220.5 TCK cycles
+(4,410 core cycles) after it, reads all done at 1, and shifts out all 21
+results. Each poll writes the request bit back to 0, which leaves
+``bist_mode`` set (section Leaving BIST). From Test-Logic-Reset the sequence
+takes 662 TCK cycles, 13.24 us at 50 MHz, or 13,240 core cycles. A tester
+that reaches Test-Logic-Reset through TMS adds the cycles in which it holds
+TMS at 1, five or more.
+
+The netlist BIST run of release 1.0 (``make bist-netlist``, on the routed
+netlists of run 19, with good macro models) followed this sequence with the
+request taking effect at the rising edge, 10 core cycles later. It read all
+done at 0 in the first poll, and in the second all 21 macros done and
+passing. The runs on the netlists of runs 12 and 17, and the run with the
+slow corner's delays of both levels annotated (``make bist-netlist-timed``,
+core clock at 1.0 GHz), gave the same counts.
 
 A tester can also wait in Run-Test/Idle and poll once. The testbench's BIST
 run (``make bench``, seed 7) requests BIST while traffic is still arriving,
@@ -263,18 +285,20 @@ Scan needs ``test_mode`` at 1, which only the TEST_MODE register sets:
 #. From Run-Test/Idle, load the TEST_MODE instruction (TDI 0 1 0 0 on the
    four shift cycles, 10 TCK cycles).
 #. With the core clock held, scan the TEST_MODE register with TDI at 1 (TMS
-   1 0 0 1 1 0, 6 TCK cycles). ``test_mode`` rises at the edge that leaves
-   Update-DR. From Test-Logic-Reset this is 17 TCK cycles in all.
+   1 0 0 1 1 0, 6 TCK cycles). ``test_mode`` rises at the falling edge in
+   Update-DR, 16.5 TCK cycles after Test-Logic-Reset and half a cycle
+   earlier than in release 1.0. The scan ends in Run-Test/Idle 17 TCK cycles
+   after Test-Logic-Reset.
 #. A second scan with TDI at 1 reads back 1 and keeps it, if a check is
    wanted.
 #. Leave the TAP in Run-Test/Idle, start the core clock at least one TCK
-   cycle later, raise ``scan_en`` and shift at 200 MHz.
+   cycle after ``test_mode`` rises, raise ``scan_en`` and shift at 200 MHz.
 
 The TAP, its test-mode flop and the reset synchronizers are on no scan chain,
 so the TAP holds ``test_mode`` through shift and capture. TCK may stop, as it
 does in the netlist scan-shift run (``make scan-shift``). While TCK runs, TMS
 must stay at 0, because five edges with TMS at 1 reach Test-Logic-Reset,
-which clears ``test_mode`` at the next edge. ``trst_n`` must stay high for
+which clears ``test_mode`` at the falling edge that follows. ``trst_n`` must stay high for
 the same reason.
 
 Test mode is left by scanning the TEST_MODE register with TDI at 0, or by

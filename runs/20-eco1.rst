@@ -1,0 +1,104 @@
+================================
+Run 20: ECO 1 on the 1.0 top
+================================
+
+ECO 1 moves the TAP's instruction register, TEST_MODE register and BIST
+request bit to the falling edge of TCK and changes the IDCODE to 0x21DE_0001
+and the ID register to 0x1DE0_0101 (*ide_rx specification*, section Release
+1.1). The ECO stage, ``make ide_rx_eco1-final``, ran on the build of run 18,
+whose layouts are byte for byte those of release 1.0, and the ECO'd top's own
+sign-off run, ``signoff run --record signoff/ide_rx_eco1.toml`` at -j 8,
+followed on its result. The partition was not touched.
+
+What changed
+============
+
+Before any edit the stage compared both levels' final DEF and netlist with
+the four SHA-256 of release 1.0 (run 19), and all four matched. The netlist
+then changed in three places.
+
+=======================  ====================================================  =====
+Change                   Cells                                                 Count
+=======================  ====================================================  =====
+Update registers         an inverter of each TCK leaf in front of the six      4
+                         flops' clock pins (leaves 12, 14, 15 and 22)
+IDCODE bits 28 and 29    Capture-DR and IDCODE decoded from the flops' QN      7
+                         beside the controller, a buffer in the north
+                         corridor, and the last gates beside the two flops,
+                         250 um west
+ID bit 0                 reg_rdata[0] loads reg_rdata[8]'s next value in an     8
+                         ID read: a zero test of the 16 address bits (six of
+                         them on the south edge, 130 um east), the DECODE
+                         state, a read, and an OR at the flop
+=======================  ====================================================  =====
+
+Each new cell took the place of the fillers under it, nearest to the pins it
+serves and in their threshold: 68 fillers went and 4 were added back where a
+cell covered only part of one. No 1.0 cell moved. The 55 nets whose pins
+changed were routed again; the router's own DRC count went 21, 7, 2, 3, 3 and
+then 0 in its third call. On the extracted routes no pin is over 300 ps of
+slew or its load limit. The first tries had a weaker decode gate driving the
+250 um run alone (slew 503 ps) and the six far address flops feeding the ID
+gates near the rest (404 ps at ``cross_addr[15]``), and were changed to the
+cells above.
+
+Frozen figures
+==============
+
+The sign-off command compared the ECO'd top with the 1.0 top's final DEF
+(``[frozen]`` in ``signoff/ide_rx_eco1.toml``)::
+
+    pass ports: 0 changes
+    pass pins: 0 changes
+    pass pin_order: 0 changes
+    pass outline: 0 changes
+    pass placement: 0 changes
+    pass logic: 0 changes
+    note: logic: frozen.except allows 9 changes
+    figures: cells_added=19 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=71
+
+The nine excepted registers are the six update flops and the three whose
+next-state logic changed. The placement comparison leaves fill out, and the
+command fails an exception that matches no change, so the 68 removed fillers
+are named in the ECO's log and counted in a comment of the table. The router
+moved 16 neighbouring nets beside the 55 that it had to route.
+
+Slack on the touched paths
+==========================
+
+``make ide_rx_eco1-paths``, one session a mode and corner on each top, with
+its extracted parasitics (SS, tap mode)::
+
+    # ide_rx, tap mode, SS
+    to   u_tap.instruction[0]$_DFFE_PN1P_           setup   19598.2 ps  hold    81.4 ps
+    to   u_tap.data_shift[28]$_DFFE_PP_             setup     800.6 ps  hold    63.5 ps
+    to   u_reg_port.reg_rdata[0]$_DFFE_PP_          setup     599.0 ps  hold   283.8 ps
+    from u_tap.instruction[0]$_DFFE_PN1P_           setup   18752.1 ps  hold   116.5 ps
+    from u_tap.test_mode$_DFFE_PN0P_                setup       0.6 ps  hold   128.5 ps
+    # ide_rx_eco1, tap mode, SS
+    to   u_tap.instruction[0]$_DFFE_PN1P_           setup    9630.9 ps  hold   126.3 ps
+    to   u_tap.data_shift[28]$_DFFE_PP_             setup     767.8 ps  hold    91.8 ps
+    to   u_reg_port.reg_rdata[0]$_DFFE_PP_          setup     516.2 ps  hold   170.8 ps
+    from u_tap.instruction[0]$_DFFE_PN1P_           setup    8666.6 ps  hold   126.3 ps
+    from u_tap.test_mode$_DFFE_PN0P_                setup       2.6 ps  hold   138.8 ps
+
+=================================  =============  =============  ============  ============
+Paths (worst of the group)         Setup SS, 1.0  Setup SS, 1.1  Hold FF, 1.0  Hold FF, 1.1
+=================================  =============  =============  ============  ============
+into the six update registers      19,491.1 ps    9,522.9 ps     +32.2 ps      +37.9 ps
+from the instruction register      18,752.1 ps    8,666.6 ps     +32.9 ps      +37.9 ps
+from test_mode and bist_request    +0.6 ps        +2.6 ps        +42.0 ps      +41.8 ps
+into IDCODE bits 28 and 29         800.6 ps       767.8 ps       +23.5 ps      +37.1 ps
+into reg_rdata[0]                  599.0 ps       516.2 ps       +126.6 ps     +74.5 ps
+=================================  =============  =============  ============  ============
+
+The paths into and out of the update registers now have half a TCK period,
+as they must; none is under exception. The path from ``test_mode`` to the
+BIST result registers is the crossing bound of 1 ns (tck to clk_core), 0.6 ps
+in 1.0 and 2.6 ps in 1.1 in this session without derate. The IDCODE and ID
+paths lost 33 and 83 ps at SS to their longer wires and keep over 500 ps.
+
+Sign-off
+========
+
+The ECO'd top's whole run is reported in the table of ``runs/README.rst``.
