@@ -370,6 +370,24 @@ signoff:
 	cat $(SIGNOFF_DIR)/lane-SS.txt $(SIGNOFF_DIR)/lane-FF.txt; \
 	exit $$status
 
+# The project's own checks on the ECO'd top alone, as make signoff runs them; the layouts are brought
+# up to date first, so that the lanes never build them side by side
+.PHONY: own-checks
+own-checks:
+	@mkdir -p $(SIGNOFF_DIR)
+	@$(MAKE) --no-print-directory final $(ECO) > $(SIGNOFF_DIR)/layout.log 2>&1 < /dev/null \
+	  || { echo "FAIL layout, see $(SIGNOFF_DIR)/layout.log"; tail -20 $(SIGNOFF_DIR)/layout.log; exit 1; }
+	@status=0; \
+	( $(call CHECK_LANE,$(SIGNOFF_TIMED_SS)) ) > $(SIGNOFF_DIR)/lane-SS.txt 2>&1 & \
+	lane_ss=$$!; \
+	( $(call CHECK_LANE,$(SIGNOFF_TIMED_FF)) ) > $(SIGNOFF_DIR)/lane-FF.txt 2>&1 & \
+	lane_ff=$$!; \
+	( $(call CHECK_LANE,$(SIGNOFF_CHECKS)) ) || status=1; \
+	wait $$lane_ss || status=1; \
+	wait $$lane_ff || status=1; \
+	cat $(SIGNOFF_DIR)/lane-SS.txt $(SIGNOFF_DIR)/lane-FF.txt; \
+	exit $$status
+
 # Release: the same run with the release bars (nothing may be open, figures as recorded)
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release

@@ -318,7 +318,12 @@ the ECO's sign-off configuration, and the others in the specification.
        ports for TEST_MODE and the BIST request; the project's own edge check
        bound into the TAP in the RTL bench, for all three registers; the edge
        check of the netlist bench on the ECO'd netlists
-     - not run on the ECO'd top yet
+     - equivalence and RTL comparison pass with every register's clock
+       and edge proved (7,271 of 7,271, run 20); the twelve bench runs pass
+       and ``make tap-edge`` reports no miss (run 20); the bench fails the
+       update block moved back to the rising edge, and ``make
+       tap-edge-poppy`` the instruction register moved back (sign-off
+       faults, run 20)
    * - E2
      - With another thread count or tool build, make rebuilds a 1.0 top that
        differs from the released one. The ECO and its frozen comparison both
@@ -329,7 +334,8 @@ the ECO's sign-off configuration, and the others in the specification.
        final DEF and netlist with those in the record of release 1.0 (run 19)
        and stops on any difference. The thread count stays pinned at 8.
      - the ECO stage's comparison, at the start of every ECO run
-     - not run on the ECO'd top yet
+     - the four SHA-256 matched at the start of the ECO stage (run 20);
+       ``make ide_rx_eco1-released-bad`` fails a changed top netlist alone
    * - E3
      - The plan put the first Capture-DR half a period after the
        falling-edge update of the instruction register. It comes at least
@@ -341,7 +347,10 @@ the ECO's sign-off configuration, and the others in the specification.
        half period, 10 ns, with no exception.
      - the ECO'd top's sign-off timing in every mode at SS and FF, and flat
        timing with both levels linked
-     - not run on the ECO'd top yet
+     - the ECO'd top's sign-off slack passes in every mode at SS, TT and
+       FF (run 20); paths into the update registers have 9,522.9 ps of setup
+       at SS and paths from the instruction register 8,666.6 ps, about half a
+       period (``make ide_rx_eco1-paths``, run 20)
    * - E4
      - The plan's reset paragraph named the controller, the instruction
        register and the test-mode register, so "keeps its clear" read as a
@@ -352,8 +361,8 @@ the ECO's sign-off configuration, and the others in the specification.
        now says so.
      - bench run bist, in which ``trst_n`` at its minimum length, with the
        other two resets, clears a held request and BIST is left
-     - passes on release 1.0, bench of 2026-12-26; not run on release 1.1
-       yet
+     - passes on release 1.1: the twelve bench runs of the ECO'd top's
+       sign-off (run 20)
    * - E5
      - The routed 1.0 top has filler in every empty site, so a new cell goes
        only where fillers are removed, and the frozen placement comparison
@@ -363,4 +372,8 @@ the ECO's sign-off configuration, and the others in the specification.
        them. The removed fillers are listed in the frozen table's exceptions
        with their reason and count.
      - the frozen comparison of the ECO'd top's sign-off run
-     - not run on the ECO'd top yet
+     - 68 fillers removed under the 19 new cells and 4 added back where a
+       cell covered part of one, and no 1.0 cell moved (run 20). The
+       command's placement comparison leaves fill out and fails an
+       exception that matches no change, so the fillers are named in the
+       ECO's log and counted in a comment beside the frozen table instead

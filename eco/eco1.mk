@@ -42,7 +42,7 @@ $(ECO)-synth: $(ECO_DIR)/synth.v
 # The stage first holds both levels' final DEF and netlist to the SHA-256 recorded with release
 # 1.0 (eco/release_1.0.sha256, from the release run at THREADS=8), and stops on any difference, so
 # that the ECO never starts from a 1.0 layout other than the signed-off one.
-ECO_START := $(BUILD)/$(TOP)/final.odb
+ECO_START := $(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.spef
 ECO_RELEASED := $(BUILD)/$(PARTITION)/final.def $(BUILD)/$(PARTITION)/final.v $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)/final.v
 
 # $(call released_check,folder with both levels' final files,log)
@@ -57,7 +57,7 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/final.sig
 	  || { cat $(CURDIR)/$(ECO_DIR)/logs/released.log; echo "ECO stopped: the 1.0 layouts differ from the released ones"; exit 1; }
 	@echo "ECO start: both levels' final DEF and netlist are those of release 1.0"
 	$(call layout,eco/eco1.tcl,$(ECO_DIR)/logs/eco1.log,$($(TOP)_ENV) $($(TOP)_FAST_ENV) OUT_DIR=$(CURDIR)/$(ECO_DIR) \
-	  START_DB=$(CURDIR)/$(BUILD)/$(TOP)/final.odb)
+	  START_DB=$(CURDIR)/$(BUILD)/$(TOP)/final.odb START_SPEF=$(CURDIR)/$(BUILD)/$(TOP)/final.spef)
 
 $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb ;
 

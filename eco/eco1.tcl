@@ -8,7 +8,10 @@
 source $::env(FLOW_DIR)/lib/setup.tcl
 source $::env(FLOW_DIR)/lib/eco.tcl
 
+# The 1.0 top's extracted parasitics serve the session's timing until the changed nets are extracted;
+# the router orders its nets by that timing, and without them it routes the same nets otherwise
 read_db $::env(START_DB)
+read_spef $::env(START_SPEF)
 set clock_tree_built 1
 read_all_modes
 load_wire_rc

@@ -98,7 +98,59 @@ BIST result registers is the crossing bound of 1 ns (tck to clk_core), 0.6 ps
 in 1.0 and 2.6 ps in 1.1 in this session without derate. The IDCODE and ID
 paths lost 33 and 83 ps at SS to their longer wires and keep over 500 ps.
 
+The same script without the 1.0 parasitics read at its start gave other
+routes for the same netlist: the router orders its nets by the session's
+timing. It now reads them, and three runs of the stage gave the same DEF,
+netlist and SPEF (SHA-256) as the run signed off here. The GDS differs from
+run to run only in its header's date.
+
 Sign-off
 ========
 
-The ECO'd top's whole run is reported in the table of ``runs/README.rst``.
+``signoff run --record signoff/ide_rx_eco1.toml`` at -j 8 on the build of run
+18 with the ECO'd top (the partition's report of run 18 for the levels
+check), about 85 minutes, an excerpt of its log::
+
+    PASS  frozen       7 of 7 items passed, 454 s
+    PASS  rtl          6 of 6 items passed, 693 s
+    PASS  equiv        6 of 6 items passed, 960 s
+            pass clocks: 7271 of 7271 registers' clocks and edges proved equal to the synthesised netlist
+    PASS  electrical   31 of 31 items passed, 1257 s
+    PASS  slack        105 of 105 items passed, 1270 s
+    PASS  gatesim      24 of 24 items passed, 1392 s
+    PASS  coverage     3 of 3 items passed, 1420 s
+    PASS  lvs          7 of 7 items passed, 1750 s
+    PASS  ir           2 of 2 items passed, 2049 s
+    PASS  mutants      2 of 2 items passed, 3512 s
+    PASS  drc          3 of 3 items passed, 4562 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    ERROR faults       2 of 3 items passed, 545 s
+            error eco_flop_on_rising_edge: the fault's build failed, which is no catch [...]:
+            FileNotFoundError: [Errno 2] No such file or directory: 'build/ide_rx_eco1/final.v'
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL ide_rx_eco1 (not signed off): 30 passed; failed: faults
+
+The two faults of the update edge in the RTL were caught: the bench fails
+with the TEST_MODE and BIST request block on the rising edge, and ``make
+tap-edge-poppy`` with the instruction register on it. The third fault edits
+the ECO's netlist, and the command's copy of the project leaves out built
+files over 1 MB unless a fault names them; it now names the DEF, the
+netlist and the synthesized reference under ``needs``.
+
+=============================  ======================  ======================
+Figure                         1.0 top (run 19)        ECO'd top (run 20)
+=============================  ======================  ======================
+Cells placed                   33,848                  33,867
+Cell area                      5,138.3 um2             5,140.2 um2
+Setup, every mode, SS/TT/FF    0.0 ps (latches)        0.0 ps (latches)
+Shift setup, SS                +110.9 ps               +110.4 ps
+Hold SS / TT / FF              +26.2 / +14.8 / +2.5    +26.2 / +14.8 / +1.9
+Power at the workload          230.7 mW                230.7 mW
+Wire                           657,462 um              658,135 um
+=============================  ======================  ======================
+
+Hold at FF lost 0.6 ps on the same path as in 1.0, ``cx_req_ready`` into
+``u_mask_arb.buffer_count[2]``: the clk_core trunk's wire load changed by
+about 0.1 fF where a rerouted net now runs beside it, and the capture clock
+came 0.2 ps later. It is +1.9 ps, with no violation.

@@ -13,6 +13,20 @@ ide_rx,setup_slack_ns,0
 ide_rx,synth_cells,17418
 ide_rx,timed_endpoints,83482
 ide_rx,wire_length_um,657462
+ide_rx_eco1,bench_port_bytes_per_cycle,8
+ide_rx_eco1,cell_area_um2,5140.21
+ide_rx_eco1,core_area_um2,152409
+ide_rx_eco1,die_area_um2,153620
+ide_rx_eco1,excepted_endpoints,44774
+ide_rx_eco1,exceptions,14
+ide_rx_eco1,hold_slack_ns,0.001878
+ide_rx_eco1,max_delays_ns,26.3
+ide_rx_eco1,period_ns,1
+ide_rx_eco1,power_mw,230.688
+ide_rx_eco1,setup_slack_ns,0
+ide_rx_eco1,synth_cells,17462
+ide_rx_eco1,timed_endpoints,83482
+ide_rx_eco1,wire_length_um,658135
 ide_rx_port,bench_port_bytes_per_cycle,8
 ide_rx_port,cell_area_um2,13680.3
 ide_rx_port,core_area_um2,31306.2

@@ -188,4 +188,5 @@ says = "TAP EDGE FAIL instruction"
 [[fault]]
 name = "eco_flop_on_rising_edge"
 build = "python3 tests/faults/eco1_rising_edge_netlist.py build/ide_rx_eco1"
+needs = ["build/ide_rx_eco1/final.def", "build/ide_rx_eco1/final.v", "build/ide_rx_eco1/synth.v"]
 fails = "equiv"

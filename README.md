@@ -45,6 +45,42 @@ freeze* in the specification).
 | Reset | no control output unknown | passes with TCK stopped and running | run 19, `make reset-x` |
 | Equivalence | routed netlist equal to RTL | both levels proved | sign-off equiv, rtl, run 19 |
 
+## Release 1.1, in preparation
+
+Release 1.1 moves the TAP's instruction register, TEST_MODE register and BIST
+request bit to the falling edge of TCK, as IEEE 1149.1 has it, and marks the
+revision: IDCODE 0x21DE_0001 and ID register 0x1DE0_0101 (*Release 1.1* in the
+specification). It is made as ECO 1 of the signed-off 1.0 top. The 1.0 RTL,
+constraints and scripts are unchanged and `make` still builds release 1.0
+whole; the RTL and bench changes are patches in `eco/` that make applies to a
+copy, and `eco/eco1.tcl` edits the 1.0 top's final database after checking
+that both levels' final DEF and netlist are those of release 1.0. The
+partitions keep their 1.0 layouts and views.
+
+Run 20 (`runs/20-eco1.rst`) is the ECO on the layouts of run 18 and the ECO'd
+top's own sign-off run (`signoff/ide_rx_eco1.toml`):
+
+- 19 cells added (four TCK inverters, eight gates for the IDCODE, seven for
+  the ID), on 68 fillers removed under them; no 1.0 cell moved, removed or
+  resized; 71 nets routed again (55 whose pins changed); the frozen
+  comparison of ports, pins, pin order, outline, placement and logic passes
+  with nine excepted registers.
+- 30 checks pass, among them equivalence and the RTL comparison with every
+  register's clock and edge proved, the bench on the patched RTL (12 of 12),
+  coverage 98.6% / 98.2%, mutants 28 of 30 (control 20 of 20), slack in every
+  mode at SS, TT and FF (setup 0.0 ps at the exit lockup latches, hold +26.2
+  ps SS, +1.9 ps FF), DRC on 311 of 1,552 windows, LVS, drop and power. The
+  faults check failed on one of its three faults, whose build could not find
+  the netlist in the command's copy of the project; the fix (`needs`) is in,
+  and that check has not been run again yet.
+
+Still to come for 1.1: the release run (`make release` from a clean clone,
+which now signs off the partition, the 1.0 top and the ECO'd top and runs the
+own checks on the ECO'd top, the timed netlist simulations at both corners
+among them), four further DRC draws on the 1.1 GDS (`make drc-draws`), and
+the hand-off views of 1.1. Until then release 1.0 below is the signed-off
+release.
+
 ## Release 1.0
 
 The machine's `signoff` command is the project's sign-off; only SIGNOFF PASS
