@@ -1,4 +1,4 @@
-# Delays of one level at the slow corner, for the netlist simulations
+# Delays of one level at one corner, for the netlist simulations
 
 set_thread_count $::env(THREADS)
 foreach library $::env(LIBS) {

@@ -5,7 +5,8 @@
 // that leaves it. The capture run loads the chains from a vector file, pulses each capture clock once
 // and compares what it unloads. The parallel capture run writes each scan flop's state, shifts a few
 // cycles on each side of the capture and compares the states and scan_out. The BIST run starts
-// March C- with the TAP's BIST register and reads the result back.
+// March C- with the TAP's BIST register and reads the result back. The TAP edge run watches the
+// TAP's update registers through Update-IR and Update-DR with a slow TCK.
 `timescale 1ns/1ps
 
 module ide_rx_gate_tb;
@@ -165,8 +166,17 @@ module ide_rx_gate_tb;
     reg_clock = ~reg_clock;
   end
 
+  // +tck_period_ns slows TCK for the edge run
+  real tck_period = TCK_PERIOD;
+
+  initial begin
+    if (!$value$plusargs("tck_period_ns=%f", tck_period)) begin
+      tck_period = TCK_PERIOD;
+    end
+  end
+
   always begin
-    #(TCK_PERIOD / 2.0);
+    #(tck_period / 2.0);
     if (tck_running) begin
       tck = ~tck;
     end
@@ -212,11 +222,11 @@ module ide_rx_gate_tb;
     tap_step(1'b0, 1'b0, unused);
   endtask
 
-  // From Run-Test/Idle through a shift of the instruction or data register and back
+  // From Run-Test/Idle through a shift of the instruction or data register to Exit1
   longint capture_cycle;
 
-  task automatic tap_shift(input bit instruction, input int length, input logic [255:0] data_in,
-                           output logic [255:0] data_out);
+  task automatic tap_scan(input bit instruction, input int length, input logic [255:0] data_in,
+                          output logic [255:0] data_out);
     logic value;
     data_out = '0;
     tap_step(1'b1, 1'b0, value);
@@ -230,6 +240,13 @@ module ide_rx_gate_tb;
       tap_step(i == length - 1, data_in[i], value);
       data_out[i] = value;
     end
+  endtask
+
+  // The same through Update and back to Run-Test/Idle
+  task automatic tap_shift(input bit instruction, input int length, input logic [255:0] data_in,
+                           output logic [255:0] data_out);
+    logic value;
+    tap_scan(instruction, length, data_in, data_out);
     tap_step(1'b1, 1'b0, value);
     tap_step(1'b0, 1'b0, value);
   endtask
@@ -247,7 +264,7 @@ module ide_rx_gate_tb;
   task automatic set_test_mode();
     logic [255:0] tap_out;
     trst_n = 1'b0;
-    #(TCK_PERIOD);
+    #(tck_period);
     trst_n = 1'b1;
     tap_reset();
     tap_instruction(IR_TEST_MODE);
@@ -259,6 +276,64 @@ module ide_rx_gate_tb;
     $display("SCAN test mode set through the TAP at %0t", $time);
     @(negedge tck);
     tck_running = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Identification, which changes with each release of the top: the IDCODE through the TAP, from
+  // Run-Test/Idle after a TAP reset, and the ID register through the register port. The expected
+  // values come from +idcode and +block_id.
+
+  function automatic void check_idcode(logic [31:0] value);
+    bit [31:0] expected;
+    if (!$value$plusargs("idcode=%h", expected)) begin
+      fail("no +idcode given");
+    end else if (value !== expected) begin
+      fail($sformatf("IDCODE reads %h, expected %h", value, expected));
+    end else begin
+      $display("IDENT IDCODE %h", value);
+    end
+  endfunction
+
+  task automatic read_idcode();
+    logic [255:0] tap_out;
+    tap_shift(1'b0, 32, 256'd0, tap_out);
+    check_idcode(tap_out[31:0]);
+  endtask
+
+  localparam int REG_ACCESS_LIMIT = 64;
+
+  task automatic read_block_id();
+    bit [31:0] expected;
+    int cycles;
+    if (!$value$plusargs("block_id=%h", expected)) begin
+      fail("no +block_id given");
+      return;
+    end
+    @(negedge reg_clock);
+    reg_we = 1'b0;
+    reg_addr = 16'h0000;
+    reg_req = 1'b1;
+    cycles = 0;
+    do begin
+      @(negedge reg_clock);
+      cycles++;
+    end while (reg_ack !== 1'b1 && cycles < REG_ACCESS_LIMIT);
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("ID read: no reg_ack within %0d clk_reg cycles", REG_ACCESS_LIMIT));
+    end else if (reg_err !== 1'b0 || reg_rdata !== expected) begin
+      fail($sformatf("ID register reads %h with reg_err %b, expected %h", reg_rdata, reg_err, expected));
+    end else begin
+      $display("IDENT ID register %h", reg_rdata);
+    end
+    reg_req = 1'b0;
+    cycles = 0;
+    do begin
+      @(negedge reg_clock);
+      cycles++;
+    end while (reg_ack !== 1'b0 && cycles < REG_ACCESS_LIMIT);
+    if (reg_ack !== 1'b0) begin
+      fail("ID read: reg_ack stays high after reg_req fell");
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -780,6 +855,10 @@ module ide_rx_gate_tb;
     rst_reg_n = 1'b1;
     repeat (200) @(posedge clk_core);
 
+    read_block_id();
+    tap_reset();
+    read_idcode();
+
     tap_reset();
     tap_instruction(IR_BIST);
     tap_in = '0;
@@ -827,6 +906,153 @@ module ide_rx_gate_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Update edge of the TAP's instruction, TEST_MODE and BIST request registers
+
+  // IEEE 1149.1 updates them on the falling edge of TCK in Update-IR and Update-DR. The bench
+  // reads each flop's state from the netlist and checks that it keeps its old value from the start
+  // of the load up to that falling edge and holds the new one a margin ahead of the rising edge
+  // that leaves the state. tap_flops.svh, which the build includes with TAP_FLOPS, names the six
+  // flops in tap_update_q: instruction[3:0], then test_mode, then bist_request.
+`ifdef TAP_FLOPS
+  `include "tap_flops.svh"
+
+  localparam real EDGE_MARGIN = 1.0;
+
+  int tap_update_changes [6] = '{default: 0};
+  realtime tap_update_changed_at [6];
+
+  for (genvar flop = 0; flop < 6; flop++) begin : g_tap_watch
+    always @(tap_update_q[flop]) begin
+      tap_update_changes[flop]++;
+      tap_update_changed_at[flop] = $realtime;
+    end
+  end
+
+  int edge_updates = 0;
+  int edge_changes = 0;
+
+  // One load through Update-IR or Update-DR, with the six flops' expected values after it
+  task automatic tap_load_watched(input string step, input bit instruction, input int length,
+                                  input logic [255:0] data_in, input logic [5:0] expected,
+                                  output logic [255:0] data_out);
+    logic value;
+    logic [5:0] old;
+    logic [5:0] late;
+    int changes [6];
+    realtime entry;
+    realtime fall;
+    realtime leave;
+    old = tap_update_q;
+    changes = tap_update_changes;
+    tap_scan(instruction, length, data_in, data_out);
+    if (instruction && data_out[3:0] !== 4'b0001) begin
+      fail($sformatf("tap edge %s: instruction capture %b, expected 0001", step, data_out[3:0]));
+    end
+    tap_step(1'b1, 1'b0, value);
+    entry = $realtime;
+
+    // old values up to the falling edge, in the time step of that edge
+    @(negedge tck);
+    fall = $realtime;
+    tms = 1'b0;
+    for (int flop = 0; flop < 6; flop++) begin
+      if (tap_update_changes[flop] != changes[flop] || tap_update_q[flop] !== old[flop]) begin
+        fail($sformatf("tap edge %s: %s changed at %0.3f ns, before the falling edge at %0.3f ns in Update (entered at %0.3f ns)",
+                       step, TAP_FLOP_NAMES[flop], tap_update_changed_at[flop], fall, entry));
+      end
+    end
+
+    // new values ahead of the rising edge that leaves the state
+    #(tck_period / 2.0 - EDGE_MARGIN);
+    edge_updates++;
+    late = '0;
+    for (int flop = 0; flop < 6; flop++) begin
+      if (tap_update_q[flop] !== expected[flop]) begin
+        late[flop] = 1'b1;
+        fail($sformatf("tap edge %s: %s reads %b at %0.3f ns, expected %b before the rising edge that leaves Update (falling edge at %0.3f ns)",
+                       step, TAP_FLOP_NAMES[flop], tap_update_q[flop], $realtime, expected[flop], fall));
+      end else if (old[flop] !== expected[flop]) begin
+        edge_changes++;
+        $display("EDGE %s: %s %b to %b at %0.3f ns, %0.3f ns after the falling edge", step, TAP_FLOP_NAMES[flop],
+                 old[flop], expected[flop], tap_update_changed_at[flop], tap_update_changed_at[flop] - fall);
+      end
+    end
+
+    // A quarter period on, so that a late update lands before the next load takes its old values
+    @(posedge tck);
+    leave = $realtime;
+    #(tck_period / 4.0);
+    for (int flop = 0; flop < 6; flop++) begin
+      if (late[flop] && tap_update_changes[flop] != changes[flop]) begin
+        $display("EDGE LATE %s: %s changed at %0.3f ns, %0.3f ns after the rising edge that leaves Update", step,
+                 TAP_FLOP_NAMES[flop], tap_update_changed_at[flop], tap_update_changed_at[flop] - leave);
+      end
+    end
+  endtask
+
+  task automatic run_tap_edge();
+    logic [5:0] expected;
+    logic [255:0] tap_in;
+    logic [255:0] tap_out;
+
+    $display("EDGE TCK period %0.1f ns; flops %s %s %s %s %s %s", tck_period, TAP_FLOP_NAMES[0], TAP_FLOP_NAMES[1],
+             TAP_FLOP_NAMES[2], TAP_FLOP_NAMES[3], TAP_FLOP_NAMES[4], TAP_FLOP_NAMES[5]);
+
+    // every domain reset, then the core clock stops, so that only the TAP and clk_reg run
+    trst_n = 1'b0;
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    core_running = 1'b1;
+    repeat (16) @(posedge clk_core);
+    trst_n = 1'b1;
+    repeat (8) @(posedge reg_clock);
+    #0.1;
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
+    repeat (200) @(posedge clk_core);
+    core_running = 1'b0;
+
+    // IDCODE after trst_n, test mode and BIST request off
+    expected = {1'b0, 1'b0, 4'b0001};
+    if (tap_update_q !== expected) begin
+      fail($sformatf("tap edge: update registers %b after trst_n, expected %b", tap_update_q, expected));
+    end
+    tap_reset();
+
+    // Every flop changes both ways: IR IDCODE, TEST_MODE, BIST, BYPASS and IDCODE again, and the
+    // TEST_MODE and BIST request bits written 1 and then 0
+    tap_load_watched("Update-DR IDCODE", 1'b0, 32, 256'd0, expected, tap_out);
+    check_idcode(tap_out[31:0]);
+
+    expected[3:0] = IR_TEST_MODE;
+    tap_load_watched("Update-IR TEST_MODE", 1'b1, 4, 256'(IR_TEST_MODE), expected, tap_out);
+    expected[4] = 1'b1;
+    tap_load_watched("Update-DR TEST_MODE 1", 1'b0, 1, 256'd1, expected, tap_out);
+    expected[4] = 1'b0;
+    tap_load_watched("Update-DR TEST_MODE 0", 1'b0, 1, 256'd0, expected, tap_out);
+    if (tap_out[0] !== 1'b1) begin
+      fail($sformatf("tap edge: TEST_MODE register captured %b after it was written 1", tap_out[0]));
+    end
+
+    expected[3:0] = IR_BIST;
+    tap_load_watched("Update-IR BIST", 1'b1, 4, 256'(IR_BIST), expected, tap_out);
+    tap_in = '0;
+    tap_in[0] = 1'b1;
+    expected[5] = 1'b1;
+    tap_load_watched("Update-DR BIST request 1", 1'b0, BIST_DR_LENGTH, tap_in, expected, tap_out);
+    expected[5] = 1'b0;
+    tap_load_watched("Update-DR BIST request 0", 1'b0, BIST_DR_LENGTH, 256'd0, expected, tap_out);
+
+    expected[3:0] = 4'b1111;
+    tap_load_watched("Update-IR BYPASS", 1'b1, 4, 256'hf, expected, tap_out);
+    expected[3:0] = 4'b0001;
+    tap_load_watched("Update-IR IDCODE", 1'b1, 4, 256'd1, expected, tap_out);
+
+    $display("EDGE %0d updates checked, %0d flop changes seen after their falling edge", edge_updates, edge_changes);
+  endtask
+`endif
+
+  // --------------------------------------------------------------------------
 
   initial begin
     string test;
@@ -845,6 +1071,12 @@ module ide_rx_gate_tb;
 `endif
     end else if (test == "bist") begin
       run_bist();
+    end else if (test == "tap_edge") begin
+`ifdef TAP_FLOPS
+      run_tap_edge();
+`else
+      fail("tap_edge needs the TAP's update flops, which the build includes with TAP_FLOPS");
+`endif
     end else begin
       fail($sformatf("unknown test %s", test));
     end
