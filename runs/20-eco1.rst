@@ -136,7 +136,13 @@ with the TEST_MODE and BIST request block on the rising edge, and ``make
 tap-edge-poppy`` with the instruction register on it. The third fault edits
 the ECO's netlist, and the command's copy of the project leaves out built
 files over 1 MB unless a fault names them; it now names the DEF, the
-netlist and the synthesized reference under ``needs``.
+netlist and the synthesized reference under ``needs``. A run of that check
+alone then caught all three (``signoff run --only faults``, -j 8)::
+
+    PASS  faults       3 of 3 items passed, 342 s
+    SIGNOFF PARTIAL ide_rx_eco1 (not signed off): 1 passed; not run: [...]
+
+So every check of the ECO'd top has passed, but not yet in one call.
 
 =============================  ======================  ======================
 Figure                         1.0 top (run 19)        ECO'd top (run 20)
@@ -154,3 +160,60 @@ Hold at FF lost 0.6 ps on the same path as in 1.0, ``cx_req_ready`` into
 ``u_mask_arb.buffer_count[2]``: the clk_core trunk's wire load changed by
 about 0.1 fF where a rerouted net now runs beside it, and the capture clock
 came 0.2 ps later. It is +1.9 ps, with no violation.
+
+Project checks
+==============
+
+``make own-checks`` with the timed lanes left out (``SIGNOFF_TIMED_SS=``
+``SIGNOFF_TIMED_FF=``) ran every other own check on the ECO'd top with the 1.0
+partition, and all 30 passed, each with its bad case:
+
+==============================  =========================================================
+Check                           Result
+==============================  =========================================================
+Released layouts, bad case      the comparison fails a changed top netlist alone
+Flat timing                     every mode at SS and FF; hold +26.2 ps SS, +8.7 ps FF
+Skew, clk_core                  69.4 ps SS, 53.2 ps FF
+Setup margin (endpoint-slack)   registers +1.2 ps, outputs +3.7 ps, clock gates +144.1 ps
+                                at SS in func, capture, bist and tap; shift +1,403.2,
+                                +54.1 and +4,144.1 ps
+Scan wire                       3.83% partition, 2.68% top
+BIST through the TAP            ID 0x1DE0_0101 and IDCODE 0x21DE_0001 read; 21 macros
+                                done 60 to 4,400 core cycles after the request; faulty
+                                models: exactly the 6 faulty macros flagged
+Scan capture                    2 patterns, 178,156 bits compared, 1,948 masked
+Reset, netlists                 no unknown output with TCK stopped or running; each
+                                unreset domain fails
+Update edge, RTL                11, 8 and 2 changes, 0 misses; the 1.0 RTL fails all three
+Update edge, netlists           12 changes, all after their falling edge, six flops on an
+                                inverted TCK; the 1.0 netlist fails all six
+==============================  =========================================================
+
+The timed runs were made with the same targets on the same netlists
+(``NETLIST_TOP=build/ide_rx_eco1/final.v``), one corner's SDF of both
+routed levels a run:
+
+==========================  ===============================  ===============================
+Run                         SS                               FF
+==========================  ===============================  ===============================
+Scan capture                175,732 states compared, 4,372   the same, 0 violations (217 s)
+                            masked, 0 violations (227 s)
+Bad gate, slowed gate       chain 19 alone fails (248, 224   chain 19 alone fails (225,
+                            s)                               182 s)
+BIST through the TAP        21 pass, 60 to 4,400 cycles;     the same; 4,086 violations,
+                            7,528 violations, all in the     all in the first 0.91 ns
+                            first 3.11 ns (2,459 s)          (2,648 s)
+BIST, faulty models         6 flagged at their first         the same; 69 hold violations
+                            faulty addresses; 12 hold        after reset, the same flops,
+                            violations after reset, all at   up to 4 ps (2,380 s)
+                            ``u_key_table`` flops fed by
+                            the faulty register file (2,565
+                            s)
+Update edge                 changes 0.645 to 0.724 ns after  0.404 to 0.435 ns (150 s)
+                            the falling edge (132 s)
+==========================  ===============================  ===============================
+
+The faulty register-file model is another cell type than the one the SDF
+describes, so it runs without pin delays, and the flops that it feeds see
+its outputs change at the clock edge; the good models show no violation
+after reset. Violations are counted, not failed.

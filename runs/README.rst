@@ -75,7 +75,8 @@ Records
   with the release bars at both levels.
 * ``20-eco1.rst``: ECO 1 for release 1.1 on the 1.0 top, and the ECO'd top's own sign-off run.
 
-``ide_rx_port_layout.png`` and ``ide_rx_layout.png`` are the routed partition
+``ide_rx_eco1_layout.png`` is the ECO'd top of run 20, drawn and scaled the
+same way. ``ide_rx_port_layout.png`` and ``ide_rx_layout.png`` are the routed partition
 and top of run 19, drawn by ``flow/lib/picture.tcl`` and scaled with
 ImageMagick (``convert -resize 640x -colors 48 -strip``, 1280 pixels wide for
 the top).

@@ -13,6 +13,8 @@ key table, mask arbiter, event log, register port, memory BIST and an IEEE
 
 ![Routed port partition (run 19)](runs/ide_rx_port_layout.png)
 
+![ECO'd top of release 1.1 (run 20)](runs/ide_rx_eco1_layout.png)
+
 This is release 1.0, made at commit 121f557. Both levels are SIGNOFF PASS
 with the release bars in run 19, `make release THREADS=8` from a clean clone
 of the repository with an empty build folder, which laid out both levels,
@@ -71,15 +73,44 @@ top's own sign-off run (`signoff/ide_rx_eco1.toml`):
   mode at SS, TT and FF (setup 0.0 ps at the exit lockup latches, hold +26.2
   ps SS, +1.9 ps FF), DRC on 311 of 1,552 windows, LVS, drop and power. The
   faults check failed on one of its three faults, whose build could not find
-  the netlist in the command's copy of the project; the fix (`needs`) is in,
-  and that check has not been run again yet.
+  the netlist in the command's copy of the project; with the files named
+  under `needs`, a run of that check alone (`--only faults`) caught all three
+  faults. No whole run of the ECO'd top has passed every check in one call
+  yet.
+
+The project's own checks on the ECO'd top with the 1.0 partition
+(`make own-checks`, run 20) all pass with their bad cases: floorplan and
+scan targets, scan wire (2.68% top), flat timing in every mode at SS and FF
+(hold +26.2 / +8.7 ps, skew 69.4 / 53.2 ps), utilization, SLVT and
+hold-buffer area, the top's setup margin at its registers and outputs
+(`make endpoint-slack`: +1.2 and +3.7 ps at SS in func, capture, bist and
+tap), scan shift and capture, BIST through the TAP on good and faulty macro
+models (ID 0x1DE0_0101 and IDCODE 0x21DE_0001 read, all 21 macros done
+within 4,400 core cycles of the request), the four-state reset simulation on
+RTL and on the routed netlists, the update edge on RTL (`make tap-edge`) and
+on the netlists (`make tap-edge-netlist`: six flops on an inverted TCK, 12
+changes all after their falling edge; the 1.0 netlist fails it), and the
+bench's port checks (on the 1.0 bench, as `design.json` gives it). With
+the delays of both routed levels, at SS and at FF, scan capture, BIST through
+the TAP on good and faulty macro models and the update edge pass on the
+ECO'd netlists (`runs/20-eco1.rst`, *Project checks*).
+
+Found on the way, and open:
+
+| Item | Figure | Cause |
+|---|---|---|
+| Output setup margin | the own check reads +3.7 ps at SS (`sw1_data[59]`), where the command reads +87.2 ps (run 19, `sw3_data[23]`) | the layout tool takes the early clock arrival at the output budget's reference pin and the command the late one; with the command's own parasitics the layout tool reads -3.0 ps at `sw3_data[23]` on the 1.0 top. Not yet settled which reading the budget means |
+| `test_mode` into the BIST results | +2.6 ps at SS in tap mode (+0.6 ps in 1.0), against the crossing bound of 1 ns | a static signal through the reset bypass and hold buffers; the bound is the SDC's rule for every crossing |
+| Bench length | the twelve runs take 48 to 50 s together, against the 40 s that the command asks for | the edge checks added about 6 us of simulated time; 1.0 took 54 s in its release run |
+| Port checks | bound into the partitions of the 1.0 bench only | `make port-checks` follows `design.json`; the partitions are unchanged in 1.1 |
 
 Still to come for 1.1: the release run (`make release` from a clean clone,
 which now signs off the partition, the 1.0 top and the ECO'd top and runs the
 own checks on the ECO'd top, the timed netlist simulations at both corners
-among them), four further DRC draws on the 1.1 GDS (`make drc-draws`), and
-the hand-off views of 1.1. Until then release 1.0 below is the signed-off
-release.
+among them) and four further DRC draws on the 1.1 GDS (`make drc-draws`).
+`make handoff` now builds the views of 1.1 (the ECO'd top with the 1.0
+partition); it ran on the build of run 20, but nothing is handed over before
+the release. Until then release 1.0 below is the signed-off release.
 
 ## Release 1.0
 
