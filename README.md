@@ -175,7 +175,11 @@ ASAP7 platform files are used where they lie.
 | `make bench` | every bench run in the simulator |
 | `make ide_rx_port-place`, `make ide_rx-groute` | a level through a stage |
 | `make final`, `make gds`, `make handoff` | routed databases, GDS and the hand-off views |
-| `make signoff` | both levels to GDS, the sign-off command on the partition (while the top is laid out and the own checks run) and then on the top, recording the figures in `runs/signoff.csv`, and the project's own checks with their bad cases |
+| `make signoff` | every level to GDS (the partition, the 1.0 top and the ECO'd top), the hand-off views of 1.1, the sign-off command on the partition (while the tops are laid out and the own checks run) and then on the 1.0 top and the ECO'd top, recording the figures in `runs/signoff.csv`, and the project's own checks on the ECO'd top with their bad cases, the timed netlist runs at SS and FF among them |
+| `make ide_rx_eco1-final`, `make own-checks` | the ECO'd top (after the check against the released 1.0 layouts), and the own checks alone on the layouts as built |
+| `make ide_rx_eco1-paths`, `make endpoint-slack` | slack of the paths that the ECO touched, on both tops; the top's setup margin at its registers, outputs and clock gates |
+| `make tap-edge`, `make tap-edge-netlist` | the update edge of the TAP's three registers on the patched RTL and on the netlists, with their bad cases on 1.0 |
+| `make drc-draws` | the top's DRC check of the sign-off command on four further seeds, and the distinct windows over all draws |
 | `make release` | the same run with the release bars (`signoff run --release` on each level: nothing open, figures within 2% of `runs/signoff.csv`) |
 | `make port-checks port-checks-bad` | the bench with its port checks bound into every partition, and their bad inputs |
 | `make targets scan-wire measures flat-timing` | floorplan and scan targets, scan wire, utilization, SLVT and hold buffers, flat timing and skew |
