@@ -321,9 +321,13 @@ the ECO's sign-off configuration, and the others in the specification.
      - equivalence and RTL comparison pass with every register's clock
        and edge proved (7,271 of 7,271, run 20); the twelve bench runs pass
        and ``make tap-edge`` reports no miss (run 20); the bench fails the
-       update block moved back to the rising edge, and ``make
-       tap-edge-poppy`` the instruction register moved back (sign-off
-       faults, run 20)
+       update block moved back to the rising edge, ``make
+       tap-edge-poppy`` the instruction register moved back, and the
+       equivalence an ECO netlist with one update flop left on its leaf
+       (sign-off faults, run 20); ``make tap-edge-netlist`` sees all 12
+       changes of the six flops after their falling edge, 0.645 to 0.724 ns
+       after it with the slow corner's delays, and fails the 1.0 netlist
+       (run 20)
    * - E2
      - With another thread count or tool build, make rebuilds a 1.0 top that
        differs from the released one. The ECO and its frozen comparison both

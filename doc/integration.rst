@@ -586,7 +586,9 @@ A production test runs in this order:
 With TCK at 50 MHz the BIST steps take 662 TCK cycles (13,240 core cycles)
 from Test-Logic-Reset when the tester polls at once, and the second poll
 captures 4,410 core cycles after the request takes effect. In the netlist
-BIST run of release 1.0 (run 19) all 21 macros read done at that poll.
+BIST run of release 1.1 (run 20, the ECO'd top with the 1.0 partition) all
+21 macros read done at that poll, with zero delay and with either corner's
+delays of both routed levels.
 *ide_rx TAP register map* gives the register fields and this sequence cycle
 by cycle.
 

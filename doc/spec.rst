@@ -792,8 +792,8 @@ with the switch core ready (estimate) and the March run 2,560. A tester that
 polls at once captures its second poll 4,410 core cycles after the request
 takes effect, and the whole sequence from Test-Logic-Reset takes 662 TCK
 cycles (13,240 core cycles); *ide_rx TAP register map* counts it step by
-step. In the netlist BIST run of release 1.0 (run 19), whose second poll
-came at the same TCK edge, all 21 macros read done there. The bench's BIST
+step. In the netlist BIST run of release 1.1 (run 20) all 21 macros read
+done at the second poll, as they did in release 1.0's (run 19). The bench's BIST
 run on the faulty macro models polls only from 9,000 cycles on, and its one
 poll, with all 21 faulty first addresses, ends 13,360 cycles after the
 request scan began.
@@ -1279,13 +1279,21 @@ to a copy. The ECO stage starts from the 1.0 top's final database as make
 rebuilds it at 8 threads, and stops before any edit unless the SHA-256 of both
 levels' final DEF and netlist equals that recorded with release 1.0. It then
 changes the netlist, removes filler cells only where the new cells go, places
-them in the east column beside the TAP and the register port without moving a
-1.0 cell, refills around them, reroutes the nets it touched and repairs only
-what those nets need. The ECO'd top has a sign-off configuration of its own,
-with the limits of release 1.0 and a frozen table that holds its ports, pins,
-outline and placement to the 1.0 database, apart from the changed cells and
-the removed fillers, which it lists with their reason. The hand-off views of
-release 1.1 are built from the ECO'd top.
+each new cell beside the flops that it serves without moving a 1.0 cell,
+refills around them, reroutes the nets it touched and repairs only what those
+nets need. The 1.0 layout put the TAP's flops in the mid-strip, not in the
+east column that the plan names, and the data register's bits 28 and 29 on
+the north edge 250 um west of them, so the new cells stand there. In run 20
+the ECO added 19 cells (four TCK inverters, seven gates and a buffer for the
+IDCODE, seven gates for the ID), removed 68 fillers under them and added 4
+back, moved no 1.0 cell and routed 71 nets again, 55 of them because their
+pins changed. The ECO'd top has a sign-off configuration of its own, with the
+limits of release 1.0 and a frozen table that holds its ports, pins, pin
+order, outline, placement and logic to the 1.0 database, apart from the nine
+changed registers, which it lists with their reason. The comparison leaves
+fill out, so the removed fillers are counted beside the table and named in
+the ECO's log. The hand-off views of release 1.1 are built from the ECO'd
+top.
 
 
 Protocol models

@@ -262,13 +262,15 @@ takes 662 TCK cycles, 13.24 us at 50 MHz, or 13,240 core cycles. A tester
 that reaches Test-Logic-Reset through TMS adds the cycles in which it holds
 TMS at 1, five or more.
 
-The netlist BIST run of release 1.0 (``make bist-netlist``, on the routed
-netlists of run 19, with good macro models) followed this sequence with the
-request taking effect at the rising edge, 10 core cycles later. It read all
+The netlist BIST run of release 1.1 (``make bist-netlist``, on the ECO'd top
+and the 1.0 partition of run 20, with good macro models) followed this
+sequence. It read the ID register 0x1DE0_0101 and the IDCODE 0x21DE_0001, all
 done at 0 in the first poll, and in the second all 21 macros done and
-passing. The runs on the netlists of runs 12 and 17, and the run with the
-slow corner's delays of both levels annotated (``make bist-netlist-timed``,
-core clock at 1.0 GHz), gave the same counts.
+passing, between 60 and 4,400 core cycles after the request. The runs with
+the delays of both routed levels annotated at the slow and at the fast
+corner (``make bist-netlist-timed-SS bist-netlist-timed-FF``, core clock at
+1.0 GHz) gave the same counts. Release 1.0's netlists (run 19), whose request
+took effect at the rising edge, 10 core cycles later, gave the same polls.
 
 A tester can also wait in Run-Test/Idle and poll once. The testbench's BIST
 run (``make bench``, seed 7) requests BIST while traffic is still arriving,
