@@ -217,8 +217,10 @@ and the flow runs named. A row that says "passes" passed in the bench of
      - medium
      - The incomplete last group is discarded on BIST entry.
      - bench run bist, requested while sparse traffic arrives, so that ports
-       hold an incomplete group at entry (all four at seed 7)
-     - passes, bench of 2026-12-26
+       hold an incomplete group at entry (all four at seed 7 on the RTL of
+       release 1.0; three of four when the 1.0 bench ran on the RTL of 1.1,
+       whose request takes effect half a TCK cycle earlier)
+     - passes, bench of 2026-12-26; passes on release 1.1 (run 20)
    * - M1
      - A write-back a fixed 4 or more cycles after the read meets the read of
        a later TLP on the single port, because counter beats can be any
