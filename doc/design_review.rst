@@ -321,15 +321,15 @@ the ECO's sign-off configuration, and the others in the specification.
        bound into the TAP in the RTL bench, for all three registers; the edge
        check of the netlist bench on the ECO'd netlists
      - equivalence and RTL comparison pass with every register's clock
-       and edge proved (7,271 of 7,271, run 20); the twelve bench runs pass
-       and ``make tap-edge`` reports no miss (run 20); the bench fails the
-       update block moved back to the rising edge, ``make
-       tap-edge-poppy`` the instruction register moved back, and the
+       and edge proved (7,271 of 7,271, runs 20 and 21); the twelve bench
+       runs pass and ``make tap-edge`` reports no miss (runs 20 and 21);
+       the bench fails the update block moved back to the rising edge,
+       ``make tap-edge-poppy`` the instruction register moved back, and the
        equivalence an ECO netlist with one update flop left on its leaf
-       (sign-off faults, run 20); ``make tap-edge-netlist`` sees all 12
-       changes of the six flops after their falling edge, 0.645 to 0.724 ns
-       after it with the slow corner's delays, and fails the 1.0 netlist
-       (run 20)
+       (sign-off faults, run 21, all three in one run); ``make
+       tap-edge-netlist`` sees all 12 changes of the six flops after their
+       falling edge and fails the 1.0 netlist (runs 20 and 21), 0.645 to
+       0.724 ns after it with the slow corner's delays (run 20)
    * - E2
      - With another thread count or tool build, make rebuilds a 1.0 top that
        differs from the released one. The ECO and its frozen comparison both
@@ -340,7 +340,8 @@ the ECO's sign-off configuration, and the others in the specification.
        final DEF and netlist with those in the record of release 1.0 (run 19)
        and stops on any difference. The thread count stays pinned at 8.
      - the ECO stage's comparison, at the start of every ECO run
-     - the four SHA-256 matched at the start of the ECO stage (run 20);
+     - the four SHA-256 matched at the start of the ECO stage (run 20, and
+       in the clean build of run 21);
        ``make ide_rx_eco1-released-bad`` fails a changed top netlist alone
    * - E3
      - The plan put the first Capture-DR half a period after the
@@ -354,7 +355,7 @@ the ECO's sign-off configuration, and the others in the specification.
      - the ECO'd top's sign-off timing in every mode at SS and FF, and flat
        timing with both levels linked
      - the ECO'd top's sign-off slack passes in every mode at SS, TT and
-       FF (run 20); paths into the update registers have 9,522.9 ps of setup
+       FF (runs 20 and 21), and so does flat timing at SS and FF (run 21); paths into the update registers have 9,522.9 ps of setup
        at SS and paths from the instruction register 8,666.6 ps, about half a
        period (``make ide_rx_eco1-paths``, run 20)
    * - E4
@@ -368,7 +369,7 @@ the ECO's sign-off configuration, and the others in the specification.
      - bench run bist, in which ``trst_n`` at its minimum length, with the
        other two resets, clears a held request and BIST is left
      - passes on release 1.1: the twelve bench runs of the ECO'd top's
-       sign-off (run 20)
+       sign-off (runs 20 and 21)
    * - E5
      - The routed 1.0 top has filler in every empty site, so a new cell goes
        only where fillers are removed, and the frozen placement comparison
@@ -379,7 +380,7 @@ the ECO's sign-off configuration, and the others in the specification.
        with their reason and count.
      - the frozen comparison of the ECO'd top's sign-off run
      - 68 fillers removed under the 19 new cells and 4 added back where a
-       cell covered part of one, and no 1.0 cell moved (run 20). The
+       cell covered part of one, and no 1.0 cell moved (runs 20 and 21). The
        command's placement comparison leaves fill out and fails an
        exception that matches no change, so the fillers are named in the
        ECO's log and counted in a comment beside the frozen table instead
