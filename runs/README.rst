@@ -45,6 +45,9 @@ Run  Level      Stage         WNS (ps)  TNS (ps)  Hold (ps)          Overflow  D
 19   partition  release       +42.6     0         +31.9 SS, +7.2 FF  0         0    79,937        13,680
 19   top        release       0.0       0         +26.2 SS, +2.5 FF  0         0    33,848        5,138
 20   ECO'd top  sign-off      0.0       0         +26.2 SS, +1.9 FF  0         0    33,867        5,140
+21   partition  release       +42.6     0         +31.9 SS, +7.2 FF  0         0    79,937        13,680
+21   top        release       0.0       0         +26.2 SS, +2.5 FF  0         0    33,848        5,138
+21   ECO'd top  release       0.0       0         +26.2 SS, +1.9 FF  0         0    33,867        5,140
 ===  =========  ============  ========  ========  =================  ========  ===  ============  ============
 
 Records
@@ -74,9 +77,12 @@ Records
 * ``19-release.rst``: release 1.0, ``make release`` from a clean clone in one uninterrupted call,
   with the release bars at both levels.
 * ``20-eco1.rst``: ECO 1 for release 1.1 on the 1.0 top, and the ECO'd top's own sign-off run.
+* ``21-release.rst``: release 1.1, ``make release`` from a clean clone in one uninterrupted call,
+  with the release bars at every level, and four further DRC draws of the ECO'd top.
 
 ``ide_rx_eco1_layout.png`` is the ECO'd top of run 20, drawn and scaled the
-same way. ``ide_rx_port_layout.png`` and ``ide_rx_layout.png`` are the routed partition
+same way. Run 21 drew the same picture byte for byte, and its partition
+picture equals ``ide_rx_port_layout.png``. ``ide_rx_port_layout.png`` and ``ide_rx_layout.png`` are the routed partition
 and top of run 19, drawn by ``flow/lib/picture.tcl`` and scaled with
 ImageMagick (``convert -resize 640x -colors 48 -strip``, 1280 pixels wide for
 the top).
