@@ -9,157 +9,162 @@ logs it. The block is four hardened `ide_rx_port` partitions and a top with the
 key table, mask arbiter, event log, register port, memory BIST and an IEEE
 1149.1 TAP, with 21 SRAM macros and 32 scan chains.
 
-![Routed top: four partitions and the mid-strip (run 19)](runs/ide_rx_layout.png)
+![Routed top of release 1.1: four partitions and the mid-strip (run 21)](runs/ide_rx_eco1_layout.png)
 
-![Routed port partition (run 19)](runs/ide_rx_port_layout.png)
+![Routed port partition (run 21)](runs/ide_rx_port_layout.png)
 
-![ECO'd top of release 1.1 (run 20)](runs/ide_rx_eco1_layout.png)
-
-This is release 1.0, made at commit 121f557. Both levels are SIGNOFF PASS
-with the release bars in run 19, `make release THREADS=8` from a clean clone
-of the repository with an empty build folder, which laid out both levels,
-wrote the hand-off views, ran `signoff run --release` on the partition and
-then on the top, and ran every check of the project's own (see *Release 1.0*
-and `runs/19-release.rst`). The RTL is frozen at commit 4e0964f (see *RTL
-freeze* in the specification).
+This is release 1.1, made at commit b83be09. It is release 1.0 with the TAP's
+update registers on the falling edge of TCK and new identifiers, made as ECO 1
+of the signed-off 1.0 top. Every level is SIGNOFF PASS with the release bars
+in run 21, `make release THREADS=8` from a clean clone of the repository with
+an empty build folder. That one call laid out the partition, the 1.0 top and
+the ECO'd top, wrote the hand-off views of 1.1, ran `signoff run --release` on
+the partition, the 1.0 top and the ECO'd top, and ran every check of the
+project's own on the ECO'd top, the netlist simulations with the slow and the
+fast corner's delays among them (see *Release 1.1* and
+`runs/21-release.rst`). The RTL of 1.0 is frozen at commit 4e0964f (see *RTL
+freeze* in the specification), and 1.1 changes it only by the patch in `eco/`.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+Figures of the partition and the ECO'd top of release 1.1, from run 21.
+
+| Target | Specification | Measured | Check |
 |---|---|---|---|
-| Line rate, lowest port | at least 8.0 bytes per cycle | 8.000 | bench run workload, sign-off bench of both levels, run 19 |
-| Bench runs | all pass | 12 of 12 at the top and through the partition; the port checks hold in all 12 | sign-off bench, `make port-checks`, run 19 |
-| Coverage | 90% of lines and branches | partition 98.3% / 98.1%; top 98.6% / 98.2% | sign-off coverage, run 19 |
-| Mutants caught | at least 85% (control 70%) | partition 26 of 30 (86.7%), control 19 of 20; top 28 of 30 (93.3%), control 20 of 20 | sign-off mutants, run 19 |
-| Setup at SS, routed | WNS >= 0 | partition +42.6 ps; top 0.0 ps at its exit lockup latches, which borrow by design | sign-off slack, run 19 |
-| Hold at SS and FF, routed | >= 0 | partition +31.9 / +7.2 ps; top +26.2 / +2.5 ps (+14.8 ps TT) | sign-off slack, run 19 |
-| Flat timing, both levels linked | setup and hold in every mode | met in all five modes at SS and FF, tap mode included (setup 0.0 ps at the latches, hold +26.2 ps SS, +9.2 ps FF) | run 19, `make flat-timing` |
-| Clock skew across the hierarchy | 100 ps | 69.5 ps SS, 53.2 ps FF | run 19, `make flat-timing` |
-| Utilization | 54% (band 50-58%) | partition 53.2%, top mid-strip 52.3% | run 19, `make targets` |
-| Outline | partition 30,400 to 33,000 um2, top at most 154,000 um2 | partition 211.9 x 149.6 um (31,695 um2), top 962.7 x 159.6 um (153,620 um2) | sign-off goals, run 19 |
-| SLVT share | at most 35% of cells | 3.1% partition, 10.7% top | run 19, `make measures` |
-| Hold-buffer area | under 10% of cell area | 4.35% partition, 8.94% top | run 19, `make measures` |
-| Static drop at the workload's power | 0.3% partition, 2.1% top | 0.146% / 0.161% partition at 45.9 mW; top 1.75% / 1.40% at 230.7 mW, fed from all 57 bump sites | sign-off ir, run 19 |
-| Scan | 32 chains within 2% | 2,813 to 2,815 flops (0.07%) | run 19, `make targets` |
-| Scan wire | under 4% of routed signal wire | 3.83% partition, 2.69% top | run 19, `make scan-wire` |
-| Scan capture, routed netlists | every chain captures through the logic | 2 patterns, 178,156 bits compared, 1,948 masked; the bad gate fails its chain alone (zero delay) | run 19, `make scan-capture scan-capture-bad` |
-| BIST | every macro, faulty model caught within 50,000 cycles | routed netlists: all 21 done 4,400 core cycles after the request; RTL: 21 of 21 faulty addresses in both simulators | run 19, `make bist-netlist bist-netlist-faulty`; `make bist-faulty` (RTL) run 19 |
-| Reset | no control output unknown | passes with TCK stopped and running | run 19, `make reset-x` |
-| Equivalence | routed netlist equal to RTL | both levels proved | sign-off equiv, rtl, run 19 |
+| Line rate, lowest port | at least 8.0 bytes per cycle | 8.000 | bench workload run, sign-off bench of every level |
+| Bench runs | all pass | 12 of 12 at the partition, the 1.0 top and on the 1.1 RTL; the port checks hold in all 12 | sign-off bench, `make port-checks` |
+| Coverage | 90% of lines and branches | partition 98.3% / 98.1%, 1.1 top 98.6% / 98.2% | sign-off coverage |
+| Mutants caught | at least 85% (control 70%) | partition 26 of 30 (86.7%), control 19 of 20; 1.1 top 28 of 30 (93.3%), control 20 of 20 | sign-off mutants |
+| ECO 1, frozen 1.0 top | no cell moved; cells and nets bounded by the change | 19 cells added, none removed, resized or moved, 71 nets routed again (goals 19, 0, 0, 0 and 75); ports, pins, pin order, outline and placement unchanged, logic changed only at 9 listed registers | sign-off frozen and goals |
+| Equivalence | routed netlist equal to RTL | partition and 1.0 top proved; the ECO'd netlist proved equal to the resynthesized 1.1 RTL, 7,271 of 7,271 registers' clocks and edges among it | sign-off equiv, rtl |
+| Setup at SS, routed | WNS >= 0 | partition +42.6 ps; top 0.0 ps at its exit lockup latches, which borrow by design; top outputs +86.7 ps | sign-off slack |
+| Hold at SS and FF, routed | >= 0 | partition +31.9 / +7.2 ps; top +26.2 / +1.9 ps (+14.8 ps TT) | sign-off slack |
+| Top setup margin at registers and ports | not a target | registers +1.2 ps SS, +129.6 TT, +197.2 FF; outputs +3.7, +152.8, +234.8 ps in every mode but shift | `make endpoint-slack` |
+| Flat timing, both levels linked | setup and hold in every mode | met in all five modes at SS and FF (setup 0.0 ps at the latches, hold +26.2 ps SS, +8.7 ps FF) | `make flat-timing` |
+| Clock skew across the hierarchy | 100 ps | 69.4 ps SS, 53.2 ps FF | `make flat-timing` |
+| Utilization | 54% (band 50-58%) | partition 53.2%, top mid-strip 52.3% | `make targets` |
+| Outline | partition 30,400 to 33,000 um2, top at most 154,000 um2 | partition 211.9 x 149.6 um (31,695 um2), top 962.7 x 159.6 um (153,620 um2) | sign-off goals |
+| SLVT share | at most 35% of cells | 3.1% partition, 10.7% top | `make measures` |
+| Hold-buffer area | under 10% of cell area | 4.35% partition, 8.94% top | `make measures` |
+| Static drop at the workload's power | 0.3% partition, 2.1% top | 0.146% / 0.161% partition at 45.9 mW; top 1.75% / 1.40% at 230.7 mW, fed from all 57 bump sites | sign-off ir |
+| Scan | 32 chains within 2% | 2,813 to 2,815 flops (0.07%) | `make targets` |
+| Scan wire | under 4% of routed signal wire | 3.83% partition, 2.68% top | `make scan-wire` |
+| Scan capture, routed netlists | every chain captures through the logic | zero delay: 2 patterns, 178,156 bits compared, 1,948 masked; with SS and with FF delays: 175,732 states compared, no timing-check violation; the bad gate fails its chain alone in each | `make scan-capture`, `scan-capture-timed-SS`, `-FF` |
+| BIST | every macro, faulty model caught within 50,000 cycles | routed netlists, zero delay and with SS and FF delays: all 21 done 60 to 4,400 core cycles after the request; the 6 faulty macros flagged | `make bist-netlist bist-netlist-faulty` and their timed runs |
+| Reset | no control output unknown | passes on RTL and on the routed netlists, with TCK stopped and running | `make reset-x reset-x-netlist` |
+| TAP update edge | IEEE 1149.1: Update-IR and Update-DR on the falling edge | RTL: every change after its falling edge; netlist: six flops on an inverted TCK, 12 changes after their falling edge | `make tap-edge tap-edge-poppy tap-edge-netlist` |
+| DRC | no class of error beyond a stock block's | top: 0 judged markers on 311 of 1,552 windows in the release run and in each of four further draws, 760 distinct windows in all (49.0%) | sign-off drc, `make drc-draws` |
 
-## Release 1.1, in preparation
+## Release 1.1
 
-Release 1.1 moves the TAP's instruction register, TEST_MODE register and BIST
-request bit to the falling edge of TCK, as IEEE 1149.1 has it, and marks the
-revision: IDCODE 0x21DE_0001 and ID register 0x1DE0_0101 (*Release 1.1* in the
-specification). It is made as ECO 1 of the signed-off 1.0 top. The 1.0 RTL,
-constraints and scripts are unchanged and `make` still builds release 1.0
-whole; the RTL and bench changes are patches in `eco/` that make applies to a
-copy, and `eco/eco1.tcl` edits the 1.0 top's final database after checking
-that both levels' final DEF and netlist are those of release 1.0. The
-partitions keep their 1.0 layouts and views.
+### What changed since 1.0
 
-Run 20 (`runs/20-eco1.rst`) is the ECO on the layouts of run 18 and the ECO'd
-top's own sign-off run (`signoff/ide_rx_eco1.toml`):
+The TAP's instruction register, TEST_MODE register and BIST request bit now
+latch on the falling edge of TCK in Update-IR and Update-DR, as IEEE 1149.1
+has it, where release 1.0 latched them on the rising edge that leaves those
+states. Test-Logic-Reset entered through TMS clears them at the falling edge
+in that state. The registers keep their names and their asynchronous clear
+on `trst_n`, and take an inverted TCK. IDCODE reads 0x21DE_0001 and the ID
+register 0x1DE0_0101. Nothing else in the function changes (*Release 1.1* in
+the specification, with `doc/interface.rst`, `doc/tap.rst` and
+`doc/integration.rst`).
 
-- 19 cells added (four TCK inverters, eight gates for the IDCODE, seven for
-  the ID), on 68 fillers removed under them; no 1.0 cell moved, removed or
-  resized; 71 nets routed again (55 whose pins changed); the frozen
-  comparison of ports, pins, pin order, outline, placement and logic passes
-  with nine excepted registers.
-- 30 checks pass, among them equivalence and the RTL comparison with every
-  register's clock and edge proved, the bench on the patched RTL (12 of 12),
-  coverage 98.6% / 98.2%, mutants 28 of 30 (control 20 of 20), slack in every
-  mode at SS, TT and FF (setup 0.0 ps at the exit lockup latches, hold +26.2
-  ps SS, +1.9 ps FF), DRC on 311 of 1,552 windows, LVS, drop and power. The
-  faults check failed on one of its three faults, whose build could not find
-  the netlist in the command's copy of the project; with the files named
-  under `needs`, a run of that check alone (`--only faults`) caught all three
-  faults. No whole run of the ECO'd top has passed every check in one call
-  yet.
+The change was made as ECO 1 of the 1.0 top. The 1.0 RTL, constraints and
+layout scripts are unchanged, and `make` still builds release 1.0 whole. The
+RTL and bench changes are patches in `eco/`, which make applies to a copy.
+The ECO stage (`eco/eco1.tcl`) first compares both levels' final DEF and
+netlist with the SHA-256 of release 1.0 and stops on a difference, then adds
+19 cells to the 1.0 top's routed database in place of fillers (four TCK
+inverters, eight gates for the IDCODE and seven for the ID), routes the 55
+nets whose pins changed and extracts. The router moved 16 neighbouring nets
+as well, so 71 nets differ from 1.0. No 1.0 cell moves. The partitions keep
+their 1.0 layouts and views. The findings of the review of the plan for 1.1
+(E1 to E5) and what covers each are in `doc/design_review.rst`.
 
-The project's own checks on the ECO'd top with the 1.0 partition
-(`make own-checks`, run 20) all pass with their bad cases: floorplan and
-scan targets, scan wire (2.68% top), flat timing in every mode at SS and FF
-(hold +26.2 / +8.7 ps, skew 69.4 / 53.2 ps), utilization, SLVT and
-hold-buffer area, the top's setup margin at its registers and outputs
-(`make endpoint-slack`: +1.2 and +3.7 ps at SS in func, capture, bist and
-tap), scan shift and capture, BIST through the TAP on good and faulty macro
-models (ID 0x1DE0_0101 and IDCODE 0x21DE_0001 read, all 21 macros done
-within 4,400 core cycles of the request), the four-state reset simulation on
-RTL and on the routed netlists, the update edge on RTL (`make tap-edge`) and
-on the netlists (`make tap-edge-netlist`: six flops on an inverted TCK, 12
-changes all after their falling edge; the 1.0 netlist fails it), and the
-bench's port checks (on the 1.0 bench, as `design.json` gives it). With
-the delays of both routed levels, at SS and at FF, scan capture, BIST through
-the TAP on good and faulty macro models and the update edge pass on the
-ECO'd netlists (`runs/20-eco1.rst`, *Project checks*).
+### Signed off
 
-Found on the way, and open:
+Run 21 (`runs/21-release.rst`) took 4 hours 10 minutes and gave these
+verdicts, each with the release bars (nothing open, and the 16 main figures
+of each level compared with `runs/signoff.csv` and found equal):
+
+| Level | Configuration | Verdict | Checks |
+|---|---|---|---|
+| Partition `ide_rx_port` (1.0 layout) | `signoff/ide_rx_port.toml` | SIGNOFF PASS | 29 pass, 80 minutes at -j 6 |
+| Top 1.0 | `signoff/ide_rx.toml` | SIGNOFF PASS | 30 pass, 122 minutes at -j 5 |
+| ECO'd top, release 1.1 | `signoff/ide_rx_eco1.toml` | SIGNOFF PASS | 32 pass with frozen, goals and faults among them, 132 minutes at -j 5 |
+
+Every own check of the project passed on the ECO'd top with the 1.0
+partition in the same call, each with the bad case that it must fail
+(30 targets), and so did the six netlist simulations with delays, three
+with the slow corner's and three with the fast corner's.
+
+Setup and hold of the ECO'd top in each mode, from the sign-off command
+(`slack`) and from the project's `make endpoint-slack`, which judges the
+registers and outputs apart from the exit lockup latches (ps):
+
+| Modes | Corner | Setup, command | Outputs, command | Registers, own | Outputs, own | Hold, command |
+|---|---|---|---|---|---|---|
+| func, capture, bist, tap | SS | 0.0 | +86.7 | +1.2 | +3.7 | +26.2 |
+| func, capture, bist, tap | TT | 0.0 | +208.5 | +129.6 | +152.8 | +14.8 |
+| func, capture, bist, tap | FF | 0.0 | +278.2 | +197.2 | +234.8 | +1.9 |
+| shift | SS | +1,454.2 | +110.4 | +1,403.2 | +54.1 | +26.2 |
+| shift | TT | +1,875.4 | +202.7 | +1,889.4 | +162.6 | +14.8 |
+| shift | FF | +1,991.6 | +251.5 | +2,047.6 | +220.6 | +1.9 |
+
+The command's setup reads 0.0 ps in every mode but shift because the scan
+chains' exit lockup latches borrow time (finding R14). The own check reads
+the output budgets 40 to 90 ps tighter than the command does, and its
+worst register endpoint at SS is an input budget (`cx_rsp_mask[88]`), so its
+figures are the more cautious of the two (see the open items). Flat timing
+of the ECO'd top with its partitions met setup and hold in all five modes at
+SS and FF, with hold +26.2 ps SS and +8.7 ps FF and a clk_core skew of 69.4
+ps SS and 53.2 ps FF.
+
+### Handed over
+
+`make handoff` builds the views of 1.1 in `build/handoff`: for the ECO'd top
+and for the partition, the routed database, GDS, LEF, Liberty at SS, TT and
+FF, the netlist, the SPEF and the SDC of every mode, 25 files with their
+sizes and SHA-256 in its MANIFEST (*Hand-off* in `doc/integration.rst`). The
+partition's files are those of release 1.0. Chip integration reads
+`doc/integration.rst`, and test engineers `doc/tap.rst`, whose worked example
+counts the update in TCK cycles.
+
+### Open items
+
+None fails a check. Each is listed with its figure and cause.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Output setup margin | the own check reads +3.7 ps at SS (`sw1_data[59]`), where the command reads +87.2 ps (run 19, `sw3_data[23]`) | the layout tool takes the early clock arrival at the output budget's reference pin and the command the late one; with the command's own parasitics the layout tool reads -3.0 ps at `sw3_data[23]` on the 1.0 top. Not yet settled which reading the budget means |
-| `test_mode` into the BIST results | +2.6 ps at SS in tap mode (+0.6 ps in 1.0), against the crossing bound of 1 ns | a static signal through the reset bypass and hold buffers; the bound is the SDC's rule for every crossing |
-| Bench length | the twelve runs take 48 to 50 s together, against the 40 s that the command asks for | the edge checks added about 6 us of simulated time; 1.0 took 54 s in its release run |
-| Port checks | bound into the partitions of the 1.0 bench only | `make port-checks` follows `design.json`; the partitions are unchanged in 1.1 |
-
-Still to come for 1.1: the release run (`make release` from a clean clone,
-which now signs off the partition, the 1.0 top and the ECO'd top and runs the
-own checks on the ECO'd top, the timed netlist simulations at both corners
-among them) and four further DRC draws on the 1.1 GDS (`make drc-draws`).
-`make handoff` now builds the views of 1.1 (the ECO'd top with the 1.0
-partition); it ran on the build of run 20, but nothing is handed over before
-the release. Until then release 1.0 below is the signed-off release.
+| Top hold at FF | +1.9 ps, `cx_req_ready` into `u_mask_arb.buffer_count[2]` (+2.5 ps in 1.0) | the mask arbiter's flops are clocked about 75 ps before the budgets' reference at SS, so the `cx_` input paths sit between hold at FF and setup at SS. The ECO's rerouted nets added about 0.1 fF beside the clk_core trunk, and the capture clock came 0.2 ps later. A skid stage beside the pins would widen the margin, but that is an RTL change |
+| Top setup | 0.0 ps at SS, TT and FF in every mode but shift | the exit lockup latches borrow, by design (finding R14), so `make endpoint-slack` gives the registers' and ports' own margins |
+| Port budgets in the own check | registers +1.2 ps at SS (`cx_rsp_mask[88]`), outputs +3.7 ps (`sw1_data[59]`), where the command reads +86.7 ps at its worst output (`sw3_data[23]`) and +92.7 ps at `sw1_data[59]` | the own check times the port paths with the specification's 5% OCV on both the data and the reference pin's clock. The same session without the derate reads +87.4 ps at `sw1_data[59]`, and with the command's reference pin +2.9 ps, so the choice of pin is not the cause. Which reading the budgets mean is not settled, and the own figure is the more cautious one |
+| `test_mode` into the BIST results | +2.6 ps at SS in tap mode (+0.6 ps in 1.0) against the crossing bound of 1 ns | a static signal through the reset bypass and hold buffers. The bound is the SDC's rule for every crossing |
+| Bench length | the twelve runs take 46 s together, against the 40 s that the command asks for | the edge checks added about 6 us of simulated time, and 1.0 took 54 s in its release run |
+| Port checks | bound into the partitions of the 1.0 bench only | `make port-checks` follows `design.json`, and the partitions are unchanged in 1.1 |
+| Instruction register's edge | seen at no port, so only the own checks (`make tap-edge`, `tap-edge-poppy`, `tap-edge-netlist`) show it | the sign-off bench sees the TEST_MODE and BIST request edges through their effects, and the instruction register only through the next shift |
+| Netlist simulations with delays | the timing-check violations are counted, not failed: with the BIST through the TAP, 7,528 at SS and 4,086 at FF, all while the resets are held; behind the faulty register-file model, 12 hold violations at SS and 69 at FF, up to 5 ps | the faulty model is another cell type than the SDF describes, so it runs without pin delays and the flops it feeds see its outputs change at the clock edge |
+| Scan entry latches | chains 30 and 31 enter `u_port3` through register-clock lockup latches, listed as crossings with their reason | the two top segments ahead of them end on register-clock flops. Ordering each segment with the partition's clock last would remove both |
+| Partition mutants | 26 of 30 (86.7%, bar 85%) | survivors 6, 16, 17 and 24, each argued under *Surviving mutants* in the specification's *Verification* section. Mutant 16's case rests on reasoning and a bound monitor over the twelve runs, and mutant 17's on the top's BIST start order |
+| SRAM timing | every macro figure is an estimate | the macros have typical views only, derated 10% each way (*Estimates* in `doc/integration.rst`) |
+| Top DRC | 311 of 1,552 windows a run, and 760 distinct windows (49.0%) with four further draws on the 1.1 GDS, all with 0 judged markers | the sign-off command samples windows at this size, and `--seed` draws others |
+| TAP placement | the TAP's flops stand in the mid-strip (x about 470 um), and the ECO's cells beside them | the 1.0 placement put them there, where the plan names the east column |
+| GDS | differs from run to run in the dates of its library and structure headers | the writer stamps the time. The ECO'd top's DEF, netlist and SPEF were the same in three ECO runs and in run 21, and run 21's GDS differs from run 20's only in those 302 date records |
 
 ## Release 1.0
 
-The machine's `signoff` command is the project's sign-off; only SIGNOFF PASS
-is signed off. Release 1.0 is commit 121f557. Run 19 (`runs/19-release.rst`)
-was one uninterrupted `make release THREADS=8` from a clean clone with an
-empty build folder (3 hours 12 minutes). `make release` is `make signoff`
-with `signoff run --release` in place of `--record` at each level:
+Release 1.0 is commit 121f557. Run 19 (`runs/19-release.rst`) was one
+uninterrupted `make release THREADS=8` from a clean clone with an empty build
+folder (3 hours 12 minutes). Both levels were SIGNOFF PASS with the release
+bars, the partition with 29 checks passing in 88 minutes at -j 6, the top
+with 30 in 81 minutes at -j 10 (DRC on 311 of 1,552 windows), and the main
+figures of both levels equalled those of `runs/signoff.csv`, 16 of 16 at
+each. Every own check of the project passed in the same call. The SHA-256 of
+both levels' final DEF and netlist from that run identify the released
+layouts, and the ECO stage of 1.1 checks the rebuilt layouts against them
+(`eco/release_1.0.sha256`).
 
-- Partition: SIGNOFF PASS with the release bars, 29 checks pass, 88 minutes
-  at -j 6.
-- Top: SIGNOFF PASS with the release bars, 30 checks pass (DRC on 311 of
-  1,552 windows, levels on the partition's report of the same call), 81
-  minutes at -j 10.
-- Record: the main figures of both levels equal those of `runs/signoff.csv`,
-  16 of 16 at each level. The layouts of run 19 are byte for byte those of
-  run 18.
-- The project's own checks, each with its bad case, all pass in the same
-  call: floorplan and scan targets, scan wire, flat timing and skew,
-  utilization, SLVT share and hold-buffer area, scan shift, scan capture and
-  BIST through the TAP on the routed netlists, the bench's port checks and
-  the four-state reset simulation. `signoff/pending` does not exist: nothing
-  is open at either level.
-
-The commits after 121f557 add this record, documents, the timed netlist
-simulations and two scripts of figures for the integration notes. None
-changes an input of the layouts or of the sign-off command's runs. The
-netlist bench and its pattern script gained the timed tests; `make
-scan-capture` on them gives the same vector file and the same result as in
-run 19.
-
-Handed over: `make handoff` builds, for the partition and the top, the
-routed database, GDS, LEF, Liberty at SS, TT and FF, the Verilog netlist,
-the SPEF and the SDC of every mode, with a MANIFEST of the 25 files (see
-*Hand-off* in `doc/integration.rst`). Chip integration reads
-`doc/integration.rst`, and test engineers `doc/tap.rst`.
-
-Open items and weaknesses, none of which fails a check:
-
-| Item | Figure | Cause |
-|---|---|---|
-| Top hold at FF | +2.5 ps, `cx_req_ready` into `u_mask_arb.buffer_count[2]` | the mask arbiter's flops are clocked about 75 ps before the budgets' reference at SS, so the `cx_` input paths sit between hold at FF and setup at SS; a skid stage beside the pins would widen it, an RTL change after the freeze |
-| Top setup | 0.0 ps at SS, TT and FF | the exit lockup latches borrow, by design (finding R14); not a missed path |
-| Scan entry latches | chains 30 and 31 enter `u_port3` through register-clock lockup latches, listed as crossings with their reason | the two top segments ahead of them end on register-clock flops; ordering each segment with the partition's clock last would remove both |
-| Port buffers | every signal port meets a buffer (electrical 31 of 31, 25 of 25) | the placement stage skips a port whose first load is a repair buffer; the top's ECO stage mends it after its repairs |
-| Partition mutants | 26 of 30 (86.7%, bar 85%) | survivors 6, 16, 17 and 24 change no pin under legal stimulus (*Verification* in the specification) |
-| Netlist simulations with delays | scan capture at 1 ns and BIST at 1.0 GHz, on good and on faulty macro models, pass with the slow corner's delays of both levels (`make scan-capture-timed bist-netlist-timed bist-netlist-timed-faulty`, with bad cases), on the netlists of runs 18 and 19; the faulty-model run reports 12 hold violations of 1 to 5 ps behind a faulty register-file model, which takes no delays from the SDF | added after the release commit and not part of `make signoff`; with delays a pattern shifts only 24 cycles serially and the rest of its load is written into the flops, and no run was made at the fast corner (*Test modes* in `doc/integration.rst`) |
-| SRAM timing | every macro figure is an estimate | the macros have typical views only, derated 10% each way (*Estimates* in `doc/integration.rst`) |
-| Top DRC | 311 of 1,552 windows | the sign-off command samples windows at this size; `--seed` draws others |
+![Routed top of release 1.0 (run 19)](runs/ide_rx_layout.png)
 
 ## Using it
 
