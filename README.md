@@ -49,7 +49,7 @@ Figures of the partition and the ECO'd top of release 1.1, from run 21.
 | Static drop at the workload's power | 0.3% partition, 2.1% top | 0.146% / 0.161% partition at 45.9 mW; top 1.75% / 1.40% at 230.7 mW, fed from all 57 bump sites | sign-off ir |
 | Scan | 32 chains within 2% | 2,813 to 2,815 flops (0.07%) | `make targets` |
 | Scan wire | under 4% of routed signal wire | 3.83% partition, 2.68% top | `make scan-wire` |
-| Scan capture, routed netlists | every chain captures through the logic | zero delay: 2 patterns, 178,156 bits compared, 1,948 masked; with SS and with FF delays: 175,732 states compared, no timing-check violation; the bad gate fails its chain alone in each | `make scan-capture`, `scan-capture-timed-SS`, `-FF` |
+| Scan capture, routed netlists | every chain captures through the logic | zero delay: 2 patterns, 178,156 bits compared, 1,948 masked; with SS and with FF delays: 175,732 states compared, no timing-check violation; the bad gate fails its chain alone (zero delay here, and with the delays of both corners in run 20) | `make scan-capture`, `scan-capture-timed-SS`, `-FF` |
 | BIST | every macro, faulty model caught within 50,000 cycles | routed netlists, zero delay and with SS and FF delays: all 21 done 60 to 4,400 core cycles after the request; the 6 faulty macros flagged | `make bist-netlist bist-netlist-faulty` and their timed runs |
 | Reset | no control output unknown | passes on RTL and on the routed netlists, with TCK stopped and running | `make reset-x reset-x-netlist` |
 | TAP update edge | IEEE 1149.1: Update-IR and Update-DR on the falling edge | RTL: every change after its falling edge; netlist: six flops on an inverted TCK, 12 changes after their falling edge | `make tap-edge tap-edge-poppy tap-edge-netlist` |
