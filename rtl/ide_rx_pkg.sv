@@ -32,7 +32,7 @@ package ide_rx_pkg;
   localparam int CFG_SLOT_LSB = 1;
 
   // identification
-  localparam logic [31:0] BLOCK_ID = 32'h1DE0_0100;
-  localparam logic [31:0] TAP_IDCODE = 32'h11DE_0001;
+  localparam logic [31:0] BLOCK_ID = 32'h1DE0_0101;
+  localparam logic [31:0] TAP_IDCODE = 32'h21DE_0001;
 
 endpackage
