@@ -195,10 +195,22 @@ module reg_core
 
   // Response data has no reset: the register side reads it only while the
   // acknowledge is high, and a core reset must not change it under that read.
+  // A request still seen after a core reset is acknowledged again, and an
+  // answer that it was already given stays as it was until the request falls.
+  logic answered;
+
+  always_ff @(posedge clk) begin
+    if (!request_seen) begin
+      answered <= 1'b0;
+    end else if (cross_ack) begin
+      answered <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     case (state)
       IDLE: begin
-        if (request_seen) begin
+        if (request_seen && !answered) begin
           cross_err <= !armed || bist_mode;
           if (!armed || bist_mode) begin
             cross_rdata <= 32'd0;

@@ -4,7 +4,8 @@
 // first sop of a group, and register accesses take the cycles it leaves free. A write is a
 // re-key: the stream's insecure flag clears only once every group that had begun before the
 // write has left the release buffer, which is seen as the count of groups that left reaching
-// the count of groups begun at the write. One re-key may be pending at a time.
+// the count of groups begun at the write, and only if none of those groups of the stream
+// failed. One re-key may be pending at a time.
 module stream_cfg
   import ide_rx_pkg::*;
 (
@@ -68,6 +69,9 @@ module stream_cfg
   logic        rekey_pending;
   logic [5:0]  rekey_stream;
   logic [7:0]  rekey_target;
+  logic        rekey_failed;
+  logic        rekey_failing;
+  logic        rekey_done;
 
   // macro: the pipeline read goes first
   assign go = pending && !read;
@@ -164,30 +168,38 @@ module stream_cfg
   end
 
   // re-key and flags
-  assign clear_now = rekey_pending && groups_left == rekey_target;
+  // A failure is flagged one cycle after its decision, and a group leaves two or more cycles
+  // after it, so a failed waited-for group of the stream is recorded before the re-key ends.
+  // The re-key then ends without clearing the flag.
+  assign rekey_failing = rekey_pending && flag_set && flag_set_stream == rekey_stream;
+  assign rekey_done = rekey_pending && groups_left == rekey_target;
+  assign clear_now = rekey_done && !rekey_failed;
   assign clear_stream = rekey_stream;
 
   // Once the last group begun before the write is decided, later groups wait for it to
-  // leave, so that they meet the cleared flag.
-  assign hold_decisions = rekey_pending && groups_done == rekey_target && !clear_now;
+  // leave, so that they meet the flag as the re-key leaves it.
+  assign hold_decisions = rekey_pending && groups_done == rekey_target && !rekey_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rekey_pending <= 1'b0;
+      rekey_failed <= 1'b0;
       rekey_stream <= 6'd0;
       rekey_target <= 8'd0;
     end else begin
       if (go && pending_we) begin
         rekey_pending <= 1'b1;
+        rekey_failed <= 1'b0;
         rekey_stream <= pending_stream;
         rekey_target <= groups_begun;
-      end else if (clear_now) begin
+      end else if (rekey_done) begin
         rekey_pending <= 1'b0;
+      end else if (rekey_failing) begin
+        rekey_failed <= 1'b1;
       end
     end
   end
 
-  // A failure and a clear of one stream in one cycle leave the flag set.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       insecure <= '1;
