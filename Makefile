@@ -194,9 +194,7 @@ $(eval $(call level_rules,$(TOP),$(PARTITION),$(BUILD)/$(PARTITION)/views/$(PART
 
 $(BUILD)/$(PARTITION)/reports/place_power.txt: $(BUILD)/$(PARTITION)/reports/place_irdrop.rpt ;
 
-# ECO 1 of the top, for release 1.1, and the own check of its update edge on RTL
-include eco/eco1.mk
-include eco/tap_edge.mk
+# Update edge of the TAP on RTL
 include tools/tap_edge.mk
 
 # Views of a level: constraints without set_driving_cell, then one session a corner
@@ -220,11 +218,8 @@ $(eval $(call view_rules,$(PARTITION),$(VIEW_STAGE),))
 $(eval $(call view_rules,$(TOP),final,$(BUILD)/$(PARTITION)/views/$(PARTITION)_SS.lib))
 
 # Hand-off to chip integration, for each level: the routed database, GDS, LEF, Liberty at each
-# corner, netlist, parasitics and the constraints of each sign-off mode, with a manifest. Release
-# 1.1 hands over the ECO'd top with the 1.0 partition.
+# corner, netlist, parasitics and the constraints of each sign-off mode, with a manifest
 HANDOFF := $(BUILD)/handoff
-HANDOFF_DIR_$(TOP) := $(ECO_DIR)
-HANDOFF_DIR_$(PARTITION) := $(BUILD)/$(PARTITION)
 HANDOFF_LEVEL_FILES = $(1).odb $(1).gds $(1).lef $(foreach corner,SS TT FF,$(1)_$(corner).lib) $(1).v $(1).spef \
   $(foreach mode,$(MODES_$(1)),$(1)_$(mode).sdc)
 HANDOFF_FILES := $(foreach level,$(TOP) $(PARTITION),$(call HANDOFF_LEVEL_FILES,$(level)))
@@ -235,24 +230,24 @@ $(HANDOFF)/$(1): $(2)
 	cp $$< $$@
 endef
 $(foreach level,$(TOP) $(PARTITION),\
-  $(eval $(call copy_rule,$(level).odb,$(HANDOFF_DIR_$(level))/final.odb))\
-  $(eval $(call copy_rule,$(level).gds,$(HANDOFF_DIR_$(level))/final.gds))\
-  $(eval $(call copy_rule,$(level).lef,$(HANDOFF_DIR_$(level))/views/$(level).lef))\
-  $(foreach corner,SS TT FF,$(eval $(call copy_rule,$(level)_$(corner).lib,$(HANDOFF_DIR_$(level))/views/$(level)_$(corner).lib)))\
-  $(eval $(call copy_rule,$(level).v,$(HANDOFF_DIR_$(level))/final.v))\
-  $(eval $(call copy_rule,$(level).spef,$(HANDOFF_DIR_$(level))/final.spef)))
+  $(eval $(call copy_rule,$(level).odb,$(BUILD)/$(level)/final.odb))\
+  $(eval $(call copy_rule,$(level).gds,$(BUILD)/$(level)/final.gds))\
+  $(eval $(call copy_rule,$(level).lef,$(BUILD)/$(level)/views/$(level).lef))\
+  $(foreach corner,SS TT FF,$(eval $(call copy_rule,$(level)_$(corner).lib,$(BUILD)/$(level)/views/$(level)_$(corner).lib)))\
+  $(eval $(call copy_rule,$(level).v,$(BUILD)/$(level)/final.v))\
+  $(eval $(call copy_rule,$(level).spef,$(BUILD)/$(level)/final.spef)))
 
 # $(call handoff_sdc_rule,level,mode)
 define handoff_sdc_rule
-$(HANDOFF)/$(1)_$(2).sdc: $(HANDOFF_DIR_$(1))/final.odb $(HANDOFF_DIR_$(1))/final.spef flow/sdc/$(1).sdc flow/lib/handoff_sdc.tcl
-	@mkdir -p $$(@D) $(HANDOFF_DIR_$(1))/logs
-	$$(call layout,flow/lib/handoff_sdc.tcl,$(HANDOFF_DIR_$(1))/logs/handoff_$(2).log,$$($(1)_ENV) OUT_DIR=$(CURDIR)/$(HANDOFF_DIR_$(1)) MODE=$(2) SDC_OUT=$(CURDIR)/$$@)
+$(HANDOFF)/$(1)_$(2).sdc: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/sdc/$(1).sdc flow/lib/handoff_sdc.tcl
+	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
+	$$(call layout,flow/lib/handoff_sdc.tcl,$(BUILD)/$(1)/logs/handoff_$(2).log,$$($(1)_ENV) MODE=$(2) SDC_OUT=$(CURDIR)/$$@)
 endef
 $(foreach mode,$(MODES_$(TOP)),$(eval $(call handoff_sdc_rule,$(TOP),$(mode))))
 $(foreach mode,$(MODES_$(PARTITION)),$(eval $(call handoff_sdc_rule,$(PARTITION),$(mode))))
 
 $(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
-	@cd $(HANDOFF) && { echo "# ide_rx release 1.1 hand-off: file, bytes, SHA-256"; \
+	@cd $(HANDOFF) && { echo "# ide_rx release 1.2 hand-off: file, bytes, SHA-256"; \
 	  for file in $(HANDOFF_FILES); do echo "$$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1)"; done; } > MANIFEST
 	@echo "Hand-off: $(words $(HANDOFF_FILES)) files in $(HANDOFF), listed in $(HANDOFF)/MANIFEST"
 
@@ -273,34 +268,28 @@ irdrop: $(PARTITION)-irdrop $(TOP)-irdrop
 # CI: the partition through global placement, with the placement checks in every mode
 ci-flow: $(PARTITION)-place $(PARTITION)-check
 
-# Sign-off of release 1.1: every level to GDS (the partition, the 1.0 top and the ECO'd top) with
-# the hand-off views of 1.1, the sign-off command on the partition, the 1.0 top and the ECO'd top
-# (one whole run at a time, but for the two tops, which run side by side when the run does not
-# record figures), and the project's own checks of what the command does not measure on the ECO'd
-# top, each with the bad case that it must fail. The partition's run starts as soon as its layout is
-# final and goes on while the tops are laid out and the own checks run; the tops' runs start once
-# the partition's has ended, since their levels check reads its report. The timed netlist
-# simulations run in two lanes, one a corner, beside the own checks and the tops' runs. Every step
-# runs and is reported; the target fails if any step fails. SIGNOFF OPEN (all misses pending) exits
-# 0 and is reported as such, not as signed off.
+# Sign-off of release 1.2: both levels to GDS with the hand-off views, the sign-off command on the
+# partition and then on the top, and the project's own checks of what the command does not measure,
+# each with the bad case that it must fail. The partition's run starts as soon as its layout is
+# final and goes on while the top is laid out and the own checks run. The top's run starts once the
+# partition's has ended, since its levels check reads the partition's report. The timed netlist
+# simulations run in two lanes, one a corner, beside the own checks and the top's run. Every step
+# runs and is reported, and the target fails if any step fails. SIGNOFF OPEN (all misses pending)
+# exits 0 and is reported as such, not as signed off.
 # SIGNOFF_FLAGS: --record writes each level's figures to runs/signoff.csv; the release run
 # (make release) gives --release instead, whose bars compare the figures with that file.
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_FLAGS ?= --record
 # Cores for each level's sign-off run; the partition's runs take more memory per core
 SIGNOFF_JOBS_PARTITION ?= 6
-SIGNOFF_JOBS_TOP ?= 5
 SIGNOFF_JOBS_TOP_ALONE ?= 10
-SIGNOFF_CHECKS := $(ECO)-released-bad $(ECO)-paths targets check-targets-bad scan-wire scan-wire-bad flat-timing flat-timing-bad measures measures-bad \
+SIGNOFF_CHECKS := targets check-targets-bad scan-wire scan-wire-bad flat-timing flat-timing-bad measures measures-bad \
   endpoint-slack endpoint-slack-bad scan-shift scan-shift-bad scan-capture scan-capture-bad bist-netlist bist-netlist-faulty \
   reset-x reset-x-bad reset-x-netlist reset-x-netlist-bad tap-edge tap-edge-bad tap-edge-poppy tap-edge-bad-poppy \
   tap-edge-netlist tap-edge-netlist-bad \
   port-checks port-checks-bad
-# The own checks judge the ECO'd top with the 1.0 partition
-SIGNOFF_CHECK_VARS := FINAL_DIR_$(TOP)=$(ECO_DIR) NETLIST_TOP=$(ECO_DIR)/final.v
 SIGNOFF_TIMED_SS := scan-capture-timed-SS bist-netlist-timed-SS bist-netlist-timed-faulty-SS
 SIGNOFF_TIMED_FF := scan-capture-timed-FF bist-netlist-timed-FF bist-netlist-timed-faulty-FF
-SIGNOFF_TOPS_SIDE_BY_SIDE ?= $(if $(filter --record,$(SIGNOFF_FLAGS)),0,1)
 
 # The bench's twelve runs with the port checks bound into every partition, and their bad inputs
 .PHONY: port-checks port-checks-bad
@@ -322,7 +311,7 @@ endef
 define CHECK_LANE
 status=0; \
 for check in $(1); do \
-  if $(MAKE) --no-print-directory $$check $(SIGNOFF_CHECK_VARS) > $(SIGNOFF_DIR)/$$check.log 2>&1 < /dev/null; then \
+  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1 < /dev/null; then \
     echo "PASS $$check"; \
   else \
     echo "FAIL $$check, see $(SIGNOFF_DIR)/$$check.log"; \
@@ -342,8 +331,8 @@ signoff:
 	echo "PASS layout of $(PARTITION): final GDS"; \
 	( $(call SIGNOFF_LEVEL,$(PARTITION),$(SIGNOFF_JOBS_PARTITION)) ) > $(SIGNOFF_DIR)/verdict-$(PARTITION).txt & \
 	partition_run=$$!; \
-	if $(MAKE) --no-print-directory final $(ECO) handoff > $(SIGNOFF_DIR)/layout.log 2>&1 < /dev/null; then \
-	  echo "PASS layout: every level to GDS, the ECO'd top's views, hand-off in $(HANDOFF)"; \
+	if $(MAKE) --no-print-directory final handoff > $(SIGNOFF_DIR)/layout.log 2>&1 < /dev/null; then \
+	  echo "PASS layout: both levels to GDS, hand-off in $(HANDOFF)"; \
 	else \
 	  echo "FAIL layout, see $(SIGNOFF_DIR)/layout.log"; tail -20 $(SIGNOFF_DIR)/layout.log; \
 	  wait $$partition_run; cat $(SIGNOFF_DIR)/verdict-$(PARTITION).txt; exit 1; \
@@ -355,27 +344,18 @@ signoff:
 	( $(call CHECK_LANE,$(SIGNOFF_CHECKS)) ) || status=1; \
 	wait $$partition_run || status=1; \
 	cat $(SIGNOFF_DIR)/verdict-$(PARTITION).txt; \
-	if [ "$(SIGNOFF_TOPS_SIDE_BY_SIDE)" = 1 ]; then \
-	  ( $(call SIGNOFF_LEVEL,$(TOP),$(SIGNOFF_JOBS_TOP)) ) > $(SIGNOFF_DIR)/verdict-$(TOP).txt & \
-	  top_run=$$!; \
-	  ( $(call SIGNOFF_LEVEL,$(ECO),$(SIGNOFF_JOBS_TOP)) ) > $(SIGNOFF_DIR)/verdict-$(ECO).txt || status=1; \
-	  wait $$top_run || status=1; \
-	  cat $(SIGNOFF_DIR)/verdict-$(TOP).txt $(SIGNOFF_DIR)/verdict-$(ECO).txt; \
-	else \
-	  ( $(call SIGNOFF_LEVEL,$(TOP),$(SIGNOFF_JOBS_TOP_ALONE)) ) || status=1; \
-	  ( $(call SIGNOFF_LEVEL,$(ECO),$(SIGNOFF_JOBS_TOP_ALONE)) ) || status=1; \
-	fi; \
+	( $(call SIGNOFF_LEVEL,$(TOP),$(SIGNOFF_JOBS_TOP_ALONE)) ) || status=1; \
 	wait $$lane_ss || status=1; \
 	wait $$lane_ff || status=1; \
 	cat $(SIGNOFF_DIR)/lane-SS.txt $(SIGNOFF_DIR)/lane-FF.txt; \
 	exit $$status
 
-# The project's own checks on the ECO'd top alone, as make signoff runs them; the layouts are brought
-# up to date first, so that the lanes never build them side by side
+# The project's own checks alone, as make signoff runs them; the layouts are brought up to date
+# first, so that the lanes never build them side by side
 .PHONY: own-checks
 own-checks:
 	@mkdir -p $(SIGNOFF_DIR)
-	@$(MAKE) --no-print-directory final $(ECO) > $(SIGNOFF_DIR)/layout.log 2>&1 < /dev/null \
+	@$(MAKE) --no-print-directory final > $(SIGNOFF_DIR)/layout.log 2>&1 < /dev/null \
 	  || { echo "FAIL layout, see $(SIGNOFF_DIR)/layout.log"; tail -20 $(SIGNOFF_DIR)/layout.log; exit 1; }
 	@status=0; \
 	( $(call CHECK_LANE,$(SIGNOFF_TIMED_SS)) ) > $(SIGNOFF_DIR)/lane-SS.txt 2>&1 & \
@@ -501,16 +481,15 @@ CI_DIR := $(BUILD)/ci
 CI_JOBS ?= 4
 CI_THREADS ?= 4
 CI_KEEP_LAYOUT := -o $(BUILD)/$(PARTITION)/place.odb -o $(BUILD)/$(PARTITION)/synth.v
-CI_STEPS := lock signoff-$(PARTITION) signoff-$(TOP) signoff-$(ECO) flow equivalence early-$(PARTITION) early-$(TOP) \
+CI_STEPS := lock signoff-$(PARTITION) signoff-$(TOP) flow equivalence early-$(PARTITION) early-$(TOP) \
   check-targets check-targets-bad reset-x docs
 CI_AFTER_FLOW := equivalence early-$(PARTITION) check-targets check-targets-bad
 
 ci_command.lock = signoff lock
 ci_command.signoff-$(PARTITION) = signoff run -j $(THREADS) signoff/$(PARTITION).toml --only lock,design,bench,coverage,mutants \
   --out $(BUILD)/signoff/ci-$(PARTITION)
-ci_command.signoff-$(TOP) = signoff run -j $(THREADS) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-$(TOP)
-ci_command.signoff-$(ECO) = MAKEFLAGS= $(MAKE) $(ECO)-sources && signoff run -j $(THREADS) signoff/$(ECO).toml \
-  --only lock,design,bench --out $(BUILD)/signoff/ci-$(ECO) && MAKEFLAGS= $(MAKE) tap-edge-poppy tap-edge-bad-poppy
+ci_command.signoff-$(TOP) = signoff run -j $(THREADS) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-$(TOP) \
+  && MAKEFLAGS= $(MAKE) tap-edge-poppy tap-edge-bad-poppy
 ci_command.flow = MAKEFLAGS= $(MAKE) ci-flow
 ci_command.equivalence = MAKEFLAGS= $(MAKE) $(CI_KEEP_LAYOUT) $(PARTITION)-equivalence
 ci_command.early-$(PARTITION) = MAKEFLAGS= $(MAKE) $(CI_KEEP_LAYOUT) early-$(PARTITION)

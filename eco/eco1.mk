@@ -1,4 +1,5 @@
-# ECO 1 (release 1.1): the TAP's update registers on the falling edge of TCK, and new revision marks
+# ECO 1 of release 1.1, which runs at that release's commit b83be09
+# The TAP's update registers on the falling edge of TCK, and new revision marks
 #
 # The patches apply to a copy of the 1.0 sources in the build folder, so that the 1.0 design stays
 # whole and make still rebuilds its database. The ECO'd top starts from the 1.0 top's final database.

@@ -1,4 +1,5 @@
-# ECO 1 on the 1.0 top's final database: the TAP's update registers on the falling edge of TCK,
+# ECO 1 of release 1.1, which runs at that release's commit b83be09
+# On the 1.0 top's final database: the TAP's update registers on the falling edge of TCK,
 # IDCODE version 2 and block ID 0x1DE0_0101
 #
 # Every 1.0 cell stays where it is. Each new cell takes the place of filler cells near the pins that

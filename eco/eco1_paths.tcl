@@ -1,3 +1,4 @@
+# ECO 1 of release 1.1, which runs at that release's commit b83be09
 # Slack of the paths that ECO 1 touches, in one mode and at one corner a session, on the 1.0 top or
 # the ECO'd top: the worst path into each changed register and from each update register
 

@@ -134,3 +134,15 @@ reason = "test_mode is written at Update-DR of the TAP's test register before a 
 scheme = "other"
 from = ["scan_lockup_entry_30", "scan_lockup_entry_31"]
 reason = "shift data only: these two chains pass from register-clock flops into a partition through a lockup latch, and only shift mode, which times both clocks together, moves data on them"
+
+# TAP update edge. The bench's port checks see TEST_MODE and the BIST request bit back on the
+# rising edge, but no port shows the edge of the instruction register, which only the own check
+# bound into the TAP sees.
+[[fault]]
+patch = "tests/faults/tap_update_rising.patch"
+fails = "bench:run/test=tap,seed=9"
+
+[[fault]]
+patch = "tests/faults/tap_instruction_rising.patch"
+command = "make tap-edge-poppy THREADS=4"
+says = "TAP EDGE FAIL instruction"

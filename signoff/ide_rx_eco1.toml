@@ -1,3 +1,4 @@
+# ECO 1 of release 1.1, which runs at that release's commit b83be09
 # Top level of release 1.1: the 1.0 top after ECO 1, with the 1.0 partitions
 include = "signoff/ide_rx.limits.toml"
 design = "designs/ide_rx_eco1.json"
@@ -117,7 +118,7 @@ reason = "address, write data and the staged key are held stable in the register
 [[crossing]]
 scheme = "other"
 from = ["u_reg_core.cross_rdata", "u_reg_core.cross_err"]
-reason = "read data and the error flag are held stable in the core domain from before the acknowledge is raised until the request falls, and the register port takes them only once the synchronized acknowledge has arrived"
+reason = "read data and the error flag change only while the acknowledge is low, and from the edge that raises it they are held until the request is seen low, through a core reset too; the register port takes them only once the synchronized acknowledge has arrived"
 
 [[crossing]]
 scheme = "other"

@@ -174,8 +174,7 @@ scan-enable:
 # Setup slack of the top at its register endpoints and output ports, at SS, TT and FF in every mode,
 # one session a mode and corner. The scan chains' exit lockup latches borrow time, so the top's own
 # worst slack reads 0.0 ps in every mode with a 1 ns core clock; their D pins are listed apart.
-# The top's final folder may be another one, such as build/ide_rx_eco1. The layouts are named in the
-# recipes and not as prerequisites, so that no layout is rebuilt here.
+# The layouts are named in the recipes and not as prerequisites, so that no layout is rebuilt here.
 ENDPOINT_FINAL_DIR ?= $(FINAL_DIR_$(TOP))
 ENDPOINT_DIR ?= $(BUILD)/endpoint_slack/$(notdir $(ENDPOINT_FINAL_DIR))
 ENDPOINT_CORNERS := SS TT FF
@@ -345,7 +344,7 @@ endpoint-slack-bad:
 # ("the deck ran on 311 of the die's 1552 windows"), and numbers the clips in its drc folder by draw
 # (window0.gds up). A window is therefore told apart by the content of its clip, dates left out, to
 # count the distinct windows over the main run and the draws. Nothing here judges DRC.
-DRC_CONFIG ?= ide_rx_eco1
+DRC_CONFIG ?= ide_rx
 DRC_SEEDS ?= 1 2 3 4
 DRC_DRAW_CORES ?= 4
 DRC_DRAWS_DIR ?= $(BUILD)/signoff

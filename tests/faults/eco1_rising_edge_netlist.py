@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+# ECO 1 of release 1.1, which runs at that release's commit b83be09
 # Deliberate test bug for the sign-off's fault check: in a copy of the ECO'd top, the instruction
 # register's bit 0 is clocked from its TCK leaf again instead of the inverter, as an ECO that left
 # it on the rising edge would be. The equivalence with the resynthesized patched RTL must fail on
