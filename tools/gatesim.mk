@@ -9,18 +9,11 @@ NETLIST_PARTITION ?= $(BUILD)/ide_rx_port/final.v
 NETLIST_TOP_DIR ?= $(patsubst %/,%,$(dir $(NETLIST_TOP)))
 NETLIST_PARTITION_DIR ?= $(patsubst %/,%,$(dir $(NETLIST_PARTITION)))
 
-# The release of the top netlist sets what the bench reads as IDCODE and ID register, and which
-# reset bench runs. The ECO'd top is release 1.1.
-NETLIST_RELEASE ?= $(if $(findstring /ide_rx_eco1/,/$(NETLIST_TOP)),1.1,1.0)
-GATESIM_IDCODE.1.0 := 11DE0001
-GATESIM_BLOCK_ID.1.0 := 1DE00100
-GATESIM_RESET_BENCH.1.0 := tb/reset_x_tb.sv
-GATESIM_IDCODE.1.1 := 21DE0001
-GATESIM_BLOCK_ID.1.1 := 1DE00101
-GATESIM_RESET_BENCH.1.1 := $(BUILD)/ide_rx_eco1/src/tb/reset_x_tb.sv
-GATESIM_IDENT = +idcode=$(GATESIM_IDCODE.$(NETLIST_RELEASE)) +block_id=$(GATESIM_BLOCK_ID.$(NETLIST_RELEASE))
+# IDCODE and ID register that the bench expects of the release
+GATESIM_IDENT := +idcode=21DE0001 +block_id=1DE00101
+GATESIM_RESET_BENCH := tb/reset_x_tb.sv
 
-GATESIM_DIR ?= $(BUILD)/gatesim$(if $(filter 1.1,$(NETLIST_RELEASE)),_eco1)
+GATESIM_DIR ?= $(BUILD)/gatesim
 GATESIM_THREADS ?= 4
 GATESIM_TIMEOUT ?= 1800
 POPPY ?= poppy
@@ -50,12 +43,11 @@ GATESIM_CELLS := $(GATESIM_DIR)/cells.v
 gatesim_poppy = timeout $(GATESIM_TIMEOUT) $(POPPY) sim --top ide_rx_gate_tb --seed 1 \
   --build-threads $(GATESIM_THREADS) --threads $(GATESIM_THREADS)
 
-# A missing netlist or an unknown release is a failed check
+# A missing netlist is a failed check
 define gatesim_netlists
 	@for netlist in $(NETLIST_TOP) $(NETLIST_PARTITION); do \
 	  test -f $$netlist || { echo "FAIL gate simulation: no netlist $$netlist"; exit 1; }; \
 	done
-	@test -n "$(GATESIM_IDCODE.$(NETLIST_RELEASE))" || { echo "FAIL gate simulation: release '$(NETLIST_RELEASE)' unknown"; exit 1; }
 endef
 
 # Copies of the two netlists without the fill, tap and decap cells, which have no pins, and models
@@ -490,46 +482,61 @@ $(call gatesim_at_corners,tap-edge-netlist-timed): tap-edge-netlist-timed-%: $(G
 	  exit 1; \
 	fi
 
-# The same check on the 1.0 top netlist, whose update flops take the rising edge that leaves
-# Update-IR or Update-DR, passes only if it fails on all six flops for a late update and on nothing
-# else
-TAP_EDGE_BAD_TOP ?= $(BUILD)/$(TOP)/final.v
+# The same check on a copy of the top netlist whose six update flops take TCK straight from the
+# port, and so update on the rising edge that leaves Update-IR or Update-DR, passes only if it fails
+# on all six flops for a late update and on nothing else
 GATESIM_EDGE_BAD := $(GATESIM_DIR)/tap-edge-bad
 
-tap-edge-netlist-bad: tests/gate/liberty_cells.py FORCE
-	@for netlist in $(TAP_EDGE_BAD_TOP) $(NETLIST_PARTITION); do \
-	  test -f $$netlist || { echo "FAIL $@: no netlist $$netlist"; exit 1; }; \
-	done
-	$(call gatesim_copies,$(GATESIM_EDGE_BAD)/cells.v,$(TAP_EDGE_BAD_TOP),$(NETLIST_PARTITION),$(GATESIM_EDGE_BAD)/netlists/ide_rx.v,$(GATESIM_EDGE_BAD)/netlists/ide_rx_port.v)
-	$(call gatesim_tap_flops,$(GATESIM_EDGE_BAD),$(GATESIM_EDGE_BAD)/netlists/ide_rx.v)
-	@printf '%s\n' $(GATESIM_EDGE_BAD)/cells.v $(GATESIM_GOOD_MODELS) $(GATESIM_EDGE_BAD)/netlists/ide_rx_port.v \
-	  $(GATESIM_EDGE_BAD)/netlists/ide_rx.v $(GATESIM_BENCH) -f $(GATESIM_EDGE_BAD)/tap_flops.f > $(GATESIM_EDGE_BAD)/sources.f
+define gatesim_rising_tap
+import sys
+sys.path.insert(0, "tests/gate")
+from netlist_variant import instances, reconnect
+from tap_flops import FLOPS, CLOCK_PORT
+
+text = open(sys.argv[1]).read()
+names = [name for _, _, name, pins in instances(text) if "CLK" in pins and name.split("$$")[0] in FLOPS]
+if sorted(name.split("$$")[0] for name in names) != sorted(FLOPS):
+    sys.exit("rising copy: update flops %s found, expected one each of %s" % (names, FLOPS))
+for name in names:
+    text, _ = reconnect(text, name, "CLK", CLOCK_PORT)
+open(sys.argv[2], "w").write(text)
+print("rising copy: %d update flops clocked from the %s port" % (len(names), CLOCK_PORT))
+endef
+
+tap-edge-netlist-bad: export GATESIM_RISING_TAP := $(gatesim_rising_tap)
+
+tap-edge-netlist-bad: $(GATESIM_CELLS)
+	@mkdir -p $(GATESIM_EDGE_BAD)
+	@python3 -c "$$GATESIM_RISING_TAP" $(GATESIM_TOP) $(GATESIM_EDGE_BAD)/ide_rx.v > $(GATESIM_EDGE_BAD)/rising.log 2>&1 \
+	  || { echo "FAIL $@: $$(tail -1 $(GATESIM_EDGE_BAD)/rising.log)"; exit 1; }
+	$(call gatesim_tap_flops,$(GATESIM_EDGE_BAD),$(GATESIM_EDGE_BAD)/ide_rx.v)
+	$(call gatesim_sources,$(GATESIM_EDGE_BAD)/sources.f,$(GATESIM_PARTITION) $(GATESIM_EDGE_BAD)/ide_rx.v -f $(GATESIM_EDGE_BAD)/tap_flops.f)
 	@start=$$(date +%s); log=$(GATESIM_EDGE_BAD)/run.log; \
 	$(gatesim_poppy) -f $(GATESIM_EDGE_BAD)/sources.f --cache $(GATESIM_EDGE_BAD)/poppy \
-	  +test=tap_edge +tck_period_ns=$(TAP_EDGE_TCK_NS) +idcode=$(GATESIM_IDCODE.1.0) > $$log 2>&1 < /dev/null; status=$$?; \
+	  +test=tap_edge +tck_period_ns=$(TAP_EDGE_TCK_NS) $(GATESIM_IDENT) > $$log 2>&1 < /dev/null; status=$$?; \
 	late='^FAIL tap edge [^:]*: [^ ]* reads .* before the rising edge that leaves Update'; \
 	failures=$$(grep -c '^FAIL' $$log); \
 	flops=$$(grep "$$late" $$log | sed -E 's/^FAIL tap edge [^:]*: ([^ ]*) reads.*/\1/' | sort -u | wc -l); \
 	if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -q 'GATE FAIL tap_edge' $$log && [ $$failures -gt 0 ] \
 	  && [ $$(grep -c "$$late" $$log) -eq $$failures ] && [ $$flops -eq 6 ]; then \
-	  echo "PASS tap-edge-netlist-bad: the check failed on all $$flops flops of $(TAP_EDGE_BAD_TOP), $$failures late updates and nothing else, $(call gatesim_tap_clock,$(GATESIM_EDGE_BAD)) ($$(( $$(date +%s) - start )) s, log $$log)"; \
+	  echo "PASS tap-edge-netlist-bad: the check failed on all $$flops flops of the rising-edge copy of $(NETLIST_TOP), $$failures late updates and nothing else, $(call gatesim_tap_clock,$(GATESIM_EDGE_BAD)) ($$(( $$(date +%s) - start )) s, log $$log)"; \
 	else \
 	  echo "FAIL tap-edge-netlist-bad: exit $$status, $$failures failures, $$flops flops late, expected every failure a late update of all 6 flops (log $$log)"; \
 	  exit 1; \
 	fi
 
-# Four-state reset check on the netlists, with the reset bench of the top's release. The signals
-# that the bench reads inside the design are renamed to the netlists' cell pins, and each
-# synchronized reset is rebuilt from its synchronizer's flop and the test-mode buffer. No
-# two-state or initial-register option is given, so every flop and memory starts at X, and the
-# bench holds scan_en and scan_in at 0. reset-x-netlist-bad leaves one domain unreset at a time,
-# with TCK stopped, and passes only when the check reports an unknown output in each run.
+# Four-state reset check on the netlists. The signals that the bench reads inside the design are
+# renamed to the netlists' cell pins, and each synchronized reset is rebuilt from its synchronizer's
+# flop and the test-mode buffer. No two-state or initial-register option is given, so every flop and
+# memory starts at X, and the bench holds scan_en and scan_in at 0. reset-x-netlist-bad leaves one
+# domain unreset at a time, with TCK stopped, and passes only when the check reports an unknown
+# output in each run.
 GATESIM_RESET := $(GATESIM_DIR)/reset-x
 gatesim_reset_command = timeout $(GATESIM_TIMEOUT) $(POPPY) sim -f $(GATESIM_RESET)/sources.f --top reset_x_tb --seed 1 \
   --cache $(GATESIM_RESET)/poppy --build-threads $(GATESIM_THREADS) --threads $(GATESIM_THREADS)
 
 $(GATESIM_RESET)/sources.f: $(GATESIM_CELLS) tests/gate/reset_x_netlist.py FORCE
-	@bench=$(GATESIM_RESET_BENCH.$(NETLIST_RELEASE)); mkdir -p $(GATESIM_RESET); \
+	@bench=$(GATESIM_RESET_BENCH); mkdir -p $(GATESIM_RESET); \
 	test -f $$bench || { echo "FAIL reset bench: no $$bench"; exit 1; }; \
 	python3 tests/gate/reset_x_netlist.py --bench $$bench --top $(GATESIM_TOP) --partition $(GATESIM_PARTITION) \
 	  --out $(GATESIM_RESET)/reset_x_netlist_tb.sv > $(GATESIM_RESET)/bench.log \
@@ -551,7 +558,7 @@ reset-x-netlist: $(GATESIM_RESET)/sources.f
 	    failed=1; \
 	  fi; \
 	done; \
-	echo "bench $(GATESIM_RESET_BENCH.$(NETLIST_RELEASE)) on $(NETLIST_TOP) and $(NETLIST_PARTITION), logs in $(GATESIM_RESET)"; \
+	echo "bench $(GATESIM_RESET_BENCH) on $(NETLIST_TOP) and $(NETLIST_PARTITION), logs in $(GATESIM_RESET)"; \
 	[ $$failed -eq 0 ]
 
 reset-x-netlist-bad: $(GATESIM_RESET)/sources.f
