@@ -107,8 +107,9 @@ measures: $(FINAL_DIR_$(PARTITION))/final.odb $(FINAL_DIR_$(TOP))/final.odb
 	fi; \
 	exit $$status
 
-# The partition's final database with SLVT twins swapped in and hold buffers added passes only if
-# the measures run to their end and fail all three items
+# The partition's final database with SLVT twins swapped in and cells added passes only if the
+# measures run to their end and fail all three items. The hold item fails there only if the ECO
+# stage's delay cells count as hold cells.
 MEASURES_BAD = $(FLAT_DIR)/bad/$(PARTITION)_excess.odb
 
 measures-bad: $(FINAL_DIR_$(PARTITION))/final.odb tests/cases/measures_excess.tcl

@@ -15,10 +15,10 @@ set slvt_limit 35.0
 set hold_limit 10.0
 
 # Hold buffers are exactly the cells that hold repair inserted after the tree and on the routes,
-# and the delay cells that the ECO stage puts at the ends it left short. The repair names each one
-# hold followed by a number, the ECO stage hold_end and a number, and later repairs may resize
-# them but keep the names.
-set hold_name {^hold(_end)?[0-9]+$}
+# and the delay cells that the ECO stage puts at the ends it left short and up their paths. The
+# repair names each one hold followed by a number, the ECO stage hold_end or hold_branch and a
+# number, and later repairs may resize them but keep the names.
+set hold_name {^hold(_end|_branch)?[0-9]+$}
 set slvt_master {_ASAP7_75t_SL$}
 
 set passed 0
