@@ -164,6 +164,7 @@ package ide_rx_ref_pkg;
   class ref_group;
     int id;
     int port;
+    int arrival;
     ref_tlp tlps[$];
     bit bad_mac;
     bit lazy;
@@ -227,8 +228,13 @@ package ide_rx_ref_pkg;
     out_beat_t out_queue[$];
     exp_event_t event_queue[$];
 
+    // failed groups in arrival order whose decision the bench has not seen yet
+    int arrivals;
+    ref_group unseen_failures[$];
+
     function new(int index);
       port = index;
+      arrivals = 0;
       for (int s = 0; s < 64; s++) begin
         config_word[s] = '0;
         insecure[s] = 1'b1;
@@ -256,6 +262,29 @@ package ide_rx_ref_pkg;
       link_queue.delete();
       out_queue.delete();
       event_queue.delete();
+      unseen_failures.delete();
+    endfunction
+
+    // The bench saw this group and every earlier one decided, for example when the group's beat
+    // reached the switch core
+    function void saw_decided(ref_group group);
+      while (unseen_failures.size() > 0 && unseen_failures[0].arrival <= group.arrival) begin
+        void'(unseen_failures.pop_front());
+      end
+    endfunction
+
+    function void saw_all_decided();
+      unseen_failures.delete();
+    endfunction
+
+    // A re-key written now waits for a failed group of its stream
+    function bit rekey_meets_failure(int stream);
+      foreach (unseen_failures[i]) begin
+        if (int'(unseen_failures[i].tlps[0].stream) == stream) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
     endfunction
 
     // replay state written through the register port
@@ -394,6 +423,8 @@ package ide_rx_ref_pkg;
       state = ports[group.port];
       first = group.tlps[0];
       group.stored_total = group.total_stored();
+      group.arrival = state.arrivals;
+      state.arrivals++;
 
       // group errors
       group.errors = '0;
@@ -456,6 +487,7 @@ package ide_rx_ref_pkg;
         entry.allowed = any_error ? group.errors : (16'd1 << kind);
         state.event_queue.push_back(entry);
         state.insecure[first.stream] = 1'b1;
+        state.unseen_failures.push_back(group);
       end else begin
         group.released = 1'b1;
         foreach (group.tlps[t]) begin
@@ -516,10 +548,16 @@ package ide_rx_ref_pkg;
       groups[group.id] = group;
     endfunction
 
-    // register write of STREAM_CFG, placed between the groups sent before and after it
-    function void write_config(int port, int stream, bit [20:0] value);
+    // Register write of STREAM_CFG, placed between the groups sent before and after it. The
+    // re-key waits for every group sent before it, except those that the bench saw decided, and
+    // the head decides no later group until it ends. When one of them of this stream failed
+    // (meets_failure, from rekey_meets_failure as the write was issued), the flag stays set and
+    // the re-key is used up.
+    function void write_config(int port, int stream, bit [20:0] value, bit meets_failure);
       ports[port].config_word[stream] = value;
-      ports[port].insecure[stream] = 1'b0;
+      if (!meets_failure) begin
+        ports[port].insecure[stream] = 1'b0;
+      end
     endfunction
 
     function ref_group find_group(int id);

@@ -15,9 +15,7 @@ const
   ENFORCE_GROUP_BOUND : true;    -- false: TLPs past the bound are stored
   END_FAILED_GROUPS : true;      -- false: a failed group gets no group end
   CHECK_CONSISTENCY : true;      -- false: group consistency is not checked
-
-  -- choice: true lets a re-key clear the flag although the last group it waited for failed
-  CLEAR_AFTER_LAST_FAILURE : false;
+  CLEAR_AFTER_FAILURE : false;   -- true: a re-key clears the flag although a group it waited for failed
 
 type
   sub_t : 0..1;
@@ -56,7 +54,7 @@ type
     tlps : array [tlp_index_t] of tlp_t;
     -- checking only
     -- fresh: a re-key was written after the previous group began and before this one
-    -- forbidden: a failed group ahead had no re-key between its start and this one's
+    -- forbidden: a failed group ahead had no re-key between its leaving and this one's start
     mac_good : boolean;
     fresh : boolean;
     forbidden : boolean;
@@ -73,9 +71,11 @@ var
   group_open : boolean;
 
   -- insecure flag and pending re-key
+  -- rekey_failed: a group that the pending re-key waits for has failed
   insecure : boolean;
   rekey_pending : boolean;
   rekey_wait : group_count_t;
+  rekey_failed : boolean;
 
   -- hash side
   hash_open : boolean;
@@ -152,6 +152,7 @@ begin
   insecure := true;
   rekey_pending := false;
   undefine rekey_wait;
+  undefine rekey_failed;
   hash_open := false;
   undefine tag_queue;
   tag_count := 0;
@@ -194,7 +195,8 @@ begin
 end;
 
 
--- Groups behind a failed head group that began before any re-key after it
+-- Every group behind a failed head group began before it left, so no re-key can have come
+-- between, and the next group to begin needs a re-key first
 procedure mark_after_failure();
 var
   seen : boolean;
@@ -203,15 +205,13 @@ begin
   for j : group_index_t do
     if j >= 1 & j < group_count then
       seen := seen | groups[j].fresh;
-      if !seen & !isundefined(groups[j].forbidden) then
+      if !isundefined(groups[j].forbidden) then
         groups[j].forbidden := true;
       end;
     end;
   end;
   cover seen "re-key: a group behind a failed one began after a re-key";
-  if !(seen | rekey_since_begin) then
-    stale := true;
-  end;
+  stale := true;
 end;
 
 
@@ -364,6 +364,7 @@ begin
   if DEFER_CLEAR & group_count > 0 then
     rekey_pending := true;
     rekey_wait := group_count;
+    rekey_failed := false;
   else
     insecure := false;
   end;
@@ -409,16 +410,19 @@ begin
 
   end;
 
-  -- deferred clear once every group begun before the write has left
+  -- Deferred clear once every group begun before the write has left. A failure of any of
+  -- them uses the re-key up, and the flag stays set.
   if rekey_pending then
+    cover !pass "re-key: a group that a re-key waited for failed";
+    rekey_failed := rekey_failed | !pass;
     rekey_wait := rekey_wait - 1;
     if rekey_wait = 0 then
-      cover !pass "re-key: the last group that a re-key waited for failed";
-      rekey_pending := false;
-      undefine rekey_wait;
-      if pass | CLEAR_AFTER_LAST_FAILURE then
+      if !rekey_failed | CLEAR_AFTER_FAILURE then
         insecure := false;
       end;
+      rekey_pending := false;
+      undefine rekey_wait;
+      undefine rekey_failed;
     end;
   end;
 

@@ -1,9 +1,12 @@
 // Self-checking top-level testbench of ide_rx
 `timescale 1ns/1ps
 
-// failures of the port checks, which the bench's verdict counts
+// failures of the port checks, which the bench's verdict counts, and what the answer check saw
 package port_check_pkg;
   int failures = 0;
+  int answer_checks = 0;
+  int answers_held = 0;
+  int answers_held_in_reset = 0;
 endpackage
 
 module ide_rx_tb;
@@ -479,6 +482,7 @@ module ide_rx_tb;
             expected = model.ports[p].out_queue[0];
             if (expected.data === sw_data[p] && expected.sop === sw_sop[p] && expected.eop === sw_eop[p]) begin
               void'(model.ports[p].out_queue.pop_front());
+              model.ports[p].saw_decided(model.find_group(expected.group_id));
               done = 1'b1;
             end else if (optional_group.exists(expected.group_id)) begin
               drop_id = expected.group_id;
@@ -865,10 +869,18 @@ module ide_rx_tb;
     model.key[slot] = key;
   endtask
 
-  // A configuration write is a re-key; the model places it between the groups sent before and after
+  // A configuration write is a re-key, which the model places between the groups sent before and
+  // after it. What the bench has seen decided is taken as the write is issued, because a decision
+  // seen while the write crosses may come after it.
   task automatic write_config(input int port, input int stream, input bit [20:0] value);
+    bit meets_failure;
+    meets_failure = model.ports[port].rekey_meets_failure(stream);
     reg_write(config_address(port, stream), 32'(value));
-    model.write_config(port, stream, value);
+    if (meets_failure) begin
+      $display("port %0d stream %0d: re-key waits for a failed group of its stream, the flag stays set", port,
+               stream);
+    end
+    model.write_config(port, stream, value, meets_failure);
   endtask
 
   task automatic write_replay(input int port, input int index, input bit [63:0] hw, input bit [63:0] map);
@@ -1347,6 +1359,11 @@ module ide_rx_tb;
       @(posedge clk_core);
     end
     repeat (100) @(posedge clk_core);
+    for (int p = 0; p < 4; p++) begin
+      if (port_mask[p]) begin
+        model.ports[p].saw_all_decided();
+      end
+    end
   endtask
 
   // Read the whole log and match each port's events in order
@@ -1398,6 +1415,21 @@ module ide_rx_tb;
     end
     if (flags !== expected) begin
       fail($sformatf("port %0d insecure flags %s, expected %s", port, hex64(flags), hex64(expected)));
+    end
+  endtask
+
+  // The log holding this many entries shows that their groups were decided
+  task automatic wait_log_entries(input int count);
+    bit [31:0] status;
+    int polls;
+    polls = 0;
+    status = '0;
+    while (int'(status[8:0]) < count && polls < 40) begin
+      reg_read(ADDR_EVT_STATUS, status);
+      polls++;
+    end
+    if (int'(status[8:0]) != count) begin
+      fail($sformatf("event log holds %0d entries, expected %0d", status[8:0], count));
     end
   endtask
 
@@ -1748,29 +1780,35 @@ module ide_rx_tb;
       end
       repeat (150) @(posedge clk_core);
       rekey_start_time[1] = $realtime;
-      reg_write(config_address(1, s), 32'(config_value(1'b1, new_slot, 12'h5a5)));
+      write_config(1, s, config_value(1'b1, new_slot, 12'h5a5));
       rekey_end_time[1] = $realtime;
-      // the model judges every lazy group as passing, so only the slot record changes
-      model.ports[1].config_word[s] = config_value(1'b1, new_slot, 12'h5a5);
       wait_drained(4'h2);
       check_events();
       rekey_stream[1] = -1;
     end
 
-    // C4: groups that began before a re-key still meet the insecure flag
-    sw_hold_low[2] = 1'b1;
+    // C4: re-keys with groups of the stream in the release buffer
+    link_gap_percent[2] = 0;
     begin
       int s;
       int t;
+      ref_group last;
       s = stream_of(2, 0);
       t = stream_of(2, 1);
-      void'(send_group(2, t, 0, 1, 4));
+
+      // Failed groups decided before the write, which the bench sees in the log, are not waited
+      // for. A released group held by the switch core is, and the groups sent after the write
+      // are decided only once it has left, with the flag clear.
+      sw_hold_low[2] = 1'b1;
+      void'(send_group(2, t, 0, 1, 2));
       void'(send_group(2, s, 0, 1, 2, 1'b1));
       void'(send_group(2, s, 1, 1, 2));
-      void'(send_group(2, s, 0, 2, 2));
+      last = send_group(2, s, 0, 2, 2);
       wait_links_empty(4'h4);
-      repeat (200) @(posedge clk_core);
+      wait_log_entries(3);
+      model.ports[2].saw_decided(last);
       write_config(2, s, config_value(1'b1, model.slot_of(2, s), 12'h0f0));
+
       // a second re-key while one is pending is refused and changes nothing
       reg_access(1'b1, config_address(2, t), 32'(config_value(1'b0, 8'h00, 12'h0)), unused, error);
       if (!error) begin
@@ -1788,6 +1826,52 @@ module ide_rx_tb;
       wait_drained(4'h4);
       check_events();
       check_insecure_flags(2);
+
+      // A group that the re-key waits for fails its tag, alone and with two more groups of the
+      // old key behind it. The flag stays set and the re-key is used up, so the group sent once
+      // they are decided is skipped, and only a second write lets the stream pass again. The
+      // crypto cluster takes every request at once and holds each mask for 128 cycles, so the
+      // write lands while every mask is out.
+      cx_ready_percent = 100;
+      for (int behind = 0; behind <= 2; behind += 2) begin
+        int outstanding;
+        ref_group first;
+        cx_latency_min = 127;
+        cx_latency_max = 127;
+        first = send_group(2, s, 0, 1, 2);
+        void'(send_group(2, s, 0, 1, 2, 1'b1));
+        for (int i = 0; i < behind; i++) begin
+          void'(send_group(2, s, 0, 1, 2));
+        end
+        wait_links_empty(4'h4);
+        repeat (20) @(posedge clk_core);
+        write_config(2, s, model.ports[2].config_word[s]);
+        outstanding = 0;
+        foreach (pending_masks[i]) begin
+          outstanding += (pending_masks[i].tag[7:6] == 2'd2);
+        end
+        $display("C4 with %0d groups behind the failed one: re-key acknowledged %0.0f cycles after the first began",
+                 behind, ($realtime - first.first_beat_time) / core_period_ns);
+        if (outstanding != 2 + behind) begin
+          fail($sformatf("re-key acknowledged with %0d of %0d masks of its groups out", outstanding, 2 + behind));
+        end
+        while (pending_masks.size() > 0) begin
+          @(posedge clk_core);
+        end
+        repeat (40) @(posedge clk_core);
+        cx_latency_min = 6;
+        cx_latency_max = 60;
+        void'(send_group(2, s, 0, 1, 2));
+        wait_drained(4'h4);
+        check_events();
+        check_insecure_flags(2);
+        write_config(2, s, model.ports[2].config_word[s]);
+        void'(send_group(2, s, 0, 1, 2));
+        wait_drained(4'h4);
+        check_events();
+        check_insecure_flags(2);
+      end
+      cx_ready_percent = 80;
     end
   endtask
 
@@ -1979,7 +2063,9 @@ module ide_rx_tb;
       bit [31:0] old_value;
       bit aborted;
       int refused_landed;
+      int answered;
       refused_landed = 0;
+      answered = 0;
       stream = 62;
       write_config(3, stream, config_value(1'b0, 8'h11, 12'h0));
       crossing_start = cycle;
@@ -2045,6 +2131,39 @@ module ide_rx_tb;
         end
         model.ports[3].config_word[stream] = 21'(data);
       end
+
+      // A core reset in each core cycle of a read, from the request until the register side
+      // answers. The answer is either an error with zero data or the word from before the reset.
+      fork
+        reg_read(config_address(3, stream), data);
+        begin
+          @(posedge reg_req);
+          crossing_start = cycle;
+          @(posedge reg_ack);
+          crossing_cycles = int'(cycle - crossing_start) + 1;
+        end
+      join
+      for (int k = 0; k < crossing_cycles; k++) begin
+        value = 32'(model.ports[3].config_word[stream]);
+        fork
+          begin
+            reg_access(1'b0, config_address(3, stream), 32'd0, data, error);
+          end
+          begin
+            @(posedge reg_req);
+            repeat (k) @(posedge clk_core);
+            core_reset(8);
+          end
+        join
+        if (error ? data !== 32'd0 : data !== value) begin
+          fail($sformatf("core reset %0d cycles into a read: read %08h err %0b, expected %08h or an error", k,
+                         data, error, value));
+        end
+        answered += !error;
+        wait_core_ready();
+      end
+      $display("core reset across a register read: %0d of %0d offsets answered with the data", answered,
+               crossing_cycles);
     end
     rekey_all();
     for (int p = 0; p < 4; p++) begin
@@ -2709,6 +2828,20 @@ module ide_rx_tb;
     .cfg_rsp_valid (bad_cfg_rsp)
   );
 
+  logic bad_request_seen = 1'b0;
+  logic bad_cross_ack = 1'b0;
+  logic [31:0] bad_cross_rdata = '0;
+  logic bad_cross_err = 1'b0;
+
+  reg_answer_checks #(.BOUND(1'b0)) u_bad_answer_checks (
+    .clk          (clk_core),
+    .rst_n        (bad_rst_n),
+    .request_seen (bad_request_seen),
+    .cross_ack    (bad_cross_ack),
+    .cross_rdata  (bad_cross_rdata),
+    .cross_err    (bad_cross_err)
+  );
+
   task automatic run_bad_case();
     string bad_case;
     bad_case = "";
@@ -2763,6 +2896,36 @@ module ide_rx_tb;
         repeat (2) @(posedge clk_core);
         #0.1;
         bad_cfg_rsp = 1'b0;
+        repeat (10) @(posedge clk_core);
+      end
+      "answer_across_reset": begin
+        // release 1.0's answer when a core reset meets a read whose request stays high
+        #0.1;
+        bad_request_seen = 1'b1;
+        repeat (3) @(posedge clk_core);
+        #0.1;
+        bad_cross_ack = 1'b1;
+        bad_cross_rdata = 32'h0012_3456;
+        repeat (4) @(posedge clk_core);
+        #0.1;
+        bad_rst_n = 1'b0;
+        bad_cross_ack = 1'b0;
+        @(posedge clk_core);
+        #0.1;
+        bad_cross_err = 1'b1;
+        bad_cross_rdata = 32'd0;
+        repeat (8) @(posedge clk_core);
+        #0.1;
+        bad_rst_n = 1'b1;
+        repeat (3) @(posedge clk_core);
+        #0.1;
+        bad_cross_ack = 1'b1;
+        repeat (4) @(posedge clk_core);
+        #0.1;
+        bad_request_seen = 1'b0;
+        repeat (2) @(posedge clk_core);
+        #0.1;
+        bad_cross_ack = 1'b0;
         repeat (10) @(posedge clk_core);
       end
       "test_mode_clock": begin
@@ -2821,6 +2984,16 @@ module ide_rx_tb;
       end
     end
     $display("run %s seed %0d: %0d core cycles, %0d mask requests", test_name, seed, cycle, cx_requests);
+    if (port_check_pkg::answer_checks != 0) begin
+      $display("register answer check: %0d answers held, %0d of them across a core reset",
+               port_check_pkg::answers_held, port_check_pkg::answers_held_in_reset);
+      if (test_name != "bad" && port_check_pkg::answers_held == 0) begin
+        fail("the register answer check saw no answer");
+      end
+      if (test_name == "resets" && port_check_pkg::answers_held_in_reset == 0) begin
+        fail("the register answer check saw no answer held across a core reset");
+      end
+    end
     if (error_count == 0 && port_check_pkg::failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -2947,3 +3120,78 @@ module port_test_checks #(
 
 endmodule
 
+// Check bound into reg_core by the checks build of the bench. The answer crosses to the register
+// clock unsynchronized, so cross_rdata and cross_err hold from the rise of cross_ack until the
+// request is seen low, also across a core reset. A re-raised acknowledge after a core reset
+// keeps the answer that was already given.
+module reg_answer_checks #(
+  parameter bit BOUND = 1'b1
+) (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        request_seen,
+  input logic        cross_ack,
+  input logic [31:0] cross_rdata,
+  input logic        cross_err
+);
+
+  logic        armed = 1'b0;
+  logic        reset_seen = 1'b0;
+  logic        ack_q = 1'b0;
+  logic        holding = 1'b0;
+  logic        reset_in_hold = 1'b0;
+  logic [31:0] held_rdata = '0;
+  logic        held_err = 1'b0;
+
+  initial begin
+    if (BOUND) begin
+      port_check_pkg::answer_checks++;
+    end
+  end
+
+  function automatic void check_failed(string message);
+    port_check_pkg::failures++;
+    $display("BENCH FAIL port check %m: %s at %0t", message, $realtime);
+    $error("port check failed");
+  endfunction
+
+  // From a random start state the answer means nothing until the first core reset has ended
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen = 1'b1;
+    end else if (rst_n === 1'b1 && reset_seen) begin
+      armed = 1'b1;
+    end
+  end
+
+  // Values sampled at an edge were set at the edge before, where the request was still seen
+  always @(posedge clk) begin
+    if (armed) begin
+      if (holding) begin
+        if (cross_rdata !== held_rdata || cross_err !== held_err) begin
+          check_failed($sformatf("answer changed from %08h err %0b to %08h err %0b with the request seen", held_rdata,
+                                 held_err, cross_rdata, cross_err));
+          held_rdata = cross_rdata;
+          held_err = cross_err;
+        end
+        if (rst_n !== 1'b1) begin
+          reset_in_hold = 1'b1;
+        end
+        if (request_seen !== 1'b1) begin
+          holding = 1'b0;
+          if (BOUND) begin
+            port_check_pkg::answers_held++;
+            port_check_pkg::answers_held_in_reset += reset_in_hold;
+          end
+        end
+      end else if (cross_ack === 1'b1 && ack_q !== 1'b1 && request_seen === 1'b1) begin
+        holding = 1'b1;
+        reset_in_hold = 1'b0;
+        held_rdata = cross_rdata;
+        held_err = cross_err;
+      end
+    end
+    ack_q = cross_ack;
+  end
+
+endmodule
