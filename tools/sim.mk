@@ -18,9 +18,9 @@ BENCH_PERIOD := $(call design_field,design["clocks"][0]["period_ns"])
 BENCH_MODELS := $(wildcard tests/models/*.v)
 BENCH_CELLS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
 
-# With BENCH_CHECKS=1 the bench is built with port_test_checks bound into every partition. The
-# sign-off bench may not reach inside the design, so that bind is written into the build folder
-# and never enters the bench of design.json.
+# With BENCH_CHECKS=1 the bench is built with port_test_checks bound into every partition and
+# reg_answer_checks into the register port's core side. The sign-off bench may not reach inside the
+# design, so these binds are written into the build folder and never enter the bench of design.json.
 BENCH_CHECKS ?= 0
 ifeq ($(BENCH_CHECKS),1)
 BENCH_DIR := $(BUILD)/bench-checks
@@ -31,7 +31,10 @@ $(BENCH_DIR)/bind.sv: tools/sim.mk
 	@mkdir -p $(@D)
 	@printf '%s\n' 'bind ide_rx_port port_test_checks u_port_test_checks (' \
 	  '  .clk (clk), .rst_n (rst_n), .test_mode (test_mode), .bist_mode (bist_mode), .bist_start (bist_start),' \
-	  '  .cfg_req_valid (cfg_req_valid), .cfg_rsp_valid (cfg_rsp_valid));' > $@
+	  '  .cfg_req_valid (cfg_req_valid), .cfg_rsp_valid (cfg_rsp_valid));' \
+	  'bind reg_core reg_answer_checks u_reg_answer_checks (' \
+	  '  .clk (clk), .rst_n (rst_n), .request_seen (request_seen), .cross_ack (cross_ack),' \
+	  '  .cross_rdata (cross_rdata), .cross_err (cross_err));' > $@
 
 $(BENCH_DIR)/sources.f: design.json $(BENCH_MODELS) $(BENCH_BIND) FORCE
 	@mkdir -p $(@D)
@@ -84,7 +87,9 @@ bench: $(bench_needs.$(BENCH_SIM)) $(BENCH_DIR)/runs.txt
 # Bad cases of the port checks, with BENCH_CHECKS=1. Each passes only when its run fails on a
 # port check's message and never reaches BENCH PASS. All but test_mode_clock drive a copy of the
 # checks from the bench, because no legal stimulus moves the design's pins that way.
-BENCH_BAD_CASES := bist_start_early bist_mode_fall bist_start_alone cfg_two_requests cfg_two_responses test_mode_clock
+# answer_across_reset gives the copy of the answer check what release 1.0 answers across a core reset.
+BENCH_BAD_CASES := bist_start_early bist_mode_fall bist_start_alone cfg_two_requests cfg_two_responses \
+  answer_across_reset test_mode_clock
 
 .PHONY: bench-checks-bad
 bench-checks-bad: $(bench_needs.$(BENCH_SIM))
