@@ -66,7 +66,7 @@ replay                   No counter of a sub-stream is released twice.
 tag                      Every released TLP belongs to a group whose MAC matched.
 re-key                   A group behind a failed group of its stream is released
                          only when a re-key was written after the failed group
-                         began and before this group began. After a reset every
+                         left and before this group began. After a reset every
                          stream counts as failed.
 group consistency        Every released TLP carries its group's sub-stream and the
                          first counter plus its position.
@@ -130,24 +130,25 @@ checks it again against the memory.
 Results
 -------
 
-All three checks pass. Each model also has cover points, which must be
-reached for the run to pass, so that no invariant holds only because its case
-never occurs.
+All three checks pass (``make model`` on the sources of release 1.2). Each
+model also has cover points, which must be reached for the run to pass, so
+that no invariant holds only because its case never occurs.
 
 ==========================  ===========  ============  ========  ======
 Check                       States       Rules fired   Time      Memory
 ==========================  ===========  ============  ========  ======
-messages                    6,659,384    104,432,548   82 s      0.5 GB
-pipeline, fixed, W = 3      1,213,024    5,459,904     6 s       0.1 GB
-pipeline, waiting, W = 5    18,080,512   85,622,048    116 s     1.1 GB
+messages                    7,231,094    113,413,610   65 s      0.5 GB
+pipeline, fixed, W = 3      1,213,024    5,459,904     4 s       0.1 GB
+pipeline, waiting, W = 5    18,080,512   85,622,048    90 s      1.1 GB
 ==========================  ===========  ============  ========  ======
 
 Times are with 4 threads on the build machine, and ``make model`` takes about
-3.5 minutes.
+3 minutes with the compiles. Memory is from an earlier run of the same
+models.
 
 The cover points reached are a released watched counter, a good group skipped
 for the flag alone, a group behind a failed one that began after a re-key, a
-re-key whose last awaited group failed, forwarding that replaced the read
+re-key one of whose awaited groups failed, forwarding that replaced the read
 data, a write-back that met a read, a BIST request with updates in flight, and
 a state write to a disabled stream meeting a TLP in flight.
 
@@ -243,9 +244,10 @@ With ``SHORT_TLPS = false FORWARD = false`` in the fixed scheme at W = 3 no
 invariant fails, and only the cover points of forwarding and of a write-back
 meeting a read are not reached.
 
-``CLEAR_AFTER_LAST_FAILURE`` is a choice, not a fault. Both settings pass
-(4,994,538 states with it set). The specification keeps the flag set when the
-last group that a re-key waited for fails, and the model uses that.
+With ``CLEAR_AFTER_FAILURE = true`` a re-key clears the flag although a group
+that it waited for failed, and the re-key invariant fails (729,027 states).
+The trace is a group with a bad MAC, its tag, the write, a good group and its
+tag, and the good group is released once both have left.
 
 
 Rules the models settle
@@ -276,16 +278,16 @@ These are the rules that the models needed and that the RTL must follow.
 #. A port is idle for BIST only when no replay update is in flight or waiting.
    A register access to a partition in BIST mode completes with ``reg_err`` at
    once instead of waiting for a free cycle.
-#. Every group, whatever its failure, sends exactly one group start and one
-   group end to the hash side. Tags come back in group order, so the crypto
-   side puts its masks, which return in any order, back into group order.
+#. Every group that is opened, whatever its failure, sends exactly one group
+   start and one group end to the hash side. Tags come back in group order, so
+   the crypto side puts its masks, which return in any order, back into group order.
    Each tag goes to the oldest ended group still waiting.
 #. The release decision is taken once, when the group reaches the head. Any
    skipped group sets its stream's flag, also when the flag alone skipped it.
 #. A re-key's clear waits for every group that began before the write, of any
    stream. A group has begun when its first TLP's header was taken in. When
-   the last of those groups fails, the flag stays set and the re-key is used
-   up.
+   one of those groups of the re-keyed stream fails, the flag stays set and
+   the re-key is used up.
 #. A core reset empties the buffer and the hash side and sets every flag, and
    the replay state memory keeps its contents. The replay counterexample above
    goes through a reset, so a window cleared by the reset would let a released
@@ -331,8 +333,9 @@ counter 36 twice and 37 twice. 36 is TOO_OLD both times, and 37 is
 accepted once and then DUPLICATE.
 After reset, a group of stream s before its first configuration        DEFER_CLEAR
 write, the write while that group's mask is held back, then the
-mask. The group is skipped as INSECURE, and a group sent after the
-write is released.
+mask. The group is skipped as INSECURE, so the flag stays set and a
+group sent after the write is skipped too. The bench has no such
+case, and C4 of the tags run covers the deferral.
 Two groups of different streams, the first with a bad MAC, and the     TAGS_IN_GROUP_ORDER, rule 7
 crypto cluster returning the second mask first. The first is
 skipped as TAG_MISMATCH and the second released.
