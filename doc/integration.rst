@@ -367,7 +367,8 @@ mask bits 127:32. The block relies on this contract:
    * - back-pressure on returns
      - none, the block takes every return
    * - line rate
-     - returns within 64 cycles of acceptance
+     - ``cx_req_ready`` high whenever a request is presented, and returns
+       within 64 cycles of acceptance
 
 With returns later than 64 cycles, up to the 128-cycle bound, the block is
 correct but withholds credits. A workload run with returns between 100 and

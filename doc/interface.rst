@@ -124,9 +124,10 @@ cycle. Only ``cx_rsp_mask[127:32]`` is used, and ``cx_rsp_mask[31:0]`` is
 read by nothing. The cluster accepts each request within 8 cycles of its
 presentation and returns its mask within 128 cycles of acceptance, in any
 order. A return whose tag is not outstanding is discarded. Line rate needs
-returns within 64 cycles of acceptance. With returns later than that, up to
-the 128-cycle bound, the block stays correct but withholds credits and falls
-below line rate.
+``cx_req_ready`` high whenever a request is presented, and returns within 64
+cycles of acceptance. With later acceptance, up to the 8-cycle bound, or later
+returns, up to the 128-cycle bound, the block stays correct but withholds
+credits and falls below line rate.
 
 
 Register port
@@ -257,7 +258,8 @@ STREAM_CFG p, s
   [0] enable, [8:1] key slot, [20:9] stored and read back without effect. A
   write is a re-key of the stream. It is acknowledged once the macro is
   written, and the stream's insecure flag clears later, once every group that
-  had begun arriving before the write has left the release buffer.
+  had begun arriving before the write has left the release buffer and none of
+  them of this stream failed.
 
 INSECURE_LO p and INSECURE_HI p
   Bit s is set while stream s is insecure. A core reset sets all of them.
@@ -447,7 +449,8 @@ partition's register to the cycle ``key_rsp_valid`` arrives in it. A partition
 may have two lookups outstanding, and the top answers them in the order of the
 requests.
 
-A group is opened toward the crypto side at its fourth beat, and its key
+A group is opened toward the crypto side at its fourth beat, once its first
+TLP has brought its counter, and its key
 lookup and mask request follow from there. The top queues at most 8 mask
 requests of each port, and pulses
 ``mask_req_taken`` once for each request that leaves the port's queue. The
@@ -505,9 +508,9 @@ Where requests meet
      - A register read and a pipeline read.
      - The pipeline goes first.
    * - insecure flags
-     - A group failure and a deferred re-key clear of one stream in one
-       cycle.
-     - The flag ends set.
+     - A pending re-key and the failure of a group of its stream that it
+       waits for.
+     - The flag stays set, and the re-key ends once its last group has left.
    * -
      - A second configuration write on a port while a re-key is pending.
      - It completes with ``reg_err`` and changes nothing.
@@ -558,9 +561,13 @@ Where requests meet
      - Accesses from the host.
      - One is in flight at a time, by the four-phase handshake.
    * -
-     - A core-domain write and a core reset that overlaps its crossing.
-     - It completes with ``reg_err``, and it may or may not have taken
-       effect. A write that is acknowledged has always landed.
+     - A core-domain access and a core reset that overlaps its crossing.
+     - An access that the core side has not answered when ``rst_core_n``
+       falls completes with ``reg_err``, and a write may or may not have
+       taken effect. One that it had answered may still complete normally
+       within two ``clk_reg`` cycles of the fall, a read with its answer
+       from before the reset. A write that is acknowledged has always
+       landed.
    * -
      - A request seen by the core side in its first 3 cycles after a core
        reset.

@@ -236,9 +236,11 @@ transfer while the logic behind it is in reset.
      - No effect.
      - No effect.
    * - register port
-     - STATUS[0] reads 0. A core-domain access that is pending when
-       ``rst_core_n`` falls, or that starts while STATUS[0] is 0, completes
-       with ``reg_err``. Register-domain registers are served as usual.
+     - STATUS[0] reads 0. A core-domain access that the core side has not
+       answered when ``rst_core_n`` falls, or that starts while STATUS[0] is
+       0, completes with ``reg_err``. One that it had answered may still
+       complete normally within two ``clk_reg`` cycles of the fall.
+       Register-domain registers are served as usual.
      - ``reg_ack`` and ``reg_err`` are low from the first ``clk_reg`` edge.
        An access in progress is abandoned without an acknowledge. KEY_DATA0
        to KEY_DATA3 clear to 0.
@@ -392,7 +394,8 @@ The key slot is read from the configuration of the group's first TLP. The
 front opens the group toward the crypto side at the group's fourth beat, the
 last beat before the MAC in the smallest legal group. Its hashed beats wait in
 the front until then. A group that ends before its fourth beat is malformed
-and is never opened, so a run of one-beat groups cannot fill the crypto side.
+and is never opened, and so is a group whose first TLP ends before its counter
+beat. A run of one-beat groups therefore cannot fill the crypto side.
 At the opening, the key fetch looks H up in the top's key table, and the tag
 check allocates the group's entry in its mask table and sends the mask request
 with the same slot, the stream, the sub-stream and the first counter. H and
@@ -517,7 +520,10 @@ the head decides no further group, so the next decision sees the flag as the
 re-key leaves it. Without the
 deferral, groups of the old key queued behind a failed one would be released
 as soon as software re-keyed the stream (case C4). A re-key with no such group
-in the buffer clears the flag at once. Each port takes one re-key at a time,
+in the buffer clears the flag at once. When a group of the re-keyed stream
+that it waits for fails, the flag stays set and the re-key is used up, so
+software writes the configuration again. A failure on another stream sets only
+that stream's flag. Each port takes one re-key at a time,
 and a second configuration write while one is pending completes with
 ``reg_err`` and changes nothing. Software retries it.
 
@@ -539,8 +545,9 @@ INSECURE is used when only the flag was set. A group event carries the first
 TLP's stream, sub-stream and counter. Fields that never arrived read as zero.
 
 Released TLPs leave on the switch-core port as their stored beats only, with
-``sw_sop`` on the first and ``sw_eop`` on the last, one beat per cycle while
-``sw_ready`` is high. The IDE header, counter and MAC beats are not passed on.
+``sw_sop`` on the first and ``sw_eop`` on the last, at most one beat per
+cycle while ``sw_ready`` is high. Cycles without a beat are free, between
+TLPs and inside them. The IDE header, counter and MAC beats are not passed on.
 The port is a plain valid and ready handshake, and a beat holds while
 ``sw_valid`` is high and ``sw_ready`` low. ``sw_ready`` is therefore not
 registered at the partition pin. It drives the load of the output register
@@ -598,8 +605,13 @@ Line-rate argument
 ------------------
 
 Each port must take one beat per cycle (8 bytes per cycle) without
-withholding a credit, for any legal traffic mix, while ``sw_ready`` is high
-and masks return within 64 cycles of acceptance.
+withholding a credit, for any legal traffic mix, while ``sw_ready`` is high,
+``cx_req_ready`` is high whenever a request is presented, and masks return
+within 64 cycles of acceptance. Four ports at line rate present two requests
+every three cycles on the one request port, so late acceptance costs rate. A
+port falls to about 7.9 bytes per cycle when each request is accepted a cycle
+after its presentation, and to about 2.4 at eight cycles. The contract's
+8-cycle bound on acceptance is therefore a correctness bound.
 
 The hashing keeps pace by construction. A TLP with k stored beats spends k + 2
 cycles on the link and at most k + 1 in the multiplier, because its header and
@@ -616,9 +628,10 @@ The stores are sized from two worst legal mixes:
   waiting at any time.
 * Mix B is a group of 256 stored beats followed by minimum TLPs at line rate.
   Its tag must be known within 16 cycles of its last beat, and it drains in
-  256 cycles. Meanwhile, 272 cycles of minimum TLPs arrive behind it, at most 64
-  TLPs in 8-TLP groups (4.25 beats each) or 46 groups of one TLP (6 beats
-  each). This is the case of finding R1.
+  272 cycles, its 256 beats and the two free cycles that the buffer leaves
+  ahead of each of its at most 8 TLPs. Meanwhile, 288 cycles of minimum TLPs
+  arrive behind it, at most 68 TLPs in 8-TLP groups (4.25 beats each) or 48
+  groups of one TLP (6 beats each). This is the case of finding R1.
 
 On top of what is waiting, each store keeps a reserve for what the link
 layer's 32 credits and the beats still on their way into the store could
@@ -633,9 +646,9 @@ its fourth beat, so 40 beats open at most 10 groups there.
 Store                      Mix A  Mix B     Reserve  Needed   Provided
 =========================  =====  ========  =======  =======  ========
 buffer beats               34     256 + 16  40       312      512
-TLP descriptors            17     64 + 1    16       81       96
-groups                     17     46 + 1    36       83       88
-first counters             17     46 + 1    20       67       72
+TLP descriptors            17     68 + 1    16       85       96
+groups                     17     48 + 1    36       85       88
+first counters             17     48 + 1    20       69       72
 mask table entries         17     17        10       27       32
 =========================  =====  ========  =======  =======  ========
 
@@ -665,10 +678,10 @@ workload run also gives the activity for power.
 Crypto cluster
 ==============
 
-The partition's tag check sends one mask request for each group, when it
-allocates the group's mask table entry at the opening. The top's mask arbiter
-queues up to 8 requests for each port, serves the ports in turn and presents
-each request on ``cx_req_*`` with the tag {port[1:0], seq[5:0]}. Returns carry
+The partition's tag check sends one mask request for each group that is
+opened, when it allocates the group's mask table entry at the opening. The
+top's mask arbiter queues up to 8 requests for each port, serves the ports in
+turn and presents each request on ``cx_req_*`` with the tag {port[1:0], seq[5:0]}. Returns carry
 the tag back, and the top routes mask bits 127:32 to the port that
 ``cx_rsp_tag[7:6]`` names. A return whose tag is not outstanding is
 discarded. A partition holds at most 32 outstanding requests, so a 6-bit
@@ -702,7 +715,8 @@ Rule                                    Bound
 accepting a request (``cx_req_ready``)  within 8 cycles of its presentation
 returning its mask                      within 128 cycles of acceptance, in any order, at most one a cycle
 back-pressure on returns                none, the block takes every return
-line rate                               needs returns within 64 cycles of acceptance
+line rate                               needs ``cx_req_ready`` high whenever a request is presented, and
+                                        returns within 64 cycles of acceptance
 ======================================  ==================================================================
 
 Between 64 and 128 cycles the block stays correct but may withhold credits, as
