@@ -608,10 +608,14 @@ Each port must take one beat per cycle (8 bytes per cycle) without
 withholding a credit, for any legal traffic mix, while ``sw_ready`` is high,
 ``cx_req_ready`` is high whenever a request is presented, and masks return
 within 64 cycles of acceptance. Four ports at line rate present two requests
-every three cycles on the one request port, so late acceptance costs rate. A
-port falls to about 7.9 bytes per cycle when each request is accepted a cycle
-after its presentation, and to about 2.4 at eight cycles. The contract's
-8-cycle bound on acceptance is therefore a correctness bound.
+every three cycles on the one request port, and a request is presented only
+once the one before it was accepted, so a cluster that accepts each request N
+cycles late takes one every N + 1 cycles. The workload run gives 6.0 bytes per
+cycle on its slowest port with ``+cx_accept_delay=1`` and 1.3 with
+``+cx_accept_delay=8``. Occasional late acceptance costs nothing, since the
+workload run's cluster holds ``cx_req_ready`` low in one cycle of ten at
+random and the run reaches 8.0. The contract's 8-cycle bound on acceptance is
+therefore a correctness bound.
 
 The hashing keeps pace by construction. A TLP with k stored beats spends k + 2
 cycles on the link and at most k + 1 in the multiplier, because its header and

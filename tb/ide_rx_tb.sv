@@ -525,6 +525,8 @@ module ide_rx_tb;
   int cx_latency_min = 6;
   int cx_latency_max = 60;
   int cx_ready_percent = 80;
+  int cx_accept_delay = -1;
+  int cx_presented_cycles = 0;
   bit cx_hold_in_reset = 1'b0;
   int cx_low_run = 0;
   longint cx_requests = 0;
@@ -603,8 +605,17 @@ module ide_rx_tb;
       end
     end
 
-    // ready, never low for more than seven cycles
-    if (cx_low_run >= 7 || bench_rng.chance(cx_ready_percent)) begin
+    // Ready is random and never low for more than seven cycles. A delay given by plusarg instead
+    // raises it exactly that many cycles after a request is first presented, to measure the rate
+    // against late acceptance.
+    if (cx_accept_delay >= 0) begin
+      if (cx_req_valid === 1'b1 && !cx_req_ready) begin
+        cx_presented_cycles++;
+      end else begin
+        cx_presented_cycles = 0;
+      end
+      cx_req_ready <= (cx_presented_cycles >= cx_accept_delay);
+    end else if (cx_low_run >= 7 || bench_rng.chance(cx_ready_percent)) begin
       cx_req_ready <= 1'b1;
       cx_low_run = 0;
     end else begin
@@ -1506,6 +1517,7 @@ module ide_rx_tb;
     cx_ready_percent = 90;
     void'($value$plusargs("cx_latency_min=%d", cx_latency_min));
     void'($value$plusargs("cx_latency_max=%d", cx_latency_max));
+    void'($value$plusargs("cx_accept_delay=%d", cx_accept_delay));
     for (int p = 0; p < 4; p++) begin
       link_enable[p] = 1'b0;
       send_minimum_groups(p, 440);
@@ -1528,7 +1540,7 @@ module ide_rx_tb;
       end
     end
     $display("FIGURE port_bytes_per_cycle %0.3f", lowest);
-    if (lowest < 8.0) begin
+    if (lowest < 8.0 && cx_accept_delay < 0) begin
       fail($sformatf("throughput %0.3f bytes per cycle, below the line rate of 8.0", lowest));
     end
     check_events();
