@@ -51,7 +51,9 @@ route_script = $(if $(wildcard flow/$(1)/route.tcl),flow/$(1)/route.tcl,flow/lib
 
 # Stage signatures
 # A stage is redone when the content of its inputs or its settings changes: each stage's output
-# depends on a signature file that is rewritten only when the hash of those inputs differs.
+# depends on a signature file that is rewritten only when the hash of those inputs differs. Every
+# timing stage of a level counts its blocks' views among its inputs, since a new partition can leave
+# the top's floorplan unchanged while its timing moves.
 define signature
 	@mkdir -p $(@D)
 	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
@@ -86,27 +88,27 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sig
 	$$(call layout,flow/lib/floorplan.tcl,$(BUILD)/$(1)/logs/floorplan.log,$$($(1)_ENV))
 
 $(BUILD)/$(1)/place.sig: $(BUILD)/$(1)/floorplan.odb FORCE
-	$$(call signature,$(BUILD)/$(1)/floorplan.odb $(FLOW_COMMON) flow/$(1)/settings.tcl flow/lib/place.tcl flow/scan/stitch.tcl flow/sdc/$(1).sdc,$(FLOW_SETTINGS))
+	$$(call signature,$(BUILD)/$(1)/floorplan.odb $(3) $(4) $(subst _SS.lib,_FF.lib,$(4)) $(FLOW_COMMON) flow/$(1)/settings.tcl flow/lib/place.tcl flow/scan/stitch.tcl flow/sdc/$(1).sdc,$(FLOW_SETTINGS))
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sig
 	$$(call layout,flow/lib/place.tcl,$(BUILD)/$(1)/logs/place.log,$$($(1)_ENV))
 
 $(BUILD)/$(1)/groute.sig: $(BUILD)/$(1)/place.odb FORCE
-	$$(call signature,$(BUILD)/$(1)/place.odb $(FLOW_COMMON) flow/$(1)/settings.tcl flow/lib/groute.tcl flow/sdc/$(1).sdc,$(FLOW_SETTINGS))
+	$$(call signature,$(BUILD)/$(1)/place.odb $(3) $(4) $(subst _SS.lib,_FF.lib,$(4)) $(FLOW_COMMON) flow/$(1)/settings.tcl flow/lib/groute.tcl flow/sdc/$(1).sdc,$(FLOW_SETTINGS))
 
 $(BUILD)/$(1)/groute.odb: $(BUILD)/$(1)/groute.sig
 	$$(call layout,flow/lib/groute.tcl,$(BUILD)/$(1)/logs/groute.log,$$($(1)_ENV))
 
 # Clock tree and timing repair at both corners
 $(BUILD)/$(1)/cts.sig: $(BUILD)/$(1)/place.odb FORCE
-	$$(call signature,$(BUILD)/$(1)/place.odb $(FLOW_COMMON) flow/$(1)/settings.tcl flow/lib/clock.tcl $(wildcard flow/$(1)/clock*.tcl) flow/$(1)/cts.tcl flow/sdc/$(1).sdc,$(FLOW_SETTINGS) $(FAST_LIBS))
+	$$(call signature,$(BUILD)/$(1)/place.odb $(3) $(4) $(subst _SS.lib,_FF.lib,$(4)) $(FLOW_COMMON) flow/$(1)/settings.tcl flow/lib/clock.tcl $(wildcard flow/$(1)/clock*.tcl) flow/$(1)/cts.tcl flow/sdc/$(1).sdc,$(FLOW_SETTINGS) $(FAST_LIBS))
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sig
 	$$(call layout,flow/$(1)/cts.tcl,$(BUILD)/$(1)/logs/cts.log,$$($(1)_ENV) $$($(1)_FAST_ENV))
 
 # Global and detailed route
 $(BUILD)/$(1)/route.sig: $(BUILD)/$(1)/cts.odb FORCE
-	$$(call signature,$(BUILD)/$(1)/cts.odb $(FLOW_COMMON) flow/$(1)/settings.tcl $(call route_script,$(1)) flow/sdc/$(1).sdc,$(FLOW_SETTINGS) $(FAST_LIBS))
+	$$(call signature,$(BUILD)/$(1)/cts.odb $(3) $(4) $(subst _SS.lib,_FF.lib,$(4)) $(FLOW_COMMON) flow/$(1)/settings.tcl $(call route_script,$(1)) flow/sdc/$(1).sdc,$(FLOW_SETTINGS) $(FAST_LIBS))
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sig
 	@mkdir -p $(BUILD)/$(1)/reports
@@ -114,7 +116,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sig
 
 # Hold repair on the extracted routes
 $(BUILD)/$(1)/eco.sig: $(BUILD)/$(1)/route.odb FORCE
-	$$(call signature,$(BUILD)/$(1)/route.odb $(FLOW_COMMON) flow/$(1)/settings.tcl flow/lib/eco.tcl $(wildcard flow/$(1)/clock*.tcl) flow/$(1)/eco.tcl flow/sdc/$(1).sdc,$(FLOW_SETTINGS) $(FAST_LIBS))
+	$$(call signature,$(BUILD)/$(1)/route.odb $(3) $(4) $(subst _SS.lib,_FF.lib,$(4)) $(FLOW_COMMON) flow/$(1)/settings.tcl flow/lib/eco.tcl $(wildcard flow/$(1)/clock*.tcl) flow/$(1)/eco.tcl flow/sdc/$(1).sdc,$(FLOW_SETTINGS) $(FAST_LIBS))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sig
 	$$(call layout,flow/$(1)/eco.tcl,$(BUILD)/$(1)/logs/eco.log,$$($(1)_ENV) $$($(1)_FAST_ENV))
@@ -140,7 +142,7 @@ $(BUILD)/$(1)/layout.png: $(BUILD)/$(1)/final.odb
 # Routed timing and figures, one session a corner with every mode
 $(foreach corner,SS FF,
 $(BUILD)/$(1)/reports/final_$(corner).sig: $(BUILD)/$(1)/final.odb FORCE
-	$$(call signature,$(BUILD)/$(1)/final.odb $(FLOW_COMMON) flow/$(1)/settings.tcl flow/lib/final_report.tcl flow/sdc/$(1).sdc,$(corner) $(FLOW_SETTINGS) $(FAST_LIBS))
+	$$(call signature,$(BUILD)/$(1)/final.odb $(3) $(4) $(subst _SS.lib,_FF.lib,$(4)) $(FLOW_COMMON) flow/$(1)/settings.tcl flow/lib/final_report.tcl flow/sdc/$(1).sdc,$(corner) $(FLOW_SETTINGS) $(FAST_LIBS))
 
 $(BUILD)/$(1)/reports/final_$(corner).rpt: $(BUILD)/$(1)/reports/final_$(corner).sig
 	$$(call layout,flow/lib/final_report.tcl,$(BUILD)/$(1)/logs/report_final_$(corner).log,$$($(1)_ENV) CORNER=$(corner) \
@@ -150,7 +152,7 @@ $(BUILD)/$(1)/reports/final_$(corner).rpt: $(BUILD)/$(1)/reports/final_$(corner)
 # Timing reports, one session a mode
 $(foreach stage,place groute,$(foreach mode,$(MODES_$(1)),
 $(BUILD)/$(1)/reports/$(stage)_$(mode).sig: $(BUILD)/$(1)/$(stage).odb FORCE
-	$$(call signature,$(BUILD)/$(1)/$(stage).odb $(FLOW_COMMON) flow/$(1)/settings.tcl flow/lib/report.tcl flow/sdc/$(1).sdc,$(mode) $(FLOW_SETTINGS))
+	$$(call signature,$(BUILD)/$(1)/$(stage).odb $(3) $(4) $(subst _SS.lib,_FF.lib,$(4)) $(FLOW_COMMON) flow/$(1)/settings.tcl flow/lib/report.tcl flow/sdc/$(1).sdc,$(mode) $(FLOW_SETTINGS))
 
 $(BUILD)/$(1)/reports/$(stage)_$(mode).rpt: $(BUILD)/$(1)/reports/$(stage)_$(mode).sig
 	$$(call layout,flow/lib/report.tcl,$(BUILD)/$(1)/logs/report_$(stage)_$(mode).log,$$($(1)_ENV) STAGE=$(stage) MODE=$(mode))
@@ -159,7 +161,7 @@ $(BUILD)/$(1)/reports/$(stage)_$(mode).rpt: $(BUILD)/$(1)/reports/$(stage)_$(mod
 # Checks of the placed stage, one session a mode
 $(foreach mode,$(MODES_$(1)),
 $(BUILD)/$(1)/logs/check_place_$(mode).sig: $(BUILD)/$(1)/place.odb FORCE
-	$$(call signature,$(BUILD)/$(1)/place.odb $(FLOW_COMMON) flow/$(1)/settings.tcl flow/lib/check.tcl flow/sdc/$(1).sdc,$(mode) $(FLOW_SETTINGS))
+	$$(call signature,$(BUILD)/$(1)/place.odb $(3) $(4) $(subst _SS.lib,_FF.lib,$(4)) $(FLOW_COMMON) flow/$(1)/settings.tcl flow/lib/check.tcl flow/sdc/$(1).sdc,$(mode) $(FLOW_SETTINGS))
 
 $(BUILD)/$(1)/logs/check_place_$(mode).pass: $(BUILD)/$(1)/logs/check_place_$(mode).sig
 	$$(call layout,flow/lib/check.tcl,$(BUILD)/$(1)/logs/check_place_$(mode).log,$$($(1)_ENV) STAGE=place MODE=$(mode))
@@ -204,7 +206,7 @@ $(BUILD)/$(1)/views/views.sdc: flow/sdc/$(1).sdc
 	grep -v set_driving_cell $$< > $$@
 
 $(BUILD)/$(1)/views/views.sig: $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/views/views.sdc FORCE
-	$$(call signature,$(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/views/views.sdc $(FLOW_COMMON) flow/$(1)/settings.tcl flow/lib/abstract.tcl,$(FLOW_SETTINGS) $(TYPICAL_LIBS) $(FAST_LIBS))
+	$$(call signature,$(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/views/views.sdc $(3) $(subst _SS.lib,_TT.lib,$(3)) $(subst _SS.lib,_FF.lib,$(3)) $(FLOW_COMMON) flow/$(1)/settings.tcl flow/lib/abstract.tcl,$(FLOW_SETTINGS) $(TYPICAL_LIBS) $(FAST_LIBS))
 
 $(BUILD)/$(1)/views/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/$(1)/views/$(1)_$(corner).lib) &: $(BUILD)/$(1)/views/views.sig
 	$$(call layout,flow/lib/abstract.tcl,$(BUILD)/$(1)/logs/views_SS.log,$$($(1)_ENV) SDC=$(CURDIR)/$(BUILD)/$(1)/views/views.sdc STAGE=$(2) CORNER=SS)
