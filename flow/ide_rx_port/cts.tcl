@@ -31,6 +31,40 @@ read_all_modes
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 
+# Insertion delay held at its design value
+# The top balances its partition branches, port budgets and hold repair against this insertion. A
+# tree that comes out shorter gets delay buffers at the clock port: with 92 ps less (385 ps) after
+# a small RTL change, the top missed hold at about a thousand ends and its repairs overflowed the
+# global routes (run 22).
+set insertion_target 477.0
+set clock_net [get_name [get_nets -of_objects [get_ports clk]]]
+set block [ord::get_db_block]
+lassign [[$block findBTerm clk] getFirstPinLocation] found port_x port_y
+set dbu [$block getDefUnits]
+set arrival [mean_flop_arrival clk]
+set stages 0
+while {$arrival < $insertion_target - 8.0 && $stages < 20} {
+  insert_buffer -net $clock_net -buffer_cell BUFx2_ASAP7_75t_R -buffer_name clock_insertion_$stages \
+    -net_name clock_insertion_$stages -location [list [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu)}]]
+  # the tool appends a number to the name given
+  foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {[string match clock_insertion_${stages}* [[$iterm getInst] getName]]} {
+      foreach terminal {A Y} {
+        [[[$iterm getInst] findITerm $terminal] getNet] setSigType CLOCK
+      }
+    }
+  }
+  incr stages
+  estimate_parasitics -placement
+  set arrival [mean_flop_arrival clk]
+}
+puts [format "Clock clk: %d delay buffers at the port, registers at %.1f ps against %.1f" $stages $arrival $insertion_target]
+if {$stages > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+  read_all_modes
+}
+
 # Repair after the tree: setup at the slow corner and hold at both, every mode, with 10 ps of hold
 # to spare for the top's flat timing. The memories' inputs need about 50 ps of hold, which the
 # repair meets with delay cells near their pins.
