@@ -97,13 +97,18 @@ set switch_pins [port_names {sw_*}]
 set inner_pins {}
 foreach port [get_ports *] {
   set name [get_name $port]
-  if {$name ni $receive_pins && $name ni $switch_pins} {
+  if {$name ni $receive_pins && $name ni $switch_pins && $name ne "clk"} {
     lappend inner_pins $name
   }
 }
 set_io_pin_constraint -pin_names $receive_pins -region bottom:*
 set_io_pin_constraint -pin_names $switch_pins -region top:*
 set_io_pin_constraint -pin_names $inner_pins -region right:*
+
+# The clock pin stands at the south end of the inner edge, where the top's branch comes up the
+# channel from the south corridor. Left to the pin placer it went to the north end in run 22, and
+# the top's branches grew by 134 um, so the top held its own registers back 241 ps to match them.
+set_io_pin_constraint -pin_names clk -region right:5-12
 # Pins stand at least five tracks apart, so that the parent's wires can jog beside each one. Packed
 # at two tracks, the top's port buffers over a partition's north pins left 39 end-of-line faults on
 # M4 after routing (run 11).
