@@ -435,7 +435,7 @@ instruction, TEST_MODE value or BIST request takes effect at the falling TCK
 edge in Update-IR or Update-DR, as IEEE 1149.1 has it, so a BSDL file or a
 chip-level TAP network can treat the block as a standard TAP. Release 1.0
 updated them half a TCK period later and had the IDCODE 0x11DE_0001, and a
-test program tells the two releases apart by the IDCODE's version field.
+test program tells it from later releases by the IDCODE's version field.
 
 ``tdo`` is driven at all times and is low outside Shift-IR and Shift-DR, so a
 chip that shares a TDO pin adds its own enable. To chain several TAPs, connect
@@ -659,4 +659,6 @@ scan-shift bist-netlist bist-netlist-faulty``, outside the hand-off.
 Both levels of run 19, release 1.0, passed their whole sign-off runs with
 the release bars (SIGNOFF PASS), and flat timing of both levels meets setup
 and hold in every mode with 69.5 ps of skew at SS (the record of run 19). The
-hand-off of that run is the one these notes describe.
+layout figures of these notes come from the hand-off of that run. Release 1.2
+lays out both levels anew, so its pin positions, clock arrivals, drops and
+scan timing can differ from them.

@@ -8,8 +8,11 @@ host's register port and the tester on the east. Signals are active high
 unless the name ends in ``_n``. Every transfer happens on a rising edge of its
 clock, except that ``tdo`` changes on the falling edge of TCK. What a reset
 does at each port is given in *ide_rx specification*, section Resets. This is
-the interface of release 1.1, which differs from release 1.0 only in the TAP
-and the identifiers (section TAP).
+the interface of release 1.2. It differs from release 1.0 in the TAP and the
+identifiers (section TAP), as release 1.1 did, and in two rules: a re-key
+whose waited-for group of its stream fails (STREAM_CFG in section Register
+map), and a core-domain access that the core side had answered before a core
+reset (section Where requests meet).
 
 
 Top ports

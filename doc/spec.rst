@@ -14,8 +14,9 @@ The block is built in ASAP7 as four identical hardened port partitions and a
 top level that holds the shared logic and all test access. Ports, register
 fields and TAP registers are listed in *ide_rx interface*, and the findings of
 the design review in *ide_rx design review*. This is the specification of
-release 1.1, which differs from release 1.0 only in the TAP's update edge and
-the identifiers (section Release 1.1).
+release 1.2. It differs from release 1.0 in the TAP's update edge and the
+identifiers, as release 1.1 did, and in two rules of the function (section
+Releases).
 
 
 Levels and data flow
@@ -1204,19 +1205,24 @@ reset of a single edge could, and that is not allowed.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 4e0964f, in which the top's register files and log
-memory stay with their units until every port has drained in BIST. The last
-changes before it came from the first routed runs and the bench: the
-partition's BIST macro selection became a register (flat timing found the
-bist_mode path 707 ps short in tap mode), and the top's memories wait for the
-ports (a bench run with dense traffic at BIST entry dropped complete groups).
+The RTL was frozen for release 1.0 at commit 4e0964f, in which the top's
+register files and log memory stay with their units until every port has
+drained in BIST. The last changes before it came from the first routed runs
+and the bench: the partition's BIST macro selection became a register (flat
+timing found the bist_mode path 707 ps short in tap mode), and the top's
+memories wait for the ports (a bench run with dense traffic at BIST entry
+dropped complete groups).
 From the freeze on, an RTL change needs a reason from a report, a review
 finding or a failing test, and the coverage check (90% of lines and branches
-at both levels) runs in CI beside the bench and mutant checks.
+at both levels) runs in CI beside the bench and mutant checks. The RTL now
+holds the changes of releases 1.1 and 1.2 (section Releases).
 
+
+Releases
+========
 
 Release 1.1
-===========
+-----------
 
 Release 1.0 updated the TAP's parallel outputs (the instruction register, the
 TEST_MODE register and the BIST request bit) at the rising TCK edge that
@@ -1238,10 +1244,8 @@ ID register, byte [7:0]     0x1DE0_0100  0x1DE0_0101
 Nothing else in the function changes. The registers keep their names and
 their asynchronous clear on ``trst_n``, which the BIST request bit already had
 in release 1.0. ASAP7 has no falling-edge flop with an asynchronous clear, so
-they take an inverted TCK, as the ``tdo`` flop already does. The inverters
-stand beside the registers on their 1.0 clock leaves, so the rest of the TCK
-tree keeps its balance. The TAP's flops are on no scan chain, so no chain
-changes, and the partitions keep their 1.0 layouts and views.
+they take an inverted TCK, as the ``tdo`` flop already does. The TAP's flops
+are on no scan chain, so no chain changes.
 
 The new timing relations all lie in the TCK domain, and the crossings are
 those of release 1.0:
@@ -1273,7 +1277,7 @@ those of release 1.0:
      - 10 ns, 8 ns of it outside, as in 1.0
 
 Every one of these paths is timed at the half period with no exception, in
-the ECO'd top's sign-off timing and in flat timing. In operation the paths out
+the top's sign-off timing and in flat timing. In operation the paths out
 of the instruction register have more room, because the first Capture-DR
 after an Update-IR comes at least two rising edges after the update, but the
 timing does not rely on that.
@@ -1290,28 +1294,27 @@ Update-IR, Update-DR or Test-Logic-Reset and show its new value before the
 next rising edge. Finding E1 of *ide_rx design review* names the checks that
 hold it to that.
 
-Release 1.1 is made as an ECO of the signed-off 1.0 top. The frozen RTL, the
-constraints and the layout scripts stay as they are, so make still rebuilds
-release 1.0, and the RTL and testbench changes are patches that make applies
-to a copy. The ECO stage starts from the 1.0 top's final database as make
-rebuilds it at 8 threads, and stops before any edit unless the SHA-256 of both
-levels' final DEF and netlist equals that recorded with release 1.0. It then
-changes the netlist, removes filler cells only where the new cells go, places
-each new cell beside the flops that it serves without moving a 1.0 cell,
-refills around them, reroutes the nets it touched and repairs only what those
-nets need. The 1.0 layout put the TAP's flops in the mid-strip, not in the
-east column that the plan names, and the data register's bits 28 and 29 on
-the north edge 250 um west of them, so the new cells stand there. In run 20
-the ECO added 19 cells (four TCK inverters, seven gates and a buffer for the
-IDCODE, seven gates for the ID), removed 68 fillers under them and added 4
-back, moved no 1.0 cell and routed 71 nets again, 55 of them because their
-pins changed. The ECO'd top has a sign-off configuration of its own, with the
-limits of release 1.0 and a frozen table that holds its ports, pins, pin
-order, outline, placement and logic to the 1.0 database, apart from the nine
-changed registers, which it lists with their reason. The comparison leaves
-fill out, so the removed fillers are counted beside the table and named in
-the ECO's log. The hand-off views of release 1.1 are built from the ECO'd
-top.
+Release 1.2
+-----------
+
+Release 1.2 keeps the TAP and the identifiers of release 1.1 and changes the
+function in two places:
+
+* A deferred re-key whose waited-for group of its stream fails leaves the
+  stream's insecure flag set and is used up (section Stream configuration and
+  re-keying). Releases 1.0 and 1.1 cleared the flag at the re-key's end even
+  then, and released the next group of the stream.
+* After a core reset, an answer that the core side had already given to a
+  register access is kept until the request is seen low. An access answered
+  before ``rst_core_n`` fell may therefore still complete normally within two
+  ``clk_reg`` cycles (section A reset of one domain alone). Releases 1.0 and
+  1.1 answered such a request again with an error, and the answer could
+  change while the register side was still taking it.
+
+Both levels, the partition ``ide_rx_port`` and the top ``ide_rx``, are laid
+out anew from the sources of release 1.2, and the hand-off views are built
+from them. ECO 1, which made release 1.1 from the signed-off 1.0 top, stays in
+``eco/`` with its own sign-off configuration and runs at commit b83be09.
 
 
 Protocol models

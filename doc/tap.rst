@@ -232,12 +232,13 @@ Worked example
 --------------
 
 The counts follow from the controller's state sequence in the RTL of release
-1.1, and they are those of release 1.0, because the update edge moves no TCK
-cycle. The tester polls at once after the request. TMS and TDI change on the
-falling edge of TCK, and each row starts and ends in Run-Test/Idle, except
-the first, which starts in Test-Logic-Reset. Cycles count from
-Test-Logic-Reset, and the last column gives the falling edge at which the
-row's update takes effect, half a cycle before the row ends.
+1.2, whose TAP is that of release 1.1. They are those of release 1.0, because
+the update edge moves no TCK cycle. The tester polls at once after the
+request. TMS and TDI change on the falling edge of TCK, and each row starts
+and ends in Run-Test/Idle, except the first, which starts in
+Test-Logic-Reset. Cycles count from Test-Logic-Reset, and the last column
+gives the falling edge at which the row's update takes effect, half a cycle
+before the row ends.
 
 =======================  ===========================  ====================  ======  =====  ======
 Step                     TMS, in order                TDI on shift cycles   Cycles  Total  Update
