@@ -127,29 +127,6 @@ if {$west_count == 0} {
 }
 puts "Crypto interface column: $west_count cells"
 
-# Queues of the mask arbiter and the event log
-# Their registers and clock gates stay in the mid-strip, out of the corridors. Left free, the
-# timing-driven placer drew 467 of the mask arbiter's 688 port-0 queue flops and all 248 of the
-# event log's port-3 flops into the corridors (run 22). Their gated clock subtrees then spread over
-# 200 um and ended up to 65 ps after the other top registers, and hold repair needed 5,573 buffers.
-set mid_region [odb::dbRegion_create $block mid_strip_queues]
-odb::dbBox_create $mid_region [expr {round($mid_x * $dbu)}] [expr {round(($margin + $corridor) * $dbu)}] \
-  [expr {round(($mid_x + $mid_width) * $dbu)}] [expr {round(($margin + $core_height - $corridor) * $dbu)}]
-set mid_group [odb::dbGroup_create $mid_region mid_strip_queues]
-set mid_count 0
-foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  if {[string match {u_mask_arb.g_port*} $name] || [string match {u_mask_arb.g_head*} $name]
-      || [string match {u_event_log.g_port*} $name] || [string match {u_event_log.g_head*} $name]} {
-    $mid_group addInst $inst
-    incr mid_count
-  }
-}
-if {$mid_count == 0} {
-  error "mid-strip queues: no mask arbiter or event log queue registers found"
-}
-puts "Mid-strip queues: $mid_count cells"
-
 # Pins
 proc port_names {patterns} {
   lmap port [get_ports $patterns] { get_name $port }
