@@ -32,10 +32,9 @@ report_clock_skew -digits 1
 report_clock_latency -digits 1
 
 # Insertion delay held at its design value
-# The top balances its partition branches, port budgets and hold repair against this insertion. A
-# tree that comes out shorter gets delay buffers at the clock port: with 92 ps less (385 ps) after
-# a small RTL change, the top missed hold at about a thousand ends and its repairs overflowed the
-# global routes (run 22).
+# The top balances its partition branches against this insertion, and a tree that comes out shorter
+# gets delay buffers at the clock port. With the clock pin at the north end of the inner edge the
+# tree came out at 385 ps (run 22); from the south end it takes one buffer to reach 477 ps.
 set insertion_target 477.0
 set clock_net [get_name [get_nets -of_objects [get_ports clk]]]
 set block [ord::get_db_block]
