@@ -1,0 +1,131 @@
+============================================================
+Run 22: first layouts of release 1.2, the top does not close
+============================================================
+
+Release 1.2 changes the RTL of both levels (the re-key clear in
+``stream_cfg`` and the held register answer in ``reg_core``) and takes the
+1.1 changes into ``rtl/`` and ``tb/``. Both levels were laid out anew from
+the sources with ``make final THREADS=8`` in a clone of the repository, four
+times. The partition routes and meets timing every time. The top does not:
+its ECO stage ends each time with setup between -48.7 and -76.1 ps at SS and,
+in the first attempt, with pins over the slew limit after its two rounds of
+repair. No sign-off run of the top was made, and release 1.1 (run 21, commit
+b83be09) stays the signed-off release.
+
+On the same machine the flow at commit b83be09 rebuilt release 1.0 byte for
+byte: the four SHA-256 of ``eco/release_1.0.sha256`` matched both levels'
+final DEF and netlist. Its top's ECO stage gives the reference figures below.
+
+Attempts
+========
+
+=======  =======  ===================================  ========  =========  =======  ==========  =========
+Attempt  Commit   Change                               Routed    Hold ends  Hold     Overflow    After ECO
+=======  =======  ===================================  ========  =========  =======  ==========  =========
+1.0      b83be09  release 1.0, rebuilt                 -1.9      130        3,925    ..          -2.1
+1        0ada775  1.2 sources                          -16.1     983        6,062    3,258       -56.8
+2        e614871  partition insertion held at 477 ps   -136.1    1,174      6,268    3,452       -120.3
+3        1ec8b43  partition clock pin at the south     -7.2      668        5,573    1,453       -50.9
+4        d9f9e46  queues held to the mid-strip         ..        ..         ..       ..          ..
+=======  =======  ===================================  ========  =========  =======  ==========  =========
+
+Routed is the setup slack (ps, SS) at the ECO stage's first extraction of the
+routed top, hold ends and buffers are those of its hold repair, overflow that
+of the incremental global route after it, and the last column the setup slack
+after the repairs. Attempt 4 was stopped at its route stage.
+
+Attempt 1. The partition routed with 78,628 cells (utilization 52.6%, SLVT
+2.6%, hold cells 3.80%). The top's ECO stage found 983 hold ends, added 6,062
+hold buffers, whose routes overflowed the incremental global route by 3,258,
+and after two rounds of slew repair five pins were still over 300 ps. Those
+pins drove nets in the south corridor over ``u_port1`` (x 284 to 390 um, y 3
+um) whose pins were 18 to 33 um apart but whose routes ran 262 to 292 um.
+Setup was -48.7 ps at SS, spread over event-log and mask-arbiter entries, the
+register port's read data and the ``sw_ready`` inputs of the partitions.
+
+The partition's clock pin had gone to the north end of its inner edge (y
+142.4 um; release 1.0 had it at 8.4 um), since the floorplan held it only to
+that edge. The top's clock reaches each partition along the south corridor
+and up the channel beside it, so the branches grew from 231, 14, 74 and 291
+um to 365, 148, 208 and 425 um. The partition's own tree came out at 384.9 ps
+(mean register arrival at SS on the placement's estimate) against 477.0 ps in
+release 1.0.
+
+Attempt 2 held the partition's insertion at 477 ps with delay buffers at its
+clock port (four, 476.3 ps). It showed a fault of the build: the top's
+floorplan came out the same for the new partition, and since only the
+floorplan's signature held the partition's views, the placement, tree and
+routes of attempt 1 were kept and only the ECO stage saw the new views. The
+partition's registers then stood 90 ps after the top's. Every timing stage
+of a level now counts its blocks' views (commit 4491081).
+
+Attempt 3 put the partition's clock pin 5 to 12 um from the south end of the
+inner edge. The partition's tree then reached 463 ps on its own, and one
+delay buffer took it to 485.3 ps. The partition routed with setup +53.7 ps and
+hold +10.1 ps after its ECO stage. The top's branches were 234, 17, 77 and 294
+um again, but the top still failed: its route stage ended at -74.1 ps setup
+and -76.0 ps hold, and after its ECO stage setup was -50.9 ps. The run was
+stopped in the first electrical round (31 pins over 300 ps).
+
+The hold ends of attempt 3 came from the top's own clock tree. After routing
+the top's registers arrived from 625.8 to 748.0 ps at SS, against 622.6 to
+683.6 ps in release 1.0. The latest were the mask arbiter's port-0 queue
+entries behind their clock gates, whose gated subtrees spread along the south
+corridor from x 237 to 454 um (one net of 373 um and 54 fF after the gate).
+In release 1.0 all 688 of that queue's flops stood in the mid-strip (x 447 to
+460 um). In attempt 3, 467 of them stood in the corridors, and so did all 248
+flops of the event log's port-3 queue.
+
+Attempt 4 held both queues to the mid-strip with a region. The key table's
+and register port's flops then went to the corridors instead (339 of 516 and
+184 of 293), global placement ended with a total negative slack of 4.2 ns
+(0.9 ns in release 1.0), and the route stage missed setup by 704.7 ps and
+hold by 113.0 ps at 2,047 ends. It was stopped there, and the region was
+taken out again (commit 0d43570).
+
+What moves the top's placement
+===============================
+
+Three placements of the top at 4 threads, with the flow of attempt 3, sort
+out whether the new top netlist or the new partition views draw the top's
+queues into the corridors. Flops outside the mid-strip's rows, of 688 in each
+mask-arbiter port queue and 248 in each event-log queue:
+
+=================================  ===========  ===========  ===========  ===========
+Top netlist, partition views       arbiter p0   arbiter p3   event log 0  event log 3
+=================================  ===========  ===========  ===========  ===========
+1.0, 1.2 (A)                       143          62           87           0
+1.2, 1.0 (B)                       0            0            0            0
+1.2, 1.2 (C)                       467          56           37           248
+=================================  ===========  ===========  ===========  ===========
+
+The partition's views decide it. Between the partition of release 1.0 and
+that of attempt 3 the views' arcs move by up to 330 ps at single pins, with
+little change on average (clock-to-output -6.6 ps, setup -28.1 ps, hold
++26.5 ps over all pins at SS). For example ``key_req_slot[0]`` leaves 933.4
+ps after the clock pin instead of 664.8, ``evt_data[15]`` 594.2 ps instead
+of 913.0, and ``cfg_req_wdata[27]`` asks for 360.6 ps of hold instead of
+203.6. The partition meets its budgets either way, since a link output may
+take 500 ps of the cycle and a link input need only hold against an arrival
+at the clock's mean. So the top sees a different partition at each layout,
+and its timing-driven placement and repairs follow it.
+
+Other checks of this run
+========================
+
+The hold-buffer measure now counts the ECO stage's ``hold_branch`` delay
+cells (commit da3ace8). On the routed top of release 1.0, rebuilt here and the
+same as in 1.1 but for the ECO's 19 cells, none of them for hold, it reads
+8.95% (7,139 cells, 460 um2 of 5,138 um2) against 8.94% (7,137 cells) before,
+the two cells being ``hold_branch22196`` and ``hold_branch22197``. Its bad case
+on the partition of attempt 1 fails all three items (hold 14.00%), and the
+measure before the change passed that database's hold item at 7.00%.
+
+CI (``.ci/run`` with an empty HOME, two steps at a time) passed 11 of 11 at
+commit e614871.
+
+Not done
+========
+
+No sign-off run of either level of release 1.2 was completed, and no own
+check but the measures ran on its layouts.

@@ -13,21 +13,27 @@ key table, mask arbiter, event log, register port, memory BIST and an IEEE
 
 ![Routed port partition (run 21)](runs/ide_rx_port_layout.png)
 
-This is release 1.1, made at commit b83be09. It is release 1.0 with the TAP's
-update registers on the falling edge of TCK and new identifiers, made as ECO 1
-of the signed-off 1.0 top. Every level is SIGNOFF PASS with the release bars
-in run 21, `make release THREADS=8` from a clean clone of the repository with
-an empty build folder. That one call laid out the partition, the 1.0 top and
-the ECO'd top, wrote the hand-off views of 1.1, ran `signoff run --release` on
-the partition, the 1.0 top and the ECO'd top, and ran every check of the
-project's own on the ECO'd top, the netlist simulations with the slow and the
-fast corner's delays among them (see *Release 1.1* and
-`runs/21-release.rst`). The RTL of 1.0 is frozen at commit 4e0964f (see *RTL
-freeze* in the specification), and 1.1 changes it only by the patch in `eco/`.
+The sources in this tree are release 1.2, which is not signed off yet. It
+keeps the TAP and identifiers of release 1.1 and changes two rules of the
+function: a re-key whose waited-for group of its stream fails leaves the
+stream's insecure flag set, and a register answer given before a core reset
+is held until the register side has taken it (see *Release 1.2* below). Both
+levels are laid out anew from these sources. The partition routes and meets
+timing, but the top does not close yet (run 22, `runs/22-layouts.rst`).
+
+The signed-off release is 1.1, made at commit b83be09: release 1.0 with the
+TAP's update registers on the falling edge of TCK and new identifiers, made
+as ECO 1 of the signed-off 1.0 top. Every level was SIGNOFF PASS with the
+release bars in run 21, `make release THREADS=8` from a clean clone at that
+commit with an empty build folder (`runs/21-release.rst`). ECO 1's scripts,
+patches and configuration stay in `eco/`, `signoff/ide_rx_eco1.toml` and
+`designs/ide_rx_eco1.json`, outside the build and CI, and run at b83be09. The
+pictures and the table below are those of release 1.1.
 
 ## Targets and results
 
-Figures of the partition and the ECO'd top of release 1.1, from run 21.
+Figures of the partition and the ECO'd top of release 1.1, from run 21 at
+commit b83be09.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
@@ -54,6 +60,47 @@ Figures of the partition and the ECO'd top of release 1.1, from run 21.
 | Reset | no control output unknown | passes on RTL and on the routed netlists, with TCK stopped and running | `make reset-x reset-x-netlist` |
 | TAP update edge | IEEE 1149.1: Update-IR and Update-DR on the falling edge | RTL: every change after its falling edge; netlist: six flops on an inverted TCK, 12 changes after their falling edge | `make tap-edge tap-edge-poppy tap-edge-netlist` |
 | DRC | no class of error beyond a stock block's | top: 0 judged markers on 311 of 1,552 windows in the release run and in each of four further draws, 760 distinct windows in all (49.0%) | sign-off drc, `make drc-draws` |
+
+## Release 1.2
+
+### What changes
+
+| Change | Where | Test that failed before it and passes after it |
+|---|---|---|
+| A deferred re-key whose waited-for group of its stream fails leaves the flag set and is used up; a failure on another stream sets only that stream's flag | `rtl/stream_cfg.sv`; *Stream configuration and re-keying* in the specification | tags run, case C4: a re-key written while a good and a failing group of the stream wait for their masks, then a good group, with 0 and with 2 old-key groups behind the failing one. On the 1.0 `stream_cfg` the last group is released and INSECURE reads 0 |
+| An answer that the core side gave before a core reset stays in `cross_rdata` and `cross_err` until the request is seen low | `rtl/reg_core.sv`; *A reset of one domain alone* | resets run, a STREAM_CFG read with `rst_core_n` asserted in each of its 36 core cycles, with `reg_answer_checks` bound into `reg_core` in the checks build (`make port-checks`). On the 1.0 `reg_core` the check fails: the answer changed from 0x00000000 with no error to an error while the request was held |
+| The hold-buffer measure counts the ECO stage's `hold_branch` delay cells | `flow/check/measures.tcl` | `make measures-bad`: its bad database passes the old measure's hold item at 7.00% and fails the new one at 14.00%. The top of releases 1.0 and 1.1 reads 8.95% (7,139 cells) instead of 8.94%, under the limit of 10% |
+| The partition's clock pin is held to the south end of its inner edge, and its insertion to 477 ps | `flow/ide_rx_port/floorplan.tcl`, `flow/ide_rx_port/cts.tcl` | run 22: the pin had moved to the north end and the top's branches grew by 134 um |
+| Every timing stage of a level counts its blocks' views | `Makefile` | run 22, attempt 2: a new partition reached only the top's ECO stage |
+
+The specification, interface and model notes also say that a group whose
+first TLP ends before its counter beat is never opened, that line rate needs
+`cx_req_ready` high whenever a request is presented (the workload run gives
+6.0 bytes per cycle with each request accepted a cycle late, `+cx_accept_delay`),
+that the switch-core port leaves free cycles between TLPs and inside them,
+and that an access answered before a core reset may still complete normally.
+The bench's twelve runs, the port checks and their bad cases pass on the
+sources, and so do the message and pipeline models (`make model`).
+
+### Status
+
+Release 1.2 is not signed off. Run 22 laid both levels out four times. The
+partition routes with setup +53.7 ps and hold +10.1 ps (attempt 3). The top's
+ECO stage ends with setup at -50.9 ps at SS or worse: with the partition of
+1.2 its placement draws the mask arbiter's and the event log's queues into the
+corridors, their gated clock subtrees spread over 200 um, and hold repair
+then adds over 5,500 buffers whose routes overflow. Placements of the 1.2 top
+netlist against the 1.0 partition's views keep the queues in the mid-strip,
+so the partition's views, whose arcs moved by up to 330 ps at single pins
+within its budgets, decide it (`runs/22-layouts.rst`).
+
+Still open for 1.2: closing the top's layout, then `make signoff` to record
+the figures and `make release` with the release bars at every level, the
+README's targets table and hand-off against that run, and the statuses of
+findings E1 to E5 in `doc/design_review.rst`, which name checks of the ECO'd
+top. The bench takes 41 s in the partition's sign-off bench (68 s for the
+twelve runs here on a loaded machine) against the 40 s that the command asks
+for. The read sweep covers STREAM_CFG only, not REPLAY or EVT_LO.
 
 ## Release 1.1
 
@@ -122,7 +169,7 @@ ps SS and 53.2 ps FF.
 
 ### Handed over
 
-`make handoff` builds the views of 1.1 in `build/handoff`: for the ECO'd top
+At commit b83be09, `make handoff` builds the views of 1.1 in `build/handoff`: for the ECO'd top
 and for the partition, the routed database, GDS, LEF, Liberty at SS, TT and
 FF, the netlist, the SPEF and the SDC of every mode, 25 files with their
 sizes and SHA-256 in its MANIFEST (*Hand-off* in `doc/integration.rst`). The
@@ -180,10 +227,9 @@ ASAP7 platform files are used where they lie.
 | `make bench` | every bench run in the simulator |
 | `make ide_rx_port-place`, `make ide_rx-groute` | a level through a stage |
 | `make final`, `make gds`, `make handoff` | routed databases, GDS and the hand-off views |
-| `make signoff` | every level to GDS (the partition, the 1.0 top and the ECO'd top), the hand-off views of 1.1, the sign-off command on the partition (while the tops are laid out and the own checks run) and then on the 1.0 top and the ECO'd top, recording the figures in `runs/signoff.csv`, and the project's own checks on the ECO'd top with their bad cases, the timed netlist runs at SS and FF among them |
-| `make ide_rx_eco1-final`, `make own-checks` | the ECO'd top (after the check against the released 1.0 layouts), and the own checks alone on the layouts as built |
-| `make ide_rx_eco1-paths`, `make endpoint-slack` | slack of the paths that the ECO touched, on both tops; the top's setup margin at its registers, outputs and clock gates |
-| `make tap-edge`, `make tap-edge-netlist` | the update edge of the TAP's three registers on the patched RTL and on the netlists, with their bad cases on 1.0 |
+| `make signoff` | both levels to GDS, the hand-off views, the sign-off command on the partition (while the top is laid out and the own checks run) and then on the top, recording the figures in `runs/signoff.csv`, and the project's own checks with their bad cases, the timed netlist runs at SS and FF among them |
+| `make own-checks`, `make endpoint-slack` | the own checks alone on the layouts as built; the top's setup margin at its registers, outputs and clock gates |
+| `make tap-edge`, `make tap-edge-netlist` | the update edge of the TAP's three registers on the RTL and on the netlists, with their bad cases on a rising-edge copy |
 | `make drc-draws` | the top's DRC check of the sign-off command on four further seeds, and the distinct windows over all draws |
 | `make release` | the same run with the release bars (`signoff run --release` on each level: nothing open, figures within 2% of `runs/signoff.csv`) |
 | `make port-checks port-checks-bad` | the bench with its port checks bound into every partition, and their bad inputs |
