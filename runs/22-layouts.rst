@@ -5,12 +5,13 @@ Run 22: first layouts of release 1.2, the top does not close
 Release 1.2 changes the RTL of both levels (the re-key clear in
 ``stream_cfg`` and the held register answer in ``reg_core``) and takes the
 1.1 changes into ``rtl/`` and ``tb/``. Both levels were laid out anew from
-the sources with ``make final THREADS=8`` in a clone of the repository, four
-times. The partition routes and meets timing every time. The top does not:
-its ECO stage ends each time with setup between -48.7 and -76.1 ps at SS and,
-in the first attempt, with pins over the slew limit after its two rounds of
-repair. No sign-off run of the top was made, and release 1.1 (run 21, commit
-b83be09) stays the signed-off release.
+the sources with ``make final THREADS=8`` in clones of the repository, in
+six attempts. The partition routed and met timing in the first five, and the
+one of attempt 3, which the sources now give, passed its whole sign-off run.
+The top did not close in any: its ECO stage ended with setup at -48.7 ps at
+SS or worse, and in the first attempt with pins over the slew limit after its
+two rounds of repair. No sign-off run of the top was made, and release 1.1
+(run 21, commit b83be09) stays the signed-off release.
 
 On the same machine the flow at commit b83be09 rebuilt release 1.0 byte for
 byte: the four SHA-256 of ``eco/release_1.0.sha256`` matched both levels'
@@ -110,6 +111,41 @@ take 500 ps of the cycle and a link input need only hold against an arrival
 at the clock's mean. So the top sees a different partition at each layout,
 and its timing-driven placement and repairs follow it.
 
+Sign-off of the partition
+=========================
+
+The partition of attempt 3 (the sources of commit dc8c641; later commits
+change only comments and documents at this level) passed a whole sign-off
+run, ``signoff run -j 6 --record signoff/ide_rx_port.toml``, in 56 minutes::
+
+    SIGNOFF PASS ide_rx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+============================  ============================================================
+Figure                        Partition of release 1.2 (release 1.0 in run 19)
+============================  ============================================================
+Setup, func, SS / TT / FF     +61.2 / +171.8 / +224.9 ps (+42.6 / +159.0 / +226.3)
+Hold, func, SS / TT / FF      +29.5 / +18.5 / +9.5 ps (+31.9 / +19.6 / +7.2)
+Cells (synthesis)             63,329 (63,223)
+Cell area                     13,489 um2 (13,680)
+Power, workload run, TT       45.4 mW (45.9)
+Static drop, VDD / VSS        0.146% / 0.161% (0.146% / 0.161%)
+Coverage, lines / branches    98.3% / 98.1% (98.3% / 98.1%)
+Mutants, all / control        26 of 30 / 19 of 20, the same survivors 6, 16, 17 and 24
+============================  ============================================================
+
+Its figures are in ``runs/signoff.csv``. The bench note of the run says that
+its runs took 41 s in all, against the 40 s that the command asks for.
+
+Two further partitions changed only its constraints, to see whether the
+partition's link outputs could be made to leave the top less to repair. With
+the outputs held to change no earlier than 60 ps after the clock's mean
+arrival (attempt 5), the partition routed with setup +38.3 ps and hold +10.0
+ps, but the top's placement drew the same queues into the corridors (488 and
+248 flops) and its route stage ended at -130.8 ps setup and -103.3 ps hold.
+With the link outputs' budget cut from 500 to 300 ps as well (attempt 6), the
+partition itself ended its ECO stage at -0.2 ps setup and -5.9 ps hold.
+Neither change was kept.
+
 Other checks of this run
 ========================
 
@@ -127,5 +163,5 @@ commit e614871.
 Not done
 ========
 
-No sign-off run of either level of release 1.2 was completed, and no own
-check but the measures ran on its layouts.
+No sign-off run of the top of release 1.2 was made, and no own check but the
+measures ran on the layouts of release 1.2.

@@ -13,31 +13,17 @@ ide_rx,setup_slack_ns,0
 ide_rx,synth_cells,17418
 ide_rx,timed_endpoints,83482
 ide_rx,wire_length_um,657462
-ide_rx_eco1,bench_port_bytes_per_cycle,8
-ide_rx_eco1,cell_area_um2,5140.21
-ide_rx_eco1,core_area_um2,152409
-ide_rx_eco1,die_area_um2,153620
-ide_rx_eco1,excepted_endpoints,44774
-ide_rx_eco1,exceptions,14
-ide_rx_eco1,hold_slack_ns,0.001878
-ide_rx_eco1,max_delays_ns,26.3
-ide_rx_eco1,period_ns,1
-ide_rx_eco1,power_mw,230.688
-ide_rx_eco1,setup_slack_ns,0
-ide_rx_eco1,synth_cells,17462
-ide_rx_eco1,timed_endpoints,83482
-ide_rx_eco1,wire_length_um,658135
 ide_rx_port,bench_port_bytes_per_cycle,8
-ide_rx_port,cell_area_um2,13680.3
+ide_rx_port,cell_area_um2,13488.6
 ide_rx_port,core_area_um2,31306.2
 ide_rx_port,die_area_um2,31695.4
-ide_rx_port,excepted_endpoints,62310
+ide_rx_port,excepted_endpoints,62313
 ide_rx_port,exceptions,5
-ide_rx_port,hold_slack_ns,0.007211
+ide_rx_port,hold_slack_ns,0.009452
 ide_rx_port,max_delays_ns,5
 ide_rx_port,period_ns,1
-ide_rx_port,power_mw,45.8774
-ide_rx_port,setup_slack_ns,0.042591
-ide_rx_port,synth_cells,63223
-ide_rx_port,timed_endpoints,169938
-ide_rx_port,wire_length_um,534754
+ide_rx_port,power_mw,45.3841
+ide_rx_port,setup_slack_ns,0.06117
+ide_rx_port,synth_cells,63329
+ide_rx_port,timed_endpoints,169946
+ide_rx_port,wire_length_um,503297

@@ -18,8 +18,8 @@ keeps the TAP and identifiers of release 1.1 and changes two rules of the
 function: a re-key whose waited-for group of its stream fails leaves the
 stream's insecure flag set, and a register answer given before a core reset
 is held until the register side has taken it (see *Release 1.2* below). Both
-levels are laid out anew from these sources. The partition routes and meets
-timing, but the top does not close yet (run 22, `runs/22-layouts.rst`).
+levels are laid out anew from these sources. The partition is signed off,
+but the top does not close yet (run 22, `runs/22-layouts.rst`).
 
 The signed-off release is 1.1, made at commit b83be09: release 1.0 with the
 TAP's update registers on the falling edge of TCK and new identifiers, made
@@ -84,9 +84,12 @@ sources, and so do the message and pipeline models (`make model`).
 
 ### Status
 
-Release 1.2 is not signed off. Run 22 laid both levels out four times. The
-partition routes with setup +53.7 ps and hold +10.1 ps (attempt 3). The top's
-ECO stage ends with setup at -50.9 ps at SS or worse: with the partition of
+Release 1.2 is not signed off. Run 22 laid both levels out six times. The
+partition that the sources give (attempt 3) passed a whole sign-off run,
+SIGNOFF PASS with 28 checks, setup +61.2 ps and hold +9.5 ps at its worst
+corners, mutants 26 of 30 and 19 of 20, and its figures are in
+`runs/signoff.csv`. The top's ECO stage ends with setup at -48.7 ps at SS or
+worse: with the partition of
 1.2 its placement draws the mask arbiter's and the event log's queues into the
 corridors, their gated clock subtrees spread over 200 um, and hold repair
 then adds over 5,500 buffers whose routes overflow. Placements of the 1.2 top
