@@ -6,7 +6,7 @@ Release 1.2 changes the RTL of both levels (the re-key clear in
 ``stream_cfg`` and the held register answer in ``reg_core``) and takes the
 1.1 changes into ``rtl/`` and ``tb/``. Both levels were laid out anew from
 the sources with ``make final THREADS=8`` in clones of the repository, in
-six attempts. The partition routed and met timing in the first five, and the
+seven attempts. The partition routed and met timing in all but the sixth, and the
 one of attempt 3, which the sources now give, passed its whole sign-off run.
 The top did not close in any: its ECO stage ended with setup at -48.7 ps at
 SS or worse, and in the first attempt with pins over the slew limit after its
@@ -144,7 +144,29 @@ ps, but the top's placement drew the same queues into the corridors (488 and
 248 flops) and its route stage ended at -130.8 ps setup and -103.3 ps hold.
 With the link outputs' budget cut from 500 to 300 ps as well (attempt 6), the
 partition itself ended its ECO stage at -0.2 ps setup and -5.9 ps hold.
-Neither change was kept.
+Neither change was kept. A seventh partition held its 512 link-register cells
+to a 20 um column along the inner edge (attempt 7). It routed with setup +43.5
+ps and hold +10.0 ps, but its views' output arcs moved as much as before
+(``mask_req_seq[5]`` 891.2 ps against 582.0 in release 1.0), and the top's
+placement spilled the same queues (464, 261 and 248 flops). It was not kept
+either.
+
+What the partitions do differ in is where their link pins stand on the inner
+edge, which the floorplan leaves to the pin placer (y in um from the south
+end of the edge):
+
+====================  ===========  =========  =========
+Pins                  Release 1.0  Attempt 3  Attempt 7
+====================  ===========  =========  =========
+``evt_data``          34 to 134    14 to 32   16 to 58
+``mask_req_slot``     49 to 51     12 to 47   8 to 10
+``mask_req_counter``  51 to 113    48 to 84   13 to 41
+``key_req_slot``      22 to 24     13 to 46   6 to 8
+====================  ===========  =========  =========
+
+With the event and mask-request pins at the south end of the edge, the top's
+queues that take them follow them toward the south corridor, which release
+1.0's spread pins did not invite.
 
 Other checks of this run
 ========================

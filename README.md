@@ -84,18 +84,20 @@ sources, and so do the message and pipeline models (`make model`).
 
 ### Status
 
-Release 1.2 is not signed off. Run 22 laid both levels out six times. The
+Release 1.2 is not signed off. Run 22 laid both levels out seven times. The
 partition that the sources give (attempt 3) passed a whole sign-off run,
 SIGNOFF PASS with 28 checks, setup +61.2 ps and hold +9.5 ps at its worst
 corners, mutants 26 of 30 and 19 of 20, and its figures are in
 `runs/signoff.csv`. The top's ECO stage ends with setup at -48.7 ps at SS or
-worse: with the partition of
-1.2 its placement draws the mask arbiter's and the event log's queues into the
-corridors, their gated clock subtrees spread over 200 um, and hold repair
-then adds over 5,500 buffers whose routes overflow. Placements of the 1.2 top
-netlist against the 1.0 partition's views keep the queues in the mid-strip,
-so the partition's views, whose arcs moved by up to 330 ps at single pins
-within its budgets, decide it (`runs/22-layouts.rst`).
+worse. With the partition of 1.2 the top's placement draws the mask
+arbiter's and the event log's queues into the corridors, their gated clock
+subtrees spread over 200 um, and hold repair then adds over 5,500 buffers
+whose routes overflow. Placements of the 1.2 top netlist against the 1.0
+partition's views keep the queues in the mid-strip, so the partition decides
+it. Of what differs, the link pins' places on its inner edge, which the
+floorplan leaves to the pin placer, moved most: the event and mask-request
+pins stand at the south end of the edge in 1.2, and the queues follow them
+(`runs/22-layouts.rst`).
 
 Still open for 1.2: closing the top's layout, then `make signoff` to record
 the figures and `make release` with the release bars at every level, the
