@@ -101,6 +101,13 @@ foreach port [get_ports *] {
     lappend inner_pins $name
   }
 }
+# The mask requests, events and key lookups go to queues that stand in the top's mid-strip between
+# its corridors, so their pins take the middle of the inner edge. Left to the pin placer, they went
+# to its south end in run 22, the top's placement drew those queues into the south corridor after
+# them, and the top missed hold at hundreds of ends.
+set queue_pins [port_names {mask_req_* evt_* key_req_*}]
+set inner_pins [lmap name $inner_pins { expr {$name in $queue_pins ? [continue] : $name} }]
+set_io_pin_constraint -pin_names $queue_pins -region right:50-100
 set_io_pin_constraint -pin_names $receive_pins -region bottom:*
 set_io_pin_constraint -pin_names $switch_pins -region top:*
 set_io_pin_constraint -pin_names $inner_pins -region right:*
