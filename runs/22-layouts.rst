@@ -1,17 +1,19 @@
-============================================================
-Run 22: first layouts of release 1.2, the top does not close
-============================================================
+======================================================================
+Run 22: first layouts of release 1.2, and the pins that close the top
+======================================================================
 
 Release 1.2 changes the RTL of both levels (the re-key clear in
 ``stream_cfg`` and the held register answer in ``reg_core``) and takes the
 1.1 changes into ``rtl/`` and ``tb/``. Both levels were laid out anew from
 the sources with ``make final THREADS=8`` in clones of the repository, in
-seven attempts. The partition routed and met timing in all but the sixth, and the
-one of attempt 3, which the sources now give, passed its whole sign-off run.
-The top did not close in any: its ECO stage ended with setup at -48.7 ps at
-SS or worse, and in the first attempt with pins over the slew limit after its
-two rounds of repair. No sign-off run of the top was made, and release 1.1
-(run 21, commit b83be09) stays the signed-off release.
+eight attempts. The top closed only in the last, once the partition's
+mask-request, event and key-lookup pins were held to the middle of its inner
+edge: its ECO stage then ended with setup -0.0 ps at SS, hold +2.6 ps and no
+pin over the slew limit. In the seven before, the ECO stage ended with setup
+at -48.7 ps at SS or worse. The partition routed and met timing in all but
+the sixth, and the one of attempt 3 passed its whole sign-off run. No
+sign-off run of the top was made, and release 1.1 (run 21, commit b83be09)
+stays the signed-off release.
 
 On the same machine the flow at commit b83be09 rebuilt release 1.0 byte for
 byte: the four SHA-256 of ``eco/release_1.0.sha256`` matched both levels'
@@ -28,12 +30,16 @@ Attempt  Commit   Change                               Routed    Hold ends  Hold
 2        e614871  partition insertion held at 477 ps   -136.1    1,174      6,268    3,452       -120.3
 3        1ec8b43  partition clock pin at the south     -7.2      668        5,573    1,453       -50.9
 4        d9f9e46  queues held to the mid-strip         ..        ..         ..       ..          ..
+8        eb1036b  link pins in the middle of the edge  -27.6     391        3,715    ..          -0.0
 =======  =======  ===================================  ========  =========  =======  ==========  =========
 
 Routed is the setup slack (ps, SS) at the ECO stage's first extraction of the
 routed top, hold ends and buffers are those of its hold repair, overflow that
 of the incremental global route after it, and the last column the setup slack
-after the repairs. Attempt 4 was stopped at its route stage.
+after the repairs. Attempt 4 was stopped at its route stage, and attempts 5
+to 7 changed the partition's constraints and floorplan (below). Attempt 8 ran
+on commit 0d43570's sources with the pin constraint of eb1036b, which differs
+from it only in its comment.
 
 Attempt 1. The partition routed with 78,628 cells (utilization 52.6%, SLVT
 2.6%, hold cells 3.80%). The top's ECO stage found 983 hold ends, added 6,062
@@ -114,9 +120,8 @@ and its timing-driven placement and repairs follow it.
 Sign-off of the partition
 =========================
 
-The partition of attempt 3 (the sources of commit dc8c641; later commits
-change only comments and documents at this level) passed a whole sign-off
-run, ``signoff run -j 6 --record signoff/ide_rx_port.toml``, in 56 minutes::
+The partition of attempt 3 (the sources of commit dc8c641) passed a whole
+sign-off run, ``signoff run -j 6 --record signoff/ide_rx_port.toml``, in 56 minutes::
 
     SIGNOFF PASS ide_rx_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
@@ -168,6 +173,17 @@ With the event and mask-request pins at the south end of the edge, the top's
 queues that take them follow them toward the south corridor, which release
 1.0's spread pins did not invite.
 
+Attempt 8 holds the ``mask_req_*``, ``evt_*`` and ``key_req_*`` pins to 50 to
+100 um from the south end of the inner edge. The partition routed with setup
++48.2 ps and hold +10.1 ps after its ECO stage. In the top's placement 99 of
+the mask arbiter's 688 port-0 queue flops stood outside the mid-strip's rows
+(x 429 to 459 um) and none of the event log's, and the routed top's registers
+arrived from 644.8 to 711.1 ps at SS. The ECO stage found 391 hold ends,
+added 3,715 hold buffers and 3,995 cells in all, routed 7,504 nets again, and
+ended with setup -0.0 ps (the exit lockup latches borrow, as in release 1.0)
+and hold +2.6 ps. Its electrical check found no pin over the limits at the
+first look, and the route had no fault.
+
 Other checks of this run
 ========================
 
@@ -186,4 +202,6 @@ Not done
 ========
 
 No sign-off run of the top of release 1.2 was made, and no own check but the
-measures ran on the layouts of release 1.2.
+measures ran on the layouts of release 1.2. The partition of attempt 8, which
+the sources now give, had not finished its sign-off run when this record was
+written.

@@ -49,8 +49,8 @@ Run  Level      Stage         WNS (ps)  TNS (ps)  Hold (ps)          Overflow  D
 21   partition  release       +42.6     0         +31.9 SS, +7.2 FF  0         0    79,937        13,680
 21   top        release       0.0       0         +26.2 SS, +2.5 FF  0         0    33,848        5,138
 21   ECO'd top  release       0.0       0         +26.2 SS, +1.9 FF  0         0    33,867        5,140
-22   partition  routed (ECO)  +53.7     0         +10.1 all          ..        0    ..            ..
-22   top        routed (ECO)  -50.9     ..        +8.1 all           1,453     ..   ..            ..
+22   partition  routed (ECO)  +48.2     0         +10.1 all          ..        0    ..            ..
+22   top        routed (ECO)  0.0       ..        +2.6 all           ..        0    ..            ..
 ===  =========  ============  ========  ========  =================  ========  ===  ============  ============
 
 Records
@@ -82,9 +82,10 @@ Records
 * ``20-eco1.rst``: ECO 1 for release 1.1 on the 1.0 top, and the ECO'd top's own sign-off run.
 * ``21-release.rst``: release 1.1, ``make release`` from a clean clone in one uninterrupted call,
   with the release bars at every level, and four further DRC draws of the ECO'd top.
-* ``22-layouts.rst``: the first layouts of release 1.2, four of them. The partition routes; the top
-  misses setup after its ECO stage, and placements against the views of both partitions show that
-  the new partition's views draw the top's queues into the corridors.
+* ``22-layouts.rst``: the first layouts of release 1.2, eight of them. The top closes in the layout
+  flow once the partition's mask-request, event and key-lookup pins stand in the middle of its inner
+  edge; before that its placement drew the mask arbiter's and the event log's queues into the
+  corridors. The partition of attempt 3 passes its sign-off run. The rows above are attempt 8's.
 
 ``ide_rx_eco1_layout.png`` is the ECO'd top of run 20, drawn and scaled the
 same way. Run 21 drew the same picture byte for byte, and its partition

@@ -18,8 +18,9 @@ keeps the TAP and identifiers of release 1.1 and changes two rules of the
 function: a re-key whose waited-for group of its stream fails leaves the
 stream's insecure flag set, and a register answer given before a core reset
 is held until the register side has taken it (see *Release 1.2* below). Both
-levels are laid out anew from these sources. The partition is signed off,
-but the top does not close yet (run 22, `runs/22-layouts.rst`).
+levels are laid out anew from these sources, and both now route and meet
+timing in the layout flow, but neither has passed sign-off on these sources
+yet (run 22, `runs/22-layouts.rst`).
 
 The signed-off release is 1.1, made at commit b83be09: release 1.0 with the
 TAP's update registers on the falling edge of TCK and new identifiers, made
@@ -72,6 +73,7 @@ commit b83be09.
 | The hold-buffer measure counts the ECO stage's `hold_branch` delay cells | `flow/check/measures.tcl` | `make measures-bad`: its bad database passes the old measure's hold item at 7.00% and fails the new one at 14.00%. The top of releases 1.0 and 1.1 reads 8.95% (7,139 cells) instead of 8.94%, under the limit of 10% |
 | The partition's clock pin is held to the south end of its inner edge, and its insertion to 477 ps | `flow/ide_rx_port/floorplan.tcl`, `flow/ide_rx_port/cts.tcl` | run 22: the pin had moved to the north end and the top's branches grew by 134 um |
 | Every timing stage of a level counts its blocks' views | `Makefile` | run 22, attempt 2: a new partition reached only the top's ECO stage |
+| The partition's mask-request, event and key-lookup pins stand in the middle of its inner edge | `flow/ide_rx_port/floorplan.tcl` | run 22: at the south end of the edge they drew the top's queues into the south corridor, and the top's ECO stage ended at -50.9 ps; in the middle it ends at -0.0 ps with hold +2.6 ps |
 
 The specification, interface and model notes also say that a group whose
 first TLP ends before its counter beat is never opened, that line rate needs
@@ -84,23 +86,24 @@ sources, and so do the message and pipeline models (`make model`).
 
 ### Status
 
-Release 1.2 is not signed off. Run 22 laid both levels out seven times. The
-partition that the sources give (attempt 3) passed a whole sign-off run,
-SIGNOFF PASS with 28 checks, setup +61.2 ps and hold +9.5 ps at its worst
-corners, mutants 26 of 30 and 19 of 20, and its figures are in
-`runs/signoff.csv`. The top's ECO stage ends with setup at -48.7 ps at SS or
-worse. With the partition of 1.2 the top's placement draws the mask
-arbiter's and the event log's queues into the corridors, their gated clock
-subtrees spread over 200 um, and hold repair then adds over 5,500 buffers
-whose routes overflow. Placements of the 1.2 top netlist against the 1.0
-partition's views keep the queues in the mid-strip, so the partition decides
-it. Of what differs, the link pins' places on its inner edge, which the
-floorplan leaves to the pin placer, moved most: the event and mask-request
-pins stand at the south end of the edge in 1.2, and the queues follow them
-(`runs/22-layouts.rst`).
+Release 1.2 is not signed off. Run 22 laid both levels out eight times
+(`runs/22-layouts.rst`). In the first seven the top's ECO stage ended with
+setup at -48.7 ps at SS or worse: the top's placement drew the mask
+arbiter's and the event log's queues into the corridors after the partition's
+mask-request and event pins, which the pin placer had put at the south end of
+the partition's inner edge, their gated clock subtrees spread over 200 um,
+and hold repair then added over 5,500 buffers whose routes overflowed. With
+those pins and the key-lookup pins held to the middle of the edge (attempt
+8), the queues stay in the mid-strip and the top's ECO stage ends with setup
+-0.0 ps at SS (the scan exit latches borrow, as in 1.0), hold +2.6 ps and no
+pin over the slew limit. The partition of attempt 3 passed a whole sign-off
+run (SIGNOFF PASS, 28 checks, setup +61.2 ps and hold +9.5 ps at its worst
+corners, mutants 26 of 30 and 19 of 20), and its figures are in
+`runs/signoff.csv`. The sources now give the partition of attempt 8, which
+routes with setup +48.2 ps and hold +10.1 ps.
 
-Still open for 1.2: closing the top's layout, then `make signoff` to record
-the figures and `make release` with the release bars at every level, the
+Still open for 1.2: `make signoff` on the layouts of attempt 8 to record the
+figures of both levels and `make release` with the release bars at every level, the
 README's targets table and hand-off against that run, and the statuses of
 findings E1 to E5 in `doc/design_review.rst`, which name checks of the ECO'd
 top. The bench takes 41 s in the partition's sign-off bench (68 s for the
