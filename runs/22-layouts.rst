@@ -201,7 +201,32 @@ commit e614871.
 Not done
 ========
 
-No sign-off run of the top of release 1.2 was made, and no own check but the
-measures ran on the layouts of release 1.2. The partition of attempt 8, which
-the sources now give, had not finished its sign-off run when this record was
-written.
+A sign-off run of the top of attempt 8 (``signoff run -j 8 --record
+signoff/ide_rx.toml``, on a machine shared with the partition's run and CI)
+was started but could not end before the session did. Of the checks it had
+finished, one fails::
+
+    FAIL  crossings    16 of 17 items passed, 226 s
+        fail synchroniser/u_bist_ctrl.results_done: in mode tap, u_bist_ctrl.bist_mode to
+        u_reg_port.u_core_state_sync.q_meta[1]: stage 1 of 2 (u_reg_port.u_core_state_sync.q_meta[1])
+        must feed one flip-flop of its own clock and nothing else, and feeds scan_lockup_entry_31,
+        u_reg_port.u_core_state_sync.q_sync[1]
+
+The top's scan chain 31 ends its register-clock flops on that synchronizer's
+first stage, which then drives the entry lockup latch of ``u_port3``'s segment
+7. The stitch script moves a first stage off the end of a clock's flops only by
+swapping it with an earlier flop of the same clock in the same run, and in this
+placement it found none. Release 1.0's placement did not put a first stage
+there. Slack fails too, by a few ps on the ``sw_ready`` inputs into the
+partitions::
+
+    fail setup/func/SS: -0.001602 ns (at least 0), sw2_ready to u_port2/sw_ready; 1 of 16249 endpoints miss
+    fail hold/func/FF: -0.006888 ns (at least 0), sw0_ready to u_port0/sw_ready; 2 of 16226 endpoints miss
+
+(96 of 105 items pass; the same two paths fail in every mode but shift's
+setup). By then lock, size, design, structure, equiv, placement, bench (17 of
+17), grid, rtl, coverage, power, lvs, electrical, parasitics, corners, gatesim,
+routing, macros, ir, exceptions, clocks, constrained and sdc had passed;
+mutants, DRC and the project-level checks had not ended.
+
+No own check but the measures ran on the layouts of release 1.2.

@@ -102,8 +102,17 @@ corners, mutants 26 of 30 and 19 of 20), and its figures are in
 `runs/signoff.csv`. The sources now give the partition of attempt 8, which
 routes with setup +48.2 ps and hold +10.1 ps.
 
-Still open for 1.2: `make signoff` on the layouts of attempt 8 to record the
-figures of both levels and `make release` with the release bars at every level, the
+A sign-off run of the top of attempt 8 could not end within the session, and
+of the checks it finished one fails: crossings, because the top's scan chain
+31 ends its register-clock flops on the register port's synchronizer first
+stage `u_core_state_sync.q_meta[1]`, which then drives the entry lockup latch
+of `u_port3`. The scan stitch script must move such a first stage when its
+clock has no other flop before it in the run. Slack fails by 1.6 ps of setup
+at SS and 6.9 ps of hold at FF on the `sw_ready` inputs into the partitions.
+
+Still open for 1.2: that stitch fix and the `sw_ready` margins, then `make signoff` on the new layouts to
+record the figures of both levels and `make release` with the release bars at
+every level, the
 README's targets table and hand-off against that run, and the statuses of
 findings E1 to E5 in `doc/design_review.rst`, which name checks of the ECO'd
 top. The bench takes 41 s in the partition's sign-off bench (68 s for the
