@@ -230,3 +230,59 @@ routing, macros, ir, exceptions, clocks, constrained and sdc had passed;
 mutants, DRC and the project-level checks had not ended.
 
 No own check but the measures ran on the layouts of release 1.2.
+
+Causes of the two failures
+==========================
+
+Read afterwards on the reports of that run and on attempt 8's databases.
+
+*Crossings.* The top's flops are cut into equal runs after sorting by clock,
+and the cut that ends run 31 left it only register-clock flops that are
+synchronizer first stages (``u_reg_port.u_core_state_sync.q_meta``), so no
+order inside the run could keep one off the end of its clock's flops. The
+stitch script now checks every run after the cut: where all of a run's flops of
+one clock are first stages, the last of them changes places with the nearest
+flop of that clock in a neighbouring run that keeps another flop of that clock
+which is no first stage; the runs keep their lengths, and a run that no
+neighbour can serve stops the stage with an error. On attempt 8's floorplan and
+placement (the top's place stage rerun with the new script at 8 threads; the
+partition's placement came out unchanged, no run moved a flop), it reports::
+
+    Scan: 7037 flops, 32 chains
+    Scan: u_reg_port.u_core_state_sync.q_meta\[1\]$_DFF_P_ moves to run 31, u_reg_port.key_data\[83\]$_DFFE_PP_ to run 30
+
+and every chain keeps 219 or 220 top flops. Sign-off's crossings check has not
+yet run on a layout stitched so.
+
+*Slack.* The ``sw_ready`` paths are a port, a hold buffer and a port buffer
+into the partition's pin; the difference lies in the clock branch to the
+partition. A timing session with laypnr on attempt 8's routed top (fast
+libraries and the partition's fast view as sign-off reads them, the top's
+constraints, mode func) gives, for ``sw0_ready`` to ``u_port0/sw_ready``:
+
+=========================================  ==========  ==========
+                                           flow SPEF   sign-off's
+                                                       SPEF
+=========================================  ==========  ==========
+``u_port0/clk`` arrival                    152.8 ps    170.8 ps
+ of which ``u_port0_clock_delay_112654``    35.6 ps     49.1 ps
+ of which ``u_port0_clock_1``               44.3 ps     48.8 ps
+reference register arrival (input delay)   363.9 ps    368.9 ps
+hold slack                                 +6.3 ps     -6.9 ps
+hold slack, ``sw3_ready`` to ``u_port3``   +2.5 ps     -3.0 ps
+=========================================  ==========  ==========
+
+The net from ``u_port0_clock_1`` to the first delay buffer beside the
+partition's pin is long: 1,667 ohm and 23.0 fF in the flow's extraction (36
+resistor segments), 1,674 ohm and 24.9 fF in sign-off's (13 segments). Both use
+the kit's extraction rules; the coarser network of sign-off's puts its load
+further from the driver, and the same wire takes 13.5 ps longer. Setting the
+kit's via resistances on the cut layers before the flow's own extraction
+(laypnr) left its SPEF unchanged on this net, so the flow cannot read sign-off's
+figure by a setting. In attempt 8, ``u_port0_clock_1`` stands at x = 334.4 um and the delay
+buffers at the partition's pin at x = 229.8 um, 14 um further north, so the
+branch's last wire spans about 120 um of Manhattan length (the one before it,
+from ``u_port0_clock_0`` beside the root at x = 451.5 um, about 117 um). The
+cure belongs in the partition clock branches: no branch wire that long, so that
+both extractions agree, or a hold margin at the partitions' pins that covers
+the difference. Neither is made yet.

@@ -182,6 +182,51 @@ proc off_synchronizer_ends {run} {
   return $run
 }
 
+# A run whose flops of one clock are all synchronizer first stages would end that clock's part of
+# its chain on one, whatever their order: one of them changes places with the nearest flop of the
+# same clock in a neighbouring run that keeps another flop of that clock which is no first stage, so
+# the runs keep their lengths
+proc share_first_stages {runs} {
+  set count [llength $runs]
+  for {set r 0} {$r < $count} {incr r} {
+    set run [lindex $runs $r]
+    foreach clock [lsort -unique [lmap member $run { lindex $member 3 }]] {
+      set group [lsearch -all -inline -index 3 -exact $run $clock]
+      if {[llength [lsearch -all -inline -not [lmap member $group { is_first_stage $member }] 1]]} continue
+      set stage [lindex $group end]
+      set best ""
+      foreach n [list [expr {$r - 1}] [expr {$r + 1}]] {
+        if {$n < 0 || $n >= $count} continue
+        set others {}
+        set index 0
+        foreach member [lindex $runs $n] {
+          if {[lindex $member 3] eq $clock && ![is_first_stage $member]} {
+            lappend others [list $index [expr {abs([lindex $member 1] - [lindex $stage 1]) + abs([lindex $member 2] - [lindex $stage 2])}]]
+          }
+          incr index
+        }
+        if {[llength $others] < 2} continue
+        set nearest [lindex [lsort -integer -index 1 $others] 0]
+        if {$best eq "" || [lindex $nearest 1] < [lindex $best 2]} {
+          set best [list $n [lindex $nearest 0] [lindex $nearest 1]]
+        }
+      }
+      if {$best eq ""} {
+        error "scan: run $r holds only synchronizer first stages of $clock and no neighbour can share"
+      }
+      lassign $best n index
+      set neighbour [lindex $runs $n]
+      set partner [lindex $neighbour $index]
+      set at [lsearch -exact $run $stage]
+      set run [lreplace $run $at $at $partner]
+      lset runs $n [lreplace $neighbour $index $index $stage]
+      lset runs $r $run
+      puts "Scan: [[lindex $stage 0] getName] moves to run $n, [[lindex $partner 0] getName] to run $r"
+    }
+  }
+  return $runs
+}
+
 proc port_net {name} {
   [[ord::get_db_block] findBTerm $name] getNet
 }
@@ -199,6 +244,7 @@ if {[llength $scan_blocks] == 0} {
   # Partition: bands of equal flop count from south to north, each a serpentine from the east edge; chain i
   # takes the band at the height of its scan_in pin
   set bands [equal_runs [lsort -integer -index 2 $flops] $scan_chains]
+  set bands [share_first_stages $bands]
   set pins {}
   for {set i 0} {$i < $scan_chains} {incr i} {
     set pin [$block findBTerm scan_in\[$i\]]
@@ -220,6 +266,7 @@ if {[llength $scan_blocks] == 0} {
   # serpentine, so that the clock changes as seldom as the segment's clocks allow.
   set ordered [lsort -index 3 [lsort -integer -index 1 $flops]]
   set runs [equal_runs $ordered $scan_chains]
+  set runs [share_first_stages $runs]
   set runs [lsort -integer -index 1 [lmap run $runs {
     list $run [expr {[tcl::mathop::+ 0 {*}[lmap member $run { lindex $member 1 }]] / max(1, [llength $run])}]
   }]]
