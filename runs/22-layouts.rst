@@ -251,8 +251,16 @@ partition's placement came out unchanged, no run moved a flop), it reports::
     Scan: 7037 flops, 32 chains
     Scan: u_reg_port.u_core_state_sync.q_meta\[1\]$_DFF_P_ moves to run 31, u_reg_port.key_data\[83\]$_DFFE_PP_ to run 30
 
-and every chain keeps 219 or 220 top flops. Sign-off's crossings check has not
-yet run on a layout stitched so.
+and every chain keeps 219 or 220 top flops. The rest of the top's stages then
+ran on it (cts, route, ECO, final; the partition of attempt 8): routed setup
+-42.4 ps and hold -12.3 ps at SS, 5,588 hold buffers, after the ECO setup -0.0
+and hold -7.0 ps, and after the delay-cell round hold -1.1 ps, the ECO's log
+reading for ``u_port0/sw_ready`` and ``u_port3/sw_ready``: "no pin on its hold
+path with setup room". So the ``sw_ready`` window at the partitions' pins is
+narrow in the flow's own timing too: the top cannot add hold delay there
+without breaking setup, and a margin must come from inside the partition (a
+hold budget on its ``sw_ready`` input, so that only its short paths from the
+pin get delay) as well as from shorter branch wires. This layout is not kept.
 
 *Slack.* The ``sw_ready`` paths are a port, a hold buffer and a port buffer
 into the partition's pin; the difference lies in the clock branch to the
@@ -283,6 +291,7 @@ figure by a setting. In attempt 8, ``u_port0_clock_1`` stands at x = 334.4 um an
 buffers at the partition's pin at x = 229.8 um, 14 um further north, so the
 branch's last wire spans about 120 um of Manhattan length (the one before it,
 from ``u_port0_clock_0`` beside the root at x = 451.5 um, about 117 um). The
-cure belongs in the partition clock branches: no branch wire that long, so that
-both extractions agree, or a hold margin at the partitions' pins that covers
-the difference. Neither is made yet.
+cures are in the partition clock branches (no branch wire that long, so that
+both extractions agree; the top's branch repeaters stand up to 120 um apart)
+and in a hold budget on the partition's ``sw_ready`` input that covers the
+difference. Neither is made yet.

@@ -106,11 +106,17 @@ A sign-off run of the top of attempt 8 could not end within the session, and
 of the checks it finished one fails: crossings, because the top's scan chain
 31 ends its register-clock flops on the register port's synchronizer first
 stage `u_core_state_sync.q_meta[1]`, which then drives the entry lockup latch
-of `u_port3`. The scan stitch script must move such a first stage when its
-clock has no other flop before it in the run. Slack fails by 1.6 ps of setup
-at SS and 6.9 ps of hold at FF on the `sw_ready` inputs into the partitions.
+of `u_port3`. The scan stitch script now trades such a first stage with a
+flop of the same clock from a neighbouring run (ecc8b83; sign-off's crossings
+check has not yet run on a layout stitched so). Slack fails by 1.6 ps of setup
+at SS and 6.9 ps of hold at FF on the `sw_ready` inputs into the partitions:
+sign-off's extraction gives the long partition clock branch wires more delay
+than the flow's (13.5 ps on the 120 um wire into `u_port0`'s delay buffers;
+figures in `runs/22-layouts.rst`, *Causes of the two failures*).
 
-Still open for 1.2: that stitch fix and the `sw_ready` margins, then `make signoff` on the new layouts to
+Still open for 1.2: shorter partition clock branch wires and a hold budget on
+the partition's `sw_ready` input (the top's ECO finds no setup room on those
+paths to add hold delay), then new layouts, `make signoff` on them to
 record the figures of both levels and `make release` with the release bars at
 every level, the
 README's targets table and hand-off against that run, and the statuses of
