@@ -260,7 +260,13 @@ path with setup room". So the ``sw_ready`` window at the partitions' pins is
 narrow in the flow's own timing too: the top cannot add hold delay there
 without breaking setup, and a margin must come from inside the partition (a
 hold budget on its ``sw_ready`` input, so that only its short paths from the
-pin get delay) as well as from shorter branch wires. This layout is not kept.
+pin get delay) as well as from shorter branch wires. On this layout
+``signoff run -j 4 --only crossings`` (its own output folder; a partial run,
+no sign-off) gives::
+
+    PASS  crossings    17 of 17 items passed, 112 s
+
+so the chain no longer ends on a first stage. The layout is not kept.
 
 *Slack.* The ``sw_ready`` paths are a port, a hold buffer and a port buffer
 into the partition's pin; the difference lies in the clock branch to the

@@ -107,8 +107,9 @@ of the checks it finished one fails: crossings, because the top's scan chain
 31 ends its register-clock flops on the register port's synchronizer first
 stage `u_core_state_sync.q_meta[1]`, which then drives the entry lockup latch
 of `u_port3`. The scan stitch script now trades such a first stage with a
-flop of the same clock from a neighbouring run (ecc8b83; sign-off's crossings
-check has not yet run on a layout stitched so). Slack fails by 1.6 ps of setup
+flop of the same clock from a neighbouring run (ecc8b83); on a top laid out
+with it, `signoff run --only crossings` passes 17 of 17 items (a partial run,
+recorded in `runs/22-layouts.rst`). Slack fails by 1.6 ps of setup
 at SS and 6.9 ps of hold at FF on the `sw_ready` inputs into the partitions:
 sign-off's extraction gives the long partition clock branch wires more delay
 than the flow's (13.5 ps on the 120 um wire into `u_port0`'s delay buffers;
