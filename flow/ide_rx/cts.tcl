@@ -48,14 +48,17 @@ detailed_placement
 # A buffer at the clock port drives four repeated branches, each along the south corridor and up
 # the channel beside its partition's inner edge to the clock pin. The pins must be reached about
 # 390 ps before the top's registers, which the register tree clocks some 550 ps after the port, so
-# the branches use few and fast stages: a low-threshold buffer every 120 um, the outer branches
-# then arriving about 80 ps after the inner ones before any delay is added.
+# the branches use fast stages: a low-threshold buffer every 60 um. Stages of up to 120 um were
+# wire-bound, and sign-off's extraction read such a stage up to 13 ps slower than the layout's own
+# (run 22), so the outer partitions' clocks came later than the repairs had planned for; a wire-bound
+# stage also slows less from the fast corner to the slow one than the register tree does, which
+# narrows the window between setup and hold on the paths into the partitions.
 set port [$block findBTerm clk_core]
 lassign [$port getFirstPinLocation] found port_x port_y
 set port_net [$port getNet]
 set corridor_y [expr {[[$block getCoreArea] yMin] + round(4 * 0.27 * $dbu)}]
 set channel [expr {round(5.4 * $dbu)}]
-set repeater_spacing [expr {120.0 * $dbu}]
+set repeater_spacing [expr {60.0 * $dbu}]
 set repeater_cell [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 
 proc place_buffer {master name x y} {
@@ -120,6 +123,14 @@ read_all_modes
 # buffers between the clock port and the tree's first buffer. Delay buffers beside each pin then
 # bring it to its target, aiming 10 ps early so that the ECO stage can add the rest on the
 # extracted routes.
+# The targets are set at the slow corner. The root's delay buffers time only the register tree,
+# against the partitions' branches and insertion, which slow about 1.65 times from the fast corner
+# to the slow one. A regular-threshold buffer slows 1.9 times, so a root of them left the partitions'
+# registers 5 to 34 ps behind the top's at the fast corner (run 23), and the sw_ready paths from the
+# top's ports into the partitions without room between setup and hold. The root takes the
+# super-low-threshold buffer, which slows 1.63 times.
+set root_delay_cell BUFx2_ASAP7_75t_SL
+set root_delay_step 16.0
 source $::env(FLOW_DIR)/ide_rx/clock_branches.tcl
 set targets [partition_targets $partitions]
 set excess 0.0
@@ -128,7 +139,7 @@ foreach partition $partitions {
   set late [expr {[pin_arrival [get_pins $name/clk] [scene_of SS]] - [dict get $targets $name] + 10.0}]
   set excess [expr {max($excess, $late)}]
 }
-set root_delays [expr {int(ceil($excess / $branch_delay_step))}]
+set root_delays [expr {int(ceil($excess / $root_delay_step))}]
 set tree_roots {}
 foreach iterm [$port_net getITerms] {
   if {[[$iterm getInst] getName] ne "partition_clock_root" && [$iterm isInputSignal]} {
@@ -137,7 +148,7 @@ foreach iterm [$port_net getITerms] {
 }
 lassign [$port getFirstPinLocation] found port_x port_y
 for {set index 0} {$index < $root_delays} {incr index} {
-  insert_buffer -buffer_cell $branch_delay_cell -load_pins $tree_roots -buffer_name clock_root_delay_$index \
+  insert_buffer -buffer_cell $root_delay_cell -load_pins $tree_roots -buffer_name clock_root_delay_$index \
     -net_name clock_root_delay_$index -location [list [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu) + 1.0}]]
   set buffer [$block findInst clock_root_delay_$index]
   if {$buffer ne "NULL"} {
