@@ -66,16 +66,21 @@ repair_hold 8
 route_changes eco
 slack_line "After the ECO" eco
 
-# Ends that the hold repair left under 8 ps get a delay cell each, where setup has 60 ps of room:
-# at the end's own pin, or, where the end's setup path has no such room, at the first input pin up
-# the hold path whose worst setup path has it. There the cell delays the short path alone (run 18:
-# cx_req_ready into u_mask_arb.buffer_count[2], whose long path joins the short one at the last
-# full adder, 9 ps of setup at the end and 102 ps at that adder's other input).
-proc hold_branch_pins {floor setup_room} {
+# Ends that the hold repair left under 8 ps get a delay cell each, where setup has room for it: at
+# the end's own pin, where its setup path has 60 ps, or else at the first input pin up the hold path
+# whose worst setup path has room. There the cell delays the short path alone (run 18: cx_req_ready
+# into u_mask_arb.buffer_count[2], whose long path joins the short one at the last full adder, 9 ps
+# of setup at the end and 102 ps at that adder's other input). Up the path the larger delay cell
+# needs 60 ps of room and the smaller one 35 ps, about 20 and 10 ps more than their delay at SS
+# (run 23: the short path into that adder's CI input had 54 ps at the adder before it, and no pin
+# with 60).
+set branch_cells {HB2xp67_ASAP7_75t_R 60 HB1xp67_ASAP7_75t_R 35}
+proc hold_branch_pins {floor} {
   set scenes {}
   foreach mode $::modes {
     lappend scenes $mode ${mode}_fast
   }
+  set end_room [lindex $::branch_cells 1]
   set seen {}
   set pins {}
   foreach path [find_timing_paths -scenes $scenes -path_delay min -slack_max $floor -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
@@ -83,33 +88,45 @@ proc hold_branch_pins {floor setup_room} {
     if {[llength [get_pins -quiet $end]] == 0 || $end in $seen} continue
     lappend seen $end
     set setup [find_timing_paths -scenes $scenes -path_delay max -to [get_pins $end] -endpoint_path_count 1 -sort_by_slack]
-    if {[llength $setup] && [get_property [lindex $setup 0] slack] >= $setup_room} continue
-    set found ""
+    if {[llength $setup] && [get_property [lindex $setup 0] slack] >= $end_room} continue
+    set rooms {}
     foreach point [lrange [lreverse [get_property $path points]] 1 end-1] {
       set name [get_full_name [get_property $point pin]]
       if {[llength [get_pins -quiet $name]] == 0 || [get_property [get_pins $name] direction] ne "input"} continue
       set through [find_timing_paths -scenes $scenes -path_delay max -through [get_pins $name] -endpoint_path_count 1 -sort_by_slack]
-      if {[llength $through] == 0 || [get_property [lindex $through 0] slack] >= $setup_room} {
-        set found $name
-        break
+      lappend rooms $name [expr {[llength $through] ? [get_property [lindex $through 0] slack] : 1e9}]
+    }
+    set found ""
+    foreach {cell room} $::branch_cells {
+      foreach {name slack} $rooms {
+        if {$slack >= $room} {
+          set found $name
+          break
+        }
       }
+      if {$found ne ""} break
     }
     if {$found eq ""} {
       puts "Hold end $end: no pin on its hold path with setup room"
-    } else {
-      puts "Hold end $end: delay cell at $found"
-      if {$found ni $pins} {
-        lappend pins $found
-      }
+    } elseif {![dict exists $pins $found]} {
+      puts "Hold end $end: $cell at $found"
+      dict set pins $found $cell
     }
   }
   return $pins
 }
 
-set ends [short_hold_ends 8 60]
-set branch_pins [hold_branch_pins 8 60]
-puts "Ends under 8 ps of hold after the repair: [llength $ends] get a delay cell at the end, [llength $branch_pins] up the path"
-if {[llength $ends] + [llength $branch_pins]} {
+# An end can have several short paths: a round mends its worst, and another may then stay under
+# the floor (run 23: the round put a cell on the full adder _25855_'s A input, and the path into
+# its CI input stayed at 4.7 ps, -3.0 ps in sign-off's extraction). The round is repeated while
+# ends under the floor get new cells, three rounds at most.
+for {set round 1} {$round <= 3} {incr round} {
+  set ends [short_hold_ends 8 [lindex $branch_cells 1]]
+  set branch_pins [hold_branch_pins 8]
+  puts "Ends under 8 ps of hold, round $round: [llength $ends] get a delay cell at the end, [dict size $branch_pins] up the path"
+  if {[llength $ends] + [dict size $branch_pins] == 0} {
+    break
+  }
   remove_fillers
   snapshot_cells
   global_route -start_incremental
@@ -117,12 +134,12 @@ if {[llength $ends] + [llength $branch_pins]} {
   foreach name $ends {
     insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins [get_pins $name] -buffer_name hold_end -net_name hold_end_net
   }
-  foreach name $branch_pins {
-    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins [get_pins $name] -buffer_name hold_branch -net_name hold_branch_net
+  dict for {name cell} $branch_pins {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -buffer_name hold_branch -net_name hold_branch_net
   }
   set_dont_use $hold_delay_cells
-  route_changes eco_end
-  slack_line "After delay cells at [llength $ends] ends and [llength $branch_pins] pins" eco
+  route_changes [expr {$round == 1 ? "eco_end" : "eco_end_$round"}]
+  slack_line "After delay cells at [llength $ends] ends and [dict size $branch_pins] pins, round $round" eco
 }
 
 # Ports that meet logic directly
