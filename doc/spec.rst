@@ -973,16 +973,20 @@ The top builds the core clock in two parts. The tree builder clocks the top's
 own registers and memories, and each partition clock pin gets a branch of its
 own from a buffer at the clock port: along the south corridor and up the
 channel beside the partition's inner edge, with a low-threshold buffer every
-120 um. A partition's registers are clocked its view's insertion delay after
-its pin (363 to 413 ps at SS for a sharp edge), so each pin's target is the
-middle of the top's own register and memory arrivals less the middle of that
-insertion. This centres every partition's registers on the top's. The
-branches are built short and fast, and the one with the longest wire sets the
-pace. If a branch arrives after its target, delay buffers at the root of the
-register tree hold the top's registers back, and the other branches are then
-brought to their targets by delay buffers beside their pins. On the extracted
-routes the ECO stage measures the pins again and adds delay buffers where the
-routed wires left a pin early.
+60 um, so that no stage is bound by its wire. A partition's registers are
+clocked its view's insertion delay after its pin (420 to 475 ps at SS for a
+sharp edge), so each pin's target is the middle of the top's own register and
+memory arrivals less the middle of that insertion. This centres every
+partition's registers on the top's at SS. The branches are built short and
+fast, and the one with the longest wire sets the pace. If a branch arrives
+after its target, delay buffers at the root of the register tree hold the
+top's registers back, and the other branches are then brought to their
+targets by delay buffers beside their pins. The root's delay buffers are
+super-low-threshold ones, which slow from FF to SS about as much as a
+partition's branch and insertion do (1.63 and about 1.65 times), so that
+registers centred at SS stay centred at FF. On the extracted routes the ECO
+stage measures the pins again and adds delay buffers where the routed wires
+left a pin early.
 
 When the tree builder balanced the partition pins itself (run 10), it did so
 on its wire estimate, and once routed the branches to ``u_port0`` and
