@@ -427,35 +427,45 @@ check-targets-bad: $(BUILD)/$(PARTITION)/place.def
 	  exit 1; \
 	fi
 
-# Scan wire of each routed level, and the same check on a partition whose chains were rethreaded
-# to cross the block, which passes only if the check fails it on its figure
-SCAN_WIRE_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LAYOUT=$(1) CHECK_GUIDE=$(2) BLOCK_LEFS="$(3)" \
+# Scan wire of the die on both routed levels: the partition's run gives its figures, and the top's
+# run judges the die with them; and the same check with a partition whose chains were rethreaded to
+# cross the block, which passes only if the check fails the die on its figure
+SCAN_WIRE_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LAYOUT=$(1) CHECK_GUIDE=$(2) BLOCK_LEFS="$(3)" $(4) \
   openroad -exit -no_init -no_splash -threads 2 flow/check/scan_wire.tcl
 SCAN_WIRE_BAD := $(BUILD)/check/scan_wire_bad
+# The figures line of a block's run, as MASTER scan_um signal_um; empty if the run printed none
+scan_wire_figures = $$(sed -n 's/^figures scan_wire \([^ ]*\) \([0-9.]*\) \([0-9.]*\)$$/\1 \2 \3/p' $(1))
 
 .PHONY: scan-wire scan-wire-bad
 scan-wire: $(FINAL_DIR_$(PARTITION))/final.def $(FINAL_DIR_$(TOP))/final.def
 	@mkdir -p $(BUILD)/check
 	@status=0; \
-	$(call SCAN_WIRE_CHECK,$(FINAL_DIR_$(PARTITION))/final.def,$(BUILD)/$(PARTITION)/route.guide,) \
+	$(call SCAN_WIRE_CHECK,$(FINAL_DIR_$(PARTITION))/final.def,$(BUILD)/$(PARTITION)/route.guide,,BLOCK_ONLY=1) \
 	  > $(BUILD)/check/scan_wire_$(PARTITION).log 2>&1 || status=1; \
-	$(call SCAN_WIRE_CHECK,$(FINAL_DIR_$(TOP))/final.def,$(BUILD)/$(TOP)/route.guide,$(BUILD)/$(PARTITION)/views/$(PARTITION).lef) \
+	figures="$(call scan_wire_figures,$(BUILD)/check/scan_wire_$(PARTITION).log)"; \
+	if [ -z "$$figures" ]; then echo "FAIL scan_wire: no figures from $(PARTITION), see $(BUILD)/check/scan_wire_$(PARTITION).log"; status=1; fi; \
+	$(call SCAN_WIRE_CHECK,$(FINAL_DIR_$(TOP))/final.def,$(BUILD)/$(TOP)/route.guide,$(BUILD)/$(PARTITION)/views/$(PARTITION).lef,BLOCK_FIGURES="$$figures") \
 	  > $(BUILD)/check/scan_wire_$(TOP).log 2>&1 || status=1; \
-	grep -h -E '^(Checking|PASS|FAIL|[0-9]+ passed)' $(BUILD)/check/scan_wire_$(PARTITION).log $(BUILD)/check/scan_wire_$(TOP).log; \
+	grep -h -E '^(Checking|note scan_wire|PASS|FAIL|[0-9]+ passed)' $(BUILD)/check/scan_wire_$(PARTITION).log $(BUILD)/check/scan_wire_$(TOP).log; \
 	exit $$status
 
-scan-wire-bad: $(BUILD)/$(PARTITION)/groute.def
+scan-wire-bad: $(BUILD)/$(PARTITION)/groute.def $(FINAL_DIR_$(TOP))/final.def
 	@mkdir -p $(SCAN_WIRE_BAD)
 	PLATFORM_DIR=$(PLATFORM_DIR) GOOD_LAYOUT=$< BAD_LAYOUT=$(SCAN_WIRE_BAD)/$(PARTITION).def BAD_GUIDE=$(SCAN_WIRE_BAD)/$(PARTITION).guide \
 	  openroad -exit -no_init -no_splash -threads 2 tests/cases/scan_wire_bad.tcl > $(SCAN_WIRE_BAD)/layout.log 2>&1 \
 	  || { tail -20 $(SCAN_WIRE_BAD)/layout.log; exit 1; }
-	@$(call SCAN_WIRE_CHECK,$(SCAN_WIRE_BAD)/$(PARTITION).def,$(SCAN_WIRE_BAD)/$(PARTITION).guide,) > $(SCAN_WIRE_BAD)/check.log 2>&1; \
+	@$(call SCAN_WIRE_CHECK,$(SCAN_WIRE_BAD)/$(PARTITION).def,$(SCAN_WIRE_BAD)/$(PARTITION).guide,,BLOCK_ONLY=1) > $(SCAN_WIRE_BAD)/block.log 2>&1; \
+	figures="$(call scan_wire_figures,$(SCAN_WIRE_BAD)/block.log)"; \
+	grep -E '^(Checking|note scan_wire|FAIL)' $(SCAN_WIRE_BAD)/block.log; \
+	if [ -z "$$figures" ]; then echo "$@: no figures from the rethreaded partition"; exit 1; fi; \
+	$(call SCAN_WIRE_CHECK,$(FINAL_DIR_$(TOP))/final.def,$(BUILD)/$(TOP)/route.guide,$(BUILD)/$(PARTITION)/views/$(PARTITION).lef,BLOCK_FIGURES="$$figures") \
+	  > $(SCAN_WIRE_BAD)/check.log 2>&1; \
 	status=$$?; \
-	grep -E '^(Checking|PASS|FAIL|[0-9]+ passed)' $(SCAN_WIRE_BAD)/check.log; \
-	if [ $$status -ne 0 ] && grep -q '^FAIL scan_wire [0-9.]*% .* because scan wire' $(SCAN_WIRE_BAD)/check.log; then \
-	  echo "$@: the check fails the rethreaded chains on their scan wire"; \
+	grep -E '^(Checking|note scan_wire|PASS|FAIL|[0-9]+ passed)' $(SCAN_WIRE_BAD)/check.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL scan_wire [0-9.]*% of the die .* because scan wire' $(SCAN_WIRE_BAD)/check.log; then \
+	  echo "$@: the check fails the die with the rethreaded chains on its scan wire"; \
 	else \
-	  echo "$@: the check passed the rethreaded chains or did not measure them (exit $$status)"; \
+	  echo "$@: the check passed the die with the rethreaded chains or did not measure it (exit $$status)"; \
 	  exit 1; \
 	fi
 

@@ -1,15 +1,19 @@
-# Scan wire of one level as a share of its routed signal wire, measured on the global route
+# Scan wire of the die as a share of its routed signal wire, measured on each level's global route
 
-# Target of the specification (Scan): scan wire under 4% of routed signal wire.
+# Target of the specification (Scan): the 32 chains' scan wire under 4% of routed signal wire.
 # Scan wire is the stitching: every net that reaches a scan flop's SI, a lockup latch's D, a
 # partition's scan pin or a scan port. A net that only stitches counts whole. Most stitching nets
 # are a flop's QN that also feeds logic, and there only the scan leg counts, taken as the
 # rectilinear distance from each scan pin to the nearest other pin of the net, at most the net's
 # length. The scan_en tree is reported beside it, not counted.
-# Each level is measured on its own route. The top's figure holds its own flops, latches and the
-# legs to the partitions, and the partitions' inner stitching is in the partition's figure. The
-# whole die's share is (top scan + 4 x partition scan) / (top signal + 4 x partition signal), so
-# it lies between the two levels' figures.
+# Each level is measured on its own route, and each level's own share is reported. The top's figure
+# holds its own flops, latches and the legs to the partitions, and each partition's inner stitching
+# is in the partition's figure. The chains run through both levels, so the share that is judged is
+# the die's: (top scan + n x partition scan) / (top signal + n x partition signal), with n the
+# top's instances of the partition. A level with hardened blocks is given each block's figures in
+# BLOCK_FIGURES ("MASTER scan_um signal_um", as a block's run prints them on its "figures" line);
+# a level without blocks is the die alone if none is given, and only reports its figures if
+# BLOCK_ONLY is 1.
 set scan_wire_limit 4.0
 
 set passed 0
@@ -327,16 +331,60 @@ check scan_wire {
   set percent [expr {100.0 * $scan / $signal}]
   set figure [format "%.2f%% (%.0f um of scan wire on %d nets, %d of them shared with logic giving %.0f um of scan legs," \
     $percent [microns $scan] $scan_nets $shared_nets [microns $shared]]
-  append figure [format " over %.0f um of signal wire; limit %.0f%%); scan_en tree %.0f um on %d nets (%.2f%%, not counted)" \
-    [microns $signal] $scan_wire_limit [microns $enable_wire] [llength $enable] \
+  append figure [format " over %.0f um of signal wire); scan_en tree %.0f um on %d nets (%.2f%%, not counted)" \
+    [microns $signal] [microns $enable_wire] [llength $enable] \
     [expr {100.0 * $enable_wire / $signal}]]
-  if {$percent >= $scan_wire_limit} {
-    lappend reasons [format "scan wire %.2f%% is not under %.0f%%" $percent $scan_wire_limit]
-  }
+  puts "note scan_wire/$level $figure"
+  puts [format "figures scan_wire %s %.1f %.1f" $level [microns $scan] [microns $signal]]
   if {[llength $unrouted] > 0} {
     lappend reasons "[llength $unrouted] nets without guides ([join [lrange $unrouted 0 2] {, }])"
   }
-  result scan_wire [expr {[llength $reasons] == 0}] $figure $reasons
+
+  # The die: this level and its blocks' figures, each block counted once for each instance
+  set die_scan [microns $scan]
+  set die_signal [microns $signal]
+  set parts [list "$level [format %.0f $die_scan] / [format %.0f $die_signal] um"]
+  set figures [setting BLOCK_FIGURES]
+  if {[llength $figures] % 3 != 0} {
+    error "BLOCK_FIGURES is not MASTER scan_um signal_um: $figures"
+  }
+  set masters {}
+  # hardened blocks with scan pins; the memory macros have none
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match BLOCK* [$master getType]] && [$master findMTerm {scan_in[0]}] ne "NULL"} {
+      dict incr masters [$master getName]
+    }
+  }
+  foreach {master block_scan block_signal} $figures {
+    if {![dict exists $masters $master]} {
+      error "BLOCK_FIGURES names $master, which $level does not instantiate"
+    }
+    if {![string is double -strict $block_scan] || ![string is double -strict $block_signal] || $block_signal <= 0} {
+      error "BLOCK_FIGURES of $master are not two lengths: $block_scan $block_signal"
+    }
+    set count [dict get $masters $master]
+    set die_scan [expr {$die_scan + $count * $block_scan}]
+    set die_signal [expr {$die_signal + $count * $block_signal}]
+    lappend parts "$count x $master [format %.0f $block_scan] / [format %.0f $block_signal] um"
+    dict unset masters $master
+  }
+  if {[setting BLOCK_ONLY] eq "1"} {
+    if {[llength $reasons] > 0} {
+      error [join $reasons {; }]
+    }
+    puts "note scan_wire: $level is measured as a block; the die's share is judged at the top"
+    return
+  }
+  if {[dict size $masters] > 0} {
+    error "no BLOCK_FIGURES for [join [dict keys $masters] {, }]"
+  }
+  set die_percent [expr {100.0 * $die_scan / $die_signal}]
+  if {$die_percent >= $scan_wire_limit} {
+    lappend reasons [format "scan wire %.2f%% is not under %.0f%%" $die_percent $scan_wire_limit]
+  }
+  result scan_wire [expr {[llength $reasons] == 0}] [format "%.2f%% of the die (%.0f um of scan wire over %.0f um of signal wire: %s; limit %.0f%%)" \
+    $die_percent $die_scan $die_signal [join $parts {, }] $scan_wire_limit] $reasons
 }
 
 puts [format "Measured in %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
