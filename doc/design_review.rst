@@ -139,9 +139,11 @@ and the flow runs named. A row that says "passes" passed in the bench of
      - high
      - Scan wire is defined, chains are ordered from placement, and the
        ratio is measured at the first global route.
-     - ``make scan-wire`` on both routed levels, and ``scan-wire-bad``
-     - passes: 3.83% in the partition and 2.69% at the top (run 18), with
-       chains ordered as serpentines of strips sized to the flop density
+     - ``make scan-wire`` on both routed levels, judging the die, and
+       ``scan-wire-bad``
+     - passes: 3.78% of the die in release 1.2 (run 23; the partition alone
+       4.08%, the top 2.87%), with chains ordered as serpentines of strips
+       sized to the flop density
    * - R12
      - A 2 KB group of header-only TLPs is 340 beats and 170 descriptors, so
        two of them overflow 512 beats.

@@ -35,13 +35,13 @@ and ``u_port3`` placed MY east of it.
      - Signal pins
    * - top, ``ide_rx``
      - 962.712 x 159.570
-     - 153,620 (run 19)
+     - 153,620 (run 23)
      - M1 to M7
      - M1 and M2 rails, M5 to M9 straps
      - 933
    * - partition, ``ide_rx_port``
      - 211.896 x 149.580
-     - 31,695 (run 19)
+     - 31,695 (run 23)
      - M1 to M5
      - M1 and M2 rails, M5 straps
      - 670
@@ -66,22 +66,22 @@ east and west edges on M4.
    * - Edge
      - Ports
      - Pins
-     - Position in run 19 (um)
+     - Position in run 23 (um)
    * - south
      - ``rxP_valid``, ``rxP_sop``, ``rxP_eop``, ``rxP_data``,
        ``rxP_credit``, ``rxP_active``
      - 4 x 69
-     - x from 86.5 to 102.8 (P = 0), 303.7 to 320.0 (1), 642.8 to 659.1 (2),
-       860.0 to 876.3 (3)
+     - x from 96.5 to 126.3 (P = 0), 313.7 to 343.5 (1), 619.3 to 649.0 (2),
+       836.5 to 866.2 (3)
    * - south
      - ``clk_core``, ``rst_core_n``
      - 2
-     - x = 451.5 and 500.2, mid-strip
+     - x = 451.5 and 499.3, mid-strip
    * - north
      - ``swP_valid``, ``swP_sop``, ``swP_eop``, ``swP_data``, ``swP_ready``
      - 4 x 68
-     - x from 31.0 to 66.1 (P = 0), 248.2 to 283.3 (1), 679.5 to 714.5 (2),
-       896.7 to 931.7 (3)
+     - x from 31.3 to 54.8 (P = 0), 248.5 to 272.0 (1), 690.8 to 714.3 (2),
+       908.0 to 931.5 (3)
    * - west
      - ``cx_req_*``, ``cx_rsp_*``
      - 227
@@ -139,18 +139,18 @@ and 0.7 V, with the workload run's activity:
      - Limit
      - VDD drop
      - VSS drop
-   * - top (run 19)
-     - 230.7 mW, the four partitions included
+   * - top (run 23)
+     - 229.3 mW, the four partitions included
      - 2.1% (14.7 mV)
-     - 1.75% (12.3 mV), at a key-table register file
-     - 1.40% (9.8 mV), at the event log
-   * - partition (run 19)
-     - 45.9 mW
+     - 1.74% (12.2 mV), at a key-table register file
+     - 1.39% (9.7 mV), at the event log
+   * - partition (run 23)
+     - 45.5 mW
      - 0.3% (2.1 mV)
      - 0.15% (1.0 mV), at the stream configuration macro
      - 0.16% (1.1 mV), at the stream configuration macro
 
-Added rail by rail, the two levels come to 1.90% on VDD and 1.56% on VSS,
+Added rail by rail, the two levels come to 1.89% on VDD and 1.55% on VSS,
 within the 2.4%. The top's figure was computed with all 57 bump sites of the
 outline as feed points, 290 points on the VDD straps and 560 on the VSS
 straps.
@@ -185,23 +185,23 @@ from the mean of those arrivals. The Liberty views carry these latencies. The
 chip balances its own clock to them at the registers that meet the block's
 ports. The table gives each clock's mean arrival at the top's own flops and
 latches, midway between its early and late arrival, from ``make interface``
-on the layout of run 19.
+on the layout of run 23.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Enters on
-     - Mean arrival at the top's registers, SS / TT / FF (run 19)
+     - Mean arrival at the top's registers, SS / TT / FF (run 23)
    * - ``clk_core``
      - south edge, mid-strip
-     - 655.5 / 485.8 / 388.2 ps, at 6,880 pins
+     - 657.4 / 489.9 / 394.4 ps, at 6,881 pins
    * - ``clk_reg``
      - east edge
-     - 649.4 / 475.5 / 374.4 ps, at 227 pins
+     - 662.1 / 487.7 / 386.2 ps, at 227 pins
    * - ``tck``
      - east edge
-     - 547.3 / 424.9 / 352.8 ps, at 229 pins
+     - 506.5 / 388.9 / 320.2 ps, at 229 pins
 
 The resets are asserted asynchronously and synchronized inside, and
 they may be asserted and released in any order. ``trst_n`` must be driven,
@@ -603,7 +603,7 @@ no drawn layout. These figures rest on them and are estimates:
 * Slack on every path through a macro. In place of slow and fast views the
   constraints derate the macros' delays by 10% each way at every corner,
   where the other cells and the nets get 5%.
-* Power, 230.7 mW for the top and 45.9 mW for a partition (run 19),
+* Power, 229.3 mW for the top and 45.5 mW for a partition (run 23),
   since a macro draws only what its typical Liberty and the specification's
   6, 4, 2 and 1 mW for each 256x128, 256x64, 128x64 and 64x21 macro give.
 * The static drops of section Supply, which follow from that power.
@@ -658,7 +658,8 @@ scan-shift bist-netlist bist-netlist-faulty``, outside the hand-off.
 
 Both levels of run 19, release 1.0, passed their whole sign-off runs with
 the release bars (SIGNOFF PASS), and flat timing of both levels meets setup
-and hold in every mode with 69.5 ps of skew at SS (the record of run 19). The
-layout figures of these notes come from the hand-off of that run. Release 1.2
-lays out both levels anew, so its pin positions, clock arrivals, drops and
-scan timing can differ from them.
+and hold in every mode with 69.5 ps of skew at SS (the record of run 19).
+Release 1.2 lays out both levels anew. The outline, pin positions, clock
+arrivals, drops and power above are those of its layouts (run 23); the scan
+and BIST figures of section Test modes are still those of release 1.0's netlists
+(runs 18 to 20), and release 1.2 is not yet signed off.

@@ -992,9 +992,8 @@ When the tree builder balanced the partition pins itself (run 10), it did so
 on its wire estimate, and once routed the branches to ``u_port0`` and
 ``u_port3``, 200 to 270 um further from the clock entry than the inner two,
 arrived 40 to 70 ps late. The flat skew was then 137 ps. With the branches it
-is 67.2 ps at SS and 45.5 ps at FF (run 16). Three partition pins end within
-4 ps of their targets at SS, and ``u_port1``'s, whose delay buffers from the
-clock tree stage turned out 12.5 ps too many once routed, arrives that late.
+is 61.7 ps at SS and 57.8 ps at FF, and the four partition pins end within 7
+ps of their targets at SS (run 23).
 
 Macro clock pins are balanced to within about 20 ps of the flops that launch
 into them, and those flops stand beside the macro pins. At the top about 650

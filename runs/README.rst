@@ -51,6 +51,10 @@ Run  Level      Stage         WNS (ps)  TNS (ps)  Hold (ps)          Overflow  D
 21   ECO'd top  release       0.0       0         +26.2 SS, +1.9 FF  0         0    33,867        5,140
 22   partition  routed (ECO)  +48.2     0         +10.1 all          ..        0    ..            ..
 22   top        routed (ECO)  0.0       ..        +2.6 all           ..        0    ..            ..
+23   partition  sign-off      +49.6     0         +32.0 SS, +9.6 FF  0         0    77,749        13,479
+23   top        routed (ECO)  0.0       ..        +8.1 all           ..        ..   33,903        5,211
+23   partition  release       +49.6     0         +32.0 SS, +9.6 FF  0         0    77,749        13,479
+23   top        release       0.0       0         +26.5 SS, +2.9 FF  0         0    33,903        5,211
 ===  =========  ============  ========  ========  =================  ========  ===  ============  ============
 
 Records
@@ -86,10 +90,12 @@ Records
   flow once the partition's mask-request, event and key-lookup pins stand in the middle of its inner
   edge; before that its placement drew the mask arbiter's and the event log's queues into the
   corridors. The partition of attempt 3 passes its sign-off run. The rows above are attempt 8's.
+* ``23-release.rst``: release 1.2's top clock branches and ECO stage mended in three attempts,
+  the scan wire judged on the die, and the release call: the partition SIGNOFF PASS with the
+  release bars, the top failing only its record check, and one own bad case missed.
 
-``ide_rx_eco1_layout.png`` is the ECO'd top of run 20, drawn and scaled the
-same way. Run 21 drew the same picture byte for byte, and its partition
-picture equals ``ide_rx_port_layout.png``. ``ide_rx_port_layout.png`` and ``ide_rx_layout.png`` are the routed partition
-and top of run 19, drawn by ``flow/lib/picture.tcl`` and scaled with
-ImageMagick (``convert -resize 640x -colors 48 -strip``, 1280 pixels wide for
-the top).
+``ide_rx_layout.png`` and ``ide_rx_port_layout.png`` are the routed top and
+partition of release 1.2 (run 23), drawn by ``flow/lib/picture.tcl`` and
+scaled with ImageMagick (``convert -resize 640x -colors 48 -strip``, 1280
+pixels wide for the top). ``ide_rx_eco1_layout.png`` is the ECO'd top of run
+20, drawn and scaled the same way.

@@ -9,18 +9,23 @@ logs it. The block is four hardened `ide_rx_port` partitions and a top with the
 key table, mask arbiter, event log, register port, memory BIST and an IEEE
 1149.1 TAP, with 21 SRAM macros and 32 scan chains.
 
-![Routed top of release 1.1: four partitions and the mid-strip (run 21)](runs/ide_rx_eco1_layout.png)
+![Routed top of release 1.2: four partitions and the mid-strip (run 23)](runs/ide_rx_layout.png)
 
-![Routed port partition (run 21)](runs/ide_rx_port_layout.png)
+![Routed port partition of release 1.2 (run 23)](runs/ide_rx_port_layout.png)
 
 The sources in this tree are release 1.2, which is not signed off yet. It
 keeps the TAP and identifiers of release 1.1 and changes two rules of the
 function: a re-key whose waited-for group of its stream fails leaves the
 stream's insecure flag set, and a register answer given before a core reset
 is held until the register side has taken it (see *Release 1.2* below). Both
-levels are laid out anew from these sources, and both now route and meet
-timing in the layout flow, but neither has passed sign-off on these sources
-yet (run 22, `runs/22-layouts.rst`).
+levels are laid out anew from these sources. In run 23
+(`runs/23-release.rst`), `make release THREADS=8` at commit 5449b96 gave the
+partition SIGNOFF PASS with the release bars. The top passed 30 checks with
+the release bars and failed one, record, since no figures of the 1.2 top had
+been recorded: against release 1.1's, 15 of its 16 figures lay within 2%, and
+the count of excepted endpoints was 44,784 against 44,774. Every own check
+passed but one bad case, `scan-capture-bad`, which the scan capture check no
+longer fails (see *Status*).
 
 The signed-off release is 1.1, made at commit b83be09: release 1.0 with the
 TAP's update registers on the falling edge of TCK and new identifiers, made
@@ -29,7 +34,9 @@ release bars in run 21, `make release THREADS=8` from a clean clone at that
 commit with an empty build folder (`runs/21-release.rst`). ECO 1's scripts,
 patches and configuration stay in `eco/`, `signoff/ide_rx_eco1.toml` and
 `designs/ide_rx_eco1.json`, outside the build and CI, and run at b83be09. The
-pictures and the table below are those of release 1.1.
+table below is release 1.1's; release 1.2's figures are under *Status*.
+
+![Routed ECO'd top of release 1.1 (run 20)](runs/ide_rx_eco1_layout.png)
 
 ## Targets and results
 
@@ -74,6 +81,10 @@ commit b83be09.
 | The partition's clock pin is held to the south end of its inner edge, and its insertion to 477 ps | `flow/ide_rx_port/floorplan.tcl`, `flow/ide_rx_port/cts.tcl` | run 22: the pin had moved to the north end and the top's branches grew by 134 um |
 | Every timing stage of a level counts its blocks' views | `Makefile` | run 22, attempt 2: a new partition reached only the top's ECO stage |
 | The partition's mask-request, event and key-lookup pins stand in the middle of its inner edge | `flow/ide_rx_port/floorplan.tcl` | run 22: at the south end of the edge they drew the top's queues into the south corridor, and the top's ECO stage ended at -50.9 ps; in the middle it ends at -0.0 ps with hold +2.6 ps |
+| No scan run of the top keeps only synchronizer first stages of a clock | `flow/scan/stitch.tcl` | run 22: chain 31 ended its register-clock flops on `u_core_state_sync.q_meta[1]`, and sign-off crossings failed; 17 of 17 since |
+| The top's partition clock branches have a repeater every 60 um, and the register tree's root delay buffers are super-low-threshold ones, which slow from FF to SS about as the partitions' clocks do | `flow/ide_rx/cts.tcl` | run 22's top failed sign-off slack on the `sw_ready` inputs (setup -1.6 ps at SS, hold -6.9 ps at FF); in run 23 they pass |
+| The ECO stage's delay-cell round is repeated while it adds cells, and takes the smaller delay cell where setup room is short | `flow/ide_rx/eco.tcl` | run 23, attempt 2: sign-off hold -3.2 ps at FF from `cx_req_ready` into `u_mask_arb.buffer_count[2]` through a second short path; attempt 3 passes |
+| Scan wire is judged on the die, as the specification's target states, and each level's share is reported | `flow/check/scan_wire.tcl`, `Makefile` | not a mend of the design: the partition alone reads 4.08%, the die 3.78%; `make scan-wire-bad` fails the die at 4.55% |
 
 The specification, interface and model notes also say that a group whose
 first TLP ends before its counter beat is never opened, that line rate needs
@@ -86,45 +97,51 @@ sources, and so do the message and pipeline models (`make model`).
 
 ### Status
 
-Release 1.2 is not signed off. Run 22 laid both levels out eight times
-(`runs/22-layouts.rst`). In the first seven the top's ECO stage ended with
-setup at -48.7 ps at SS or worse: the top's placement drew the mask
-arbiter's and the event log's queues into the corridors after the partition's
-mask-request and event pins, which the pin placer had put at the south end of
-the partition's inner edge, their gated clock subtrees spread over 200 um,
-and hold repair then added over 5,500 buffers whose routes overflowed. With
-those pins and the key-lookup pins held to the middle of the edge (attempt
-8), the queues stay in the mid-strip and the top's ECO stage ends with setup
--0.0 ps at SS (the scan exit latches borrow, as in 1.0), hold +2.6 ps and no
-pin over the slew limit. The partition of attempt 3 passed a whole sign-off
-run (SIGNOFF PASS, 28 checks, setup +61.2 ps and hold +9.5 ps at its worst
-corners, mutants 26 of 30 and 19 of 20), and its figures are in
-`runs/signoff.csv`. The sources now give the partition of attempt 8, which
-routes with setup +48.2 ps and hold +10.1 ps.
+Release 1.2 is not signed off. Run 23 (`runs/23-release.rst`) mended the
+top's clock branches and ECO stage, laid the top out again on attempt 8's
+partition of run 22, recorded the partition's figures (`signoff run
+--record`: SIGNOFF PASS, 28 checks) and made one release call, `make release
+THREADS=8 SIGNOFF_DIR=build/signoff/release` at commit 5449b96, in the build
+folder where the layouts had been made (not a clean clone; the layout stages
+were all up to date). Its verdicts:
 
-A sign-off run of the top of attempt 8 could not end within the session, and
-of the checks it finished one fails: crossings, because the top's scan chain
-31 ends its register-clock flops on the register port's synchronizer first
-stage `u_core_state_sync.q_meta[1]`, which then drives the entry lockup latch
-of `u_port3`. The scan stitch script now trades such a first stage with a
-flop of the same clock from a neighbouring run (ecc8b83); on a top laid out
-with it, `signoff run --only crossings` passes 17 of 17 items (a partial run,
-recorded in `runs/22-layouts.rst`). Slack fails by 1.6 ps of setup
-at SS and 6.9 ps of hold at FF on the `sw_ready` inputs into the partitions:
-sign-off's extraction gives the long partition clock branch wires more delay
-than the flow's (13.5 ps on the 120 um wire into `u_port0`'s delay buffers;
-figures in `runs/22-layouts.rst`, *Causes of the two failures*).
+| Level | Verdict | Checks |
+|---|---|---|
+| Partition `ide_rx_port` | SIGNOFF PASS | 29 pass, record 16 of 16 |
+| Top `ide_rx` | SIGNOFF FAIL | 30 pass; record fails on excepted_endpoints, 44,784 against 1.1's 44,774, since no 1.2 top figures had been recorded (the top's record run beside it was stopped by the machine's memory limit) |
 
-Still open for 1.2: shorter partition clock branch wires and a hold budget on
-the partition's `sw_ready` input (the top's ECO finds no setup room on those
-paths to add hold delay), then new layouts, `make signoff` on them to
-record the figures of both levels and `make release` with the release bars at
-every level, the
-README's targets table and hand-off against that run, and the statuses of
-findings E1 to E5 in `doc/design_review.rst`, which name checks of the ECO'd
-top. The bench takes 41 s in the partition's sign-off bench (68 s for the
-twelve runs here on a loaded machine) against the 40 s that the command asks
-for. The read sweep covers STREAM_CFG only, not REPLAY or EVT_LO.
+Every own check passed in the same call, with its bad case, but
+`scan-capture-bad`: the scan capture test with two patterns does not tell the
+bad case's changed gate (an OA22 made an AO22 in the D cone of
+`u_replay_check.reg_rsp_rdata[25]`, flop 237 of `u_port2`'s segment 3, so
+chain 19) from the good netlist, so no chain fails. The test stays in as a listed
+miss; a test that catches it is still to be made.
+
+Figures of release 1.2 from that call:
+
+| Target | Specification | Measured | Check |
+|---|---|---|---|
+| Bench runs, coverage | all pass; 90% | 12 of 12 at both levels; partition 98.3% / 98.1%, top 98.6% / 98.2% | sign-off bench, coverage |
+| Mutants caught | 85% (control 70%) | partition 26 of 30, 19 of 20; top 28 of 30, 20 of 20 | sign-off mutants |
+| Setup at SS, routed | >= 0 | partition +49.6 ps; top 0.0 ps at the exit lockup latches (by design), outputs +97.8 ps | sign-off slack |
+| Hold at SS and FF | >= 0 | partition +32.0 / +9.6 ps; top +26.5 / +2.9 ps | sign-off slack |
+| Top margins at registers and outputs | not a target | registers +7.4 ps SS, +134.9 TT, +199.7 FF; outputs +6.7, +161.0, +239.7 ps | `make endpoint-slack` |
+| Flat timing and skew | setup and hold in every mode; skew 100 ps | met in all five modes; hold +27.3 ps SS, +6.4 ps FF; skew 61.7 ps SS, 57.8 ps FF | `make flat-timing` |
+| Utilization | 54% (50-58%) | partition 52.6%, top mid-strip 52.3% | `make targets` |
+| SLVT share, hold-buffer area | 35%; 10% | partition 3.1%, 3.26%; top 10.0%, 8.33% | `make measures` |
+| Static drop | 0.3% partition, 2.1% top | partition 0.146% / 0.161% at 45.5 mW; top 1.74% / 1.39% at 229.3 mW | sign-off ir |
+| Scan | 32 chains within 2%; scan wire under 4% | 2,813 to 2,815 flops (0.07%); 3.78% of the die (partition alone 4.08%, top 2.87%) | `make targets scan-wire` |
+| Scan capture and BIST, routed netlists | every chain captures; every macro | zero delay and with SS and FF delays, no timing-check violation in capture; all 21 macros done 60 to 4,400 core cycles after the request, the 6 faulty ones flagged | `make scan-capture bist-netlist bist-netlist-faulty` and their timed runs |
+| DRC | no class of error beyond a stock block's | passes: partition on 66 of 330 windows, top on 311 of 1,552 | sign-off drc |
+
+Still open for 1.2: the top's record (`signoff run --record` on the top,
+then `make release` again), a scan capture test that catches the bad case,
+and the statuses of findings E1 to E5 in `doc/design_review.rst`, which name
+checks of the ECO'd top. Known weaknesses: the partition's own scan wire
+share is 4.08% (the die's is judged; two reorderings of its chains did not
+lower it); the top's hold at FF is +2.9 ps on `cx_req_ready` paths; the read sweep covers STREAM_CFG only, not REPLAY or
+EVT_LO; chains 30 and 31 enter `u_port3` through register-clock lockup
+latches.
 
 ## Release 1.1
 
@@ -234,8 +251,6 @@ each. Every own check of the project passed in the same call. The SHA-256 of
 both levels' final DEF and netlist from that run identify the released
 layouts, and the ECO stage of 1.1 checks the rebuilt layouts against them
 (`eco/release_1.0.sha256`).
-
-![Routed top of release 1.0 (run 19)](runs/ide_rx_layout.png)
 
 ## Using it
 
