@@ -29,7 +29,9 @@ SCAN_CUT ?= 5:1000
 SCAN_SWAP ?= 3:100 20:50
 # Scan capture. SCAN_CAPTURE_SITE names the scan flop, SCOPE:CHAIN:FLOP counted from the level's
 # scan_in, near whose D input the failing case changes one gate, in one partition copy or the top.
-SCAN_PATTERNS ?= 2
+# Two patterns did not catch the gate that the failing case changes on release 1.2's partition (an
+# OA22 made an AO22 before u_replay_check.reg_rsp_rdata[25]); four catch it on chain 19 (run 23).
+SCAN_PATTERNS ?= 4
 SCAN_SEED ?= 1
 SCAN_CAPTURE_SITE ?= u_port2:3:212
 BIST_FAULTS ?= u_port0:u_replay_check.u_replay_ram.u_macro u_port1:u_stream_cfg.u_cfg_ram.u_macro \
