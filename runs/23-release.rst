@@ -235,3 +235,37 @@ measures`` SLVT 3.1% and 10.0%, hold buffers 3.26% and 8.33%, ``make
 endpoint-slack`` registers +7.4 ps and outputs +6.7 ps at SS, scan wire 3.78%
 of the die, BIST through the TAP on the routed netlists with SS and FF delays:
 all 21 macros done 60 to 4,400 core cycles after the request.
+
+After the call
+==============
+
+The top's record run, ``signoff run -j 12 --record`` alone on the machine
+(01:07 to 01:42), gave SIGNOFF PASS (30 passed, record not applicable: its 14
+figures written, commit 48a73e0), with the same figures as the release call's
+top run: hold +2.9 ps at FF, excepted endpoints 44,784, cell area 5,210.8
+um2, wire length 667,521 um, power 229.3 mW.
+
+The capture test was run with four patterns on the released netlists (``make
+scan-capture SCAN_PATTERNS=4``: PASS, 356,786 bits compared, 3,442 masked,
+735 s) and its bad case with four (``make scan-capture-bad
+SCAN_PATTERNS=4``: the check failed chain 19 alone, 1 of 11,130 unloaded bits,
+884 s). Four is now the default (commit e7c22ab).
+
+The top's run with the release bars, ``signoff run -j 12 --release`` alone on
+the same layouts (01:42 to 02:15)::
+
+    PASS  slack        105 of 105 items passed, 524 s
+    PASS  mutants      2 of 2 items passed, 1418 s
+    PASS  drc          3 of 3 items passed, 1680 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 184 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS ide_rx: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Beside it the timed capture runs took four patterns too: ``make
+scan-capture-timed-SS`` and ``-FF`` passed, 352,055 captured states compared
+and no timing-check violation at either corner. With the partition's run of
+the release call, each level has now passed with the release bars on these
+layouts, but in two calls, and the own checks' last full pass was the release
+call's with two capture patterns. One ``make release`` call over all of it is
+still to be made.

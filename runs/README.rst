@@ -92,7 +92,8 @@ Records
   corridors. The partition of attempt 3 passes its sign-off run. The rows above are attempt 8's.
 * ``23-release.rst``: release 1.2's top clock branches and ECO stage mended in three attempts,
   the scan wire judged on the die, and the release call: the partition SIGNOFF PASS with the
-  release bars, the top failing only its record check, and one own bad case missed.
+  release bars, the top failing only its record check, and one own bad case missed; then the
+  top's record run and the capture test with four patterns.
 
 ``ide_rx_layout.png`` and ``ide_rx_port_layout.png`` are the routed top and
 partition of release 1.2 (run 23), drawn by ``flow/lib/picture.tcl`` and

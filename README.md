@@ -111,11 +111,21 @@ were all up to date). Its verdicts:
 | Top `ide_rx` | SIGNOFF FAIL | 30 pass; record fails on excepted_endpoints, 44,784 against 1.1's 44,774, since no 1.2 top figures had been recorded (the top's record run beside it was stopped by the machine's memory limit) |
 
 Every own check passed in the same call, with its bad case, but
-`scan-capture-bad`: the scan capture test with two patterns does not tell the
+`scan-capture-bad`: the scan capture test with two patterns did not tell the
 bad case's changed gate (an OA22 made an AO22 in the D cone of
 `u_replay_check.reg_rsp_rdata[25]`, flop 237 of `u_port2`'s segment 3, so
-chain 19) from the good netlist, so no chain fails. The test stays in as a listed
-miss; a test that catches it is still to be made.
+chain 19) from the good netlist, so no chain failed. The test now loads four
+patterns: `make scan-capture` passes with them on the released netlists, and
+`make scan-capture-bad` fails chain 19 alone (e7c22ab).
+
+After the call, the top's record run (`signoff run -j 12 --record`) gave
+SIGNOFF PASS with 30 checks and wrote the top's figures to
+`runs/signoff.csv` (48a73e0). The top's run with the release bars alone,
+`signoff run -j 12 --release` on the same layouts (01:42 to 02:15), then gave
+SIGNOFF PASS with 31 checks, record 16 of 16. So each level has passed with
+the release bars on these layouts, but in two calls and not in one `make
+release`, and the four-pattern capture tests ran apart from it (the timed
+ones at SS and FF with no timing-check violation).
 
 Figures of release 1.2 from that call:
 
@@ -134,9 +144,9 @@ Figures of release 1.2 from that call:
 | Scan capture and BIST, routed netlists | every chain captures; every macro | zero delay and with SS and FF delays, no timing-check violation in capture; all 21 macros done 60 to 4,400 core cycles after the request, the 6 faulty ones flagged | `make scan-capture bist-netlist bist-netlist-faulty` and their timed runs |
 | DRC | no class of error beyond a stock block's | passes: partition on 66 of 330 windows, top on 311 of 1,552 | sign-off drc |
 
-Still open for 1.2: the top's record (`signoff run --record` on the top,
-then `make release` again), a scan capture test that catches the bad case,
-and the statuses of findings E1 to E5 in `doc/design_review.rst`, which name
+Still open for 1.2: `make release` again, in one call with the release bars
+at both levels and every own check, the four-pattern capture tests among
+them, and the statuses of findings E1 to E5 in `doc/design_review.rst`, which name
 checks of the ECO'd top. Known weaknesses: the partition's own scan wire
 share is 4.08% (the die's is judged; two reorderings of its chains did not
 lower it); the top's hold at FF is +2.9 ps on `cx_req_ready` paths; the read sweep covers STREAM_CFG only, not REPLAY or
