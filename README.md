@@ -24,8 +24,11 @@ partition SIGNOFF PASS with the release bars. The top passed 30 checks with
 the release bars and failed one, record, since no figures of the 1.2 top had
 been recorded: against release 1.1's, 15 of its 16 figures lay within 2%, and
 the count of excepted endpoints was 44,784 against 44,774. Every own check
-passed but one bad case, `scan-capture-bad`, which the scan capture check no
-longer fails (see *Status*).
+passed but one bad case, `scan-capture-bad`, which the scan capture check with
+two patterns no longer failed. After the call the top's figures were recorded,
+the top passed a run with the release bars alone (SIGNOFF PASS, 31 checks) and
+the capture test takes four patterns, which catch the bad case; one `make
+release` call over all of it is still to be made (see *Status*).
 
 The signed-off release is 1.1, made at commit b83be09: release 1.0 with the
 TAP's update registers on the falling edge of TCK and new identifiers, made
