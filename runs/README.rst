@@ -55,6 +55,8 @@ Run  Level      Stage         WNS (ps)  TNS (ps)  Hold (ps)          Overflow  D
 23   top        routed (ECO)  0.0       ..        +8.1 all           ..        ..   33,903        5,211
 23   partition  release       +49.6     0         +32.0 SS, +9.6 FF  0         0    77,749        13,479
 23   top        release       0.0       0         +26.5 SS, +2.9 FF  0         0    33,903        5,211
+24   partition  release       +49.6     0         +32.0 SS, +9.6 FF  0         0    77,749        13,479
+24   top        release       0.0       0         +26.5 SS, +2.9 FF  0         0    33,903        5,211
 ===  =========  ============  ========  ========  =================  ========  ===  ============  ============
 
 Records
@@ -94,6 +96,8 @@ Records
   the scan wire judged on the die, and the release call: the partition SIGNOFF PASS with the
   release bars, the top failing only its record check, and one own bad case missed; then the
   top's record run and the capture test with four patterns.
+* ``24-release.rst``: release 1.2, ``make release`` in one uninterrupted call on run 23's layouts,
+  with the release bars at both levels and every own check.
 
 ``ide_rx_layout.png`` and ``ide_rx_port_layout.png`` are the routed top and
 partition of release 1.2 (run 23), drawn by ``flow/lib/picture.tcl`` and

@@ -13,64 +13,54 @@ key table, mask arbiter, event log, register port, memory BIST and an IEEE
 
 ![Routed port partition of release 1.2 (run 23)](runs/ide_rx_port_layout.png)
 
-The sources in this tree are release 1.2, which is not signed off yet. It
+The sources in this tree are release 1.2, signed off at commit c528a27. It
 keeps the TAP and identifiers of release 1.1 and changes two rules of the
 function: a re-key whose waited-for group of its stream fails leaves the
 stream's insecure flag set, and a register answer given before a core reset
 is held until the register side has taken it (see *Release 1.2* below). Both
-levels are laid out anew from these sources. In run 23
-(`runs/23-release.rst`), `make release THREADS=8` at commit 5449b96 gave the
-partition SIGNOFF PASS with the release bars. The top passed 30 checks with
-the release bars and failed one, record, since no figures of the 1.2 top had
-been recorded: against release 1.1's, 15 of its 16 figures lay within 2%, and
-the count of excepted endpoints was 44,784 against 44,774. Every own check
-passed but one bad case, `scan-capture-bad`, which the scan capture check with
-two patterns no longer failed. After the call the top's figures were recorded,
-the top passed a run with the release bars alone (SIGNOFF PASS, 31 checks) and
-the capture test takes four patterns, which catch the bad case; one `make
-release` call over all of it is still to be made (see *Status*).
+levels are laid out anew from these sources. In run 24
+(`runs/24-release.rst`), one call of `make release THREADS=8` at that commit
+gave SIGNOFF PASS with the release bars at both levels, the partition with 29
+checks and the top with 31, each with its 16 main figures equal to those of
+`runs/signoff.csv`, and every own check of the project passed beside the bad
+case that it must fail, the timed netlist runs at SS and FF among them. The
+call ran in the build folder of run 23's layouts, whose stages were all up to
+date; no clean-clone build of release 1.2 has been made.
 
-The signed-off release is 1.1, made at commit b83be09: release 1.0 with the
-TAP's update registers on the falling edge of TCK and new identifiers, made
-as ECO 1 of the signed-off 1.0 top. Every level was SIGNOFF PASS with the
-release bars in run 21, `make release THREADS=8` from a clean clone at that
-commit with an empty build folder (`runs/21-release.rst`). ECO 1's scripts,
-patches and configuration stay in `eco/`, `signoff/ide_rx_eco1.toml` and
-`designs/ide_rx_eco1.json`, outside the build and CI, and run at b83be09. The
-table below is release 1.1's; release 1.2's figures are under *Status*.
-
-![Routed ECO'd top of release 1.1 (run 20)](runs/ide_rx_eco1_layout.png)
+Release 1.1, commit b83be09 (run 21), is release 1.0 with the TAP's update
+registers on the falling edge of TCK and new identifiers, made as ECO 1 of
+the 1.0 top. ECO 1's scripts, patches and configuration stay in `eco/`,
+`signoff/ide_rx_eco1.toml` and `designs/ide_rx_eco1.json`, outside the build
+and CI, and run at b83be09. Release 1.0 is commit 121f557 (run 19).
 
 ## Targets and results
 
-Figures of the partition and the ECO'd top of release 1.1, from run 21 at
-commit b83be09.
+Figures of release 1.2's partition and top, from run 24 at commit c528a27.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
 | Line rate, lowest port | at least 8.0 bytes per cycle | 8.000 | bench workload run, sign-off bench of every level |
-| Bench runs | all pass | 12 of 12 at the partition, the 1.0 top and on the 1.1 RTL; the port checks hold in all 12 | sign-off bench, `make port-checks` |
-| Coverage | 90% of lines and branches | partition 98.3% / 98.1%, 1.1 top 98.6% / 98.2% | sign-off coverage |
-| Mutants caught | at least 85% (control 70%) | partition 26 of 30 (86.7%), control 19 of 20; 1.1 top 28 of 30 (93.3%), control 20 of 20 | sign-off mutants |
-| ECO 1, frozen 1.0 top | no cell moved; cells and nets bounded by the change | 19 cells added, none removed, resized or moved, 71 nets routed again (goals 19, 0, 0, 0 and 75); ports, pins, pin order, outline and placement unchanged, logic changed only at 9 listed registers | sign-off frozen and goals |
-| Equivalence | routed netlist equal to RTL | partition and 1.0 top proved; the ECO'd netlist proved equal to the resynthesized 1.1 RTL, 7,271 of 7,271 registers' clocks and edges among it | sign-off equiv, rtl |
-| Setup at SS, routed | WNS >= 0 | partition +42.6 ps; top 0.0 ps at its exit lockup latches, which borrow by design; top outputs +86.7 ps | sign-off slack |
-| Hold at SS and FF, routed | >= 0 | partition +31.9 / +7.2 ps; top +26.2 / +1.9 ps (+14.8 ps TT) | sign-off slack |
-| Top setup margin at registers and ports | not a target | registers +1.2 ps SS, +129.6 TT, +197.2 FF; outputs +3.7, +152.8, +234.8 ps in every mode but shift | `make endpoint-slack` |
-| Flat timing, both levels linked | setup and hold in every mode | met in all five modes at SS and FF (setup 0.0 ps at the latches, hold +26.2 ps SS, +8.7 ps FF) | `make flat-timing` |
-| Clock skew across the hierarchy | 100 ps | 69.4 ps SS, 53.2 ps FF | `make flat-timing` |
-| Utilization | 54% (band 50-58%) | partition 53.2%, top mid-strip 52.3% | `make targets` |
+| Bench runs | all pass | 12 of 12 at both levels; the port checks hold in all 12 | sign-off bench, `make port-checks` |
+| Coverage | 90% of lines and branches | partition 98.3% / 98.1%, top 98.6% / 98.2% | sign-off coverage |
+| Mutants caught | at least 85% (control 70%) | partition 26 of 30 (86.7%), control 19 of 20; top 28 of 30 (93.3%), control 20 of 20 | sign-off mutants |
+| Equivalence | routed netlist equal to RTL | partition and top proved | sign-off equiv, rtl |
+| Setup at SS, routed | WNS >= 0 | partition +49.6 ps; top 0.0 ps at its exit lockup latches, which borrow by design; top outputs +97.8 ps | sign-off slack |
+| Hold at SS and FF, routed | >= 0 | partition +32.0 / +9.6 ps; top +26.5 / +2.9 ps (+15.8 ps TT) | sign-off slack |
+| Top setup margin at registers and ports | not a target | registers +7.4 ps SS, +134.9 TT, +199.7 FF; outputs +6.7, +161.0, +239.7 ps in every mode but shift | `make endpoint-slack` |
+| Flat timing, both levels linked | setup and hold in every mode | met in all five modes at SS and FF (setup 0.0 ps at the latches, hold +27.3 ps SS, +6.4 ps FF) | `make flat-timing` |
+| Clock skew across the hierarchy | 100 ps | 61.7 ps SS, 57.8 ps FF | `make flat-timing` |
+| Utilization | 54% (band 50-58%) | partition 52.6%, top mid-strip 52.3% | `make targets measures` |
 | Outline | partition 30,400 to 33,000 um2, top at most 154,000 um2 | partition 211.9 x 149.6 um (31,695 um2), top 962.7 x 159.6 um (153,620 um2) | sign-off goals |
-| SLVT share | at most 35% of cells | 3.1% partition, 10.7% top | `make measures` |
-| Hold-buffer area | under 10% of cell area | 4.35% partition, 8.94% top | `make measures` |
-| Static drop at the workload's power | 0.3% partition, 2.1% top | 0.146% / 0.161% partition at 45.9 mW; top 1.75% / 1.40% at 230.7 mW, fed from all 57 bump sites | sign-off ir |
+| SLVT share | at most 35% of cells | 3.1% partition, 10.0% top | `make measures` |
+| Hold-buffer area | under 10% of cell area | 3.26% partition, 8.33% top, every cell that hold repair and the ECO stage add for hold counted | `make measures` |
+| Static drop at the workload's power | 0.3% partition, 2.1% top | partition 0.146% / 0.161% at 45.5 mW; top 1.74% / 1.39% at 229.3 mW, fed from all 57 bump sites | sign-off ir |
 | Scan | 32 chains within 2% | 2,813 to 2,815 flops (0.07%) | `make targets` |
-| Scan wire | under 4% of routed signal wire | 3.83% partition, 2.68% top | `make scan-wire` |
-| Scan capture, routed netlists | every chain captures through the logic | zero delay: 2 patterns, 178,156 bits compared, 1,948 masked; with SS and with FF delays: 175,732 states compared, no timing-check violation; the bad gate fails its chain alone (zero delay here, and with the delays of both corners in run 20) | `make scan-capture`, `scan-capture-timed-SS`, `-FF` |
+| Scan wire | under 4% of routed signal wire | 3.78% of the die (top 2.87%, a partition alone 4.08%) | `make scan-wire` |
+| Scan capture, routed netlists | every chain captures through the logic | zero delay: 4 patterns, 356,786 bits compared, 3,442 masked; with SS and with FF delays: 352,055 states compared, no timing-check violation; the bad gate fails its chain alone | `make scan-capture`, `scan-capture-timed-SS`, `-FF` |
 | BIST | every macro, faulty model caught within 50,000 cycles | routed netlists, zero delay and with SS and FF delays: all 21 done 60 to 4,400 core cycles after the request; the 6 faulty macros flagged | `make bist-netlist bist-netlist-faulty` and their timed runs |
 | Reset | no control output unknown | passes on RTL and on the routed netlists, with TCK stopped and running | `make reset-x reset-x-netlist` |
 | TAP update edge | IEEE 1149.1: Update-IR and Update-DR on the falling edge | RTL: every change after its falling edge; netlist: six flops on an inverted TCK, 12 changes after their falling edge | `make tap-edge tap-edge-poppy tap-edge-netlist` |
-| DRC | no class of error beyond a stock block's | top: 0 judged markers on 311 of 1,552 windows in the release run and in each of four further draws, 760 distinct windows in all (49.0%) | sign-off drc, `make drc-draws` |
+| DRC | no class of error beyond a stock block's | 0 judged markers: partition on 66 of 330 windows, top on 311 of 1,552 | sign-off drc |
 
 ## Release 1.2
 
@@ -98,63 +88,74 @@ and that an access answered before a core reset may still complete normally.
 The bench's twelve runs, the port checks and their bad cases pass on the
 sources, and so do the message and pipeline models (`make model`).
 
-### Status
+### Signed off
 
-Release 1.2 is not signed off. Run 23 (`runs/23-release.rst`) mended the
-top's clock branches and ECO stage, laid the top out again on attempt 8's
-partition of run 22, recorded the partition's figures (`signoff run
---record`: SIGNOFF PASS, 28 checks) and made one release call, `make release
-THREADS=8 SIGNOFF_DIR=build/signoff/release` at commit 5449b96, in the build
-folder where the layouts had been made (not a clean clone; the layout stages
-were all up to date). Its verdicts:
+Run 24 (`runs/24-release.rst`), `make release THREADS=8
+SIGNOFF_DIR=build/signoff/release` at commit c528a27, took 1 hour 31 minutes
+and ended with status 0. Its verdicts, each with the release bars (nothing
+open, and the 16 main figures of each level compared with `runs/signoff.csv`
+and found equal):
 
-| Level | Verdict | Checks |
-|---|---|---|
-| Partition `ide_rx_port` | SIGNOFF PASS | 29 pass, record 16 of 16 |
-| Top `ide_rx` | SIGNOFF FAIL | 30 pass; record fails on excepted_endpoints, 44,784 against 1.1's 44,774, since no 1.2 top figures had been recorded (the top's record run beside it was stopped by the machine's memory limit) |
-
-Every own check passed in the same call, with its bad case, but
-`scan-capture-bad`: the scan capture test with two patterns did not tell the
-bad case's changed gate (an OA22 made an AO22 in the D cone of
-`u_replay_check.reg_rsp_rdata[25]`, flop 237 of `u_port2`'s segment 3, so
-chain 19) from the good netlist, so no chain failed. The test now loads four
-patterns: `make scan-capture` passes with them on the released netlists, and
-`make scan-capture-bad` fails chain 19 alone (e7c22ab).
-
-After the call, the top's record run (`signoff run -j 12 --record`) gave
-SIGNOFF PASS with 30 checks and wrote the top's figures to
-`runs/signoff.csv` (48a73e0). The top's run with the release bars alone,
-`signoff run -j 12 --release` on the same layouts (01:42 to 02:15), then gave
-SIGNOFF PASS with 31 checks, record 16 of 16. So each level has passed with
-the release bars on these layouts, but in two calls and not in one `make
-release`, and the four-pattern capture tests ran apart from it (the timed
-ones at SS and FF with no timing-check violation).
-
-Figures of release 1.2 from that call:
-
-| Target | Specification | Measured | Check |
+| Level | Configuration | Verdict | Checks |
 |---|---|---|---|
-| Bench runs, coverage | all pass; 90% | 12 of 12 at both levels; partition 98.3% / 98.1%, top 98.6% / 98.2% | sign-off bench, coverage |
-| Mutants caught | 85% (control 70%) | partition 26 of 30, 19 of 20; top 28 of 30, 20 of 20 | sign-off mutants |
-| Setup at SS, routed | >= 0 | partition +49.6 ps; top 0.0 ps at the exit lockup latches (by design), outputs +97.8 ps | sign-off slack |
-| Hold at SS and FF | >= 0 | partition +32.0 / +9.6 ps; top +26.5 / +2.9 ps | sign-off slack |
-| Top margins at registers and outputs | not a target | registers +7.4 ps SS, +134.9 TT, +199.7 FF; outputs +6.7, +161.0, +239.7 ps | `make endpoint-slack` |
-| Flat timing and skew | setup and hold in every mode; skew 100 ps | met in all five modes; hold +27.3 ps SS, +6.4 ps FF; skew 61.7 ps SS, 57.8 ps FF | `make flat-timing` |
-| Utilization | 54% (50-58%) | partition 52.6%, top mid-strip 52.3% | `make targets` |
-| SLVT share, hold-buffer area | 35%; 10% | partition 3.1%, 3.26%; top 10.0%, 8.33% | `make measures` |
-| Static drop | 0.3% partition, 2.1% top | partition 0.146% / 0.161% at 45.5 mW; top 1.74% / 1.39% at 229.3 mW | sign-off ir |
-| Scan | 32 chains within 2%; scan wire under 4% | 2,813 to 2,815 flops (0.07%); 3.78% of the die (partition alone 4.08%, top 2.87%) | `make targets scan-wire` |
-| Scan capture and BIST, routed netlists | every chain captures; every macro | zero delay and with SS and FF delays, no timing-check violation in capture; all 21 macros done 60 to 4,400 core cycles after the request, the 6 faulty ones flagged | `make scan-capture bist-netlist bist-netlist-faulty` and their timed runs |
-| DRC | no class of error beyond a stock block's | passes: partition on 66 of 330 windows, top on 311 of 1,552 | sign-off drc |
+| Partition `ide_rx_port` | `signoff/ide_rx_port.toml` | SIGNOFF PASS | 29 pass, 46 minutes at -j 6 |
+| Top `ide_rx` | `signoff/ide_rx.toml` | SIGNOFF PASS | 31 pass, 45 minutes at -j 10 |
 
-Still open for 1.2: `make release` again, in one call with the release bars
-at both levels and every own check, the four-pattern capture tests among
-them, and the statuses of findings E1 to E5 in `doc/design_review.rst`, which name
-checks of the ECO'd top. Known weaknesses: the partition's own scan wire
-share is 4.08% (the die's is judged; two reorderings of its chains did not
-lower it); the top's hold at FF is +2.9 ps on `cx_req_ready` paths; the read sweep covers STREAM_CFG only, not REPLAY or
-EVT_LO; chains 30 and 31 enter `u_port3` through register-clock lockup
-latches.
+Every own check passed in the same call, each with the bad case that it must
+fail (30 targets), and so did the six netlist simulations with delays, three
+with the slow corner's and three with the fast corner's.
+
+Setup and hold of the top in each mode, from the sign-off command (`slack`)
+and from the project's `make endpoint-slack`, which judges the registers and
+outputs apart from the exit lockup latches (ps):
+
+| Modes | Corner | Setup, command | Outputs, command | Registers, own | Outputs, own | Hold, command |
+|---|---|---|---|---|---|---|
+| func, capture, bist, tap | SS | 0.0 | +97.8 | +7.4 | +6.7 | +26.5 |
+| func, capture, bist, tap | TT | 0.0 | +221.6 | +134.9 | +161.0 | +15.8 |
+| func, capture, bist, tap | FF | +30.1 | +287.4 | +199.7 | +239.7 | +2.9 |
+| shift | SS | +1,662.1 | +143.3 | +1,642.8 | +90.3 | +26.5 |
+| shift | TT | +1,928.4 | +229.6 | +1,914.9 | +195.4 | +15.8 |
+| shift | FF | +2,030.1 | +272.8 | +2,064.4 | +248.3 | +2.9 |
+
+The command's setup reads 0.0 ps at SS and TT in every mode but shift
+because the scan chains' exit lockup latches borrow time (finding R14). The
+own check reads the output budgets 50 to 90 ps tighter than the command does,
+because it applies
+the specification's 5% OCV to the reference pin's clock as well; its figures
+are the more cautious of the two.
+
+### Handed over
+
+At commit c528a27, `make handoff` builds the views of 1.2 in `build/handoff`:
+for the top and for the partition, the routed database, GDS, LEF, Liberty at
+SS, TT and FF, the netlist, the SPEF and the SDC of every mode, 25 files with
+their sizes and SHA-256 in its MANIFEST (*Hand-off* in `doc/integration.rst`).
+Run 24's record gives the SHA-256 of both levels' final DEF, netlist and SPEF.
+Chip integration reads `doc/integration.rst`, and test engineers
+`doc/tap.rst`.
+
+### Open items
+
+None fails a check. Each is listed with its figure and cause.
+
+| Item | Figure | Cause |
+|---|---|---|
+| Build | run 24 signed off the layouts in the build folder where run 23 made them | every stage was up to date by the content of its inputs; no clean clone of 1.2 has been built and signed off in one call, as 1.0 and 1.1 were |
+| Top hold at FF | +2.9 ps, `cx_req_ready` into `u_mask_arb.cx_req_counter[23]` | the `cx_` input paths sit between hold at FF and setup at SS at the mask arbiter's flops. A skid stage beside the pins would widen the margin, but that is an RTL change |
+| Top setup | 0.0 ps at SS and TT in every mode but shift | the exit lockup latches borrow, by design (finding R14), so `make endpoint-slack` gives the registers' and ports' own margins |
+| Port budgets in the own check | registers +7.4 ps at SS (`sw0_ready`), outputs +6.7 ps (`sw2_data[32]`), where the command reads +97.8 ps at that output | the own check times the port paths with the specification's 5% OCV on both the data and the reference pin's clock. Which reading the budgets mean is not settled, and the own figure is the more cautious one |
+| Scan wire of a partition alone | 4.08% of its signal wire (the die 3.78%, judged) | the target is set on the 32 chains, which run through both levels, and the die's share is judged; two reorderings of the partition's chains (4.19% and 4.06%) were laid out in run 23 and not kept |
+| Register read sweep across a core reset | STREAM_CFG reads only | the resets run's sweep asserts `rst_core_n` in each core cycle of a STREAM_CFG read; REPLAY and EVT_LO reads take the same answer path in `reg_core` and are not swept |
+| Scan entry latches | chains 30 and 31 enter `u_port3` through register-clock lockup latches, listed as crossings with their reason | the two top segments ahead of them end on register-clock flops. Ordering each segment with the partition's clock last would remove both |
+| Netlist simulations with delays | the timing-check violations are counted, not failed: with the BIST through the TAP, 7,744 at SS and 1,860 at FF, all while the resets are held; behind the faulty register-file model, 3 hold violations of 2 ps at FF | the faulty model is another cell type than the SDF describes, so it runs without pin delays and the flops it feeds see its outputs change at the clock edge |
+| Timed capture bad case | `make scan-capture-timed-bad` fails chains 18 and 19 where it expects 19 alone (run 24, SS; not among the release's checks) | the changed gate's flop feeds a chain-18 flop, which the timed test's second core pulse captures; the check's expectation does not allow for that and is still to be mended |
+| Identifiers | IDCODE 0x21DE_0001 and the ID register 0x1DE0_0101, as in 1.1 | the change of 1.2 adds no feature and names no new identifier, so IDCODE does not tell 1.2 from 1.1 |
+| Partition mutants | 26 of 30 (86.7%, bar 85%) | survivors each argued under *Surviving mutants* in the specification's *Verification* section |
+| Instruction register's edge | seen at no port, so only the own checks (`make tap-edge`, `tap-edge-poppy`, `tap-edge-netlist`) show it | the sign-off bench sees the TEST_MODE and BIST request edges through their effects, and the instruction register only through the next shift |
+| SRAM timing | every macro figure is an estimate | the macros have typical views only, derated 10% each way (*Estimates* in `doc/integration.rst`) |
+| Top DRC | 311 of 1,552 windows a run, 0 judged markers | the sign-off command samples windows at this size, and `--seed` draws others (`make drc-draws`); no further draw was made on 1.2 |
+| GDS | differs from run to run in the dates of its library and structure headers | the writer stamps the time |
 
 ## Release 1.1
 
@@ -170,8 +171,9 @@ register 0x1DE0_0101. Nothing else in the function changes (*Release 1.1* in
 the specification, with `doc/interface.rst`, `doc/tap.rst` and
 `doc/integration.rst`).
 
-The change was made as ECO 1 of the 1.0 top. The 1.0 RTL, constraints and
-layout scripts are unchanged, and `make` still builds release 1.0 whole. The
+The change was made as ECO 1 of the 1.0 top. At commit b83be09 the 1.0 RTL,
+constraints and layout scripts are unchanged, and `make` builds release 1.0
+whole. The
 RTL and bench changes are patches in `eco/`, which make applies to a copy.
 The ECO stage (`eco/eco1.tcl`) first compares both levels' final DEF and
 netlist with the SHA-256 of release 1.0 and stops on a difference, then adds
@@ -180,7 +182,7 @@ inverters, eight gates for the IDCODE and seven for the ID), routes the 55
 nets whose pins changed and extracts. The router moved 16 neighbouring nets
 as well, so 71 nets differ from 1.0. No 1.0 cell moves. The partitions keep
 their 1.0 layouts and views. The findings of the review of the plan for 1.1
-(E1 to E5) and what covers each are in `doc/design_review.rst`.
+(E1 to E5) and what covers each in 1.2 are in `doc/design_review.rst`.
 
 ### Signed off
 
@@ -199,58 +201,12 @@ partition in the same call, each with the bad case that it must fail
 (30 targets), and so did the six netlist simulations with delays, three
 with the slow corner's and three with the fast corner's.
 
-Setup and hold of the ECO'd top in each mode, from the sign-off command
-(`slack`) and from the project's `make endpoint-slack`, which judges the
-registers and outputs apart from the exit lockup latches (ps):
+![Routed ECO'd top of release 1.1 (run 20)](runs/ide_rx_eco1_layout.png)
 
-| Modes | Corner | Setup, command | Outputs, command | Registers, own | Outputs, own | Hold, command |
-|---|---|---|---|---|---|---|
-| func, capture, bist, tap | SS | 0.0 | +86.7 | +1.2 | +3.7 | +26.2 |
-| func, capture, bist, tap | TT | 0.0 | +208.5 | +129.6 | +152.8 | +14.8 |
-| func, capture, bist, tap | FF | 0.0 | +278.2 | +197.2 | +234.8 | +1.9 |
-| shift | SS | +1,454.2 | +110.4 | +1,403.2 | +54.1 | +26.2 |
-| shift | TT | +1,875.4 | +202.7 | +1,889.4 | +162.6 | +14.8 |
-| shift | FF | +1,991.6 | +251.5 | +2,047.6 | +220.6 | +1.9 |
-
-The command's setup reads 0.0 ps in every mode but shift because the scan
-chains' exit lockup latches borrow time (finding R14). The own check reads
-the output budgets 40 to 90 ps tighter than the command does, and its
-worst register endpoint at SS is an input budget (`cx_rsp_mask[88]`), so its
-figures are the more cautious of the two (see the open items). Flat timing
-of the ECO'd top with its partitions met setup and hold in all five modes at
-SS and FF, with hold +26.2 ps SS and +8.7 ps FF and a clk_core skew of 69.4
-ps SS and 53.2 ps FF.
-
-### Handed over
-
-At commit b83be09, `make handoff` builds the views of 1.1 in `build/handoff`: for the ECO'd top
-and for the partition, the routed database, GDS, LEF, Liberty at SS, TT and
-FF, the netlist, the SPEF and the SDC of every mode, 25 files with their
-sizes and SHA-256 in its MANIFEST (*Hand-off* in `doc/integration.rst`). The
-partition's files are those of release 1.0. Chip integration reads
-`doc/integration.rst`, and test engineers `doc/tap.rst`, whose worked example
-counts the update in TCK cycles.
-
-### Open items
-
-None fails a check. Each is listed with its figure and cause.
-
-| Item | Figure | Cause |
-|---|---|---|
-| Top hold at FF | +1.9 ps, `cx_req_ready` into `u_mask_arb.buffer_count[2]` (+2.5 ps in 1.0) | the mask arbiter's flops are clocked about 75 ps before the budgets' reference at SS, so the `cx_` input paths sit between hold at FF and setup at SS. The ECO's rerouted nets added about 0.1 fF beside the clk_core trunk, and the capture clock came 0.2 ps later. A skid stage beside the pins would widen the margin, but that is an RTL change |
-| Top setup | 0.0 ps at SS, TT and FF in every mode but shift | the exit lockup latches borrow, by design (finding R14), so `make endpoint-slack` gives the registers' and ports' own margins |
-| Port budgets in the own check | registers +1.2 ps at SS (`cx_rsp_mask[88]`), outputs +3.7 ps (`sw1_data[59]`), where the command reads +86.7 ps at its worst output (`sw3_data[23]`) and +92.7 ps at `sw1_data[59]` | the own check times the port paths with the specification's 5% OCV on both the data and the reference pin's clock. The same session without the derate reads +87.4 ps at `sw1_data[59]`, and with the command's reference pin +2.9 ps, so the choice of pin is not the cause. Which reading the budgets mean is not settled, and the own figure is the more cautious one |
-| `test_mode` into the BIST results | +2.6 ps at SS in tap mode (+0.6 ps in 1.0) against the crossing bound of 1 ns | a static signal through the reset bypass and hold buffers. The bound is the SDC's rule for every crossing |
-| Bench length | the twelve runs take 46 s together, against the 40 s that the command asks for | the edge checks added about 6 us of simulated time, and 1.0 took 54 s in its release run |
-| Port checks | bound into the partitions of the 1.0 bench only | `make port-checks` follows `design.json`, and the partitions are unchanged in 1.1 |
-| Instruction register's edge | seen at no port, so only the own checks (`make tap-edge`, `tap-edge-poppy`, `tap-edge-netlist`) show it | the sign-off bench sees the TEST_MODE and BIST request edges through their effects, and the instruction register only through the next shift |
-| Netlist simulations with delays | the timing-check violations are counted, not failed: with the BIST through the TAP, 7,528 at SS and 4,086 at FF, all while the resets are held; behind the faulty register-file model, 12 hold violations at SS and 69 at FF, up to 5 ps | the faulty model is another cell type than the SDF describes, so it runs without pin delays and the flops it feeds see its outputs change at the clock edge |
-| Scan entry latches | chains 30 and 31 enter `u_port3` through register-clock lockup latches, listed as crossings with their reason | the two top segments ahead of them end on register-clock flops. Ordering each segment with the partition's clock last would remove both |
-| Partition mutants | 26 of 30 (86.7%, bar 85%) | survivors 6, 16, 17 and 24, each argued under *Surviving mutants* in the specification's *Verification* section. Mutant 16's case rests on reasoning and a bound monitor over the twelve runs, and mutant 17's on the top's BIST start order |
-| SRAM timing | every macro figure is an estimate | the macros have typical views only, derated 10% each way (*Estimates* in `doc/integration.rst`) |
-| Top DRC | 311 of 1,552 windows a run, and 760 distinct windows (49.0%) with four further draws on the 1.1 GDS, all with 0 judged markers | the sign-off command samples windows at this size, and `--seed` draws others |
-| TAP placement | the TAP's flops stand in the mid-strip (x about 470 um), and the ECO's cells beside them | the 1.0 placement put them there, where the plan names the east column |
-| GDS | differs from run to run in the dates of its library and structure headers | the writer stamps the time. The ECO'd top's DEF, netlist and SPEF were the same in three ECO runs and in run 21, and run 21's GDS differs from run 20's only in those 302 date records |
+The 1.1 top's slack by mode, its hand-off and its open items are in run 21's
+record and in this file at commit b83be09. Release 1.2 keeps the function
+and the TAP of 1.1 apart from the two rules above, and lays both levels out
+anew, so no part of the 1.1 layouts is in 1.2.
 
 ## Release 1.0
 
