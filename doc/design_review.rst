@@ -297,6 +297,10 @@ register, ``trst_n`` released near a TCK edge), the half-period budgets at
 20 ns with uncertainty and OCV, the five modes and the scan chains. It found
 no fault of high severity. The fixes of E2 and E5 lie in the ECO stage and in
 the ECO's sign-off configuration, and the others in the specification.
+Release 1.2 keeps the TAP of 1.1 and lays both levels out anew from the
+sources, with no ECO stage, so E2 and E5 concern release 1.1 alone. The
+statuses give what covers each finding in release 1.2 (run 24, its release
+call) and in release 1.1 (runs 20 and 21).
 
 .. list-table::
    :header-rows: 1
@@ -318,11 +322,17 @@ the ECO's sign-off configuration, and the others in the specification.
        until the falling edge in Update-IR or Update-DR and shows the new one
        before the next rising edge. The sign-off equivalence compares each
        register's clock source and edge with a resynthesis of the patched RTL.
-     - the ECO'd top's sign-off equivalence; the bench's edge checks at the
+     - the top's sign-off equivalence; the bench's edge checks at the
        ports for TEST_MODE and the BIST request; the project's own edge check
        bound into the TAP in the RTL bench, for all three registers; the edge
-       check of the netlist bench on the ECO'd netlists
-     - equivalence and RTL comparison pass with every register's clock
+       check of the netlist bench on the routed netlists
+     - release 1.2 (run 24): the top's sign-off equivalence and RTL
+       comparison pass; the twelve bench runs pass; ``make tap-edge``
+       reports no miss (instruction register 11 changes, TEST_MODE 8, BIST
+       request 2) and fails the rising-edge copy; ``make tap-edge-netlist``
+       sees all 12 changes of the six flops after their falling edge, each
+       flop on an inverted TCK, and fails the rising-edge copy of the
+       netlist. Release 1.1: equivalence and RTL comparison pass with every register's clock
        and edge proved (7,271 of 7,271, runs 20 and 21); the twelve bench
        runs pass and ``make tap-edge`` reports no miss (runs 20 and 21);
        the bench fails the update block moved back to the rising edge,
@@ -342,9 +352,11 @@ the ECO's sign-off configuration, and the others in the specification.
        final DEF and netlist with those in the record of release 1.0 (run 19)
        and stops on any difference. The thread count stays pinned at 8.
      - the ECO stage's comparison, at the start of every ECO run
-     - the four SHA-256 matched at the start of the ECO stage (run 20, and
-       in the clean build of run 21);
-       ``make ide_rx_eco1-released-bad`` fails a changed top netlist alone
+     - release 1.1: the four SHA-256 matched at the start of the ECO stage
+       (run 20, and in the clean build of run 21); ``make
+       ide_rx_eco1-released-bad`` fails a changed top netlist alone. The
+       ECO stage and these targets run at commit b83be09. Release 1.2 has
+       no ECO stage; run 24's record gives the SHA-256 of its layouts
    * - E3
      - The plan put the first Capture-DR half a period after the
        falling-edge update of the instruction register. It comes at least
@@ -354,9 +366,12 @@ the ECO's sign-off configuration, and the others in the specification.
      - low
      - The plan is restated. Every falling-to-rising TAP path is timed at the
        half period, 10 ns, with no exception.
-     - the ECO'd top's sign-off timing in every mode at SS and FF, and flat
+     - the top's sign-off timing in every mode at SS, TT and FF, and flat
        timing with both levels linked
-     - the ECO'd top's sign-off slack passes in every mode at SS, TT and
+     - release 1.2 (run 24): the top's sign-off slack passes in every mode
+       at SS, TT and FF, and flat timing in all five modes at SS and FF;
+       the half-period figures below were not measured again on 1.2.
+       Release 1.1: the ECO'd top's sign-off slack passes in every mode at SS, TT and
        FF (runs 20 and 21), and so does flat timing at SS and FF (run 21); paths into the update registers have 9,522.9 ps of setup
        at SS and paths from the instruction register 8,666.6 ps, about half a
        period (``make ide_rx_eco1-paths``, run 20)
@@ -370,8 +385,9 @@ the ECO's sign-off configuration, and the others in the specification.
        now says so.
      - bench run bist, in which ``trst_n`` at its minimum length, with the
        other two resets, clears a held request and BIST is left
-     - passes on release 1.1: the twelve bench runs of the ECO'd top's
-       sign-off (runs 20 and 21)
+     - passes on release 1.2: the twelve bench runs of the top's sign-off
+       (run 24); and on release 1.1, those of the ECO'd top's sign-off
+       (runs 20 and 21)
    * - E5
      - The routed 1.0 top has filler in every empty site, so a new cell goes
        only where fillers are removed, and the frozen placement comparison
@@ -381,7 +397,7 @@ the ECO's sign-off configuration, and the others in the specification.
        them. The removed fillers are listed in the frozen table's exceptions
        with their reason and count.
      - the frozen comparison of the ECO'd top's sign-off run
-     - 68 fillers removed under the 19 new cells and 4 added back where a
+     - release 1.1 alone, since release 1.2 is placed and filled anew: 68 fillers removed under the 19 new cells and 4 added back where a
        cell covered part of one, and no 1.0 cell moved (runs 20 and 21). The
        command's placement comparison leaves fill out and fails an
        exception that matches no change, so the fillers are named in the

@@ -491,8 +491,8 @@ enables in capture, because their test enable is ``scan_en``. The macros are
 not scanned and are tested by BIST, so pattern generation treats them as black
 boxes.
 
-The netlist scan tests on the routed netlists of run 19 and ``make
-scan-enable`` on its layouts give these figures for the tester:
+The netlist scan tests on the routed netlists of run 24 and ``make
+scan-enable`` on the same layouts give these figures for the tester:
 
 .. list-table::
    :header-rows: 1
@@ -500,20 +500,21 @@ scan-enable`` on its layouts give these figures for the tester:
    * - Item
      - Value
    * - scan flops
-     - 90,052 in 32 chains of 2,813 to 2,815
+     - 90,057 in 32 chains of 2,813 to 2,815 (7,037 in the top and 20,755 in
+       each partition)
    * - shift cycles per load
      - 2,815 at 200 MHz, each unload overlapping the next load
    * - a test of P patterns
      - (P + 1) x 2,815 shift cycles, and one ``clk_core`` and one
        ``clk_reg`` capture pulse per pattern
    * - ``scan_en`` before a ``clk_core`` capture edge
-     - settled at least 3.02 ns at SS (1.49 ns at FF)
+     - settled at least 3.40 ns at SS (1.67 ns at FF)
    * - ``scan_en`` after a ``clk_core`` capture edge
-     - held at least 0.40 ns at SS (0.23 ns at FF)
+     - held at least 0.35 ns at SS (0.21 ns at FF)
    * - ``scan_en`` before a ``clk_reg`` capture edge
-     - settled at least 0.84 ns at SS (0.39 ns at FF)
+     - settled at least 0.90 ns at SS (0.41 ns at FF)
    * - ``scan_en`` after a ``clk_reg`` capture edge
-     - held at least 0.32 ns at SS (0.18 ns at FF)
+     - held at least 0.25 ns at SS (0.16 ns at FF)
 
 The constraints hold ``scan_en`` by case analysis in shift and in capture, so
 its changes between them are not timed by the sign-off modes. ``make
@@ -523,54 +524,59 @@ clock with the constraints' uncertainty and 5% derate. The times count from
 the clock's edge at its port. Its buffer tree reaches every scan flop of both
 levels, so the tester changes it well apart from the clock edges.
 
-``make scan-capture`` loads two pseudo-random patterns, pulses each capture
-clock once and compares 178,156 unloaded bits with the response that the
-netlists' cell functions give; 1,948 bits that depend on the macros' outputs
+``make scan-capture`` loads four pseudo-random patterns, pulses each capture
+clock once and compares 356,786 unloaded bits with the response that the
+netlists' cell functions give; 3,442 bits that depend on the macros' outputs
 are masked. It runs with zero delay, because a serial load with delays takes
 too long: with the delays of both levels the simulator had not finished one
 load after 44 minutes.
 
 The timed netlist simulations annotate the slow corner's delays of both
 routed levels, written as SDF from each routed database and its parasitics.
-They ran on the netlists of run 18, which run 19 rebuilt byte for byte.
+The figures below are those of run 24, at SS and at FF.
 
 * ``make scan-capture-timed`` writes every scan flop's state directly eight
   shift cycles before the end of each load, shifts those eight cycles at 200
   MHz, then with ``scan_en`` low pulses ``clk_core`` twice 1 ns apart and
   ``clk_reg`` once, reads every flop's state, and shifts 16 cycles out at 200
-  MHz. It compares 175,732 captured states with the response of the cell
-  functions (4,372 masked, 40,689 of them differing from the load) and 1,448
-  bits at ``scan_out``, with no timing-check violation.
+  MHz, for each of four patterns. It compares 352,055 captured states with
+  the response of the cell functions (8,173 masked, 79,853 of them differing
+  from the load) and 2,720 bits at ``scan_out``, with no timing-check
+  violation at either corner.
 * ``make scan-capture-timed-bad`` and ``make scan-capture-timed-slow`` must
   fail on chain 19 alone: the first with the changed gate of
   ``scan-capture-bad``, the second with one gate in front of a chain-19 flop
-  slowed to 2 ns, so that the second core pulse catches its old output. Both
-  do.
+  slowed to 2 ns, so that the second core pulse catches its old output. At
+  SS the second does. The first fails chains 18 and 19: the changed gate
+  feeds only ``u_replay_check.reg_rsp_rdata[25]`` on chain 19, but that
+  flop's output feeds ``u_port_link.cfg_rsp_rdata[25]`` on chain 18, which
+  the second core pulse captures, and the check's expectation of chain 19
+  alone does not allow for that. It stays a listed miss of the check.
 * ``make bist-netlist-timed`` runs BIST through the TAP with the core clock
   at 1.0 GHz: all 21 macros pass and are done between 60 and 4,400 core
-  cycles after the request, as at zero delay. It reported 7,528 timing-check
-  violations, all in the first 3.1 ns while the resets are held, and none
-  after them (2,317 s).
+  cycles after the request, as at zero delay. It reported 7,744 timing-check
+  violations at SS, all in the first 3.2 ns while the resets are held, and
+  none after them (1,604 s); at FF 1,860, all in the first 0.92 ns.
 * ``make bist-netlist-timed-faulty`` runs it with faulty models of six
   macros, one of each type and place: BIST flags exactly those six at their
-  first faulty addresses through the TAP, with the same cycle counts (2,812
-  s). Besides those during reset it reported 12 hold violations of 1 to 5 ps
-  at key-table flops while BIST ran. The faulty models are of other types
+  first faulty addresses through the TAP, with the same cycle counts (1,739
+  s at FF). Besides those during reset it reported, at FF, 3 hold violations
+  of 2 ps at one key-table flop while BIST ran, and none at SS. The faulty models are of other types
   than their rows in the SDF, so they run without the delays at their pins,
   and the flops that they feed then see their outputs change at the clock
   edge. The good-model run has no such violation.
 
 Every cell of both levels is matched. Every unconditional IOPATH row,
-1,086,103 of 1,087,622 interconnect rows and every unconditional timing check
+1,081,772 of 1,083,290 interconnect rows and every unconditional timing check
 are applied. A conditional row gives way to the unconditional row of its arc.
-The rows not applied end at a level's output ports, up to 47 ps. The top's
+The rows not applied end at a level's output ports. The top's
 file keeps no timing check at the partitions' pins, because the views' limits
 there are negative by the copies' clock latency and the simulator would delay
 the copies' clocks to meet them; the flops inside check their own timing from
 the partition's file. What runs with zero delay: the bench's inputs, which
 have no slew, and the macro models inside their pins (their pins take the
-typical views' delays and checks). The SDF carries no derate or uncertainty,
-and no run was made at the fast corner.
+typical views' delays and checks). The SDF carries no derate or
+uncertainty.
 
 A production test runs in this order:
 
@@ -587,9 +593,8 @@ A production test runs in this order:
 With TCK at 50 MHz the BIST steps take 662 TCK cycles (13,240 core cycles)
 from Test-Logic-Reset when the tester polls at once, and the second poll
 captures 4,410 core cycles after the request takes effect. In the netlist
-BIST run of release 1.1 (run 20, the ECO'd top with the 1.0 partition) all
-21 macros read done at that poll, with zero delay and with either corner's
-delays of both routed levels.
+BIST runs of run 24 all 21 macros read done at that poll, with zero delay
+and with either corner's delays of both routed levels.
 *ide_rx TAP register map* gives the register fields and this sequence cycle
 by cycle.
 
@@ -656,10 +661,9 @@ Scan shift through all 32 chains, and BIST through the TAP on good and on
 faulty macro models, are simulated on both routed netlists together by ``make
 scan-shift bist-netlist bist-netlist-faulty``, outside the hand-off.
 
-Both levels of run 19, release 1.0, passed their whole sign-off runs with
-the release bars (SIGNOFF PASS), and flat timing of both levels meets setup
-and hold in every mode with 69.5 ps of skew at SS (the record of run 19).
-Release 1.2 lays out both levels anew. The outline, pin positions, clock
-arrivals, drops and power above are those of its layouts (run 23); the scan
-and BIST figures of section Test modes are still those of release 1.0's netlists
-(runs 18 to 20), and release 1.2 is not yet signed off.
+Both levels of release 1.2 passed their whole sign-off runs with the release
+bars in one call (SIGNOFF PASS, run 24), and flat timing of both levels meets
+setup and hold in every mode with 61.7 ps of skew at SS and 57.8 ps at FF.
+The outline, pin positions, clock arrivals, drops and power above are those
+of run 23's layouts, which run 24 signed off unchanged, and the scan and BIST
+figures of section Test modes are run 24's.
