@@ -26,6 +26,8 @@ TOP_MACROS = {
 }
 PARTITIONS = 4
 PARTITION_MODULE = "ide_rx_port"
+# Scan segments of a partition; partition P carries chains 8P to 8P + 7
+SEGMENTS = 8
 
 
 def plain(name):
@@ -201,6 +203,47 @@ def change_gate(text, flops, pins):
     sys.exit(f"netlist_variant: no gate to change in the D cones of {len(flops)} flops from {flops[0]}")
 
 
+def second_pulse_chains(text, flop, pins, segments, offset):
+    """The chains, numbered from offset, of the scan flops whose D cone holds the output of flop, so
+    that a second capture pulse carries the changed value into them; None where the cone leaves the
+    level or reaches a clock gate, since the chains behind those are not traced here."""
+    loads = {}
+    cells = {}
+    for _, cell, name, connections in instances(text):
+        cells[name] = (cell, connections)
+        inputs = pins.get(cell, ([], []))[0]
+        for pin, net in connections.items():
+            if pin in inputs:
+                loads.setdefault(net, []).append((name, cell, pin))
+    outputs = set(re.findall(r"^\s*output\s+(?:\[[^\]]*\]\s*)?([\w$]+)", text, re.M))
+    chain_of = {}
+    for segment in range(segments):
+        for member in trace(text, f"scan_in[{segment}]", 1, 1 << 30):
+            chain_of[member] = offset + segment
+    cell, connections = cells[flop]
+    frontier = [connections[pin] for pin in ("QN", "Q") if pin in connections]
+    seen = set()
+    chains = set()
+    while frontier:
+        net = frontier.pop()
+        if re.sub(r"\[\d+\]$", "", net) in outputs:
+            return None
+        for name, cell, pin in loads.get(net, []):
+            if cell.startswith("SDFH"):
+                if pin == "D":
+                    if name not in chain_of:
+                        return None
+                    chains.add(chain_of[name])
+                continue
+            if cell.startswith("ICG"):
+                return None
+            if cell.startswith(("DLL", "fake")) or name in seen:
+                continue
+            seen.add(name)
+            frontier += [cells[name][1][out] for out in pins.get(cell, ([], []))[1] if out in cells[name][1]]
+    return sorted(chains)
+
+
 def capture_fault(arguments):
     """Copies of both netlists with one gate changed in the capture cone of one scan flop, in one
     partition copy or in the top."""
@@ -237,6 +280,15 @@ def capture_fault(arguments):
         handle.write(os.path.join(arguments.out_dir, "top.v") + "\n")
     print(f"netlist_variant: {scope} gate {gate} changed from {cell} to {replacement}, in the D cone of "
           f"{flop} (chain {chain}, flop {int(depth) + place})")
+    if scope == "top":
+        second = None
+    else:
+        source = partition_text
+        second = second_pulse_chains(source, flop, pins, SEGMENTS, SEGMENTS * int(port.group(1)))
+    if second is None:
+        print("netlist_variant: second-pulse chains: untraced")
+    else:
+        print(f"netlist_variant: second-pulse chains: {' '.join(str(number) for number in second)}")
 
 
 def faulty_macros(arguments):
