@@ -313,27 +313,36 @@ $(call gatesim_at_corners,scan-capture-timed): scan-capture-timed-%: $(GATESIM_P
 	  exit 1; \
 	fi
 
-# The changed gate of scan-capture-bad under the same delays must fail its own chain alone. The
-# changed gate and its partition copy differ in type from their rows in the delay files, which
-# the simulator reports as one mismatch in each file that names them.
+# The changed gate of scan-capture-bad under the same delays must fail its own chain, and no chain
+# but those that hold a flop whose D cone the changed gate's flop feeds: the second core pulse can
+# carry the change into those (the variant script names them; where it cannot trace them, the own
+# chain alone is allowed). The changed gate and its partition copy differ in type from their rows
+# in the delay files, which the simulator reports as one mismatch in each file that names them.
 $(call gatesim_at_corners,scan-capture-timed-bad): scan-capture-timed-bad-%: $(GATESIM_PARALLEL_OPTIONS) $(call gatesim_delay_files,%)
+	@mkdir -p $(GATESIM_DIR)/$*/capture-timed-bad
 	@python3 tests/gate/netlist_variant.py capture --partition $(GATESIM_PARTITION) --top $(GATESIM_TOP) \
-	  --site $(SCAN_CAPTURE_SITE) --cells $(GATESIM_CELLS) --out-dir $(GATESIM_DIR)/$*/capture-timed-bad/netlists
+	  --site $(SCAN_CAPTURE_SITE) --cells $(GATESIM_CELLS) --out-dir $(GATESIM_DIR)/$*/capture-timed-bad/netlists \
+	  > $(GATESIM_DIR)/$*/capture-timed-bad/variant.txt || { cat $(GATESIM_DIR)/$*/capture-timed-bad/variant.txt; exit 1; }
+	@cat $(GATESIM_DIR)/$*/capture-timed-bad/variant.txt
 	$(call gatesim_timed_run,$(GATESIM_DIR)/$*/capture-timed-bad,$(GATESIM_PARTITION) -f $(GATESIM_DIR)/$*/capture-timed-bad/netlists/sources.f -f $(GATESIM_PARALLEL_OPTIONS),+test=scan_capture_parallel,$*)
 	@log=$(GATESIM_DIR)/$*/capture-timed-bad/run.log; status=$$(cat $(GATESIM_DIR)/$*/capture-timed-bad/status); \
 	seconds=$$(cat $(GATESIM_DIR)/$*/capture-timed-bad/seconds); \
 	scope=$(word 1,$(subst :, ,$(SCAN_CAPTURE_SITE))); chain=$(word 2,$(subst :, ,$(SCAN_CAPTURE_SITE))); \
 	if [ $$scope != top ]; then expected="$$(( 8 * $${scope#u_port} + chain )) "; else expected="$$chain "; fi; \
 	chains=$$(grep -o '^FAIL chain [0-9]*' $$log | awk '{print $$3}' | sort -nu | tr '\n' ' '); \
+	second=$$(sed -n 's/^netlist_variant: second-pulse chains: //p' $(GATESIM_DIR)/$*/capture-timed-bad/variant.txt); \
+	[ -n "$$second" ] || { echo "FAIL $@: the variant script named no second-pulse chains"; exit 1; }; \
+	fits=yes; case " $$chains" in *" $$expected"*) ;; *) fits=no ;; esac; \
+	for found in $$chains; do case " $$expected$$second " in *" $$found "*) ;; *) fits=no ;; esac; done; \
 	$(gatesim_annotation); \
 	if [ $$scope != top ]; then changed="dut dut.$$scope"; else changed="dut"; fi; \
 	mismatched=$$(grep '^\[sdf\]' $$log | grep -v '(0 not found, 0 CELLTYPE mismatch)' | grep '(0 not found, 1 CELLTYPE mismatch)' \
 	  | sed -E 's/.*scope ide_rx_gate_tb\.([^)]*)\).*/\1/' | tr '\n' ' '); \
-	if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -q 'GATE FAIL scan_capture_parallel' $$log && [ "$$chains" = "$$expected" ] \
+	if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -q 'GATE FAIL scan_capture_parallel' $$log && [ $$fits = yes ] \
 	  && [ $$(grep -c '^\[sdf\]' $$log) -eq 5 ] && [ $$unmatched -eq $$(echo $$changed | wc -w) ] && [ "$$mismatched" = "$$changed " ]; then \
-	  echo "PASS $@: the check failed on chain $$chains($$(grep -m1 '^FAIL chain' $$log | sed 's/^FAIL chain [0-9]*: //'); $$annotated, one cell of another type in $$mismatched; timing checks: $$violations; $$seconds s)"; \
+	  echo "PASS $@: the check failed on chains $$chains(own chain $$expected, second-pulse chains $$second; $$(grep -m1 '^FAIL chain' $$log | sed 's/^FAIL chain [0-9]*: //'); $$annotated, one cell of another type in $$mismatched; timing checks: $$violations; $$seconds s)"; \
 	else \
-	  echo "FAIL $@: exit $$status, failing chains '$$chains', expected '$$expected' (log $$log)"; \
+	  echo "FAIL $@: exit $$status, failing chains '$$chains', expected chain $$expected with at most second-pulse chains '$$second' (log $$log)"; \
 	  exit 1; \
 	fi
 
