@@ -543,15 +543,15 @@ The figures below are those of run 24, at SS and at FF.
   the response of the cell functions (8,173 masked, 79,853 of them differing
   from the load) and 2,720 bits at ``scan_out``, with no timing-check
   violation at either corner.
-* ``make scan-capture-timed-bad`` and ``make scan-capture-timed-slow`` must
-  fail on chain 19 alone: the first with the changed gate of
-  ``scan-capture-bad``, the second with one gate in front of a chain-19 flop
-  slowed to 2 ns, so that the second core pulse catches its old output. At
-  SS the second does. The first fails chains 18 and 19: the changed gate
-  feeds only ``u_replay_check.reg_rsp_rdata[25]`` on chain 19, but that
-  flop's output feeds ``u_port_link.cfg_rsp_rdata[25]`` on chain 18, which
-  the second core pulse captures, and the check's expectation of chain 19
-  alone does not allow for that. It stays a listed miss of the check.
+* ``make scan-capture-timed-bad`` must fail the chain of the changed gate of
+  ``scan-capture-bad``, and no chain but those whose flops that gate's flop
+  feeds, since the second core pulse carries its wrong value one flop on. On
+  these netlists the gate feeds only ``u_replay_check.reg_rsp_rdata[25]`` of
+  ``u_port2`` on chain 19, whose output feeds
+  ``u_port_link.cfg_rsp_rdata[25]`` on chain 18, and the check fails chains
+  18 and 19 at SS and at FF. ``make scan-capture-timed-slow`` must fail chain
+  19 alone, with one gate in front of a chain-19 flop slowed to 2 ns, so that
+  the second core pulse catches its old output; it does at SS.
 * ``make bist-netlist-timed`` runs BIST through the TAP with the core clock
   at 1.0 GHz: all 21 macros pass and are done between 60 and 4,400 core
   cycles after the request, as at zero delay. It reported 7,744 timing-check

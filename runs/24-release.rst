@@ -175,5 +175,13 @@ ns).
   18. The timed test pulses ``clk_core`` twice, so the second pulse carries
   the first pulse's wrong value one flop on; the check's expectation of the
   changed gate's chain alone does not allow for that. The zero-delay
-  ``scan-capture-bad`` pulses once and fails chain 19 alone. The check stays
-  in as a miss; its expectation is still to be mended.
+  ``scan-capture-bad`` pulses once and fails chain 19 alone.
+
+The check's expectation was mended: the variant script now names the chains
+of the flops whose D cone the changed gate's flop feeds ("second-pulse
+chains", here 18, found by a trace of the partition's netlist; where the cone
+leaves the level or reaches a clock gate it names none), and the check wants
+the own chain to fail and no chain outside those two sets. Then
+``scan-capture-timed-bad-SS`` and ``-FF`` PASS (chains 18 and 19, 204 and 209
+s, no timing-check violation), and with the script made to name no
+second-pulse chain the SS run FAILs on chains 18 and 19, as it must.

@@ -77,6 +77,7 @@ Figures of release 1.2's partition and top, from run 24 at commit c528a27.
 | No scan run of the top keeps only synchronizer first stages of a clock | `flow/scan/stitch.tcl` | run 22: chain 31 ended its register-clock flops on `u_core_state_sync.q_meta[1]`, and sign-off crossings failed; 17 of 17 since |
 | The top's partition clock branches have a repeater every 60 um, and the register tree's root delay buffers are super-low-threshold ones, which slow from FF to SS about as the partitions' clocks do | `flow/ide_rx/cts.tcl` | run 22's top failed sign-off slack on the `sw_ready` inputs (setup -1.6 ps at SS, hold -6.9 ps at FF); in run 23 they pass |
 | The ECO stage's delay-cell round is repeated while it adds cells, and takes the smaller delay cell where setup room is short | `flow/ide_rx/eco.tcl` | run 23, attempt 2: sign-off hold -3.2 ps at FF from `cx_req_ready` into `u_mask_arb.buffer_count[2]` through a second short path; attempt 3 passes |
+| The timed scan capture bad case allows, besides its own chain, the chains of the flops that its changed gate's flop feeds, which the second core pulse reaches | `tests/gate/netlist_variant.py`, `tools/gatesim.mk` | run 24: `make scan-capture-timed-bad` failed chains 18 and 19 against 19 alone; it passes at SS and FF, and fails with no second-pulse chain named |
 | Scan wire is judged on the die, as the specification's target states, and each level's share is reported | `flow/check/scan_wire.tcl`, `Makefile` | not a mend of the design: the partition alone reads 4.08%, the die 3.78%; `make scan-wire-bad` fails the die at 4.55% |
 
 The specification, interface and model notes also say that a group whose
@@ -149,7 +150,6 @@ None fails a check. Each is listed with its figure and cause.
 | Register read sweep across a core reset | STREAM_CFG reads only | the resets run's sweep asserts `rst_core_n` in each core cycle of a STREAM_CFG read; REPLAY and EVT_LO reads take the same answer path in `reg_core` and are not swept |
 | Scan entry latches | chains 30 and 31 enter `u_port3` through register-clock lockup latches, listed as crossings with their reason | the two top segments ahead of them end on register-clock flops. Ordering each segment with the partition's clock last would remove both |
 | Netlist simulations with delays | the timing-check violations are counted, not failed: with the BIST through the TAP, 7,744 at SS and 1,860 at FF, all while the resets are held; behind the faulty register-file model, 3 hold violations of 2 ps at FF | the faulty model is another cell type than the SDF describes, so it runs without pin delays and the flops it feeds see its outputs change at the clock edge |
-| Timed capture bad case | `make scan-capture-timed-bad` fails chains 18 and 19 where it expects 19 alone (run 24, SS; not among the release's checks) | the changed gate's flop feeds a chain-18 flop, which the timed test's second core pulse captures; the check's expectation does not allow for that and is still to be mended |
 | Identifiers | IDCODE 0x21DE_0001 and the ID register 0x1DE0_0101, as in 1.1 | the change of 1.2 adds no feature and names no new identifier, so IDCODE does not tell 1.2 from 1.1 |
 | Partition mutants | 26 of 30 (86.7%, bar 85%) | survivors each argued under *Surviving mutants* in the specification's *Verification* section |
 | Instruction register's edge | seen at no port, so only the own checks (`make tap-edge`, `tap-edge-poppy`, `tap-edge-netlist`) show it | the sign-off bench sees the TEST_MODE and BIST request edges through their effects, and the instruction register only through the next shift |
