@@ -185,3 +185,6 @@ the own chain to fail and no chain outside those two sets. Then
 ``scan-capture-timed-bad-SS`` and ``-FF`` PASS (chains 18 and 19, 204 and 209
 s, no timing-check violation), and with the script made to name no
 second-pulse chain the SS run FAILs on chains 18 and 19, as it must.
+The zero-delay ``make scan-capture-bad``, which runs the same script, was run
+again after the change: PASS, chain 19 alone (1 of 11,130 unloaded bits, 746
+s).
